@@ -1,0 +1,147 @@
+==========================
+Termite-WOC design review
+==========================
+
+The architecture was reviewed before design work by reviewers who had no part
+in it. They worked concrete cases through it and kept only faults they could
+show. R1 to R12 are the findings on the first version, and S1 to S5 come from a
+second reading after the micro-architecture was refined. Every fix below is part
+of the specification.
+
+Bench runs are named by their ``test=`` argument. The Murphi models in
+``model/`` are the messages model and the pipeline model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - Nine fences on one stream behind a slow GO. The ninth merges into a tail
+       whose one-bit fence flag is already set, so eight completions go out.
+       A publish could also join a fence-closed tail
+     - Fence count per epoch record, one completion per fence. A publish that
+       needs a ninth epoch is held
+     - test=fences
+   * - R2
+     - high
+     - Both ports hash to a bank that is being read. Its two-entry write queue
+       fills, about 0.2% of cycles stall and the input rate falls below 2.0
+     - No bank write queue. Partner-bank rule and a reservation three cycles
+       ahead, so a pick never meets a write
+     - test=workload, test=limits (one line, sectors in turn)
+   * - R3
+     - high
+     - One stream fences every 32 sectors with a 100-cycle GO round trip.
+       Parked writes fill all 512 entries in about 350 cycles and hold a
+       stream that never fences
+     - A fence joins a parked tail. Above ``PARK_THRESHOLD`` or at eight
+       epochs, a write that would park is charged to the second epoch
+     - test=fences, test=limits
+   * - R4
+     - high
+     - A write stamped PARKED in the cycle its epoch activates reaches the
+       table after the wake-up, is never picked, and its stream deadlocks
+     - An event that arrives with a broadcast gets the broadcast's rule before
+       it is written
+     - test=window, pipeline model
+   * - R5
+     - medium
+     - Tail counts in a one-port ring macro make every merged write a
+       read-modify-write. Two closings and a read need four accesses a cycle
+     - Tail record in flops and written once, next record prefetched with a
+       valid bit, a two-entry write queue per ring macro
+     - test=limits, pipeline model
+   * - R6
+     - high
+     - From an all-ones start, registers behind traffic-enabled clock gates keep
+       their values through the synchronous reset
+     - Every gate's enable includes the reset, and the minimum reset length
+       covers the gates' latches
+     - test=reset, gate-level runs from all-ones and random starts, four-state
+       check after reset
+   * - R7
+     - medium
+     - Stale GOs of tag {5, 0} from before a reset retire a new epoch in slot 0,
+       so its fence completes early. Stale credits overfill the link
+     - ``rst_n`` is shared with the link and the fabric. In reset the inputs
+       are ignored, nothing is sent, and the credits restart
+     - test=reset
+   * - R8
+     - medium
+     - A limits goal on a bank latency that no run prints and no port shows
+     - Goal removed. Equal latency is measured at the ports as the spread of
+       edge latency, and an RTL assertion holds the pick-to-east path
+     - test=latency on RTL and the routed netlist
+   * - R9
+     - medium
+     - Programmable delays on near banks, set wrong or changed under traffic,
+       let two banks' data meet on the AND-OR merge
+     - Removed. Every bank passes the same registers
+     - test=latency on the routed netlist
+   * - R10
+     - medium
+     - With 40 tracked streams, a fence of stream 45 completes under the ID of
+       the stream it shares a tracker with and delays that stream
+     - Not applicable at ``STREAMS`` = 64, where no ID folds. The rule for a
+       smaller setting is in the specification, and the RTL supports only 64
+     - none at 64
+   * - R11
+     - medium
+     - Ready is registered, so a request still arrives in the cycle after the
+       one that must be held, and the port register alone loses it
+     - The joint queue keeps room for two requests behind the registered ready
+     - test=random, test=limits
+   * - R12
+     - low
+     - The scheduler's longest crossings were put at about 120 um. On this
+       floorplan they are about 240 um and 180 um
+     - Figures corrected. Each still fits one cycle by estimate
+     - placed timing run
+   * - S1
+     - high
+     - A fence or publish on one port overtook an earlier accepted write of its
+       stream on the other port while the write waited for a full bank
+     - Both ports feed one in-order queue (port 0 first in a cycle), stamped in
+       that order. A held request holds later requests of both ports
+     - test=ordering
+   * - S2
+     - high
+     - Publishes on two even streams, each closing an epoch behind a parked one
+       every cycle, overflow one ring macro's write queue and lose records
+     - A closing that finds no room in its macro's queue, counting both lanes,
+       is held (a back-pressure cause)
+     - test=limits, pipeline model
+   * - S3
+     - high
+     - Data D, publish F = 1, then F = 2. The later write to F's sector could
+       leave before F = 1, and early charging widened the window
+     - Same-sector signatures per stream. A hit write waits until its epoch is
+       the head and is never charged early
+     - test=ordering, messages model
+   * - S4
+     - high
+     - Stamping sat in the ingress, a cycle away from the epoch state, and
+       could charge a write to an epoch that had already retired
+     - Stamping moved into the ordering engine, in the same cycle and place as
+       retirement
+     - test=fences, test=random, pipeline model
+   * - S5
+     - high
+     - Ownership requests in the second epoch deadlock two blocks that publish
+       to two lines in opposite order. A revoked grant leaves a stale flag
+     - Ownership is requested only at the head, so a held grant never waits on
+       another. The host never takes a grant back
+     - messages model, test=ordering
+
+Two points were noted that are not faults. The two spines take more than half
+of the channel's horizontal tracks on M4 and M6, so congestion is read at global
+placement and global route of the first floorplan. The throughput argument needs
+writes spread over at least four banks, and both ports writing one sector every
+cycle is held by the bank-full cause, as the specification's section Throughput
+states.

@@ -1,0 +1,1017 @@
+=========================
+Termite-WOC specification
+=========================
+
+Termite-WOC is the write-ordering converter between the GPU fabric and one x16
+coherent host-link port. It takes two streams of 32-byte write sectors from the
+fabric, parks them in eight SRAM banks and sends them onto two credit-based link
+request channels in an order that keeps every stream's publish and fence rules.
+The GPU carries four instances, one behind each link port. The block is flat,
+built in ASAP7 and clocked by the 1.0 GHz fabric clock. We plan about 50,000
+cells (an estimate until synthesis reports) and 18 SRAM macros. The top module
+and the sign-off level are both ``termite_woc``.
+
+Every port, encoding and register field is defined in the Termite-WOC interface
+document.
+
+What the block guarantees
+-------------------------
+
+Program order is the order of acceptance at the west ports, earlier cycles
+first and port 0 before port 1 within a cycle. For every stream:
+
+* A publish write reaches the link only after every earlier write of its stream
+  has been globally observed and ownership of the publish line is held.
+* A fence completes only when its epoch has retired, so every write of its
+  stream before it has been globally observed.
+* Relaxed writes of one epoch may leave in any order.
+* Two writes of the stream to one sector in different epochs are observed in
+  program order.
+* Nothing is dropped or duplicated, and one stream's fence never stalls another
+  stream.
+
+Throughput is two sectors a cycle in and out (64 GB/s at 1.0 GHz). The limits
+fix two latencies, derived under `Latency budget`_. An
+uncontended relaxed write leaves the east edge at most 9 cycles after it enters
+the west edge, and every bank delivers read data to the east output register in
+the same number of cycles after the scheduler's pick, at most 6.
+
+Sizes
+~~~~~
+
+The shared sizes stand in ``woc_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - parameter
+     - value
+     - meaning
+   * - ``STREAMS``
+     - 64
+     - tracked streams (IDs are six bits wide)
+   * - ``BANKS``
+     - 8
+     - pending-write banks
+   * - ``ENTRIES``
+     - 64
+     - entries per bank, 512 in all
+   * - ``EPOCHS``
+     - 8
+     - epochs per stream, the ring of epoch slots
+   * - ``BUCKETS``
+     - 16
+     - same-sector signature buckets per signature
+   * - ``WCOUNT_W``
+     - 10
+     - bits of a write count or GO counter
+   * - ``FCOUNT_W``
+     - 8
+     - bits of a fence count (at most 255)
+
+Ordering model
+--------------
+
+Epochs
+~~~~~~
+
+A stream's requests are cut into epochs. An epoch collects the writes that
+arrive after the previous closing request, and it is closed by a publish (the
+release write, which is the epoch's last write) or by a fence (which carries no
+write). A stream holds up to eight epochs in a ring of eight slots, and the slot
+number is the epoch field of every tag. We name epochs by position. Position 0
+is the head (the oldest) and position n-1 is the tail, where n runs from 1 to 8.
+The tail is always open, and new writes join it.
+
+Positions 0 and 1 are the two active epochs. Their writes may leave as soon as
+they are in SRAM, and writes of the second epoch may leave before the head
+drains. Each active epoch has a GO counter in flops (``go0``, ``go1``) that
+counts its writes that were stamped and are not yet globally observed. Writes
+at positions 2 and up are parked. They stay in their bank, counted in their
+epoch's record, until the epoch becomes active.
+
+The ordering engine keeps this state for each stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - state
+     - contents
+   * - head slot, epoch count
+     - ``h`` (3 bits) and ``n`` (1 to 8)
+   * - GO counters
+     - ``go0``, ``go1``, 10 bits each
+   * - head record
+     - fence count, has publish, granted, released
+   * - second record
+     - fence count, has publish
+   * - next record
+     - position 2 when it is closed: write count, fence count, has publish,
+       valid
+   * - tail record
+     - only while the tail is parked (n of 3 or more): write count, fence count
+   * - signatures
+     - ``sig_head`` (buckets of unobserved writes at position 0) and
+       ``sig_rest`` (buckets of writes at positions 1 and up), 16 bits each
+
+Records of closed epochs at positions 3 and up live in the epoch ring (see
+`Memories`_).
+
+Stamping
+~~~~~~~~
+
+Every accepted request is stamped by the ordering engine, in cycle 3 when
+nothing waits ahead of it. Two lanes are stamped a cycle in program order, and
+lane 1 sees the effect of lane 0 on the same stream. A write is "hit" when the
+bucket of its sector address is set in ``sig_head`` (when n is 2) or in
+``sig_head | sig_rest`` (when n is 3 or more). The second test also covers
+earlier writes of the write's own parked tail, which costs only waiting. The
+scheduler entry states are explained under `Entry states and wake-up`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - request
+     - stream state
+     - effect
+     - entry state
+   * - relaxed
+     - n = 1
+     - joins the head, ``go0`` + 1
+     - READY
+   * - relaxed
+     - n = 2
+     - joins the second, ``go1`` + 1
+     - HOLDHEAD if hit, else READY
+   * - relaxed
+     - n of 3 or more, bank parked flag set or n = 8, and not hit
+     - charged early to the second, ``go1`` + 1, tag slot of the second
+     - READY
+   * - relaxed
+     - n of 3 or more, otherwise
+     - joins the parked tail, write count + 1
+     - HOLDHEAD if hit, else PARKED
+   * - publish
+     - n = 1
+     - joins the head and closes it (n becomes 2)
+     - PUBOWN
+   * - publish
+     - n from 2 to 7
+     - joins the tail, sets has publish and closes it (n + 1)
+     - PUBWAIT
+   * - publish
+     - n = 8
+     - held, because it needs a ninth epoch
+     -
+   * - fence
+     - n of 1 or 2
+     - tail fence count + 1, the tail closes (n + 1)
+     - no entry
+   * - fence
+     - n of 3 or more
+     - joins the parked tail (fence count + 1), which stays open
+     - no entry
+
+Every write sets its bucket in ``sig_head`` when it joins position 0 and in
+``sig_rest`` otherwise. A publish counts like a write and sets its bucket, but
+it is never charged early. When a publish closes a tail at position 3 or more,
+the closed record goes to its ring macro's write queue. A tail closed at
+position 2 goes straight into the next record.
+
+A held request holds every later request of both ports, so program order is
+kept across the ports. Stamping sits in the same cycle and place as retirement,
+so a stamp always sees the current head and count of its stream, and no write
+can be charged to an epoch that has already retired.
+
+Early charging
+~~~~~~~~~~~~~~
+
+A relaxed write that would park is charged to the second active epoch when its
+bank's parked entries have reached ``PARK_THRESHOLD`` (48 of 64 after reset) or
+when the stream already has eight epochs. It is eligible at once. Early charging
+only makes the second epoch retire later, and the head never takes new writes
+once it is closed, so the head still drains. Without it, one stream that fences
+often behind a slow GO fills all 512 entries with parked writes and holds every
+other stream at the ports.
+
+For example, stream 5 has n = 4 and bank 2 has reached its threshold. A relaxed
+write of stream 5 that goes to bank 2 is counted in ``go1``, carries the tag
+slot of position 1 and can be picked at once. The publish that closed
+position 1 now also waits for this write's GO before its epoch retires, which is
+more ordering than needed and never less.
+
+Same-sector signatures
+~~~~~~~~~~~~~~~~~~~~~~
+
+A write to a sector that an older, still unobserved write of its stream also
+targets must not overtake it. Take a stream that writes data D, then publishes
+flag F = 1, then writes F = 2 to the same sector. F = 2 is in the epoch after
+the publish. If that epoch is active, F = 2 could leave while F = 1 still waits
+for D's GO and the grant, and the flag would end at 1.
+
+The signatures catch this. F = 1 set its bucket in the signatures, so F = 2 is
+hit, gets the state HOLDHEAD and waits until its own epoch is the head. By then
+every older epoch has retired, so F = 1 has been observed. A hit write is never
+charged early. Buckets are a 4-bit hash of the sector address, so unrelated
+sectors sometimes share a bucket, which costs only waiting.
+
+``sig_head`` is cleared when ``go0`` is zero after the cycle, and ``sig_rest`` is
+cleared when ``go1`` is zero after the cycle and n is 2 or less. On retirement
+``sig_head`` takes ``sig_rest``, and ``sig_rest`` is kept (cleared when the new
+n is 1).
+
+Publishes and ownership
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ownership of a publish line is requested only when the publish's epoch is the
+head. A publish that joins the head is stamped PUBOWN. One that joins a younger
+epoch is stamped PUBWAIT and becomes PUBOWN when its epoch becomes the head.
+A PUBOWN entry is eligible, and its pick sends an ownership request (opcode 2)
+with the publish's tag, line and sector and moves the entry to PUBGRANT.
+
+A grant is accepted when it names the head slot, the head holds a publish and
+the head is not yet granted. The ordering engine releases the publish when the
+head is granted and ``go0`` is 1, which means only the publish itself is
+unobserved. Releases are issued one per cycle, round-robin over the streams. The
+release moves the entry from PUBOWN or PUBGRANT to PUBREADY, and its pick sends
+the publish write (opcode 1). If a grant arrives before the request was picked,
+the request is never sent.
+
+The request is still early, because the grant normally arrives while the head's
+other writes drain. We do not request in the second epoch. If two blocks publish
+to lines A and B in opposite order, each could hold one grant while its older
+epoch waits on the other, and neither would ever release. With requests at the
+head only, a held grant never waits on another grant. The host never takes a
+grant back, and a granted line is held until its publish write has left.
+
+Fences
+~~~~~~
+
+A fence on a stream with one or two epochs closes the tail. A fence that arrives
+while the tail is parked joins that tail instead and leaves it open, so fences
+alone never fill the ring. When a parked tail that holds fences becomes the
+second epoch, it closes on activation. A merged fence therefore also waits for
+the writes that joined its tail after it, which is later than needed and never
+earlier.
+
+Retirement and fence completion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head retires when all of these hold:
+
+* it is closed (n is 2 or more) and ``go0`` is zero,
+* if it holds a publish, the publish has been released,
+* the next record is valid when n is 4 or more,
+* the fence-completion queue has room when the head's fence count is not zero.
+
+One stream retires per cycle, round-robin, with eligibility registered one
+cycle ahead. Retirement advances ``h``, decrements n and moves ``go1`` (with
+this cycle's changes) into ``go0``. The new second's write count is loaded into
+``go1``, from the next record when n was 4 or more and from the parked tail
+record when n was 3. If the new second is the open tail and holds fences, it
+closes. If the new position 2 is closed, a ring read is issued for it, and the
+next record stays invalid until the read returns two cycles later.
+
+A retirement with a fence count pushes ``{stream, count}`` into the
+fence-completion queue (four entries). The queue sends up to two completions a
+cycle, both from its oldest entry and lane 0 first, so one completion goes out
+for every fence and a stream's completions keep fence order.
+
+Entry states and wake-up
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler holds a state for each of the 512 entries, with the entry's stream
+and tag slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - state
+     - meaning
+     - leaves on
+   * - FREE
+     - no write
+     - an entry event
+   * - READY
+     - eligible, a write (opcode 0)
+     - its pick (to FREE)
+   * - PARKED
+     - waits until its epoch is active
+     - a retirement that makes its slot the head or the second
+   * - HOLDHEAD
+     - waits until its epoch is the head
+     - a retirement that makes its slot the head
+   * - PUBWAIT
+     - publish, waits until its epoch is the head
+     - a retirement that makes its slot the head (to PUBOWN)
+   * - PUBOWN
+     - publish, eligible for its ownership request
+     - its pick (to PUBGRANT) or a release (to PUBREADY)
+   * - PUBGRANT
+     - ownership requested, waits for the release
+     - a release (to PUBREADY)
+   * - PUBREADY
+     - released, eligible for the publish write (opcode 1)
+     - its pick (to FREE)
+
+Each retirement broadcasts ``{stream, new head slot, second valid, second
+slot}``, and each release broadcasts ``{stream, slot}``. An entry event that
+reaches the scheduler in the same cycle as a broadcast gets the broadcast's rule
+before it is written. Without that rule, a write stamped PARKED in the cycle its
+epoch activates would be written after the wake-up and never picked, and its
+stream would deadlock.
+
+A worked example
+~~~~~~~~~~~~~~~~
+
+Stream 3 starts empty (n = 1, head slot 0) and sends W1, W2, a publish P, then
+W3 and a fence F.
+
+#. W1 and W2 join the head (``go0`` = 2, READY) and can leave at once.
+#. P joins the head (``go0`` = 3) and closes it (n = 2, PUBOWN). Its pick sends
+   the ownership request with tag ``{3, 0}``.
+#. W3 joins the second, slot 1 (``go1`` = 1). It is READY unless it writes the
+   sector of P, in which case it is HOLDHEAD.
+#. F closes the second (its fence count is 1, n = 3).
+#. The GOs of W1 and W2 bring ``go0`` to 1. The grant for ``{3, 0}`` arrives,
+   the ordering engine releases P, and P leaves as opcode 1.
+#. P's GO brings ``go0`` to zero and slot 0 retires. Slot 1 becomes the head
+   and ``go0`` takes W3's count.
+#. W3's GO brings ``go0`` to zero, slot 1 retires, and one completion for
+   stream 3 goes out on a fence lane.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The message protocol and the ordering engine's pipeline are checked in Murphi
+before the ordering engine's RTL is written. The messages model treats every
+message that a state does not expect as an error and checks ownership, data,
+order and deadlock. The pipeline model runs stamping, the GO loop, retirement,
+the ring prefetch with its write queue and the scheduler's wake-up cycle by
+cycle, with only the stalls and bypasses stated here (the order hold, the
+in-flight event rule, the next-record valid bit and the write-queue forwarding).
+Each counterexample becomes a bench run. The models' sizes and what each leaves
+out are stated with the models in ``model/``.
+
+Units
+-----
+
+Data flows west to east. The positions are the floorplan's targets (see
+`Floorplan`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - module
+     - job
+     - placed
+   * - ``termite_woc``
+     - top, ports and unit wiring only
+     -
+   * - ``woc_ingress``
+     - port registers, joint in-order queue, bank hash and partner rule, entry
+       allocation, reservations, fence-completion output registers
+     - west 20 um
+   * - ``woc_write_xbar``
+     - two lanes to eight banks, stage 1 register at mid die
+     - channel
+   * - ``woc_bank`` (x8)
+     - data macro, metadata macro, write, read-command and read-data registers
+     - four columns
+   * - ``woc_read_xbar``
+     - AND-OR merge at each bank column, then the spine to the egress
+     - channel
+   * - ``woc_sched``
+     - entry table, wake-up, two picks a cycle, ownership requests, channel
+       credits, parked flags
+     - channel, x about 200 um
+   * - ``woc_order``
+     - stamping, GO counters, stream records, epoch ring with its write queues,
+       grants, releases, fence-completion queue, host port registers
+     - channel, east of the scheduler
+   * - ``woc_egress``
+     - east output registers, credit port registers
+     - against the east pins
+   * - ``woc_ahb``
+     - AHB-Lite slave, configuration, status and event counters
+     - channel, mid die
+   * - ``woc_sram_64x256``, ``woc_rf_64x64``, ``woc_sram_256x32``
+     - macro wrappers
+     -
+   * - ``woc_clock_gate``, ``woc_reset_sync``
+     - cell wrappers
+     -
+
+The ingress feeds both ports into one joint queue of six requests, port 0 first
+when both are accepted in one cycle, and takes up to the two oldest a cycle.
+The older of the pair takes its hashed bank. The younger takes the partner bank
+(bank XOR 1) when both hash alike. A write needs a free entry in its bank, and
+a fence needs none. A request that cannot go holds itself and every younger one.
+Between the ingress and the ordering engine sits an arrival queue of four
+requests. Its hold signal (``order_hold``) is registered and rises when two or
+more requests would be left in the queue after the cycle, so the pair already
+in flight still fits.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 10 42
+
+   * - macro
+     - size (um)
+     - count
+     - use
+   * - ``fakeram7_64x256`` (1RW)
+     - 33.25 x 46.8
+     - 8
+     - one sector per entry, 64 entries a bank
+   * - ``fakeregfile_64x64`` (1R1W)
+     - 8.36 x 28.0
+     - 8
+     - the entry's metadata: line, sector, mask, stream and publish flag
+   * - ``fakeram7_256x32`` (1RW)
+     - 8.36 x 42.0
+     - 2
+     - the epoch ring, 64 streams x 8 slots, even streams in one macro and odd
+       streams in the other
+
+The metadata word is ``{6'b0, publish, stream[5:0], mask[7:0], sector[1:0],
+line[40:0]}``. A ring word is ``{13'b0, has_pub, fcount[7:0], wcount[9:0]}`` at
+address ``{stream[5:1], slot}``. All macro pins lie on the macro's west edge on
+M4.
+
+Bank access
+~~~~~~~~~~~
+
+A data macro has one port, so each bank does one access a cycle. Two rules keep
+reads and writes apart without a write queue. First, the partner rule above
+means no bank gets two writes in one cycle. Second, the ingress output register
+sends every write's bank to the scheduler as a reservation three cycles before
+the SRAM write, and the scheduler never picks a bank whose SRAM samples a write
+in the cycle its read would sample. The register file has a separate read port,
+so it follows the data macro without a rule of its own.
+
+Ring access budget
+~~~~~~~~~~~~~~~~~~
+
+Each ring macro is asked for at most one prefetch read a cycle, because
+retirement handles one stream a cycle. Closing records enter the macro's
+two-entry write queue, up to two in one cycle when both lanes close tails of
+streams of the same parity. Being single-ported, the macro does one access a
+cycle, the read when there is one and otherwise the oldest queued write. A read
+checks the write queue and takes a matching record from it, so a record that
+has not reached the SRAM yet is still found. A closing that finds no room in its
+macro's queue, counting both lanes of the cycle, is held.
+
+The open tail's counts live in flops and reach the ring once, when the tail
+closes behind a parked epoch. The record of position 2 is read one activation
+ahead, so no retirement waits on a synchronous SRAM read in the cycle it needs
+the count.
+
+The kit ships no usable model for the 64x256 macro and the register file, so
+the project supplies its own simulation models.
+
+Latency budget
+--------------
+
+Cycle 0 is the cycle in which a request's valid and ready are both high at a
+west port. The write leaves in the cycle in which its ``linkN_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - cycle
+     - where
+     - what happens
+   * - 0
+     - west pins
+     - captured by the port register
+   * - 1
+     - ingress
+     - the two oldest requests of the joint queue: bank hash, partner rule,
+       entry allocation, into the ingress output register
+   * - 2
+     - spine, order, scheduler
+     - write spine stage 1 register at mid die, order arrival register after a
+       crossing of about 210 um, the scheduler registers the reservation
+   * - 3
+     - spine, order
+     - bank write register, stamping into the event and broadcast registers
+   * - 4
+     - bank, scheduler
+     - SRAM write at the end of the cycle. The arriving event bypasses the
+       entry table, so the entry is eligible and can be picked in this cycle
+   * - 5
+     - bank
+     - the pick register drives the SRAM address, sampled one edge after the
+       write, and the bank read-command register
+   * - 6
+     - bank
+     - SRAM output into the bank read-data register
+   * - 7
+     - read spine
+     - column merge into spine stage 1 (per channel)
+   * - 8
+     - egress
+     - spine stage 2 into the east output register, with opcode and tag from
+       the scheduler's delay line
+   * - 9
+     - east pins
+     - ``linkN_valid`` high
+
+An uncontended relaxed write therefore leaves in cycle 9, which is the limit
+with no cycle to spare. The read path from the pick (cycle 4) to the east output
+register (loaded at the end of cycle 8) is four cycles, two under the limit of
+six. Every bank passes the same registers, so the bank latency is equal by
+construction, and the far banks use the full length of each stage. An
+uncontended write takes exactly 9 cycles through every bank, and the spread
+over the banks is zero. An RTL assertion holds the four-cycle
+pick-to-east path.
+
+We do not equalize banks with programmable delay registers, as the trigger
+receiver in *CMS Endcap Muon Trigger Sector Receiver Card, Preliminary Design
+Considerations* (section Input synchronization logic) does for its inputs. A
+wrong delay value, or one changed under traffic, would let two banks' data meet
+on the AND-OR merge.
+
+The longest one-cycle crossings are estimates from the floorplan. They are about
+240 um from the pick register to bank column 0, about 230 um from column 0 to
+the east output register, about 210 um from the ingress to the ordering engine
+and about 180 um from the ingress to the scheduler. The fence-completion lanes
+cross back from the ordering engine to the west output registers in one cycle
+as well.
+
+Throughput
+----------
+
+Two sectors a cycle in and out need four bank accesses a cycle across eight
+one-port banks. At most two writes sample the SRAMs in a cycle, in distinct
+banks, so at least six banks are free of writes in every cycle. The scheduler
+picks up to two reads a cycle from them, in distinct banks, one per channel and
+each with a credit of its channel. On uniformly spread addresses each bank sees
+a quarter of a write and a quarter of a read a cycle, half its capacity. So
+neither port stalls on the banks, and out matches in whenever two eligible
+entries lie in banks that are free.
+
+The argument has limits that the bench should respect:
+
+* Every sector is written once and read once, so a bank sustains at most half a
+  write a cycle on average. Traffic aimed at fewer than four banks runs slower
+  and is held by the bank-full cause. Both ports writing one sector every
+  cycle, for example, fills the two banks of one column, and a bank written in
+  every cycle has no read slot until the ports are held. Writing the four
+  sectors of one line in turn spreads over four banks and runs at full rate.
+* Full rate on a channel needs the link to return a credit within the credit
+  count (16 cycles after reset) of the pick that used it.
+* Retirement handles one epoch a cycle for the whole block, so traffic that
+  closes more than one epoch a cycle on average is eventually held.
+* Ownership requests use channel slots, so the throughput figure is measured on
+  relaxed traffic.
+
+The workload run offers a write on both ports every cycle, to uniformly spread
+addresses and streams, returns credits promptly and returns each GO after a
+fixed delay. Over a fixed steady-state window after a warm-up it prints
+``FIGURE in_sectors_per_cycle`` and ``FIGURE out_sectors_per_cycle``. Both must
+be 2.0. The latency run prints ``FIGURE edge_latency_max_cycles`` (the
+uncontended write, worst bank) and ``FIGURE bank_latency_spread_cycles``
+(largest minus smallest edge latency over the eight banks, each write aimed at
+its bank with the hash of the interface document). The bench asserts both
+latencies, so the runs on the netlists measure them on the routed design too.
+
+Back-pressure
+-------------
+
+``gpu0_req_ready`` and ``gpu1_req_ready`` are one registered signal. It is high
+when the joint queue will hold no more than four requests after the cycle and
+the block is not in reset, so the two requests that can still arrive always
+fit. These are the only causes that hold a request:
+
+#. a write whose bank has no free entry,
+#. a publish that needs a ninth epoch,
+#. a publish whose closed record finds no room in its ring macro's write queue,
+#. a fence that would take a parked tail's fence count past 255,
+#. the joint queue, in which a held request on either port holds the later
+   requests of both ports.
+
+Causes 2 to 4 are held in the ordering engine and reach the ingress through
+``order_hold``. A slow GO, a slow grant or missing credits reach the ports only
+through these causes, mostly the first. ``HOLD_CYCLES`` counts the cycles in
+which ready is low outside reset.
+
+Unexpected messages
+-------------------
+
+Every message that a state does not expect is dropped or taken in a defined way
+and sets a sticky bit in ``STATUS``. A GO for tag ``{s, e}`` decrements ``go0``
+when e is the head slot and ``go1`` when e is the next slot and n is 2 or more.
+Within a cycle ``host1`` is applied after ``host0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - message and state
+     - outcome
+     - STATUS bit
+   * - GO for an epoch that is not active
+     - dropped
+     - ``BAD_GO``
+   * - GO for an active epoch whose counter is zero (no pending write)
+     - dropped
+     - ``BAD_GO``
+   * - two GOs for one counter in one cycle with one count left
+     - ``host0`` counts, ``host1`` is dropped
+     - ``BAD_GO``
+   * - grant for an epoch that is not the head, or a head with no publish
+     - dropped
+     - ``BAD_GRANT``
+   * - grant for a head that is already granted
+     - dropped
+     - ``BAD_GRANT``
+   * - request with the reserved attribute 3
+     - taken as a relaxed write and counted in ``WRITES_IN``
+     - ``BAD_ATTR``
+   * - ``linkN_credit`` while the channel already holds its loaded credit count
+     - dropped
+     - ``CREDIT_OVF``
+   * - GO for the head after its publish was released and before the publish
+       left
+     - counted, because it cannot be told from the publish's own GO. The head
+       retires and its fences complete. The publish's own GO later finds no
+       active epoch
+     - ``BAD_GO``, one message late
+
+The last case breaks the host contract, and the stream's ordering is not
+guaranteed after it. The block cannot see it earlier, because the ordering
+engine does not learn when a released publish leaves.
+
+The GO counters have 10 bits and are not checked for overflow. The host must
+keep no more than 1,023 writes of one epoch waiting for GO. At two writes a
+cycle on a single stream, that is a GO round trip below about 500 cycles.
+
+Stream IDs
+~~~~~~~~~~
+
+Stream IDs are six bits wide and ``STREAMS`` is 64, so every ID has its own
+tracker and no ID folds. For a smaller setting (40 to 63) the architecture folds
+an ID s at or above ``STREAMS`` onto tracker s - ``STREAMS``. That only adds
+ordering between the two IDs that share a tracker, and a fence must keep its own
+ID for its completion. Keeping the ID needs a fence count per ID in the epoch
+records, two per record since at most two IDs share a tracker. The RTL supports
+only ``STREAMS`` = 64 at present.
+
+Reset
+-----
+
+There is one clock domain and one reset, so a reset of the domain is a reset of
+the whole block. ``rst_n`` is asynchronous at the pin and low active. It passes
+two synchronizer flops (``woc_reset_sync``) and one more register in each unit.
+ASAP7's scan flops have no asynchronous reset, so the assertion is synchronized
+too. All control state resets synchronously. Data registers have no reset, but
+their valid bits do, so no pipeline has to be flushed. Every clock gate's
+enable includes the reset, so gated state takes it too. SRAM contents are not
+reset and are never read before they are written.
+
+Counted in rising edges of ``clk``, the block is in reset from the third edge
+after ``rst_n`` falls to the third edge after it rises. Those are the cycles in
+which the units' reset registers are high.
+
+* Registers take their reset values from the fourth edge after the fall, and
+  the third edge after the rise is the last edge in reset.
+* ``gpuN_req_ready`` is low in exactly the cycles of the reset, because its
+  register looks at the synchronizer's output one cycle ahead. A request can be
+  accepted in the first cycle out of reset.
+* ``linkN_valid`` and ``fenceN_valid`` are low from the fourth edge after the
+  fall. In the first cycle of the reset they can still carry a message that was
+  already leaving.
+* Host and credit inputs are ignored during the reset and taken from the first
+  cycle out of reset. The credit counters reload ``LINK_CREDITS`` in the cycles
+  after it, and a credit return in the reload cycle is ignored.
+* An AHB transfer whose data phase falls in the reset waits with
+  ``ahb_hreadyout`` low and completes in the first cycle out of reset.
+* When ``rst_n`` changes close to an edge, each of these can come one edge
+  later.
+
+Before the third edge after the fall the block still runs. Whatever it accepts
+or sends then is lost with the reset, as is everything in flight. ``rst_n`` is
+shared with the link's transaction layer and the fabric port, so they drop the
+same traffic and no message from before the reset reaches the block after it.
+After reset every credit is with the block.
+
+The minimum reset length is 8 cycles of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - the first synchronizer stage can miss the fall by one edge
+     - 1
+   * - two synchronizer stages and the unit reset register
+     - 3
+   * - the edge at which every register takes its reset value, gated registers
+       included (the gate's latch takes the forced enable in the low phase
+       before it)
+     - 1
+   * - the pin falls to the block held in reset
+     - 5
+   * - margin for the partners on ``rst_n``, whose synchronizers may be one
+       stage deeper and add a port register before their last message reaches
+       the block
+     - 3
+   * - minimum reset length
+     - 8
+
+The reset run applies the reset at this length in mid-traffic, from a random
+start state, in each cycle of a request's pipeline and with an access in the
+first cycle after it. There is no second clock, so no reset meets a transfer
+between clocks.
+
+Registers
+---------
+
+The AHB-Lite slave has zero wait states and always answers OKAY. Fields and the
+rules for accesses that meet an event are given in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - address
+     - name
+     - access
+     - reset value
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x574F4301
+   * - 0x004
+     - ``LINK_CREDITS``
+     - RW
+     - 0x00001010 (16 credits per channel)
+   * - 0x008
+     - ``PARK_THRESHOLD``
+     - RW
+     - 0x00000030 (48)
+   * - 0x00C
+     - ``STATUS``
+     - W1C
+     - 0x00000000
+   * - 0x010
+     - ``WRITES_IN``
+     - RO
+     - 0
+   * - 0x014
+     - ``WRITES_OUT``
+     - RO
+     - 0
+   * - 0x018
+     - ``FENCES_IN``
+     - RO
+     - 0
+   * - 0x01C
+     - ``FENCES_DONE``
+     - RO
+     - 0
+   * - 0x020
+     - ``OWN_REQUESTS``
+     - RO
+     - 0
+   * - 0x024
+     - ``GO_COUNT``
+     - RO
+     - 0
+   * - 0x028
+     - ``GRANT_COUNT``
+     - RO
+     - 0
+   * - 0x02C
+     - ``HOLD_CYCLES``
+     - RO
+     - 0
+
+Clocking and test
+-----------------
+
+There is one clock, ``clk``, and no asynchronous clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - period
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 1.0 ns
+     - 0
+     - functional operation at 1.0 GHz
+   * - ``shift``
+     - 10.0 ns
+     - 1
+     - scan shift at 100 MHz
+
+``scan_en`` is held by case analysis in each mode. Setup is met at SS (0.63 V,
+100 C) with 5% OCV and 30 ps of uncertainty, and hold at SS and FF with 8 ps.
+SLVT is at most 35% of cells. ``rst_n`` is bounded to 1.0 ns from the pin to the
+first synchronizer flop instead of getting a port budget.
+
+Clock gates are ASAP7 ICG cells behind ``woc_clock_gate``, with their test
+enable on ``scan_en`` so that every gate is open in shift mode. Each enable is
+ORed with the unit's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - gated registers
+     - enable, besides the reset
+   * - bank write register, per bank
+     - a write lane selects the bank
+   * - bank read-command and read-data registers, per bank
+     - a pick addresses the bank, or its read is under way
+   * - scheduler entry table, per bank (64 entries)
+     - an event, a broadcast or a pick that can change an entry of the bank
+   * - GO counters and stream records, per group of streams
+     - a stamp, GO, grant, release or retirement of a stream in the group
+   * - east output registers, per channel
+     - the delay line's valid
+   * - AHB configuration registers
+     - a write to the register
+
+A gated register's valid bit must still clear after its last data, so valid
+bits sit outside the gates or the enable includes the current valid.
+
+Full scan uses sixteen chains, ``scan_in[15:0]`` to ``scan_out[15:0]``,
+stitched by location after the first global placement. In the RTL
+``scan_out`` is tied to zero and ``scan_in`` is unused. The macros are not in
+the chains.
+
+The clock enters at the centre of the north edge and runs on a balanced trunk
+to taps at the west port registers, the bank columns and the east port
+registers. The target is that every port register on both edges sits within
+30 ps of the mean clock arrival, because the port budgets are counted from that
+mean. SRAM clock pins are balanced with the flops and get no tree of their own.
+
+Floorplan
+---------
+
+The floorplan figures below are the targets from which the outline is fixed at
+RTL freeze. Measured figures replace them after the first placement.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area (um2)
+   * - 8 data macros, 33.25 x 46.8 um
+     - 12,449
+   * - 8 register files, 8.36 x 28.0 um
+     - 1,873
+   * - 2 ring macros, 8.36 x 42.0 um
+     - 702
+   * - macros
+     - 15,024
+   * - standard cells, estimate for about 50,000 cells
+     - 9,000
+   * - total
+     - 24,024
+
+At 53% starting utilization the core needs about 45,300 um2, which at 1.6:1 is
+about 269 x 168 um. With a narrow ring between core and die edge the die
+target is about 272 x 170 um, long west to east. The height holds two macro
+rows of 46.8 um and a central channel of about 75 um. The width holds the
+ingress (20 um), four bank columns of about 58 um and an east strip of about
+20 um for the ring macros and the egress.
+
+Placement
+~~~~~~~~~
+
+Data flows west to east along the central channel. Both crossbars run in it as
+spines on M4 and M6. By our estimate about 1,400 wires cross the channel at mid
+die (two write lanes of about 330 bits and two read lanes of 320 bits, with the
+control buses), against about 2,700 horizontal tracks on M4 and M6, so the
+channel is tight. Congestion is read at global placement and global route of
+the first floorplan.
+
+Bank 2k and bank 2k+1 are partners and form column k, with column 0 at the west.
+The even bank sits against the north edge and the odd bank against the south
+edge. Within a bank, from west to east, we place the register file, a logic
+strip about 12 um wide and the data macro. The data macro's pin edge faces west
+onto the strip, and the register file is mirrored so its pins face the same
+strip. South banks are flipped about the x axis. Every column's tap into the
+spines has the same length, so the path from either row is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macro
+     - north row
+     - south row
+   * - data macro (``u_data``)
+     - R0
+     - MX
+   * - register file (``u_meta``)
+     - MY
+     - R180
+   * - ring macro
+     - R0 (``u_ring_even``)
+     - MX (``u_ring_odd``)
+
+The ring macros sit at the east ends of the north and south rows, with their
+pins facing west toward the ordering engine. The write spine's stage 1 register
+sits at mid die (x about 136 um). The ingress takes the west 20 um beside its
+pins. The scheduler sits in the channel at x about 200 um, and the ordering
+engine east of it, near the host inputs. The egress registers sit against the
+east pins. The register block and the reset synchronizer sit in the channel at
+mid die, and the north pins reach them on M5 and M7, which pass over the
+macros.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - edge
+     - layers
+     - pins
+     - order
+   * - west
+     - M4, M6
+     - 648
+     - north to south: ``gpu0_*``, ``fence0_*``, ``fence1_*``, ``gpu1_*``
+   * - east
+     - M4, M6
+     - 662
+     - north to south: ``link0_*``, ``host0_*``, ``host1_*``, ``link1_*``
+   * - north
+     - M5, M7
+     - 121
+     - west to east: ``ahb_*``, then ``clk`` at the centre, ``rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+   * - south
+     -
+     - 0
+     -
+
+West and east pins are spread evenly over their edges. Within a group they
+follow the order of the port tables in the interface document, lowest bit
+first. On the west edge 648 pins over 170 um on two layers is one pin about
+every 0.52 um on each layer, which is about 11 tracks of M4 and 8 of M6.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 straps that also
+reach the macros' M4 supply pins, and an M8 and M9 mesh whose M9 straps are the
+block's supply pins (``VDD``, ``VSS``). The static IR-drop target is 2% per
+rail. The estimate assumes 4.0 mW per data macro, 2.0 mW per register file and
+2.5 mW per ring macro at full activity (53 mW for the 18 macros) and the cell
+activity of the workload run. It rests on these assumed figures and is an
+estimate.
+
+Hand-off views
+--------------
+
+The Makefile builds the views that chip integration takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block merged with the kit's cell and macro layouts
+   * - LEF
+     - the abstract for the GPU top, with pins, obstructions and the M9 supply
+       straps
+   * - Liberty
+     - the timing model of the block's ports
+   * - netlist
+     - the routed Verilog netlist with scan stitched
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes
+
+The pin order and the measured bank and edge-to-edge latencies go with them.
+Timing through the macros, the IR drop and every figure that rests on the
+abstract, typical-only SRAM views are estimates.
