@@ -1,0 +1,30 @@
+# Termite-WOC build: synthesis, layout, sign-off and the landing checks
+
+.DEFAULT_GOAL := all
+SIGNOFF_CONFIG := signoff/termite_woc.toml
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: all bench ci signoff early
+
+all: report
+
+# Sign-off checks on the sources alone, each in its own folder
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Landing checks
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) equiv-placed
+	$(MAKE) early
+
+early: $(LAYOUT_DIR)/9_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/9_place.def --out $(BUILD)/signoff/early
+
+# Whole sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
