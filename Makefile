@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/termite_woc.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 -include model/model.mk
 
 .PHONY: all bench ci signoff early
@@ -28,3 +29,4 @@ early: $(LAYOUT_DIR)/9_place.def
 # Whole sign-off
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks

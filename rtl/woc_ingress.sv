@@ -410,10 +410,13 @@ module woc_ingress
     for (int lane = 0; lane < 2; lane++) begin
       if (rst_q) begin
         fence_valid_q[lane] <= 1'b0;
+        fence_stream_q[lane] <= '0;
       end else begin
         fence_valid_q[lane] <= fence_done[lane].valid;
+        if (fence_done[lane].valid) begin
+          fence_stream_q[lane] <= fence_done[lane].stream;
+        end
       end
-      fence_stream_q[lane] <= fence_done[lane].stream;
     end
   end
 
