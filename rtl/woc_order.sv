@@ -1,0 +1,1212 @@
+// Ordering engine: epoch stamping, GO counting, retirement, publish release and fence completion.
+// Requests wait in an in-order queue and are stamped two a cycle against per-stream records in
+// flops; closed epochs at position 3 and beyond are kept in two ring macros (even and odd streams).
+// The retiring stream is picked a cycle ahead, so a request stamped in the cycle its stream retires
+// sees the stream as it stands after the retirement.
+module woc_order
+  import woc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  order_req_t order_req [2],
+  input  host_msg_t host_msg [2],
+  input  logic [BANKS-1:0] bank_parked,
+  output entry_event_t entry_event [2],
+  output retire_bcast_t retire_bcast,
+  output release_bcast_t release_bcast,
+  output logic order_hold,
+  output fence_done_t fence_done [2],
+  output logic [1:0] ev_fences_done,
+  output logic [1:0] ev_go_accepted,
+  output logic [1:0] ev_grant_accepted,
+  output logic ev_bad_go,
+  output logic ev_bad_grant
+);
+
+  // The arrival register and the four-entry queue form one six-entry queue. Holding at three
+  // entries leaves room for the two rows that can still arrive after order_hold rises.
+  localparam int QUEUE_DEPTH = 6;
+  localparam int HOLD_LEVEL = 3;
+  localparam int FENCE_DEPTH = 4;
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = STREAMS / GROUP_SIZE;
+  localparam int RECORD_W = 1 + FCOUNT_W + WCOUNT_W;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [5:0] stream;
+    logic [2:0] bank;
+    logic [5:0] entry;
+    logic [3:0] bucket;
+  } request_t;
+
+  // fields a lane reads and writes back
+  typedef struct packed {
+    logic [8:2] epochs;
+    logic [2:0] head_slot;
+    logic [2:0] tail_slot;
+    logic [BUCKETS-1:0] sig_head;
+    logic [BUCKETS-1:0] sig_rest;
+    logic [WCOUNT_W-1:0] tail_writes;
+    logic [FCOUNT_W-1:0] tail_fences;
+  } stream_view_t;
+
+  typedef struct packed {
+    logic [2:0] head_slot;
+    logic [2:0] tail_slot;
+    logic [8:2] epochs;
+    logic [WCOUNT_W-1:0] go_head;
+    logic [WCOUNT_W-1:0] go_second;
+    logic [FCOUNT_W-1:0] head_fences;
+    logic head_publish;
+    logic head_granted;
+    logic head_released;
+    logic [FCOUNT_W-1:0] second_fences;
+    logic second_publish;
+    logic [WCOUNT_W-1:0] next_writes;
+    logic [FCOUNT_W-1:0] next_fences;
+    logic next_publish;
+    logic next_valid;
+    logic [WCOUNT_W-1:0] tail_writes;
+    logic [FCOUNT_W-1:0] tail_fences;
+    logic [BUCKETS-1:0] sig_head;
+    logic [BUCKETS-1:0] sig_rest;
+  } stream_state_t;
+
+  // a lane's view, with the incremented counts ready so no adder follows the lane 0 decision
+  typedef struct packed {
+    stream_view_t base;
+    logic [2:0] tail_slot_up;
+    logic in_head;
+    logic in_rest;
+    logic [WCOUNT_W-1:0] tail_writes_up;
+    logic [FCOUNT_W-1:0] tail_fences_up;
+    logic tail_fences_full;
+  } lane_view_t;
+
+  typedef struct packed {
+    logic hold;
+    logic is_fence;
+    logic join_head;
+    logic join_second;
+    logic set_rest;
+    logic join_tail;
+    logic fence_tail;
+    logic close;
+    logic load_next;
+    logic push_ring;
+    logic head_fence;
+    logic head_publish;
+    logic second_fence;
+    logic second_publish;
+    logic [2:0] slot;
+    logic [2:0] state;
+    stream_view_t after;
+    logic [WCOUNT_W-1:0] record_writes;
+    logic [FCOUNT_W-1:0] record_fences;
+  } lane_result_t;
+
+  // bit k is set when any bit below k is set; log depth
+  function automatic logic [STREAMS-1:0] below_any(input logic [STREAMS-1:0] bits);
+    logic [STREAMS-1:0] span;
+    span = bits << 1;
+    for (int shift = 1; shift < STREAMS; shift = shift * 2) begin
+      span = span | (span << shift);
+    end
+    return span;
+  endfunction
+
+  function automatic logic [STREAMS-1:0] decode_stream(input logic [5:0] stream);
+    logic [STREAMS-1:0] onehot;
+    for (int s = 0; s < STREAMS; s++) begin
+      onehot[s] = stream == 6'(s);
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [5:0] encode_stream(input logic [STREAMS-1:0] onehot);
+    logic [5:0] stream;
+    stream = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      stream = stream | (onehot[s] ? 6'(s) : 6'd0);
+    end
+    return stream;
+  endfunction
+
+  // stamping rules for one request against one stream
+  function automatic lane_result_t stamp_request(input lane_view_t view, input logic [1:0] kind,
+                                                 input logic [3:0] bucket, input logic parked,
+                                                 input logic ring_room);
+    lane_result_t result;
+    logic is_fence;
+    logic is_publish;
+    logic is_write;
+    logic one;
+    logic two;
+    logic three;
+    logic three_up;
+    logic four_up;
+    logic eight;
+    logic charge_early;
+    logic [BUCKETS-1:0] bucket_bit;
+
+    is_fence = kind == KIND_FENCE;
+    is_publish = kind == KIND_PUBLISH;
+    is_write = !is_fence && !is_publish;
+    one = !view.base.epochs[2];
+    two = view.base.epochs[2] && !view.base.epochs[3];
+    three = view.base.epochs[3] && !view.base.epochs[4];
+    three_up = view.base.epochs[3];
+    four_up = view.base.epochs[4];
+    eight = view.base.epochs[8];
+    bucket_bit = BUCKETS'(1) << bucket;
+
+    charge_early = is_write && three_up && (parked || eight) && !view.in_head && !view.in_rest;
+
+    result.is_fence = is_fence;
+    result.join_head = !is_fence && one;
+    result.join_second = (!is_fence && two) || charge_early;
+    result.set_rest = !is_fence && !one;
+    result.join_tail = is_write && three_up && !charge_early;
+    result.fence_tail = is_fence && three_up;
+    result.close = (is_publish && !eight) || (is_fence && !three_up);
+    result.load_next = is_publish && three;
+    result.push_ring = is_publish && four_up && !eight;
+    result.head_fence = is_fence && one;
+    result.head_publish = is_publish && one;
+    result.second_fence = is_fence && two;
+    result.second_publish = is_publish && two;
+    result.hold = (is_publish && eight) || (result.push_ring && !ring_room) || (result.fence_tail && view.tail_fences_full);
+
+    // slot and scheduler state
+    result.slot = charge_early ? view.base.head_slot + 3'd1 : view.base.tail_slot;
+    if (is_publish) begin
+      result.state = one ? ST_PUBOWN : ST_PUBWAIT;
+    end else if (one || charge_early) begin
+      result.state = ST_READY;
+    end else if (two) begin
+      result.state = view.in_head ? ST_HOLDHEAD : ST_READY;
+    end else begin
+      result.state = (view.in_head || view.in_rest) ? ST_HOLDHEAD : ST_PARKED;
+    end
+
+    // stream after the request
+    result.after = view.base;
+    if (result.close) begin
+      result.after.epochs = {view.base.epochs[7:2], 1'b1};
+      result.after.tail_slot = view.tail_slot_up;
+      result.after.tail_writes = '0;
+      result.after.tail_fences = '0;
+    end
+    if (result.join_tail) begin
+      result.after.tail_writes = view.tail_writes_up;
+    end
+    if (result.fence_tail) begin
+      result.after.tail_fences = view.tail_fences_up;
+    end
+    if (result.join_head) begin
+      result.after.sig_head = view.base.sig_head | bucket_bit;
+    end
+    if (result.set_rest) begin
+      result.after.sig_rest = view.base.sig_rest | bucket_bit;
+    end
+
+    // record of the tail that a publish closes at position 2 or beyond
+    result.record_writes = view.tail_writes_up;
+    result.record_fences = view.base.tail_fences;
+    return result;
+  endfunction
+
+  // reset
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // host port registers
+  host_msg_t host_q [2];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (rst_q) begin
+        host_q[m].valid <= 1'b0;
+      end else begin
+        host_q[m].valid <= host_msg[m].valid;
+      end
+      host_q[m].grant <= host_msg[m].grant;
+      host_q[m].tag <= host_msg[m].tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // state declarations
+  // ---------------------------------------------------------------------------------------------
+
+  // arrival queue, entry 0 oldest; the valid bits are a thermometer
+  request_t queue_entry_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_valid_q;
+
+  // per-stream state; epochs[k] is set when the stream has k or more epochs
+  stream_state_t stream_q [STREAMS];
+  stream_state_t stream_next [STREAMS];
+
+  // GO counter increments of the last stamp, applied one cycle late
+  logic pending_valid_q [2];
+  logic [5:0] pending_stream_q [2];
+  logic pending_head_q [2];
+
+  // retirement picked one cycle ahead
+  logic retire_valid_q;
+  logic [5:0] retire_stream_q;
+  logic [STREAMS-1:0] retire_select_q;
+  logic [STREAMS-1:0] retire_after_q;
+  logic [STREAMS-1:0] release_after_q;
+
+  // fence completion queue, entry 0 oldest
+  logic [FENCE_DEPTH-1:0] fence_valid_q;
+  logic [5:0] fence_stream_q [FENCE_DEPTH];
+  logic [FCOUNT_W-1:0] fence_count_q [FENCE_DEPTH];
+
+  // ring write queues (two entries per macro), command registers and read return pipeline
+  logic [1:0] ring_queue_valid_q [2];
+  logic [7:0] ring_queue_address_q [2][2];
+  logic [RECORD_W-1:0] ring_queue_record_q [2][2];
+  logic ring_enable_q [2];
+  logic ring_write_q [2];
+  logic [7:0] ring_address_q [2];
+  logic [RECORD_W-1:0] ring_record_q [2];
+  logic [31:0] ring_read_data [2];
+  logic return_valid_q [2];
+  logic [5:0] return_stream_q [2];
+  logic return_forward_q [2];
+  logic [RECORD_W-1:0] return_record_q [2];
+
+  // ---------------------------------------------------------------------------------------------
+  // retirement of the stream picked last cycle
+  // ---------------------------------------------------------------------------------------------
+
+  logic [8:2] retire_epochs;
+  logic [2:0] retire_head_slot;
+  logic [FCOUNT_W-1:0] retire_head_fences;
+
+  always_comb begin
+    retire_epochs = '0;
+    retire_head_slot = '0;
+    retire_head_fences = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      retire_epochs = retire_epochs | (retire_select_q[s] ? stream_q[s].epochs : 7'd0);
+      retire_head_slot = retire_head_slot | (retire_select_q[s] ? stream_q[s].head_slot : 3'd0);
+      retire_head_fences = retire_head_fences | (retire_select_q[s] ? stream_q[s].head_fences : 8'd0);
+    end
+  end
+
+  // effective state: every stream after this cycle's retirement, before stamping
+  stream_view_t view_eff [STREAMS];
+  logic [STREAMS-1:0] activate_closes;
+  logic [FCOUNT_W-1:0] head_fences_eff [STREAMS];
+  logic [STREAMS-1:0] head_publish_eff;
+  logic [FCOUNT_W-1:0] second_fences_eff [STREAMS];
+  logic [STREAMS-1:0] second_publish_eff;
+  logic [STREAMS-1:0] next_valid_eff;
+  logic [WCOUNT_W-1:0] new_second_writes [STREAMS];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      activate_closes[s] = stream_q[s].epochs[3] && !stream_q[s].epochs[4] && (stream_q[s].tail_fences != '0);
+      if (stream_q[s].epochs[4]) begin
+        new_second_writes[s] = stream_q[s].next_writes;
+      end else if (stream_q[s].epochs[3]) begin
+        new_second_writes[s] = stream_q[s].tail_writes;
+      end else begin
+        new_second_writes[s] = '0;
+      end
+
+      view_eff[s].epochs = stream_q[s].epochs;
+      view_eff[s].head_slot = stream_q[s].head_slot;
+      view_eff[s].tail_slot = stream_q[s].tail_slot;
+      view_eff[s].sig_head = stream_q[s].sig_head;
+      view_eff[s].sig_rest = stream_q[s].sig_rest;
+      view_eff[s].tail_writes = stream_q[s].tail_writes;
+      view_eff[s].tail_fences = stream_q[s].tail_fences;
+      head_fences_eff[s] = stream_q[s].head_fences;
+      head_publish_eff[s] = stream_q[s].head_publish;
+      second_fences_eff[s] = stream_q[s].second_fences;
+      second_publish_eff[s] = stream_q[s].second_publish;
+      next_valid_eff[s] = stream_q[s].next_valid;
+
+      if (retire_select_q[s]) begin
+        // shift: second to head, next or parked tail to second
+        view_eff[s].head_slot = stream_q[s].head_slot + 3'd1;
+        view_eff[s].sig_head = stream_q[s].sig_rest;
+        head_fences_eff[s] = stream_q[s].second_fences;
+        head_publish_eff[s] = stream_q[s].second_publish;
+        next_valid_eff[s] = 1'b0;
+        if (stream_q[s].epochs[4]) begin
+          second_fences_eff[s] = stream_q[s].next_fences;
+          second_publish_eff[s] = stream_q[s].next_publish;
+        end else if (stream_q[s].epochs[3]) begin
+          second_fences_eff[s] = stream_q[s].tail_fences;
+          second_publish_eff[s] = 1'b0;
+        end else begin
+          second_fences_eff[s] = '0;
+          second_publish_eff[s] = 1'b0;
+        end
+        if (stream_q[s].epochs[3] && !stream_q[s].epochs[4]) begin
+          view_eff[s].tail_writes = '0;
+          view_eff[s].tail_fences = '0;
+        end
+        if (!stream_q[s].epochs[3]) begin
+          view_eff[s].sig_rest = '0;
+        end
+        // a parked tail with fences closes as it becomes the second
+        if (activate_closes[s]) begin
+          view_eff[s].tail_slot = stream_q[s].tail_slot + 3'd1;
+        end else begin
+          view_eff[s].epochs = {1'b0, stream_q[s].epochs[8:3]};
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // stamping, two lanes in order
+  // ---------------------------------------------------------------------------------------------
+
+  logic [STREAMS-1:0] lane_onehot [2];
+  logic [STREAMS-1:0] lane_target [2];
+  stream_view_t lane_read [2];
+  lane_view_t lane_view [2];
+  lane_result_t lane_result [2];
+  stream_view_t lane_final [2];
+  logic same_stream;
+  logic [1:0] ring_room_one;
+  logic [1:0] ring_room_two;
+  logic ring_room_lane [2];
+  logic stamp [2];
+  logic [WCOUNT_W-1:0] read_writes_up [2];
+  logic [FCOUNT_W-1:0] read_fences_up [2];
+  logic [2:0] read_slot_up [2];
+  logic [WCOUNT_W-1:0] read_writes_up2;
+  logic [FCOUNT_W-1:0] read_fences_up2;
+  logic [2:0] read_slot_up2;
+
+  // 64-way AND-OR read of the effective state, one per lane. The unit's longest path starts
+  // here: retire select, effective state, read, lane 0, lane 1, then the per-stream write-back
+  // and the ring-queue push (about 21 gate levels).
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      lane_onehot[i] = decode_stream(queue_entry_q[i].stream);
+      lane_target[i] = queue_valid_q[i] ? lane_onehot[i] : '0;
+      lane_read[i] = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        lane_read[i] = lane_read[i] | (lane_onehot[i][s] ? view_eff[s] : '0);
+      end
+      read_writes_up[i] = lane_read[i].tail_writes + 10'd1;
+      read_fences_up[i] = lane_read[i].tail_fences + 8'd1;
+      read_slot_up[i] = lane_read[i].tail_slot + 3'd1;
+    end
+    // lane 1 also needs two steps when both lanes hit one stream
+    read_writes_up2 = lane_read[1].tail_writes + 10'd2;
+    read_fences_up2 = lane_read[1].tail_fences + 8'd2;
+    read_slot_up2 = lane_read[1].tail_slot + 3'd2;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      ring_room_one[p] = !ring_queue_valid_q[p][1];
+      ring_room_two[p] = !ring_queue_valid_q[p][0];
+    end
+    same_stream = queue_entry_q[1].stream == queue_entry_q[0].stream;
+
+    // lane 0
+    lane_view[0].base = lane_read[0];
+    lane_view[0].tail_slot_up = read_slot_up[0];
+    lane_view[0].in_head = lane_read[0].sig_head[queue_entry_q[0].bucket];
+    lane_view[0].in_rest = lane_read[0].sig_rest[queue_entry_q[0].bucket];
+    lane_view[0].tail_writes_up = read_writes_up[0];
+    lane_view[0].tail_fences_up = read_fences_up[0];
+    lane_view[0].tail_fences_full = &lane_read[0].tail_fences;
+    ring_room_lane[0] = ring_room_one[queue_entry_q[0].stream[0]];
+    lane_result[0] = stamp_request(lane_view[0], queue_entry_q[0].kind, queue_entry_q[0].bucket, bank_parked[queue_entry_q[0].bank], ring_room_lane[0]);
+
+    // Lane 1 on the same stream sees lane 0's result. The view is built from its own read (equal
+    // to lane 0's) and lane 0's decision bits, so lane 0 only drives selects here.
+    if (same_stream) begin
+      lane_view[1].base = lane_result[0].after;
+      if (lane_result[0].close) begin
+        lane_view[1].tail_slot_up = read_slot_up2;
+        lane_view[1].tail_writes_up = 10'd1;
+        lane_view[1].tail_fences_up = 8'd1;
+        lane_view[1].tail_fences_full = 1'b0;
+      end else begin
+        lane_view[1].tail_slot_up = read_slot_up[1];
+        lane_view[1].tail_writes_up = lane_result[0].join_tail ? read_writes_up2 : read_writes_up[1];
+        lane_view[1].tail_fences_up = lane_result[0].fence_tail ? read_fences_up2 : read_fences_up[1];
+        lane_view[1].tail_fences_full = lane_result[0].fence_tail ? (lane_read[1].tail_fences == 8'd254) : (&lane_read[1].tail_fences);
+      end
+    end else begin
+      lane_view[1].base = lane_read[1];
+      lane_view[1].tail_slot_up = read_slot_up[1];
+      lane_view[1].tail_writes_up = read_writes_up[1];
+      lane_view[1].tail_fences_up = read_fences_up[1];
+      lane_view[1].tail_fences_full = &lane_read[1].tail_fences;
+    end
+    lane_view[1].in_head = lane_read[1].sig_head[queue_entry_q[1].bucket] || (same_stream && lane_result[0].join_head && (queue_entry_q[0].bucket == queue_entry_q[1].bucket));
+    lane_view[1].in_rest = lane_read[1].sig_rest[queue_entry_q[1].bucket] || (same_stream && lane_result[0].set_rest && (queue_entry_q[0].bucket == queue_entry_q[1].bucket));
+    if (lane_result[0].push_ring && (queue_entry_q[0].stream[0] == queue_entry_q[1].stream[0])) begin
+      ring_room_lane[1] = ring_room_two[queue_entry_q[1].stream[0]];
+    end else begin
+      ring_room_lane[1] = ring_room_one[queue_entry_q[1].stream[0]];
+    end
+    lane_result[1] = stamp_request(lane_view[1], queue_entry_q[1].kind, queue_entry_q[1].bucket, bank_parked[queue_entry_q[1].bank], ring_room_lane[1]);
+
+    // a held request holds every later one
+    stamp[0] = queue_valid_q[0] && !lane_result[0].hold;
+    stamp[1] = queue_valid_q[1] && stamp[0] && !lane_result[1].hold;
+
+    // values written back to the lanes' streams
+    lane_final[0] = stamp[0] ? lane_result[0].after : lane_read[0];
+    if (stamp[1]) begin
+      lane_final[1] = lane_result[1].after;
+    end else if (same_stream) begin
+      lane_final[1] = lane_final[0];
+    end else begin
+      lane_final[1] = lane_read[1];
+    end
+  end
+
+  // lane actions, qualified by the stamp
+  logic lane_join_head [2];
+  logic lane_join_second [2];
+  logic lane_load_next [2];
+  logic lane_push_ring [2];
+  logic lane_head_fence [2];
+  logic lane_head_publish [2];
+  logic lane_second_fence [2];
+  logic lane_second_publish [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      lane_join_head[i] = stamp[i] && lane_result[i].join_head;
+      lane_join_second[i] = stamp[i] && lane_result[i].join_second;
+      lane_load_next[i] = stamp[i] && lane_result[i].load_next;
+      lane_push_ring[i] = stamp[i] && lane_result[i].push_ring;
+      lane_head_fence[i] = stamp[i] && lane_result[i].head_fence;
+      lane_head_publish[i] = stamp[i] && lane_result[i].head_publish;
+      lane_second_fence[i] = stamp[i] && lane_result[i].second_fence;
+      lane_second_publish[i] = stamp[i] && lane_result[i].second_publish;
+    end
+  end
+
+  // event register to the scheduler
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (rst_q) begin
+        entry_event[i].valid <= 1'b0;
+      end else begin
+        entry_event[i].valid <= stamp[i] && !lane_result[i].is_fence;
+      end
+      entry_event[i].bank <= queue_entry_q[i].bank;
+      entry_event[i].entry <= queue_entry_q[i].entry;
+      entry_event[i].stream <= queue_entry_q[i].stream;
+      entry_event[i].slot <= lane_result[i].slot;
+      entry_event[i].state <= lane_result[i].state;
+    end
+  end
+
+  // pending GO counter increments
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (rst_q) begin
+        pending_valid_q[i] <= 1'b0;
+      end else begin
+        pending_valid_q[i] <= lane_join_head[i] || lane_join_second[i];
+      end
+      pending_stream_q[i] <= queue_entry_q[i].stream;
+      pending_head_q[i] <= lane_result[i].join_head;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // arrival queue
+  // ---------------------------------------------------------------------------------------------
+
+  // Arrivals are written behind the queued entries, giving a merged list that the stamp then
+  // shifts by 0, 1 or 2. Only that last shift waits for the stamp decision.
+  request_t arrival [2];
+  logic [1:0] arrival_valid;
+  logic [QUEUE_DEPTH+1:0] merged_valid;
+  request_t merged_entry [QUEUE_DEPTH+2];
+  logic [QUEUE_DEPTH+1:0] at_count;
+  logic [1:0] pop_count;
+  logic [QUEUE_DEPTH-1:0] queue_valid_next;
+  request_t queue_entry_next [QUEUE_DEPTH];
+  logic hold_next;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      arrival[i].kind = order_req[i].kind;
+      arrival[i].stream = order_req[i].stream;
+      arrival[i].bank = order_req[i].bank;
+      arrival[i].entry = order_req[i].entry;
+      arrival[i].bucket = order_req[i].bucket;
+    end
+    if (!order_req[0].valid) begin
+      arrival[0] = arrival[1];
+    end
+    arrival_valid[0] = order_req[0].valid || order_req[1].valid;
+    arrival_valid[1] = order_req[0].valid && order_req[1].valid;
+
+    for (int j = 0; j < QUEUE_DEPTH + 2; j++) begin
+      if (j < QUEUE_DEPTH) begin
+        at_count[j] = !queue_valid_q[j] && ((j == 0) || queue_valid_q[(j == 0) ? 0 : j - 1]);
+      end else begin
+        at_count[j] = (j == QUEUE_DEPTH) && queue_valid_q[QUEUE_DEPTH-1];
+      end
+    end
+    for (int j = 0; j < QUEUE_DEPTH + 2; j++) begin
+      if (j < QUEUE_DEPTH && queue_valid_q[(j < QUEUE_DEPTH) ? j : 0]) begin
+        merged_valid[j] = 1'b1;
+        merged_entry[j] = queue_entry_q[(j < QUEUE_DEPTH) ? j : 0];
+      end else if (at_count[j]) begin
+        merged_valid[j] = arrival_valid[0];
+        merged_entry[j] = arrival[0];
+      end else begin
+        merged_valid[j] = (j > 0) && at_count[(j > 0) ? j - 1 : 0] && arrival_valid[1];
+        merged_entry[j] = arrival[1];
+      end
+    end
+
+    pop_count = {1'b0, stamp[0]} + {1'b0, stamp[1]};
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      case (pop_count)
+        2'd1: begin
+          queue_valid_next[k] = merged_valid[k+1];
+          queue_entry_next[k] = merged_entry[k+1];
+        end
+        2'd2: begin
+          queue_valid_next[k] = merged_valid[k+2];
+          queue_entry_next[k] = merged_entry[k+2];
+        end
+        default: begin
+          queue_valid_next[k] = merged_valid[k];
+          queue_entry_next[k] = merged_entry[k];
+        end
+      endcase
+    end
+    hold_next = queue_valid_next[HOLD_LEVEL-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      queue_valid_q <= '0;
+      order_hold <= 1'b0;
+    end else begin
+      queue_valid_q <= queue_valid_next;
+      order_hold <= hold_next;
+    end
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      queue_entry_q[k] <= queue_entry_next[k];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // GO and grant messages
+  // ---------------------------------------------------------------------------------------------
+
+  logic host_go [2];
+  logic host_grant [2];
+  logic [2:0] host_epoch [2];
+  logic [2:0] host_epoch_before [2];
+  logic [STREAMS-1:0] host_onehot [2];
+  logic [STREAMS-1:0] at_head [2];
+  logic [STREAMS-1:0] at_second [2];
+  logic [STREAMS-1:0] go_head_accept [2];
+  logic [STREAMS-1:0] go_second_accept [2];
+  logic [STREAMS-1:0] grant_accept [2];
+  logic [STREAMS-1:0] pending_onehot [2];
+  logic [1:0] pending_head_count [STREAMS];
+  logic [1:0] pending_second_count [STREAMS];
+  logic [STREAMS-1:0] head_nonzero;
+  logic [STREAMS-1:0] head_two;
+  logic [STREAMS-1:0] second_nonzero;
+  logic [STREAMS-1:0] second_two;
+  logic go_ok [2];
+  logic grant_ok [2];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      host_go[m] = host_q[m].valid && !host_q[m].grant;
+      host_grant[m] = host_q[m].valid && host_q[m].grant;
+      host_epoch[m] = host_q[m].tag[2:0];
+      host_epoch_before[m] = host_q[m].tag[2:0] - 3'd1;
+      host_onehot[m] = host_q[m].valid ? decode_stream(host_q[m].tag[8:3]) : '0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      pending_onehot[i] = pending_valid_q[i] ? decode_stream(pending_stream_q[i]) : '0;
+    end
+
+    for (int s = 0; s < STREAMS; s++) begin
+      pending_head_count[s] = {1'b0, pending_onehot[0][s] && pending_head_q[0]} + {1'b0, pending_onehot[1][s] && pending_head_q[1]};
+      pending_second_count[s] = {1'b0, pending_onehot[0][s] && !pending_head_q[0]} + {1'b0, pending_onehot[1][s] && !pending_head_q[1]};
+
+      // counts checked include the increments still pending
+      head_nonzero[s] = (stream_q[s].go_head != '0) || (pending_head_count[s] != 2'd0);
+      head_two[s] = (stream_q[s].go_head > 10'd1) || ((stream_q[s].go_head == 10'd1) && (pending_head_count[s] != 2'd0)) || (pending_head_count[s] == 2'd2);
+      second_nonzero[s] = (stream_q[s].go_second != '0) || (pending_second_count[s] != 2'd0);
+      second_two[s] = (stream_q[s].go_second > 10'd1) || ((stream_q[s].go_second == 10'd1) && (pending_second_count[s] != 2'd0)) || (pending_second_count[s] == 2'd2);
+
+      for (int m = 0; m < 2; m++) begin
+        at_head[m][s] = host_onehot[m][s] && (stream_q[s].head_slot == host_epoch[m]);
+        at_second[m][s] = host_onehot[m][s] && (stream_q[s].head_slot == host_epoch_before[m]) && stream_q[s].epochs[2];
+      end
+
+      // host 1 is applied after host 0
+      go_head_accept[0][s] = host_go[0] && at_head[0][s] && head_nonzero[s];
+      go_second_accept[0][s] = host_go[0] && at_second[0][s] && second_nonzero[s];
+      go_head_accept[1][s] = host_go[1] && at_head[1][s] && (go_head_accept[0][s] ? head_two[s] : head_nonzero[s]);
+      go_second_accept[1][s] = host_go[1] && at_second[1][s] && (go_second_accept[0][s] ? second_two[s] : second_nonzero[s]);
+      grant_accept[0][s] = host_grant[0] && at_head[0][s] && stream_q[s].head_publish && !stream_q[s].head_granted;
+      grant_accept[1][s] = host_grant[1] && at_head[1][s] && stream_q[s].head_publish && !stream_q[s].head_granted && !grant_accept[0][s];
+    end
+
+    for (int m = 0; m < 2; m++) begin
+      go_ok[m] = |(go_head_accept[m] | go_second_accept[m]);
+      grant_ok[m] = |grant_accept[m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ev_go_accepted <= '0;
+      ev_grant_accepted <= '0;
+      ev_bad_go <= 1'b0;
+      ev_bad_grant <= 1'b0;
+    end else begin
+      ev_go_accepted <= {go_ok[1], go_ok[0]};
+      ev_grant_accepted <= {grant_ok[1], grant_ok[0]};
+      ev_bad_go <= (host_go[0] && !go_ok[0]) || (host_go[1] && !go_ok[1]);
+      ev_bad_grant <= (host_grant[0] && !grant_ok[0]) || (host_grant[1] && !grant_ok[1]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // release, one stream a cycle, round-robin
+  // ---------------------------------------------------------------------------------------------
+
+  logic [STREAMS-1:0] release_request;
+  logic [STREAMS-1:0] release_pool;
+  logic [STREAMS-1:0] release_pick;
+  logic [2:0] release_slot;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      release_request[s] = stream_q[s].head_publish && stream_q[s].head_granted && !stream_q[s].head_released && (stream_q[s].go_head == 10'd1);
+    end
+    release_pool = ((release_request & release_after_q) != '0) ? (release_request & release_after_q) : release_request;
+    release_pick = release_pool & ~below_any(release_pool);
+    release_slot = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      release_slot = release_slot | (release_pick[s] ? stream_q[s].head_slot : 3'd0);
+    end
+  end
+
+  // The round-robin pointer follows the pick of the cycle before, to keep the prefix network
+  // off the pick path.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      release_bcast.valid <= 1'b0;
+      release_after_q <= '0;
+    end else begin
+      release_bcast.valid <= release_request != '0;
+      if (release_bcast.valid) begin
+        release_after_q <= below_any(decode_stream(release_bcast.stream));
+      end
+    end
+    release_bcast.stream <= encode_stream(release_pick);
+    release_bcast.slot <= release_slot;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // fence completion queue
+  // ---------------------------------------------------------------------------------------------
+
+  logic fence_pop;
+  logic fence_push;
+  logic [FENCE_DEPTH-1:0] fence_shift_valid;
+  logic [5:0] fence_shift_stream [FENCE_DEPTH];
+  logic [FCOUNT_W-1:0] fence_shift_count [FENCE_DEPTH];
+  logic [FENCE_DEPTH-1:0] fence_valid_next;
+  logic [5:0] fence_stream_next [FENCE_DEPTH];
+  logic [FCOUNT_W-1:0] fence_count_next [FENCE_DEPTH];
+  logic fence_room_next;
+
+  always_comb begin
+    fence_pop = fence_valid_q[0] && (fence_count_q[0] <= 8'd2);
+    fence_push = retire_valid_q && (retire_head_fences != '0);
+    for (int k = 0; k < FENCE_DEPTH; k++) begin
+      if (fence_pop) begin
+        fence_shift_valid[k] = (k < FENCE_DEPTH - 1) && fence_valid_q[(k < FENCE_DEPTH - 1) ? k + 1 : k];
+        fence_shift_stream[k] = fence_stream_q[(k < FENCE_DEPTH - 1) ? k + 1 : k];
+        fence_shift_count[k] = fence_count_q[(k < FENCE_DEPTH - 1) ? k + 1 : k];
+      end else begin
+        fence_shift_valid[k] = fence_valid_q[k];
+        fence_shift_stream[k] = fence_stream_q[k];
+        fence_shift_count[k] = (k == 0) ? fence_count_q[k] - 8'd2 : fence_count_q[k];
+      end
+    end
+    for (int k = 0; k < FENCE_DEPTH; k++) begin
+      fence_valid_next[k] = fence_shift_valid[k];
+      fence_stream_next[k] = fence_shift_stream[k];
+      fence_count_next[k] = fence_shift_count[k];
+      if (fence_push && !fence_shift_valid[k] && ((k == 0) || fence_shift_valid[(k == 0) ? 0 : k - 1])) begin
+        fence_valid_next[k] = 1'b1;
+        fence_stream_next[k] = retire_stream_q;
+        fence_count_next[k] = retire_head_fences;
+      end
+    end
+    // Room for a retirement next cycle, not counting next cycle's completions. Any retirement now
+    // is counted as a push, which keeps the retiring stream's fence count off the pick path.
+    fence_room_next = fence_pop || (!fence_valid_q[FENCE_DEPTH-1] && !(fence_valid_q[FENCE_DEPTH-2] && retire_valid_q));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      fence_valid_q <= '0;
+      fence_done[0].valid <= 1'b0;
+      fence_done[1].valid <= 1'b0;
+      ev_fences_done <= '0;
+    end else begin
+      fence_valid_q <= fence_valid_next;
+      fence_done[0].valid <= fence_valid_q[0];
+      fence_done[1].valid <= fence_valid_q[0] && (fence_count_q[0] >= 8'd2);
+      ev_fences_done <= {fence_valid_q[0] && (fence_count_q[0] >= 8'd2), fence_valid_q[0]};
+    end
+    fence_done[0].stream <= fence_stream_q[0];
+    fence_done[1].stream <= fence_stream_q[0];
+    for (int k = 0; k < FENCE_DEPTH; k++) begin
+      fence_stream_q[k] <= fence_stream_next[k];
+      fence_count_q[k] <= fence_count_next[k];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // retirement pick for the next cycle
+  // ---------------------------------------------------------------------------------------------
+
+  // Eligibility is read from the registers now and used next cycle. It holds until the stream
+  // retires, since a closed head takes no writes; the stream retiring now is left out.
+  logic [STREAMS-1:0] retire_request;
+  logic [STREAMS-1:0] retire_pool;
+  logic [STREAMS-1:0] retire_pick;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      retire_request[s] = stream_q[s].epochs[2] && (stream_q[s].go_head == '0) && (pending_head_count[s] == 2'd0) && (!stream_q[s].head_publish || stream_q[s].head_released) && (!stream_q[s].epochs[4] || stream_q[s].next_valid) && !retire_select_q[s] && ((stream_q[s].head_fences == '0) || fence_room_next);
+    end
+    retire_pool = ((retire_request & retire_after_q) != '0) ? (retire_request & retire_after_q) : retire_request;
+    retire_pick = retire_pool & ~below_any(retire_pool);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      retire_valid_q <= 1'b0;
+      retire_select_q <= '0;
+      retire_after_q <= '0;
+    end else begin
+      retire_valid_q <= retire_request != '0;
+      retire_select_q <= retire_pick;
+      if (retire_valid_q) begin
+        retire_after_q <= below_any(retire_select_q);
+      end
+    end
+    retire_stream_q <= encode_stream(retire_pick);
+  end
+
+  // retire broadcast
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      retire_bcast.valid <= 1'b0;
+    end else begin
+      retire_bcast.valid <= retire_valid_q;
+    end
+    retire_bcast.stream <= retire_stream_q;
+    retire_bcast.head_slot <= retire_head_slot + 3'd1;
+    retire_bcast.second_valid <= retire_epochs[3];
+    retire_bcast.second_slot <= retire_head_slot + 3'd2;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // ring macros: write queues, prefetch of the new position 2, read return
+  // ---------------------------------------------------------------------------------------------
+
+  logic ring_read_need;
+  logic [7:0] ring_read_address;
+  logic ring_forward [2];
+  logic [RECORD_W-1:0] ring_forward_record [2];
+  logic ring_read_start [2];
+  logic ring_write_start [2];
+  logic [1:0] ring_queue_valid_next [2];
+  logic [7:0] ring_queue_address_next [2][2];
+  logic [RECORD_W-1:0] ring_queue_record_next [2][2];
+  logic [1:0] ring_push_count [2];
+  logic [7:0] lane_ring_address [2];
+  logic [RECORD_W-1:0] lane_ring_record [2];
+
+  always_comb begin
+    // retiring with five or more epochs: the new position 2 is read from the ring
+    ring_read_need = retire_valid_q && retire_epochs[5];
+    ring_read_address = {retire_stream_q[5:1], retire_head_slot + 3'd3};
+    for (int i = 0; i < 2; i++) begin
+      lane_ring_address[i] = {queue_entry_q[i].stream[5:1], lane_view[i].base.tail_slot};
+      lane_ring_record[i] = {1'b1, lane_result[i].record_fences, lane_result[i].record_writes};
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      ring_forward[p] = 1'b0;
+      ring_forward_record[p] = ring_queue_record_q[p][0];
+      for (int k = 0; k < 2; k++) begin
+        if (ring_queue_valid_q[p][k] && (ring_queue_address_q[p][k] == ring_read_address)) begin
+          ring_forward[p] = 1'b1;
+          ring_forward_record[p] = ring_queue_record_q[p][k];
+        end
+      end
+      ring_forward[p] = ring_forward[p] && ring_read_need && (retire_stream_q[0] == p[0]);
+      // reads have priority over queued writes
+      ring_read_start[p] = ring_read_need && (retire_stream_q[0] == p[0]) && !ring_forward[p];
+      ring_write_start[p] = !ring_read_start[p] && ring_queue_valid_q[p][0];
+
+      // after the write leaves, lane 0's push then lane 1's
+      if (ring_write_start[p]) begin
+        ring_queue_valid_next[p] = {1'b0, ring_queue_valid_q[p][1]};
+        ring_queue_address_next[p][0] = ring_queue_address_q[p][1];
+        ring_queue_record_next[p][0] = ring_queue_record_q[p][1];
+      end else begin
+        ring_queue_valid_next[p] = ring_queue_valid_q[p];
+        ring_queue_address_next[p][0] = ring_queue_address_q[p][0];
+        ring_queue_record_next[p][0] = ring_queue_record_q[p][0];
+      end
+      ring_queue_address_next[p][1] = ring_queue_address_q[p][1];
+      ring_queue_record_next[p][1] = ring_queue_record_q[p][1];
+      ring_push_count[p] = '0;
+      for (int i = 0; i < 2; i++) begin
+        if (lane_push_ring[i] && (queue_entry_q[i].stream[0] == p[0])) begin
+          ring_push_count[p] = ring_push_count[p] + 2'd1;
+          if (!ring_queue_valid_next[p][0]) begin
+            ring_queue_valid_next[p][0] = 1'b1;
+            ring_queue_address_next[p][0] = lane_ring_address[i];
+            ring_queue_record_next[p][0] = lane_ring_record[i];
+          end else begin
+            ring_queue_valid_next[p][1] = 1'b1;
+            ring_queue_address_next[p][1] = lane_ring_address[i];
+            ring_queue_record_next[p][1] = lane_ring_record[i];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst_q) begin
+        ring_queue_valid_q[p] <= '0;
+        ring_enable_q[p] <= 1'b0;
+        ring_write_q[p] <= 1'b0;
+      end else begin
+        ring_queue_valid_q[p] <= ring_queue_valid_next[p];
+        ring_enable_q[p] <= ring_read_start[p] || ring_write_start[p];
+        ring_write_q[p] <= ring_write_start[p];
+      end
+      for (int k = 0; k < 2; k++) begin
+        ring_queue_address_q[p][k] <= ring_queue_address_next[p][k];
+        ring_queue_record_q[p][k] <= ring_queue_record_next[p][k];
+      end
+      ring_address_q[p] <= ring_read_start[p] ? ring_read_address : ring_queue_address_q[p][0];
+      ring_record_q[p] <= ring_queue_record_q[p][0];
+    end
+    // two-stage return: stage 0 covers the command cycle, stage 1 the data cycle
+    if (rst_q) begin
+      return_valid_q[0] <= 1'b0;
+      return_valid_q[1] <= 1'b0;
+    end else begin
+      return_valid_q[0] <= ring_read_need;
+      return_valid_q[1] <= return_valid_q[0];
+    end
+    return_stream_q[0] <= retire_stream_q;
+    return_forward_q[0] <= ring_forward[0] || ring_forward[1];
+    return_record_q[0] <= retire_stream_q[0] ? ring_forward_record[1] : ring_forward_record[0];
+    return_stream_q[1] <= return_stream_q[0];
+    return_forward_q[1] <= return_forward_q[0];
+    return_record_q[1] <= return_record_q[0];
+  end
+
+  woc_sram_256x32 u_ring_even (
+    .clk(clk),
+    .ce(ring_enable_q[0]),
+    .we(ring_write_q[0]),
+    .addr(ring_address_q[0]),
+    .wdata({{(32 - RECORD_W){1'b0}}, ring_record_q[0]}),
+    .rdata(ring_read_data[0])
+  );
+
+  woc_sram_256x32 u_ring_odd (
+    .clk(clk),
+    .ce(ring_enable_q[1]),
+    .we(ring_write_q[1]),
+    .addr(ring_address_q[1]),
+    .wdata({{(32 - RECORD_W){1'b0}}, ring_record_q[1]}),
+    .rdata(ring_read_data[1])
+  );
+
+  // record returned to the next record of its stream
+  logic [RECORD_W-1:0] return_record [2];
+  logic [STREAMS-1:0] ring_load;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      return_record[p] = return_forward_q[1] ? return_record_q[1] : ring_read_data[p][RECORD_W-1:0];
+    end
+    ring_load = return_valid_q[1] ? decode_stream(return_stream_q[1]) : '0;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // per-stream next state
+  // ---------------------------------------------------------------------------------------------
+
+  stream_view_t lane_after [STREAMS];
+  logic [1:0] go_head_dec [STREAMS];
+  logic [1:0] go_second_dec [STREAMS];
+  logic [2:0] head_delta [STREAMS];
+  logic [2:0] second_delta [STREAMS];
+  logic [WCOUNT_W-1:0] head_sum [STREAMS];
+  logic [WCOUNT_W-1:0] second_sum [STREAMS];
+  logic [STREAMS-1:0] head_sum_zero;
+  logic [STREAMS-1:0] second_sum_zero;
+  logic [STREAMS-1:0] head_new_inc;
+  logic [STREAMS-1:0] second_new_inc;
+  logic [STREAMS-1:0] clear_head;
+  logic [STREAMS-1:0] clear_rest;
+  logic [RECORD_W-1:0] stream_return_record [STREAMS];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      // lane fields: lane 1 already carries lane 0's effect when both hit one stream
+      if (lane_target[1][s]) begin
+        lane_after[s] = lane_final[1];
+      end else if (lane_target[0][s]) begin
+        lane_after[s] = lane_final[0];
+      end else begin
+        lane_after[s] = view_eff[s];
+      end
+
+      stream_next[s].head_slot = view_eff[s].head_slot;
+      stream_next[s].tail_slot = lane_after[s].tail_slot;
+      stream_next[s].epochs = lane_after[s].epochs;
+      stream_next[s].tail_writes = lane_after[s].tail_writes;
+      stream_next[s].tail_fences = lane_after[s].tail_fences;
+
+      // GO counters: pending increments and accepted GOs; a retirement moves the second down.
+      // Long path: pending decode, delta and the 10-bit add (about 20 gate levels).
+      go_head_dec[s] = {1'b0, go_head_accept[0][s]} + {1'b0, go_head_accept[1][s]};
+      go_second_dec[s] = {1'b0, go_second_accept[0][s]} + {1'b0, go_second_accept[1][s]};
+      head_delta[s] = {1'b0, pending_head_count[s]} - {1'b0, go_head_dec[s]};
+      second_delta[s] = {1'b0, pending_second_count[s]} - {1'b0, go_second_dec[s]};
+      head_sum[s] = stream_q[s].go_head + {{(WCOUNT_W - 3){head_delta[s][2]}}, head_delta[s]};
+      second_sum[s] = stream_q[s].go_second + {{(WCOUNT_W - 3){second_delta[s][2]}}, second_delta[s]};
+      // zero after the sum, found from the counter and the delta without waiting for the adder
+      head_sum_zero[s] = ((stream_q[s].go_head == 10'd0) && (head_delta[s] == 3'd0)) || ((stream_q[s].go_head == 10'd1) && (head_delta[s] == 3'b111)) || ((stream_q[s].go_head == 10'd2) && (head_delta[s] == 3'b110));
+      second_sum_zero[s] = ((stream_q[s].go_second == 10'd0) && (second_delta[s] == 3'd0)) || ((stream_q[s].go_second == 10'd1) && (second_delta[s] == 3'b111)) || ((stream_q[s].go_second == 10'd2) && (second_delta[s] == 3'b110));
+      if (retire_select_q[s]) begin
+        stream_next[s].go_head = second_sum[s];
+        stream_next[s].go_second = new_second_writes[s];
+      end else begin
+        stream_next[s].go_head = head_sum[s];
+        stream_next[s].go_second = second_sum[s];
+      end
+
+      // signatures are cleared once their positions hold no unobserved write
+      head_new_inc[s] = (lane_target[0][s] && lane_join_head[0]) || (lane_target[1][s] && lane_join_head[1]);
+      second_new_inc[s] = (lane_target[0][s] && lane_join_second[0]) || (lane_target[1][s] && lane_join_second[1]);
+      clear_head[s] = (retire_select_q[s] ? second_sum_zero[s] : head_sum_zero[s]) && !head_new_inc[s];
+      clear_rest[s] = (retire_select_q[s] ? (new_second_writes[s] == '0) : second_sum_zero[s]) && !second_new_inc[s] && !lane_after[s].epochs[3];
+      stream_next[s].sig_head = clear_head[s] ? '0 : lane_after[s].sig_head;
+      stream_next[s].sig_rest = clear_rest[s] ? '0 : lane_after[s].sig_rest;
+
+      // head and second records
+      if ((lane_target[0][s] && lane_head_fence[0]) || (lane_target[1][s] && lane_head_fence[1])) begin
+        stream_next[s].head_fences = 8'd1;
+      end else begin
+        stream_next[s].head_fences = head_fences_eff[s];
+      end
+      stream_next[s].head_publish = head_publish_eff[s] || (lane_target[0][s] && lane_head_publish[0]) || (lane_target[1][s] && lane_head_publish[1]);
+      stream_next[s].head_granted = !retire_select_q[s] && (stream_q[s].head_granted || grant_accept[0][s] || grant_accept[1][s]);
+      stream_next[s].head_released = !retire_select_q[s] && (stream_q[s].head_released || release_pick[s]);
+      if ((lane_target[0][s] && lane_second_fence[0]) || (lane_target[1][s] && lane_second_fence[1])) begin
+        stream_next[s].second_fences = 8'd1;
+      end else begin
+        stream_next[s].second_fences = second_fences_eff[s];
+      end
+      stream_next[s].second_publish = second_publish_eff[s] || (lane_target[0][s] && lane_second_publish[0]) || (lane_target[1][s] && lane_second_publish[1]);
+
+      // next record: ring return, or a publish closing the tail at position 2
+      stream_return_record[s] = return_record[s % 2];
+      if (ring_load[s]) begin
+        stream_next[s].next_valid = 1'b1;
+        {stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = stream_return_record[s];
+      end else if (lane_target[1][s] && lane_load_next[1]) begin
+        stream_next[s].next_valid = 1'b1;
+        {stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = lane_ring_record[1];
+      end else if (lane_target[0][s] && lane_load_next[0]) begin
+        stream_next[s].next_valid = 1'b1;
+        {stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = lane_ring_record[0];
+      end else begin
+        stream_next[s].next_valid = next_valid_eff[s];
+        stream_next[s].next_publish = stream_q[s].next_publish;
+        stream_next[s].next_fences = stream_q[s].next_fences;
+        stream_next[s].next_writes = stream_q[s].next_writes;
+      end
+    end
+  end
+
+  // clock gates by groups of eight streams; the enable is a superset of the cycles with an update
+  logic [STREAMS-1:0] stream_active;
+  logic [GROUPS-1:0] group_enable;
+  logic [GROUPS-1:0] group_clk;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_active[s] = lane_target[0][s] || lane_target[1][s] || host_onehot[0][s] || host_onehot[1][s] || pending_onehot[0][s] || pending_onehot[1][s] || retire_select_q[s] || release_request[s] || ring_load[s];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_enable[g] = rst_q || (stream_active[g*GROUP_SIZE +: GROUP_SIZE] != '0);
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    woc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(group_enable[g]),
+      .test_enable(scan_en),
+      .gated_clk(group_clk[g])
+    );
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    stream_state_t state_q;
+
+    always_ff @(posedge group_clk[s / GROUP_SIZE]) begin
+      if (rst_q) begin
+        state_q <= '0;
+      end else begin
+        state_q <= stream_next[s];
+      end
+    end
+
+    assign stream_q[s] = state_q;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // invariants
+  // ---------------------------------------------------------------------------------------------
+
+  // Checks start after the first reset, so a random power-up state does not trip them.
+  // synthesis translate_off
+  logic checks_on;
+  logic hold_seen_q;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_on <= 1'b1;
+    end
+    hold_seen_q <= order_hold && !rst_q;
+  end
+
+  // shadow of the ring: every prefetch must return the record that was closed into that slot
+  logic [RECORD_W-1:0] shadow_record [2][256];
+  logic shadow_valid [2][256];
+  logic [RECORD_W-1:0] shadow_expect_q [2];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int a = 0; a < 256; a++) begin
+          shadow_valid[p][a] <= 1'b0;
+        end
+      end
+    end else begin
+      if (ring_read_need) begin
+        assert (!checks_on || shadow_valid[retire_stream_q[0]][ring_read_address])
+          else $error("woc_order: prefetch of a ring slot that holds no record");
+        shadow_valid[retire_stream_q[0]][ring_read_address] <= 1'b0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (lane_push_ring[i]) begin
+          assert (!checks_on || !shadow_valid[queue_entry_q[i].stream[0]][lane_ring_address[i]])
+            else $error("woc_order: ring slot written twice");
+          shadow_valid[queue_entry_q[i].stream[0]][lane_ring_address[i]] <= 1'b1;
+          shadow_record[queue_entry_q[i].stream[0]][lane_ring_address[i]] <= lane_ring_record[i];
+        end
+      end
+    end
+    shadow_expect_q[0] <= shadow_record[retire_stream_q[0]][ring_read_address];
+    shadow_expect_q[1] <= shadow_expect_q[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst_q) begin
+      // the ingress sends nothing in the cycle after it saw order_hold
+      assert (!(hold_seen_q && (order_req[0].valid || order_req[1].valid)))
+        else $error("woc_order: request arrived after order_hold");
+      assert (!(((pop_count == 2'd0) && merged_valid[QUEUE_DEPTH]) || ((pop_count != 2'd2) && merged_valid[QUEUE_DEPTH+1])))
+        else $error("woc_order: arrival queue overflow");
+      if (retire_valid_q) begin
+        assert (retire_select_q == decode_stream(retire_stream_q))
+          else $error("woc_order: retire select and stream disagree");
+        assert (stream_q[retire_stream_q].epochs[2] && (stream_q[retire_stream_q].go_head == '0) && (pending_head_count[retire_stream_q] == 2'd0))
+          else $error("woc_order: retired an epoch that is open or has writes");
+        assert (!stream_q[retire_stream_q].head_publish || stream_q[retire_stream_q].head_released)
+          else $error("woc_order: retired a publish that was never released");
+        assert (!stream_q[retire_stream_q].epochs[4] || stream_q[retire_stream_q].next_valid)
+          else $error("woc_order: retired without the next record");
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        assert (!release_request[s] || (pending_head_count[s] == 2'd0))
+          else $error("woc_order: release with a head increment pending");
+        assert ((pending_second_count[s] == 2'd0) || stream_q[s].epochs[2])
+          else $error("woc_order: increment to a second epoch that does not exist");
+        assert (({1'b0, stream_q[s].go_head} + {{(WCOUNT_W - 2){head_delta[s][2]}}, head_delta[s]}) <= 11'h3FF)
+          else $error("woc_order: head GO counter wrapped");
+        assert (({1'b0, stream_q[s].go_second} + {{(WCOUNT_W - 2){second_delta[s][2]}}, second_delta[s]}) <= 11'h3FF)
+          else $error("woc_order: second GO counter wrapped");
+        if (ring_load[s]) begin
+          assert (!stream_q[s].next_valid && stream_q[s].epochs[4])
+            else $error("woc_order: ring return into a valid next record");
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (stamp[i] && (lane_result[i].join_tail || lane_result[i].load_next || lane_result[i].push_ring)) begin
+          assert (lane_view[i].base.tail_writes != '1)
+            else $error("woc_order: tail write count wrapped");
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        assert ({2'b0, ring_queue_valid_q[p][0]} + {2'b0, ring_queue_valid_q[p][1]} - {2'b0, ring_write_start[p]} + {1'b0, ring_push_count[p]} <= 3'd2)
+          else $error("woc_order: ring write queue overflow");
+      end
+      if (return_valid_q[1]) begin
+        assert (return_record[return_stream_q[1][0]] == shadow_expect_q[1])
+          else $error("woc_order: prefetch returned the wrong record");
+      end
+      assert (!(fence_push && fence_valid_q[FENCE_DEPTH-1] && !fence_pop))
+        else $error("woc_order: fence completion queue overflow");
+    end
+  end
+  // synthesis translate_on
+
+endmodule
