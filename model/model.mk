@@ -1,0 +1,174 @@
+# Murphi models of the ordering protocol, checked with rumur
+
+MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD ?= $(or $(BUILD),build)/model
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
+
+messages.deadlock := stuck
+pipeline.deadlock := off
+
+# Every run names its model, the constants it changes, the cover statements
+# it keeps (all, none or a list split by |), and what it must end with:
+# pass, or the text of the error that the earlier version of a rule gives.
+# A run that must fail uses one thread, so that the search is breadth first
+# in strict order and always reports the same, shortest trace.
+
+MODEL_RUNS :=
+
+MODEL_RUNS += messages_one_block
+messages_one_block.model := messages
+messages_one_block.set :=
+messages_one_block.covers := all
+messages_one_block.expect := pass
+
+MODEL_RUNS += messages_fence_independence
+messages_fence_independence.model := messages
+messages_fence_independence.set := HOLD_STREAM0_GO=true WRITES_0=2 PUBLISHES_0=0 FENCES_0=2 WRITES_1=1 PUBLISHES_1=1 FENCES_1=1
+messages_fence_independence.covers := write parked|write charged early
+messages_fence_independence.expect := pass
+
+MODEL_RUNS += messages_two_blocks
+messages_two_blocks.model := messages
+messages_two_blocks.set := TWO_BLOCKS=true WRITES_0=0 FENCES_0=0 PUBLISHES_0=2 PUBLISHES_1=2
+messages_two_blocks.covers := ownership request meets an owned line
+messages_two_blocks.expect := pass
+
+MODEL_RUNS += messages_early_own_one_line
+messages_early_own_one_line.model := messages
+messages_early_own_one_line.set := $(messages_two_blocks.set) OWN_AT_ACTIVE=true
+messages_early_own_one_line.covers := none
+messages_early_own_one_line.expect := deadlock
+
+MODEL_RUNS += messages_early_own_two_blocks
+messages_early_own_two_blocks.model := messages
+messages_early_own_two_blocks.set := $(messages_two_blocks.set) OWN_AT_ACTIVE=true DISTINCT_PUBLISH_LINES=true
+messages_early_own_two_blocks.covers := none
+messages_early_own_two_blocks.expect := deadlock
+
+MODEL_RUNS += messages_order_across_fence
+messages_order_across_fence.model := messages
+messages_order_across_fence.set := ORDER_ACROSS_FENCE=true WRITES_0=2 PUBLISHES_0=1
+messages_order_across_fence.covers := none
+messages_order_across_fence.expect := same-sector writes of two fabric epochs observed out of order
+
+MODEL_RUNS += pipeline_any_order
+pipeline_any_order.model := pipeline
+pipeline_any_order.set := PROGRAM=0 PUBLISHES_0=1
+pipeline_any_order.covers := write charged early|write waits for the head|write stamped parked|fence joins a parked tail|tail with fences closes on activation
+pipeline_any_order.expect := pass
+
+MODEL_RUNS += pipeline_wake_window
+pipeline_wake_window.model := pipeline
+pipeline_wake_window.set := PROGRAM=1
+pipeline_wake_window.covers := write stamped parked
+pipeline_wake_window.expect := pass
+
+MODEL_RUNS += pipeline_wake_no_rule
+pipeline_wake_no_rule.model := pipeline
+pipeline_wake_no_rule.set := PROGRAM=1 SAME_CYCLE_WAKE=false
+pipeline_wake_no_rule.covers := none
+pipeline_wake_no_rule.expect := invariant "no entry waits on an epoch that has already moved" failed
+
+MODEL_RUNS += pipeline_retire_gap
+pipeline_retire_gap.model := pipeline
+pipeline_retire_gap.set := PROGRAM=3
+pipeline_retire_gap.covers := none
+pipeline_retire_gap.expect := pass
+
+MODEL_RUNS += pipeline_retire_no_gap
+pipeline_retire_no_gap.model := pipeline
+pipeline_retire_no_gap.set := PROGRAM=3 RETIRE_GAP=false
+pipeline_retire_no_gap.covers := none
+pipeline_retire_no_gap.expect := retired an open head
+
+MODEL_RUNS += pipeline_ring
+pipeline_ring.model := pipeline
+pipeline_ring.set := PROGRAM=2 ENTRIES=4
+pipeline_ring.covers := prefetch read issued|prefetch forwarded from the write queue|ring write queue full
+pipeline_ring.expect := pass
+
+MODEL_RUNS += pipeline_ring_no_valid
+pipeline_ring_no_valid.model := pipeline
+pipeline_ring_no_valid.set := PROGRAM=2 ENTRIES=4 PREFETCH_VALID=false
+pipeline_ring_no_valid.covers := none
+pipeline_ring_no_valid.expect := prefetch landed after its epoch moved
+
+MODEL_RUNS += pipeline_ring_queue_hold
+pipeline_ring_queue_hold.model := pipeline
+pipeline_ring_queue_hold.set := PROGRAM=2 ENTRIES=4 WQ_DEPTH=1
+pipeline_ring_queue_hold.covers := publish held by a full ring write queue|order_hold set
+pipeline_ring_queue_hold.expect := pass
+
+MODEL_RUNS += pipeline_ring_queue_no_hold
+pipeline_ring_queue_no_hold.model := pipeline
+pipeline_ring_queue_no_hold.set := PROGRAM=2 ENTRIES=4 WQ_DEPTH=1 RING_QUEUE_HOLD=false
+pipeline_ring_queue_no_hold.covers := none
+pipeline_ring_queue_no_hold.expect := ring record lost
+
+MODEL_RUNS += pipeline_arrival_queue
+pipeline_arrival_queue.model := pipeline
+pipeline_arrival_queue.set := PROGRAM=4 MAX_REQUESTS=6
+pipeline_arrival_queue.covers := order_hold set|fence joins a parked tail|tail with fences closes on activation|prefetch read issued
+pipeline_arrival_queue.expect := pass
+
+MODEL_RUNS += pipeline_arrival_depth4
+pipeline_arrival_depth4.model := pipeline
+pipeline_arrival_depth4.set := PROGRAM=4 MAX_REQUESTS=6 QUEUE_DEPTH=4 HOLD_AT=2
+pipeline_arrival_depth4.covers := none
+pipeline_arrival_depth4.expect := arrival queue overflow
+
+# One rule per run. Each run waits for the one before it, so that make -j
+# never starts two verifiers at once.
+define model_run
+$(MODEL_BUILD)/$(1).log: $(MODEL_DIR)/$($(1).model).m $(MODEL_DIR)/model.mk | $(2)
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; \
+	source=$(MODEL_BUILD)/$(1).m; \
+	echo "-- generated by model/model.mk from $$<, run $(1): $($(1).set)" > $$$$source; \
+	cat $$< >> $$$$source; \
+	for setting in $($(1).set); do \
+	  name=$$$${setting%%=*}; value=$$$${setting#*=}; \
+	  sed -i "s/^\( *$$$$name *:\).*;/\1 $$$$value;/" $$$$source; \
+	  grep -q "^ *$$$$name : $$$$value;" $$$$source || { echo "model $(1): no constant $$$$name"; exit 1; }; \
+	done; \
+	covers='$($(1).covers)'; \
+	if [ "$$$$covers" = none ]; then \
+	  sed -i '/^ *cover "/d' $$$$source; \
+	elif [ "$$$$covers" != all ]; then \
+	  keep=$$$$(printf '%s' "$$$$covers" | sed 's/|/\\|/g'); \
+	  sed -i "/^ *cover \"\($$$$keep\)\"/b; /^ *cover \"/d" $$$$source; \
+	fi
+	$(RUMUR) --quiet --threads $(if $(filter pass,$($(1).expect)),$(MODEL_THREADS),1) --deadlock-detection $($($(1).model).deadlock) \
+	  --pack-state off --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@status=0; \
+	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).out 2>&1 || status=$$$$?; \
+	explored=$$$$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MODEL_BUILD)/$(1).out | tail -n 1); \
+	expect='$($(1).expect)'; \
+	if [ $$$$status -eq 124 ]; then \
+	  echo "model $(1): FAIL, over $(MODEL_TIME_LIMIT) s"; exit 1; \
+	elif [ "$$$$expect" = pass ]; then \
+	  if [ $$$$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$(1).out; then \
+	    echo "model $(1): FAIL, see $(MODEL_BUILD)/$(1).out"; exit 1; \
+	  fi; \
+	  echo "model $(1): pass, $$$$explored"; \
+	else \
+	  if [ $$$$status -ne 1 ] || ! grep -qF "$$$$expect" $(MODEL_BUILD)/$(1).out; then \
+	    echo "model $(1): FAIL, expected the counterexample for: $$$$expect"; exit 1; \
+	  fi; \
+	  echo "model $(1): counterexample as expected, $$$$explored"; \
+	fi; \
+	echo "$(1) $$$$explored" > $$@
+endef
+
+model_previous :=
+$(foreach run,$(MODEL_RUNS),$(eval $(call model_run,$(run),$(if $(model_previous),$(MODEL_BUILD)/$(model_previous).log)))$(eval model_previous := $(run)))
+
+.PHONY: model
+model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).log)
+	@cat $^ > $(MODEL_BUILD)/summary.txt
+	@echo "model: $(words $(MODEL_RUNS)) runs done, summary in $(MODEL_BUILD)/summary.txt"

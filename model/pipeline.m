@@ -1,0 +1,1127 @@
+-- Termite-WOC ordering engine and scheduler, cycle by cycle
+
+const
+  -- fixes, each false in the earlier version of the design
+  SAME_CYCLE_WAKE : true;
+  PREFETCH_VALID : true;
+  RING_QUEUE_HOLD : true;
+  RETIRE_GAP : true;
+
+  -- arrival queue and the level at which order_hold is set
+  QUEUE_DEPTH : 6;
+  HOLD_AT : 1;
+
+  -- sizes
+  SAME_MACRO : true;
+  EPOCHS : 5;
+  ENTRIES : 3;
+  BUCKETS : 1;
+  WQ_DEPTH : 2;
+  MAX_REQUESTS : 4;
+
+  -- fabric traffic: a fixed program (see program_kind) or, with PROGRAM 0,
+  -- every order of the budgets below
+  PROGRAM : 1;
+  WRITES_0 : 1;
+  PUBLISHES_0 : 0;
+  FENCES_0 : 2;
+  WRITES_1 : 1;
+  PUBLISHES_1 : 0;
+  FENCES_1 : 0;
+
+type
+  Stream : 0..1;
+  Macro : 0..1;
+  Lane : 0..1;
+  Slot : 0..EPOCHS - 1;
+  Depth : 1..EPOCHS;
+  Entry : 0..ENTRIES - 1;
+  EntryChoice : 0..ENTRIES;
+  Bucket : 0..BUCKETS - 1;
+  Index : 0..MAX_REQUESTS - 1;
+  Count : 0..MAX_REQUESTS;
+  EpochNumber : 0..MAX_REQUESTS + EPOCHS;
+  QueueIndex : 0..QUEUE_DEPTH - 1;
+  QueueCount : 0..QUEUE_DEPTH;
+  WqIndex : 0..WQ_DEPTH - 1;
+  WqCount : 0..WQ_DEPTH;
+
+  Kind : enum { WRITE, PUBLISH, FENCE };
+  EntryState : enum { READY, PARKED, HOLDHEAD, PUBWAIT, PUBOWN, PUBGRANT, PUBREADY };
+
+  -- where each request of the fabric's program is; kept for the checks only
+  Progress : enum { OFFERED, IN_PIPE, STAMPED, OWN_REQUESTED, GRANTED, SENT, OBSERVED, COMPLETE };
+
+  Request : record
+    stream : Stream;
+    index : Index;
+    entry : Entry;
+  end;
+
+  Event : record
+    stream : Stream;
+    index : Index;
+    entry : Entry;
+    slot : Slot;
+    state : EntryState;
+  end;
+
+  TableEntry : record
+    stream : Stream;
+    index : Index;
+    slot : Slot;
+    state : EntryState;
+  end;
+
+  RetireBroadcast : record
+    stream : Stream;
+    head : Slot;
+    second_valid : boolean;
+  end;
+
+  ReleaseBroadcast : record
+    stream : Stream;
+    slot : Slot;
+  end;
+
+  HostMessage : record
+    stream : Stream;
+    index : Index;
+  end;
+
+  EpochRecord : record
+    wcount : Count;
+    fcount : Count;
+    has_pub : boolean;
+  end;
+
+  QueuedRecord : record
+    stream : Stream;
+    slot : Slot;
+    epoch : EpochNumber;
+    data : EpochRecord;
+  end;
+
+  ReadRequest : record
+    stream : Stream;
+    slot : Slot;
+  end;
+
+  ReadData : record
+    stream : Stream;
+    epoch : EpochNumber;
+    data : EpochRecord;
+  end;
+
+  StreamState : record
+    -- fabric program
+    offered : Count;
+    writes_left : Count;
+    publishes_left : Count;
+    fences_left : Count;
+    kind : array [Index] of Kind;
+    bucket : array [Index] of Bucket;
+    progress : array [Index] of Progress;
+    epoch : array [Index] of EpochNumber;
+
+    -- ordering engine; the head slot is head_epoch modulo EPOCHS
+    head_epoch : EpochNumber;
+    depth : Depth;
+    go0 : Count;
+    go1 : Count;
+    head_fences : Count;
+    head_pub : boolean;
+    granted : boolean;
+    released : boolean;
+    second_fences : Count;
+    second_pub : boolean;
+    next : EpochRecord;
+    next_valid : boolean;
+    tail : EpochRecord;
+    sig_head : array [Bucket] of boolean;
+    sig_rest : array [Bucket] of boolean;
+    eligible : boolean;
+  end;
+
+var
+  streams : array [Stream] of StreamState;
+
+  -- ingress
+  pending : array [Lane] of Request;
+  ingress_out : array [Lane] of Request;
+  free : array [Entry] of boolean;
+  releasing : array [Entry] of boolean;
+
+  -- ordering engine
+  arrival : array [Lane] of Request;
+  queue : array [QueueIndex] of Request;
+  queue_count : QueueCount;
+  order_hold : boolean;
+  retire_last : Stream;
+  release_last : Stream;
+  ring : array [Stream] of array [Slot] of EpochRecord;
+  write_queue : array [Macro] of array [WqIndex] of QueuedRecord;
+  wq_count : array [Macro] of WqCount;
+  read_request : array [Macro] of ReadRequest;
+  read_data : array [Macro] of ReadData;
+
+  -- scheduler
+  events : array [Lane] of Event;
+  retire_bcast : RetireBroadcast;
+  release_bcast : ReleaseBroadcast;
+  table : array [Entry] of TableEntry;
+
+  -- host port registers
+  host_in : array [Lane] of HostMessage;
+
+-- functions
+
+function slot_of(number : EpochNumber) : Slot;
+begin
+  return number % EPOCHS;
+end;
+
+function head_slot(s : Stream) : Slot;
+begin
+  return slot_of(streams[s].head_epoch);
+end;
+
+function macro_of(s : Stream) : Macro;
+begin
+  return SAME_MACRO ? 0 : s;
+end;
+
+function is_write(k : Kind) : boolean;
+begin
+  return k = WRITE | k = PUBLISH;
+end;
+
+function unobserved(p : Progress) : boolean;
+begin
+  return p = STAMPED | p = OWN_REQUESTED | p = GRANTED | p = SENT;
+end;
+
+function ghost_writes(s : Stream; number : EpochNumber) : Count;
+var total : Count;
+begin
+  total := 0;
+  for i : Index do
+    if i < streams[s].offered then
+      if is_write(streams[s].kind[i]) & unobserved(streams[s].progress[i]) then
+        if streams[s].epoch[i] = number then
+          total := total + 1;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return total;
+end;
+
+function ghost_fences(s : Stream; number : EpochNumber) : Count;
+var total : Count;
+begin
+  total := 0;
+  for i : Index do
+    if i < streams[s].offered then
+      if streams[s].kind[i] = FENCE & streams[s].progress[i] = STAMPED then
+        if streams[s].epoch[i] = number then
+          total := total + 1;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return total;
+end;
+
+function ghost_pub(s : Stream; number : EpochNumber) : boolean;
+begin
+  for i : Index do
+    if i < streams[s].offered then
+      if streams[s].kind[i] = PUBLISH & streams[s].progress[i] != OFFERED & streams[s].progress[i] != IN_PIPE then
+        if streams[s].epoch[i] = number then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function record_matches(s : Stream; number : EpochNumber; r : EpochRecord) : boolean;
+begin
+  return r.wcount = ghost_writes(s, number)
+       & r.fcount = ghost_fences(s, number)
+       & r.has_pub = ghost_pub(s, number);
+end;
+
+function in_host(s : Stream; i : Index) : boolean;
+begin
+  for k : Lane do
+    if !isundefined(host_in[k].stream) then
+      if host_in[k].stream = s & host_in[k].index = i then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function event_for(e : Entry) : 0..2;
+begin
+  for k : Lane do
+    if !isundefined(events[k].entry) then
+      if events[k].entry = e then
+        return k;
+      endif;
+    endif;
+  endfor;
+  return 2;
+end;
+
+function pickable(e : Entry) : boolean;
+var k : 0..2;
+var st : EntryState;
+begin
+  k := event_for(e);
+  if k < 2 then
+    st := events[k].state;
+  elsif !isundefined(table[e].state) then
+    st := table[e].state;
+  else
+    return false;
+  endif;
+  return st = READY | st = PUBOWN | st = PUBREADY;
+end;
+
+-- retirement broadcast applied to one entry
+function woken(st : EntryState; s : Stream; slot : Slot) : EntryState;
+begin
+  if isundefined(retire_bcast.stream) then
+    return st;
+  endif;
+  if retire_bcast.stream != s then
+    return st;
+  endif;
+  if st = PARKED & (slot = retire_bcast.head | (retire_bcast.second_valid & slot = slot_of(retire_bcast.head + 1))) then
+    return READY;
+  endif;
+  if st = HOLDHEAD & slot = retire_bcast.head then
+    return READY;
+  endif;
+  if st = PUBWAIT & slot = retire_bcast.head then
+    return PUBOWN;
+  endif;
+  return st;
+end;
+
+-- release broadcast applied to one entry
+function released_state(st : EntryState; s : Stream; slot : Slot) : EntryState;
+begin
+  if isundefined(release_bcast.stream) then
+    return st;
+  endif;
+  if release_bcast.stream = s & release_bcast.slot = slot then
+    assert st != PUBOWN "release reached a publish that has not asked for ownership";
+    if st = PUBGRANT then
+      return PUBREADY;
+    endif;
+  endif;
+  return st;
+end;
+
+-- The fixed programs, one per check. Fences carry no bucket.
+--   1  stream 0: F F W      stream 1: W
+--   2  stream 0: F F P P    stream 1: F F P P
+--   3  stream 0: F W F      stream 1: W
+--   4  stream 0: W F F P P P  stream 1: F F F F
+function program_length(s : Stream) : Count;
+begin
+  switch PROGRAM
+    case 1: return s = 0 ? 3 : 1;
+    case 2: return 4;
+    case 3: return s = 0 ? 3 : 1;
+    case 4: return s = 0 ? 6 : 4;
+  endswitch;
+  return 0;
+end;
+
+function program_kind(s : Stream; i : Index) : Kind;
+begin
+  switch PROGRAM
+    case 1: return (s = 0 & i < 2) ? FENCE : WRITE;
+    case 2: return i < 2 ? FENCE : PUBLISH;
+    case 3: return (s = 0 & i != 1) ? FENCE : WRITE;
+    case 4:
+      if s = 1 then
+        return FENCE;
+      endif;
+      return i = 0 ? WRITE : (i < 3 ? FENCE : PUBLISH);
+  endswitch;
+  return WRITE;
+end;
+
+function finished() : boolean;
+begin
+  for s : Stream do
+    alias t : streams[s] do
+      if PROGRAM = 0 & t.writes_left + t.publishes_left + t.fences_left > 0 then
+        return false;
+      endif;
+      if PROGRAM != 0 & t.offered < program_length(s) then
+        return false;
+      endif;
+      for i : Index do
+        if i < t.offered then
+          if t.progress[i] != OBSERVED & t.progress[i] != COMPLETE then
+            return false;
+          endif;
+        endif;
+      endfor;
+    endalias;
+  endfor;
+  return true;
+end;
+
+procedure clear_stream(s : Stream);
+begin
+  alias t : streams[s] do
+    t.offered := 0;
+    t.writes_left := s = 0 ? WRITES_0 : WRITES_1;
+    t.publishes_left := s = 0 ? PUBLISHES_0 : PUBLISHES_1;
+    t.fences_left := s = 0 ? FENCES_0 : FENCES_1;
+    undefine t.kind;
+    undefine t.bucket;
+    undefine t.progress;
+    undefine t.epoch;
+    t.head_epoch := 0;
+    t.depth := 1;
+    t.go0 := 0;
+    t.go1 := 0;
+    t.head_fences := 0;
+    t.head_pub := false;
+    t.granted := false;
+    t.released := false;
+    undefine t.second_fences;
+    undefine t.second_pub;
+    undefine t.next;
+    t.next_valid := false;
+    undefine t.tail;
+    for b : Bucket do
+      t.sig_head[b] := false;
+      t.sig_rest[b] := false;
+    endfor;
+    t.eligible := false;
+  endalias;
+end;
+
+startstate "reset"
+begin
+  for s : Stream do
+    clear_stream(s);
+  endfor;
+  undefine pending;
+  undefine ingress_out;
+  for e : Entry do
+    free[e] := true;
+    releasing[e] := false;
+  endfor;
+  undefine arrival;
+  undefine queue;
+  queue_count := 0;
+  order_hold := false;
+  retire_last := 1;
+  release_last := 1;
+  undefine ring;
+  undefine write_queue;
+  for m : Macro do
+    wq_count[m] := 0;
+  endfor;
+  undefine read_request;
+  undefine read_data;
+  undefine events;
+  undefine retire_bcast;
+  undefine release_bcast;
+  undefine table;
+  undefine host_in;
+end;
+
+-- Fabric: the next request of a stream joins the ingress queue
+
+ruleset s : Stream; k : Kind; b : Bucket do
+  rule "fabric request"
+    (isundefined(pending[0].stream) | isundefined(pending[1].stream))
+    & (PROGRAM = 0 -> ((k = WRITE -> streams[s].writes_left > 0)
+                       & (k = PUBLISH -> streams[s].publishes_left > 0)
+                       & (k = FENCE -> streams[s].fences_left > 0)))
+    & (PROGRAM != 0 -> (streams[s].offered < program_length(s) & k = program_kind(s, streams[s].offered)))
+    & (k = FENCE -> b = 0)
+  ==>
+  var lane : Lane;
+  begin
+    lane := isundefined(pending[0].stream) ? 0 : 1;
+    alias t : streams[s] do
+      t.kind[t.offered] := k;
+      if k != FENCE then
+        t.bucket[t.offered] := b;
+      endif;
+      t.progress[t.offered] := OFFERED;
+      pending[lane].stream := s;
+      pending[lane].index := t.offered;
+      t.offered := t.offered + 1;
+      if PROGRAM = 0 then
+        if k = WRITE then
+          t.writes_left := t.writes_left - 1;
+        elsif k = PUBLISH then
+          t.publishes_left := t.publishes_left - 1;
+        else
+          t.fences_left := t.fences_left - 1;
+        endif;
+      endif;
+    endalias;
+  end;
+endruleset;
+
+-- Host: a GO or a grant goes into a host port register for the next edge.
+-- GO latency is free here, so it covers any link and host delay.
+
+ruleset k : Lane; s : Stream; i : Index do
+  rule "host message"
+    isundefined(host_in[k].stream)
+    & (k = 1 -> !isundefined(host_in[0].stream))
+    & i < streams[s].offered
+    & (streams[s].progress[i] = SENT | streams[s].progress[i] = OWN_REQUESTED)
+    & !in_host(s, i)
+  ==>
+  begin
+    host_in[k].stream := s;
+    host_in[k].index := i;
+  end;
+endruleset;
+
+-- One clock edge. The picks stand for the scheduler's choice under any
+-- credit and bank-reservation pattern, and the parked flags for any count of
+-- parked entries in the writes' banks.
+
+ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boolean do
+  rule "clock"
+    (pick0 = ENTRIES -> pick1 = ENTRIES)
+    & (pick0 != ENTRIES -> pickable(pick0))
+    & (pick1 != ENTRIES -> pick1 > pick0 & pickable(pick1))
+  ==>
+  var start : array [Stream] of StreamState;
+  var candidates : array [0..QUEUE_DEPTH + 1] of Request;
+  var candidate_count : 0..QUEUE_DEPTH + 2;
+  var stamped : 0..2;
+  var held : boolean;
+  var closing : array [Stream] of boolean;
+  var new_events : array [Lane] of Event;
+  var new_records : array [Lane] of QueuedRecord;
+  var new_record_count : 0..2;
+  var retiring : 0..2;
+  var releasing_stream : 0..2;
+  var new_retire : RetireBroadcast;
+  var new_release : ReleaseBroadcast;
+  var new_read : array [Macro] of ReadRequest;
+  var read_busy : array [Macro] of boolean;
+  var picked : array [Entry] of boolean;
+  var row : array [Lane] of Request;
+  var taken : 0..2;
+  var allocated : array [Entry] of boolean;
+  var e : Entry;
+  var found : boolean;
+  var st : EntryState;
+  var flag : boolean;
+  var s : Stream;
+  var i : Index;
+  var slot : Slot;
+  var room : 0..WQ_DEPTH;
+  var m : Macro;
+  var number : EpochNumber;
+  begin
+    start := streams;
+
+    ---------------------------------------------------------------- scheduler
+
+    for x : Entry do
+      picked[x] := (pick0 = x) | (pick1 = x);
+    endfor;
+
+    -- table entries take the broadcasts that arrived this cycle
+    for x : Entry do
+      if !isundefined(table[x].state) & event_for(x) = 2 then
+        alias r : table[x] do
+          st := r.state;
+          if picked[x] then
+            if st = READY | st = PUBREADY then
+              if st = PUBREADY then
+                for j : Index do
+                  if j < r.index & is_write(streams[r.stream].kind[j]) then
+                    assert streams[r.stream].progress[j] = OBSERVED "publish sent before an earlier write was observed";
+                  endif;
+                endfor;
+                assert streams[r.stream].progress[r.index] = GRANTED "publish sent without its grant";
+              endif;
+              streams[r.stream].progress[r.index] := SENT;
+              undefine table[x];
+            else
+              streams[r.stream].progress[r.index] := OWN_REQUESTED;
+              r.state := PUBGRANT;
+            endif;
+          else
+            r.state := released_state(woken(st, r.stream, r.slot), r.stream, r.slot);
+          endif;
+        endalias;
+      endif;
+    endfor;
+
+    -- arriving events are written into the table
+    for k : Lane do
+      if !isundefined(events[k].entry) then
+        alias v : events[k] do
+          e := v.entry;
+          st := v.state;
+          assert isundefined(table[e].state) "event for an entry that is in use";
+          if picked[e] then
+            if st = READY then
+              streams[v.stream].progress[v.index] := SENT;
+            else
+              assert st = PUBOWN "bypass pick of an event that is not eligible";
+              streams[v.stream].progress[v.index] := OWN_REQUESTED;
+              table[e].stream := v.stream;
+              table[e].index := v.index;
+              table[e].slot := v.slot;
+              table[e].state := PUBGRANT;
+            endif;
+          else
+            table[e].stream := v.stream;
+            table[e].index := v.index;
+            table[e].slot := v.slot;
+            if SAME_CYCLE_WAKE then
+              table[e].state := released_state(woken(st, v.stream, v.slot), v.stream, v.slot);
+            else
+              table[e].state := st;
+            endif;
+          endif;
+        endalias;
+      endif;
+    endfor;
+
+    ---------------------------------------------------------------- stamping
+
+    candidate_count := 0;
+    for q : QueueIndex do
+      if q < queue_count then
+        candidates[candidate_count] := queue[q];
+        candidate_count := candidate_count + 1;
+      endif;
+    endfor;
+    for k : Lane do
+      if !isundefined(arrival[k].stream) then
+        candidates[candidate_count] := arrival[k];
+        candidate_count := candidate_count + 1;
+      endif;
+    endfor;
+
+    stamped := 0;
+    held := false;
+    new_record_count := 0;
+    undefine new_events;
+    undefine new_records;
+    for x : Stream do
+      closing[x] := false;
+    endfor;
+
+    for c : 0..1 do
+      if !held & c < candidate_count then
+        s := candidates[c].stream;
+        i := candidates[c].index;
+        flag := c = 0 ? flag0 : flag1;
+        alias t : streams[s] do
+          slot := slot_of(t.head_epoch + t.depth - 1);
+
+          if t.kind[i] = WRITE then
+            alias b : t.bucket[i] do
+              if t.depth = 1 then
+                t.go0 := t.go0 + 1;
+                t.epoch[i] := t.head_epoch;
+                st := READY;
+                t.sig_head[b] := true;
+              elsif t.depth = 2 then
+                t.go1 := t.go1 + 1;
+                t.epoch[i] := t.head_epoch + 1;
+                st := t.sig_head[b] ? HOLDHEAD : READY;
+                t.sig_rest[b] := true;
+              elsif !(t.sig_head[b] | t.sig_rest[b]) & (flag | t.depth = EPOCHS) then
+                cover "write charged early" true;
+                t.go1 := t.go1 + 1;
+                t.epoch[i] := t.head_epoch + 1;
+                st := READY;
+                t.sig_rest[b] := true;
+              else
+                t.tail.wcount := t.tail.wcount + 1;
+                t.epoch[i] := t.head_epoch + t.depth - 1;
+                st := (t.sig_head[b] | t.sig_rest[b]) ? HOLDHEAD : PARKED;
+                t.sig_rest[b] := true;
+              endif;
+              cover "write waits for the head" st = HOLDHEAD;
+            endalias;
+
+          elsif t.kind[i] = PUBLISH then
+            m := macro_of(s);
+            room := WQ_DEPTH - wq_count[m];
+            if new_record_count > 0 & room > 0 then
+              if macro_of(new_records[0].stream) = m then
+                room := room - 1;
+              endif;
+            endif;
+            if t.depth = EPOCHS then
+              held := true;
+            elsif t.depth >= 4 & room = 0 & RING_QUEUE_HOLD then
+              cover "publish held by a full ring write queue" true;
+              held := true;
+            else
+              t.epoch[i] := t.head_epoch + t.depth - 1;
+              closing[s] := true;
+              if t.depth = 1 then
+                t.go0 := t.go0 + 1;
+                t.head_pub := true;
+                t.sig_head[t.bucket[i]] := true;
+                t.second_fences := 0;
+                t.second_pub := false;
+                st := PUBOWN;
+              elsif t.depth = 2 then
+                t.go1 := t.go1 + 1;
+                t.second_pub := true;
+                t.sig_rest[t.bucket[i]] := true;
+                st := PUBWAIT;
+              elsif t.depth = 3 then
+                t.next.wcount := t.tail.wcount + 1;
+                t.next.fcount := t.tail.fcount;
+                t.next.has_pub := true;
+                t.next_valid := true;
+                t.sig_rest[t.bucket[i]] := true;
+                st := PUBWAIT;
+              else
+                new_records[new_record_count].stream := s;
+                new_records[new_record_count].slot := slot;
+                new_records[new_record_count].epoch := t.head_epoch + t.depth - 1;
+                new_records[new_record_count].data.wcount := t.tail.wcount + 1;
+                new_records[new_record_count].data.fcount := t.tail.fcount;
+                new_records[new_record_count].data.has_pub := true;
+                new_record_count := new_record_count + 1;
+                t.sig_rest[t.bucket[i]] := true;
+                st := PUBWAIT;
+              endif;
+              t.depth := t.depth + 1;
+              if t.depth >= 3 then
+                t.tail.wcount := 0;
+                t.tail.fcount := 0;
+                t.tail.has_pub := false;
+              endif;
+            endif;
+
+          else
+            t.epoch[i] := t.head_epoch + t.depth - 1;
+            if t.depth = 1 then
+              t.head_fences := t.head_fences + 1;
+              t.second_fences := 0;
+              t.second_pub := false;
+              t.depth := 2;
+              closing[s] := true;
+            elsif t.depth = 2 then
+              t.second_fences := t.second_fences + 1;
+              t.depth := 3;
+              t.tail.wcount := 0;
+              t.tail.fcount := 0;
+              t.tail.has_pub := false;
+              closing[s] := true;
+            else
+              cover "fence joins a parked tail" true;
+              t.tail.fcount := t.tail.fcount + 1;
+            endif;
+          endif;
+
+          if !held then
+            t.progress[i] := STAMPED;
+            if t.kind[i] != FENCE then
+              new_events[stamped].stream := s;
+              new_events[stamped].index := i;
+              new_events[stamped].entry := candidates[c].entry;
+              new_events[stamped].slot := slot_of(t.epoch[i]);
+              new_events[stamped].state := st;
+              cover "write stamped parked" st = PARKED;
+            endif;
+            stamped := stamped + 1;
+          endif;
+        endalias;
+      endif;
+    endfor;
+
+    -- whatever was not stamped stays queued, in order
+    if candidate_count - stamped > QUEUE_DEPTH then
+      error "arrival queue overflow";
+    endif;
+    undefine queue;
+    for c : 0..QUEUE_DEPTH + 1 do
+      if c >= stamped & c < candidate_count then
+        queue[c - stamped] := candidates[c];
+      endif;
+    endfor;
+    queue_count := candidate_count - stamped;
+    cover "order_hold set" queue_count >= HOLD_AT;
+
+    ---------------------------------------------------------------- GO loop
+
+    for k : Lane do
+      if !isundefined(host_in[k].stream) then
+        s := host_in[k].stream;
+        i := host_in[k].index;
+        alias t : streams[s] do
+          if t.progress[i] = SENT then
+            slot := slot_of(t.epoch[i]);
+            if slot = head_slot(s) then
+              assert t.go0 > 0 "GO for the head with a zero count";
+              t.go0 := t.go0 - 1;
+            elsif start[s].depth >= 2 & slot = slot_of(t.head_epoch + 1) then
+              assert t.go1 > 0 "GO for the second epoch with a zero count";
+              t.go1 := t.go1 - 1;
+            else
+              error "GO for an epoch that is not active";
+            endif;
+            t.progress[i] := OBSERVED;
+          else
+            assert slot_of(t.epoch[i]) = head_slot(s) & t.head_pub & !t.granted "grant that no publish waits for";
+            t.granted := true;
+            t.progress[i] := GRANTED;
+          endif;
+        endalias;
+      endif;
+    endfor;
+
+    ---------------------------------------------------------------- retirement
+
+    -- A stream is skipped in a cycle in which one of its closing requests is
+    -- stamped, because the closing would land in a position that the shift
+    -- moves.
+    retiring := 2;
+    for n : 1..2 do
+      s := (retire_last + n) % 2;
+      if retiring = 2 & start[s].eligible & !closing[s] then
+        retiring := s;
+      endif;
+      cover "retirement skipped for a closing stamp" start[s].eligible & closing[s];
+    endfor;
+
+    undefine new_retire;
+    undefine new_read;
+    if retiring < 2 then
+      s := retiring;
+      retire_last := s;
+      alias t : streams[s] do
+        assert t.depth >= 2 "retired an open head";
+        assert t.go0 = 0 "retired a head with writes in flight";
+        assert ghost_writes(s, t.head_epoch) = 0 "retired a head whose count missed a write";
+        assert t.head_pub -> t.released "retired a publish that was not released";
+
+        -- fence completions
+        for i2 : Index do
+          if i2 < t.offered then
+            if t.kind[i2] = FENCE & t.progress[i2] = STAMPED & t.epoch[i2] = t.head_epoch then
+              for j : Index do
+                if j < i2 & is_write(t.kind[j]) then
+                  assert t.progress[j] = OBSERVED "fence completed before an earlier write was observed";
+                endif;
+              endfor;
+              t.progress[i2] := COMPLETE;
+            endif;
+          endif;
+        endfor;
+
+        -- shift
+        t.head_fences := t.second_fences;
+        t.head_pub := t.second_pub;
+        t.granted := false;
+        t.released := false;
+        t.go0 := t.go1;
+        number := t.head_epoch + 1;
+        t.head_epoch := number;
+        t.depth := t.depth - 1;
+        for b : Bucket do
+          t.sig_head[b] := t.sig_rest[b];
+          if t.depth = 1 then
+            t.sig_rest[b] := false;
+          endif;
+        endfor;
+
+        if t.depth = 1 then
+          t.go1 := 0;
+          undefine t.second_fences;
+          undefine t.second_pub;
+        elsif t.depth = 2 then
+          -- the parked tail becomes the second epoch
+          t.go1 := t.tail.wcount;
+          t.second_fences := t.tail.fcount;
+          t.second_pub := false;
+          undefine t.tail;
+          if t.second_fences > 0 then
+            cover "tail with fences closes on activation" true;
+            t.depth := 3;
+            t.tail.wcount := 0;
+            t.tail.fcount := 0;
+            t.tail.has_pub := false;
+          endif;
+        else
+          if PREFETCH_VALID then
+            assert t.next_valid "retirement used a prefetched record that had not returned";
+          endif;
+          assert !isundefined(t.next.wcount) "retirement found no record for the new second epoch";
+          assert record_matches(s, number + 1, t.next) "prefetched record does not match the epoch it stands for";
+          t.go1 := t.next.wcount;
+          t.second_fences := t.next.fcount;
+          t.second_pub := t.next.has_pub;
+          t.next_valid := false;
+          if PREFETCH_VALID then
+            undefine t.next;
+          endif;
+          if t.depth >= 4 then
+            -- the new position 2 is closed, so its record comes from the ring
+            cover "prefetch read issued" true;
+            new_read[macro_of(s)].stream := s;
+            new_read[macro_of(s)].slot := slot_of(number + 2);
+          endif;
+        endif;
+
+        new_retire.stream := s;
+        new_retire.head := slot_of(number);
+        new_retire.second_valid := t.depth >= 2;
+      endalias;
+    endif;
+
+    ---------------------------------------------------------------- release
+
+    releasing_stream := 2;
+    for n : 1..2 do
+      s := (release_last + n) % 2;
+      if releasing_stream = 2 & start[s].head_pub & start[s].granted & !start[s].released & start[s].go0 = 1 then
+        releasing_stream := s;
+      endif;
+    endfor;
+    undefine new_release;
+    if releasing_stream < 2 then
+      s := releasing_stream;
+      release_last := s;
+      streams[s].released := true;
+      new_release.stream := s;
+      new_release.slot := slot_of(start[s].head_epoch);
+    endif;
+
+    ---------------------------------------------------------------- ring
+
+    for mm : Macro do
+      read_busy[mm] := !isundefined(read_request[mm].stream);
+    endfor;
+
+    -- read data of the last cycle lands in the next record
+    for mm : Macro do
+      if !isundefined(read_data[mm].stream) then
+        alias r : read_data[mm] do
+          alias t : streams[r.stream] do
+            assert !t.next_valid "prefetch landed on a valid record";
+            assert r.epoch = t.head_epoch + 2 "prefetch landed after its epoch moved";
+            assert !isundefined(r.data.wcount) "ring record lost";
+            assert record_matches(r.stream, r.epoch, r.data) "ring record does not match the epoch it stands for";
+            t.next := r.data;
+            t.next_valid := true;
+          endalias;
+        endalias;
+      endif;
+    endfor;
+    undefine read_data;
+
+    -- reads take the macro this cycle and see the queued writes first
+    for mm : Macro do
+      if read_busy[mm] then
+        alias q : read_request[mm] do
+          read_data[mm].stream := q.stream;
+          read_data[mm].epoch := streams[q.stream].head_epoch + 2;
+          found := false;
+          for w : WqIndex do
+            if w < wq_count[mm] then
+              if write_queue[mm][w].stream = q.stream & write_queue[mm][w].slot = q.slot then
+                cover "prefetch forwarded from the write queue" true;
+                read_data[mm].data := write_queue[mm][w].data;
+                found := true;
+              endif;
+            endif;
+          endfor;
+          if !found & !isundefined(ring[q.stream][q.slot].wcount) then
+            read_data[mm].data := ring[q.stream][q.slot];
+          endif;
+          undefine ring[q.stream][q.slot];
+        endalias;
+      endif;
+    endfor;
+    undefine read_request;
+    read_request := new_read;
+
+    -- A queued record whose epoch has already been read is written and then
+    -- dropped from the model, since nothing reads it again.
+    for mm : Macro do
+      if !read_busy[mm] & wq_count[mm] > 0 then
+        alias w : write_queue[mm][0] do
+          if w.epoch > start[w.stream].head_epoch + 2 then
+            ring[w.stream][w.slot] := w.data;
+          endif;
+        endalias;
+        for x : WqIndex do
+          if x + 1 < wq_count[mm] then
+            write_queue[mm][x] := write_queue[mm][x + 1];
+          endif;
+        endfor;
+        undefine write_queue[mm][wq_count[mm] - 1];
+        wq_count[mm] := wq_count[mm] - 1;
+      endif;
+    endfor;
+
+    for k : Lane do
+      if k < new_record_count then
+        m := macro_of(new_records[k].stream);
+        if wq_count[m] < WQ_DEPTH then
+          write_queue[m][wq_count[m]] := new_records[k];
+          wq_count[m] := wq_count[m] + 1;
+          cover "ring write queue full" wq_count[m] = WQ_DEPTH;
+        else
+          -- without back-pressure the record has no slot and is lost
+          assert !RING_QUEUE_HOLD "ring write queue overflow";
+        endif;
+      endif;
+    endfor;
+
+    ---------------------------------------------------------------- ingress
+
+    -- entries released by last cycle's picks are free again
+    for x : Entry do
+      if releasing[x] then
+        free[x] := true;
+      endif;
+    endfor;
+
+    undefine arrival;
+    arrival := ingress_out;
+    undefine ingress_out;
+    if !order_hold then
+      taken := 0;
+      for x : Entry do
+        allocated[x] := false;
+      endfor;
+      for k : Lane do
+        if taken = k & !isundefined(pending[k].stream) then
+          s := pending[k].stream;
+          i := pending[k].index;
+          if streams[s].kind[i] = FENCE then
+            row[k].stream := s;
+            row[k].index := i;
+            undefine row[k].entry;
+            taken := taken + 1;
+          else
+            found := false;
+            for x : Entry do
+              if !found & free[x] & !allocated[x] then
+                found := true;
+                allocated[x] := true;
+                row[k].stream := s;
+                row[k].index := i;
+                row[k].entry := x;
+              endif;
+            endfor;
+            if found then
+              taken := taken + 1;
+            endif;
+          endif;
+        endif;
+      endfor;
+      for k : Lane do
+        if k < taken then
+          ingress_out[k] := row[k];
+          streams[row[k].stream].progress[row[k].index] := IN_PIPE;
+          if !isundefined(row[k].entry) then
+            free[row[k].entry] := false;
+          endif;
+        endif;
+      endfor;
+      if taken = 2 then
+        undefine pending;
+      elsif taken = 1 then
+        pending[0] := pending[1];
+        undefine pending[1];
+      endif;
+    endif;
+
+    ---------------------------------------------------------------- registers
+
+    -- entries picked this cycle are released to the ingress next cycle
+    for x : Entry do
+      releasing[x] := picked[x] & isundefined(table[x].state);
+    endfor;
+
+    undefine events;
+    events := new_events;
+    undefine retire_bcast;
+    retire_bcast := new_retire;
+    undefine release_bcast;
+    release_bcast := new_release;
+    order_hold := queue_count >= HOLD_AT;
+    undefine host_in;
+
+    for x : Stream do
+      alias t : streams[x] do
+        -- signatures clear once their positions hold no unobserved write
+        if t.go0 = 0 then
+          for b : Bucket do
+            t.sig_head[b] := false;
+          endfor;
+        endif;
+        if t.depth <= 2 & t.go1 = 0 then
+          for b : Bucket do
+            t.sig_rest[b] := false;
+          endfor;
+        endif;
+
+        -- Eligibility is taken from this cycle's registered values. A stream
+        -- that retired this cycle is not eligible in the next one.
+        t.eligible := start[x].depth >= 2
+                    & start[x].go0 = 0
+                    & (start[x].head_pub -> start[x].released)
+                    & (start[x].depth >= 4 -> (start[x].next_valid | !PREFETCH_VALID))
+                    & !(RETIRE_GAP & retiring = x);
+      endalias;
+    endfor;
+  end;
+endruleset;
+
+-- properties
+
+invariant "GO counters match the writes in flight"
+  forall s : Stream do
+    streams[s].go0 = ghost_writes(s, streams[s].head_epoch)
+    & (streams[s].depth >= 2 -> streams[s].go1 = ghost_writes(s, streams[s].head_epoch + 1))
+  endforall;
+
+invariant "tail record matches the parked tail"
+  forall s : Stream do
+    streams[s].depth >= 3
+    -> (streams[s].tail.wcount = ghost_writes(s, streams[s].head_epoch + streams[s].depth - 1)
+        & streams[s].tail.fcount = ghost_fences(s, streams[s].head_epoch + streams[s].depth - 1))
+  endforall;
+
+invariant "no entry waits on an epoch that has already moved"
+  forall x : Entry do
+    !isundefined(table[x].state)
+    -> ((table[x].state = PARKED
+         & (table[x].slot = head_slot(table[x].stream)
+            | (streams[table[x].stream].depth >= 2 & table[x].slot = slot_of(streams[table[x].stream].head_epoch + 1))))
+        | ((table[x].state = HOLDHEAD | table[x].state = PUBWAIT) & table[x].slot = head_slot(table[x].stream))
+        -> (!isundefined(retire_bcast.stream) & retire_bcast.stream = table[x].stream))
+  endforall;
+
+liveness "every request completes" finished();
