@@ -1,0 +1,584 @@
+// The scheduler holds the state of all 512 pending-write entries and picks up to two of them a cycle
+// for the link channels. An entry event is written into the table and, once the broadcasts of the same
+// cycle are applied to it, can be picked in the cycle it arrives. Each bank offers one entry round-robin,
+// and the two channels take the first two unreserved banks after the last one picked, each with a link
+// credit. A pick changes its entry's state one cycle later, and the entry is masked from the grant
+// until then, so the late bank choice never reaches the table.
+module woc_sched
+  import woc_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           scan_en,
+  input  entry_event_t   entry_event [2],
+  input  retire_bcast_t  retire_bcast,
+  input  release_bcast_t release_bcast,
+  input  logic           reserve_valid [2],
+  input  logic [2:0]     reserve_bank [2],
+  input  logic           credit_return [2],
+  input  woc_config_t    cfg,
+  output pick_t          pick [2],
+  output link_head_t     link_head [2],
+  output entry_free_t    entry_free [2],
+  output logic [7:0]     bank_parked,
+  output logic [1:0]     ev_writes_out,
+  output logic [1:0]     ev_own_requests,
+  output logic           ev_credit_ovf
+);
+
+  localparam int ENTRY_W = $clog2(ENTRIES);
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int COUNT_W = $clog2(ENTRIES) + 1;
+  localparam int QUARTER = ENTRIES / 4;
+  localparam int QUARTER_W = $clog2(QUARTER) + 1;
+  localparam int TAG_W = 9;
+
+  function automatic logic is_eligible(input logic [2:0] state);
+    return state == ST_READY || state == ST_PUBOWN || state == ST_PUBREADY;
+  endfunction
+
+  function automatic logic is_waiting(input logic [2:0] state);
+    return state == ST_PARKED || state == ST_HOLDHEAD || state == ST_PUBWAIT;
+  endfunction
+
+  // broadcast rules
+  function automatic logic [2:0] apply_broadcasts(
+    input logic [2:0]     state,
+    input logic [5:0]     stream,
+    input logic [2:0]     slot,
+    input retire_bcast_t  retire_msg,
+    input release_bcast_t release_msg
+  );
+    logic retire_hit;
+    logic head_hit;
+    logic second_hit;
+    logic release_hit;
+    logic [2:0] result;
+    retire_hit = retire_msg.valid && stream == retire_msg.stream;
+    head_hit = retire_hit && slot == retire_msg.head_slot;
+    second_hit = retire_hit && retire_msg.second_valid && slot == retire_msg.second_slot;
+    release_hit = release_msg.valid && stream == release_msg.stream && slot == release_msg.slot;
+    result = state;
+    case (state)
+      ST_PARKED: begin
+        if (head_hit || second_hit) begin
+          result = ST_READY;
+        end
+      end
+      ST_HOLDHEAD: begin
+        if (head_hit) begin
+          result = ST_READY;
+        end
+      end
+      ST_PUBWAIT: begin
+        if (head_hit) begin
+          result = ST_PUBOWN;
+        end
+      end
+      ST_PUBOWN,
+      ST_PUBGRANT: begin
+        if (release_hit) begin
+          result = ST_PUBREADY;
+        end
+      end
+      default: begin
+        result = state;
+      end
+    endcase
+    return result;
+  endfunction
+
+  // Bit i is the OR of the bits below i. The doubling steps keep the depth at log2 of the width.
+  function automatic logic [ENTRIES-1:0] below_or(input logic [ENTRIES-1:0] value);
+    logic [ENTRIES-1:0] result;
+    result = value << 1;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] value);
+    return value & ~below_or(value);
+  endfunction
+
+  function automatic logic [2*BANKS-1:0] first_candidate(input logic [2*BANKS-1:0] value);
+    logic [2*BANKS-1:0] below;
+    below = value << 1;
+    for (int span = 1; span < 2 * BANKS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return value & ~below;
+  endfunction
+
+  function automatic logic [BANK_W-1:0] encode_bank(input logic [BANKS-1:0] onehot);
+    logic [BANK_W-1:0] result;
+    result = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      result = result | (onehot[bank] ? BANK_W'(bank) : '0);
+    end
+    return result;
+  endfunction
+
+  // reset register
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+`ifndef SYNTHESIS
+  // Checks start after the first reset, so that a random start state does not trip them.
+  /* verilator lint_off PROCASSINIT */
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
+  // arriving events after the broadcasts of this cycle
+  logic [2:0] lane_state [2];
+  logic       lane_eligible [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_state[lane] = apply_broadcasts(entry_event[lane].state, entry_event[lane].stream,
+                                          entry_event[lane].slot, retire_bcast, release_bcast);
+      lane_eligible[lane] = is_eligible(lane_state[lane]);
+    end
+  end
+
+  // bank reservations
+  logic [BANKS-1:0] reserved_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= (reserve_valid[0] ? BANKS'(1) << reserve_bank[0] : '0)
+                  | (reserve_valid[1] ? BANKS'(1) << reserve_bank[1] : '0);
+    end
+  end
+
+  // per-bank results
+  logic [BANKS-1:0]   has_eligible;
+  logic [BANKS-1:0]   bank_taken;
+  logic [ENTRY_W-1:0] grant_entry [BANKS];
+  logic [1:0]         grant_opcode [BANKS];
+  logic [TAG_W-1:0]   picked_tag [BANKS];
+`ifndef SYNTHESIS
+  logic [ENTRY_W-1:0] last_entry [BANKS];
+`endif
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_table
+    logic               table_clk;
+    logic               table_enable;
+    logic [2:0]         state_q [ENTRIES];
+    logic [5:0]         stream_q [ENTRIES];
+    logic [2:0]         slot_q [ENTRIES];
+    logic [2:0]         state_d [ENTRIES];
+    logic [2:0]         table_post [ENTRIES];
+    logic               lane_in_bank [2];
+    logic [ENTRIES-1:0] arrive [2];
+    logic               taken_q;
+    logic               taken_own_q;
+    logic [ENTRIES-1:0] taken;
+    logic [ENTRIES-1:0] table_eligible;
+    logic [ENTRIES-1:0] bypass;
+    logic [ENTRIES-1:0] eligible;
+    logic [ENTRIES-1:0] source_own;
+    logic [ENTRIES-1:0] source_publish;
+    logic [ENTRIES-1:0] waiting;
+    logic [ENTRIES-1:0] after_last;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] grant;
+    logic [ENTRY_W-1:0] last_q;
+    logic [QUARTER_W-1:0] quarter_count_q [4];
+    logic [COUNT_W-1:0] waiting_count;
+    logic               parked_q;
+
+    // event decode
+    always_comb begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_in_bank[lane] = entry_event[lane].valid && entry_event[lane].bank == BANK_W'(bank);
+        arrive[lane] = lane_in_bank[lane] ? ENTRIES'(1) << entry_event[lane].entry : '0;
+      end
+      bypass = (lane_eligible[0] ? arrive[0] : '0) | (lane_eligible[1] ? arrive[1] : '0);
+    end
+
+    // The entry picked in the last cycle is the one last_q points at. Decoding it from last_q
+    // rather than from the pick register keeps it off the start of the long path.
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        taken[entry] = taken_q && last_q == ENTRY_W'(entry);
+      end
+    end
+
+    // next state of every entry
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        table_post[entry] = apply_broadcasts(state_q[entry], stream_q[entry], slot_q[entry],
+                                             retire_bcast, release_bcast);
+        table_eligible[entry] = is_eligible(state_q[entry]) && !taken[entry];
+        waiting[entry] = is_waiting(state_q[entry]);
+
+        if (arrive[0][entry]) begin
+          source_own[entry] = lane_state[0] == ST_PUBOWN;
+          source_publish[entry] = lane_state[0] == ST_PUBREADY;
+        end else if (arrive[1][entry]) begin
+          source_own[entry] = lane_state[1] == ST_PUBOWN;
+          source_publish[entry] = lane_state[1] == ST_PUBREADY;
+        end else begin
+          source_own[entry] = state_q[entry] == ST_PUBOWN;
+          source_publish[entry] = state_q[entry] == ST_PUBREADY;
+        end
+
+        // An ownership request taken while the release arrives keeps the release, so the
+        // publish write still follows.
+        if (rst_q) begin
+          state_d[entry] = ST_FREE;
+        end else if (taken[entry] && !taken_own_q) begin
+          state_d[entry] = ST_FREE;
+        end else if (taken[entry] && table_post[entry] != ST_PUBREADY) begin
+          state_d[entry] = ST_PUBGRANT;
+        end else if (arrive[0][entry]) begin
+          state_d[entry] = lane_state[0];
+        end else if (arrive[1][entry]) begin
+          state_d[entry] = lane_state[1];
+        end else begin
+          state_d[entry] = table_post[entry];
+        end
+      end
+    end
+
+    // The gate opens on any broadcast rather than on a matching entry, because a compare over
+    // the bank would be too late for the gate's enable.
+    assign table_enable = rst_q || lane_in_bank[0] || lane_in_bank[1] || taken_q
+                       || retire_bcast.valid || release_bcast.valid;
+
+    woc_clock_gate u_table_gate (
+      .clk         (clk),
+      .enable      (table_enable),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        state_q[entry] <= state_d[entry];
+        if (arrive[0][entry]) begin
+          stream_q[entry] <= entry_event[0].stream;
+          slot_q[entry] <= entry_event[0].slot;
+        end else if (arrive[1][entry]) begin
+          stream_q[entry] <= entry_event[1].stream;
+          slot_q[entry] <= entry_event[1].slot;
+        end
+      end
+    end
+
+    // round-robin grant from the last pick
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        after_last[entry] = ENTRY_W'(entry) > last_q;
+      end
+    end
+
+    // Long path: the masked table state and an arriving event's broadcast check feed has_eligible,
+    // then the bank choice, the pick register and the credit counters (about 22 cells at SS).
+    // has_eligible is written apart from the grant so that the bank choice does not wait for the
+    // priority encoder.
+    assign eligible = table_eligible | bypass;
+    assign upper = eligible & after_last;
+    assign grant = (|upper) ? first_one(upper) : first_one(eligible);
+    assign has_eligible[bank] = (|table_eligible) || (lane_in_bank[0] && lane_eligible[0])
+                             || (lane_in_bank[1] && lane_eligible[1]);
+
+    always_comb begin
+      grant_entry[bank] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        grant_entry[bank] = grant_entry[bank] | (grant[entry] ? ENTRY_W'(entry) : '0);
+      end
+    end
+
+    always_comb begin
+      if (|(grant & source_own)) begin
+        grant_opcode[bank] = OP_OWNERSHIP;
+      end else if (|(grant & source_publish)) begin
+        grant_opcode[bank] = OP_PUBLISH;
+      end else begin
+        grant_opcode[bank] = OP_WRITE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        last_q <= '1;
+      end else if (bank_taken[bank]) begin
+        last_q <= grant_entry[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        taken_q <= 1'b0;
+        taken_own_q <= 1'b0;
+      end else begin
+        taken_q <= bank_taken[bank];
+        taken_own_q <= bank_taken[bank] && grant_opcode[bank] == OP_OWNERSHIP;
+      end
+    end
+
+    // Read back in the cycle after the pick, when last_q holds the picked entry and its stream and
+    // slot are in the table even if the entry arrived by bypass.
+    assign picked_tag[bank] = {stream_q[last_q], slot_q[last_q]};
+
+    // Parked flag. Quarter counts are registered first, so the flag lags the table by two cycles.
+    always_ff @(posedge clk) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (rst_q) begin
+          quarter_count_q[quarter] <= '0;
+        end else begin
+          quarter_count_q[quarter] <= QUARTER_W'($countones(waiting[quarter*QUARTER +: QUARTER]));
+        end
+      end
+    end
+
+    assign waiting_count = COUNT_W'(quarter_count_q[0]) + COUNT_W'(quarter_count_q[1])
+                         + COUNT_W'(quarter_count_q[2]) + COUNT_W'(quarter_count_q[3]);
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        parked_q <= 1'b0;
+      end else begin
+        parked_q <= waiting_count >= COUNT_W'(cfg.park_threshold);
+      end
+    end
+
+    assign bank_parked[bank] = parked_q;
+
+`ifndef SYNTHESIS
+    logic [ENTRIES-1:0] free_vector;
+
+    assign last_entry[bank] = last_q;
+
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        free_vector[entry] = state_q[entry] == ST_FREE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_on && !rst_q) begin
+        assert (((arrive[0] | arrive[1]) & ~free_vector) == '0)
+          else $error("woc_sched: event on a busy entry in bank %0d", bank);
+        assert ((arrive[0] & arrive[1]) == '0)
+          else $error("woc_sched: both events on one entry in bank %0d", bank);
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (taken[entry]) begin
+            assert (taken_own_q ? state_q[entry] == ST_PUBOWN || state_q[entry] == ST_PUBREADY
+                              : state_q[entry] == ST_READY || state_q[entry] == ST_PUBREADY)
+              else $error("woc_sched: bank %0d entry %0d changed before its pick was written", bank, entry);
+          end
+        end
+      end
+    end
+`endif
+  end
+
+  // credit state
+  logic [5:0] credit_count_q [2];
+  logic [5:0] credit_limit_q [2];
+  logic [5:0] credit_config [2];
+  logic       load_q;
+  logic       credit_overflow [2];
+  logic [5:0] credit_after_return [2];
+  logic [5:0] credit_after_pick [2];
+
+  // bank choice
+  logic [BANKS-1:0]   bank_after_last;
+  logic [2*BANKS-1:0] candidates;
+  logic [2*BANKS-1:0] first_wide;
+  logic [2*BANKS-1:0] second_wide;
+  logic [BANKS-1:0]   first_bank;
+  logic [BANKS-1:0]   second_bank;
+  logic [BANKS-1:0]   available;
+  logic [BANKS-1:0]   bank_select [2];
+  logic [BANKS-1:0]   last_bank_taken;
+  logic [BANK_W-1:0]  bank_last_q;
+  logic               first_channel_q;
+  logic               credit_ok [2];
+  logic               both_ok;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_after_last[bank] = BANK_W'(bank) > bank_last_q;
+    end
+  end
+
+  // Banks after the last pick sit in the low half and the rest in the high half, so the first two
+  // ones of the doubled vector are the next two banks in circular order.
+  assign available = has_eligible & ~reserved_q;
+  assign candidates = {available & ~bank_after_last, available & bank_after_last};
+  assign first_wide = first_candidate(candidates);
+  assign second_wide = first_candidate(candidates & ~first_wide);
+  assign first_bank = first_wide[BANKS-1:0] | first_wide[2*BANKS-1:BANKS];
+  assign second_bank = second_wide[BANKS-1:0] | second_wide[2*BANKS-1:BANKS];
+
+  // first_channel_q names the channel that takes the first bank. It alternates after every pick,
+  // so a single busy bank serves both channels in turn.
+  always_comb begin
+    for (int channel = 0; channel < 2; channel++) begin
+      credit_ok[channel] = credit_count_q[channel] != '0 && !load_q && !rst_q;
+    end
+    both_ok = credit_ok[0] && credit_ok[1];
+    if (both_ok) begin
+      bank_select[0] = first_channel_q ? second_bank : first_bank;
+      bank_select[1] = first_channel_q ? first_bank : second_bank;
+    end else begin
+      bank_select[0] = credit_ok[0] ? first_bank : '0;
+      bank_select[1] = credit_ok[1] ? first_bank : '0;
+    end
+    bank_taken = bank_select[0] | bank_select[1];
+    last_bank_taken = (both_ok && (|second_bank)) ? second_bank : first_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      bank_last_q <= BANK_W'(BANKS - 1);
+      first_channel_q <= 1'b0;
+    end else if (|bank_taken) begin
+      bank_last_q <= encode_bank(last_bank_taken);
+      first_channel_q <= !first_channel_q;
+    end
+  end
+
+  // pick register
+  pick_t      pick_d [2];
+  logic [1:0] opcode_d [2];
+  pick_t      pick_q [2];
+  logic [1:0] opcode_q [2];
+  logic       free_valid_q [2];
+
+  always_comb begin
+    for (int channel = 0; channel < 2; channel++) begin
+      pick_d[channel].valid = |bank_select[channel];
+      pick_d[channel].bank = encode_bank(bank_select[channel]);
+      pick_d[channel].entry = '0;
+      opcode_d[channel] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        pick_d[channel].entry = pick_d[channel].entry | (bank_select[channel][bank] ? grant_entry[bank] : '0);
+        opcode_d[channel] = opcode_d[channel] | (bank_select[channel][bank] ? grant_opcode[bank] : '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 2; channel++) begin
+      if (rst_q) begin
+        pick_q[channel] <= '0;
+        opcode_q[channel] <= OP_WRITE;
+        free_valid_q[channel] <= 1'b0;
+      end else begin
+        pick_q[channel] <= pick_d[channel];
+        opcode_q[channel] <= opcode_d[channel];
+        free_valid_q[channel] <= pick_d[channel].valid && opcode_d[channel] != OP_OWNERSHIP;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int channel = 0; channel < 2; channel++) begin
+      pick[channel] = pick_q[channel];
+      entry_free[channel].valid = free_valid_q[channel];
+      entry_free[channel].bank = pick_q[channel].bank;
+      entry_free[channel].entry = pick_q[channel].entry;
+      ev_writes_out[channel] = free_valid_q[channel];
+      ev_own_requests[channel] = pick_q[channel].valid && opcode_q[channel] == OP_OWNERSHIP;
+    end
+  end
+
+  // delay line to the east output register
+  link_head_t head_stage1 [2];
+  link_head_t head_stage2 [2];
+  link_head_t head_stage3 [2];
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 2; channel++) begin
+      if (rst_q) begin
+        head_stage1[channel] <= '0;
+        head_stage2[channel] <= '0;
+        head_stage3[channel] <= '0;
+      end else begin
+        head_stage1[channel].valid <= pick_q[channel].valid;
+        head_stage1[channel].opcode <= opcode_q[channel];
+        head_stage1[channel].tag <= pick_q[channel].valid ? picked_tag[pick_q[channel].bank] : '0;
+        head_stage2[channel] <= head_stage1[channel];
+        head_stage3[channel] <= head_stage2[channel];
+      end
+    end
+  end
+
+  assign link_head = head_stage3;
+
+  // Link credits. A load is registered first and applied in the next cycle, in which no pick is
+  // made and returns are ignored, so the count restarts exactly at the new value.
+  assign credit_config[0] = cfg.credits0;
+  assign credit_config[1] = cfg.credits1;
+
+  always_comb begin
+    for (int channel = 0; channel < 2; channel++) begin
+      credit_overflow[channel] = credit_return[channel] && credit_count_q[channel] == credit_limit_q[channel]
+                              && !rst_q && !load_q;
+      credit_after_return[channel] = credit_count_q[channel]
+                                   + 6'(credit_return[channel] && !credit_overflow[channel]);
+      credit_after_pick[channel] = credit_after_return[channel] - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      load_q <= 1'b0;
+      ev_credit_ovf <= 1'b0;
+    end else begin
+      load_q <= cfg.credits_load;
+      ev_credit_ovf <= credit_overflow[0] || credit_overflow[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 2; channel++) begin
+      if (rst_q || load_q) begin
+        credit_count_q[channel] <= credit_config[channel];
+        credit_limit_q[channel] <= credit_config[channel];
+      end else if (pick_d[channel].valid) begin
+        credit_count_q[channel] <= credit_after_pick[channel];
+      end else begin
+        credit_count_q[channel] <= credit_after_return[channel];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst_q) begin
+      assert ((bank_select[0] & bank_select[1]) == '0)
+        else $error("woc_sched: both channels picked one bank");
+      assert ((bank_taken & reserved_q) == '0)
+        else $error("woc_sched: pick in a reserved bank");
+      for (int channel = 0; channel < 2; channel++) begin
+        assert (!pick_d[channel].valid || credit_count_q[channel] != '0)
+          else $error("woc_sched: pick on channel %0d without a credit", channel);
+        assert (credit_count_q[channel] <= credit_limit_q[channel])
+          else $error("woc_sched: channel %0d holds more credits than loaded", channel);
+        assert (!pick_q[channel].valid || last_entry[pick_q[channel].bank] == pick_q[channel].entry)
+          else $error("woc_sched: tag read does not follow the pick on channel %0d", channel);
+      end
+    end
+  end
+`endif
+
+endmodule
