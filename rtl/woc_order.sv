@@ -2,7 +2,9 @@
 // Requests wait in an in-order queue and are stamped two a cycle against per-stream records in
 // flops; closed epochs at position 3 and beyond are kept in two ring macros (even and odd streams).
 // The retiring stream is picked a cycle ahead, so a request stamped in the cycle its stream retires
-// sees the stream as it stands after the retirement.
+// sees the stream as it stands after the retirement. Below 64 trackers an ID s >= STREAMS is
+// ordered on tracker s - STREAMS, and every record keeps a second fence count for that upper ID,
+// so its fences still complete under their own ID.
 module woc_order
   import woc_pkg::*;
 (
@@ -30,12 +32,20 @@ module woc_order
   localparam int HOLD_LEVEL = 3;
   localparam int FENCE_DEPTH = 4;
   localparam int GROUP_SIZE = 8;
-  localparam int GROUPS = STREAMS / GROUP_SIZE;
-  localparam int RECORD_W = 1 + FCOUNT_W + WCOUNT_W;
+  localparam int GROUPS = (STREAMS + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int UPPER_TRACKERS = 64 - STREAMS;
+  localparam int RECORD_W = 1 + 2 * FCOUNT_W + WCOUNT_W;
 
+  // IDs are six bits, so at most two share a tracker
+  if (STREAMS < 32 || STREAMS > 64) begin : g_streams_range
+    $fatal(1, "woc_order: STREAMS must lie from 32 to 64");
+  end
+
+  // stream is the tracker; upper is set for the ID STREAMS above it
   typedef struct packed {
     logic [1:0] kind;
     logic [5:0] stream;
+    logic upper;
     logic [2:0] bank;
     logic [5:0] entry;
     logic [3:0] bucket;
@@ -50,6 +60,7 @@ module woc_order
     logic [BUCKETS-1:0] sig_rest;
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
+    logic [FCOUNT_W-1:0] tail_upper_fences;
   } stream_view_t;
 
   typedef struct packed {
@@ -74,7 +85,16 @@ module woc_order
     logic [BUCKETS-1:0] sig_rest;
   } stream_state_t;
 
-  // a lane's view, with the incremented counts ready so no adder follows the lane 0 decision
+  // fence counts of the upper ID, one per record
+  typedef struct packed {
+    logic [FCOUNT_W-1:0] head_fences;
+    logic [FCOUNT_W-1:0] second_fences;
+    logic [FCOUNT_W-1:0] next_fences;
+    logic [FCOUNT_W-1:0] tail_fences;
+  } upper_state_t;
+
+  // A lane's view, with the incremented counts ready so no adder follows the lane 0 decision.
+  // The fence count and its flag are those of the request's own ID.
   typedef struct packed {
     stream_view_t base;
     logic [2:0] tail_slot_up;
@@ -105,6 +125,7 @@ module woc_order
     stream_view_t after;
     logic [WCOUNT_W-1:0] record_writes;
     logic [FCOUNT_W-1:0] record_fences;
+    logic [FCOUNT_W-1:0] record_upper_fences;
   } lane_result_t;
 
   // bit k is set when any bit below k is set; log depth
@@ -136,8 +157,8 @@ module woc_order
 
   // stamping rules for one request against one stream
   function automatic lane_result_t stamp_request(input lane_view_t view, input logic [1:0] kind,
-                                                 input logic [3:0] bucket, input logic parked,
-                                                 input logic ring_room);
+                                                 input logic upper, input logic [3:0] bucket,
+                                                 input logic parked, input logic ring_room);
     lane_result_t result;
     logic is_fence;
     logic is_publish;
@@ -198,12 +219,16 @@ module woc_order
       result.after.tail_slot = view.tail_slot_up;
       result.after.tail_writes = '0;
       result.after.tail_fences = '0;
+      result.after.tail_upper_fences = '0;
     end
     if (result.join_tail) begin
       result.after.tail_writes = view.tail_writes_up;
     end
-    if (result.fence_tail) begin
+    if (result.fence_tail && !upper) begin
       result.after.tail_fences = view.tail_fences_up;
+    end
+    if (result.fence_tail && upper) begin
+      result.after.tail_upper_fences = view.tail_fences_up;
     end
     if (result.join_head) begin
       result.after.sig_head = view.base.sig_head | bucket_bit;
@@ -215,6 +240,7 @@ module woc_order
     // record of the tail that a publish closes at position 2 or beyond
     result.record_writes = view.tail_writes_up;
     result.record_fences = view.base.tail_fences;
+    result.record_upper_fences = view.base.tail_upper_fences;
     return result;
   endfunction
 
@@ -251,21 +277,26 @@ module woc_order
   // per-stream state; epochs[k] is set when the stream has k or more epochs
   stream_state_t stream_q [STREAMS];
   stream_state_t stream_next [STREAMS];
+  upper_state_t upper_q [STREAMS];
+  upper_state_t upper_next [STREAMS];
 
   // GO counter increments of the last stamp, applied one cycle late
   logic pending_valid_q [2];
   logic [5:0] pending_stream_q [2];
   logic pending_head_q [2];
 
-  // retirement picked one cycle ahead
+  // retirement picked one cycle ahead, with the completion-queue entries it will push
   logic retire_valid_q;
   logic [5:0] retire_stream_q;
+  logic retire_push_own_q;
+  logic retire_push_upper_q;
   logic [STREAMS-1:0] retire_select_q;
   logic [STREAMS-1:0] retire_after_q;
   logic [STREAMS-1:0] release_after_q;
 
-  // fence completion queue, entry 0 oldest
+  // fence completion queue, entry 0 oldest; fence_pop_q is set when entry 0 leaves this cycle
   logic [FENCE_DEPTH-1:0] fence_valid_q;
+  logic fence_pop_q;
   logic [5:0] fence_stream_q [FENCE_DEPTH];
   logic [FCOUNT_W-1:0] fence_count_q [FENCE_DEPTH];
 
@@ -290,15 +321,18 @@ module woc_order
   logic [8:2] retire_epochs;
   logic [2:0] retire_head_slot;
   logic [FCOUNT_W-1:0] retire_head_fences;
+  logic [FCOUNT_W-1:0] retire_head_upper_fences;
 
   always_comb begin
     retire_epochs = '0;
     retire_head_slot = '0;
     retire_head_fences = '0;
+    retire_head_upper_fences = '0;
     for (int s = 0; s < STREAMS; s++) begin
       retire_epochs = retire_epochs | (retire_select_q[s] ? stream_q[s].epochs : 7'd0);
       retire_head_slot = retire_head_slot | (retire_select_q[s] ? stream_q[s].head_slot : 3'd0);
       retire_head_fences = retire_head_fences | (retire_select_q[s] ? stream_q[s].head_fences : 8'd0);
+      retire_head_upper_fences = retire_head_upper_fences | (retire_select_q[s] ? upper_q[s].head_fences : 8'd0);
     end
   end
 
@@ -306,15 +340,17 @@ module woc_order
   stream_view_t view_eff [STREAMS];
   logic [STREAMS-1:0] activate_closes;
   logic [FCOUNT_W-1:0] head_fences_eff [STREAMS];
+  logic [FCOUNT_W-1:0] head_upper_fences_eff [STREAMS];
   logic [STREAMS-1:0] head_publish_eff;
   logic [FCOUNT_W-1:0] second_fences_eff [STREAMS];
+  logic [FCOUNT_W-1:0] second_upper_fences_eff [STREAMS];
   logic [STREAMS-1:0] second_publish_eff;
   logic [STREAMS-1:0] next_valid_eff;
   logic [WCOUNT_W-1:0] new_second_writes [STREAMS];
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      activate_closes[s] = stream_q[s].epochs[3] && !stream_q[s].epochs[4] && (stream_q[s].tail_fences != '0);
+      activate_closes[s] = stream_q[s].epochs[3] && !stream_q[s].epochs[4] && ((stream_q[s].tail_fences != '0) || (upper_q[s].tail_fences != '0));
       if (stream_q[s].epochs[4]) begin
         new_second_writes[s] = stream_q[s].next_writes;
       end else if (stream_q[s].epochs[3]) begin
@@ -330,9 +366,12 @@ module woc_order
       view_eff[s].sig_rest = stream_q[s].sig_rest;
       view_eff[s].tail_writes = stream_q[s].tail_writes;
       view_eff[s].tail_fences = stream_q[s].tail_fences;
+      view_eff[s].tail_upper_fences = upper_q[s].tail_fences;
       head_fences_eff[s] = stream_q[s].head_fences;
+      head_upper_fences_eff[s] = upper_q[s].head_fences;
       head_publish_eff[s] = stream_q[s].head_publish;
       second_fences_eff[s] = stream_q[s].second_fences;
+      second_upper_fences_eff[s] = upper_q[s].second_fences;
       second_publish_eff[s] = stream_q[s].second_publish;
       next_valid_eff[s] = stream_q[s].next_valid;
 
@@ -341,21 +380,26 @@ module woc_order
         view_eff[s].head_slot = stream_q[s].head_slot + 3'd1;
         view_eff[s].sig_head = stream_q[s].sig_rest;
         head_fences_eff[s] = stream_q[s].second_fences;
+        head_upper_fences_eff[s] = upper_q[s].second_fences;
         head_publish_eff[s] = stream_q[s].second_publish;
         next_valid_eff[s] = 1'b0;
         if (stream_q[s].epochs[4]) begin
           second_fences_eff[s] = stream_q[s].next_fences;
+          second_upper_fences_eff[s] = upper_q[s].next_fences;
           second_publish_eff[s] = stream_q[s].next_publish;
         end else if (stream_q[s].epochs[3]) begin
           second_fences_eff[s] = stream_q[s].tail_fences;
+          second_upper_fences_eff[s] = upper_q[s].tail_fences;
           second_publish_eff[s] = 1'b0;
         end else begin
           second_fences_eff[s] = '0;
+          second_upper_fences_eff[s] = '0;
           second_publish_eff[s] = 1'b0;
         end
         if (stream_q[s].epochs[3] && !stream_q[s].epochs[4]) begin
           view_eff[s].tail_writes = '0;
           view_eff[s].tail_fences = '0;
+          view_eff[s].tail_upper_fences = '0;
         end
         if (!stream_q[s].epochs[3]) begin
           view_eff[s].sig_rest = '0;
@@ -385,12 +429,14 @@ module woc_order
   logic [1:0] ring_room_two;
   logic ring_room_lane [2];
   logic stamp [2];
+  logic [FCOUNT_W-1:0] read_fences [2];
   logic [WCOUNT_W-1:0] read_writes_up [2];
   logic [FCOUNT_W-1:0] read_fences_up [2];
   logic [2:0] read_slot_up [2];
   logic [WCOUNT_W-1:0] read_writes_up2;
   logic [FCOUNT_W-1:0] read_fences_up2;
   logic [2:0] read_slot_up2;
+  logic same_count;
 
   // 64-way AND-OR read of the effective state, one per lane. The unit's longest path starts
   // here: retire select, effective state, read, lane 0, lane 1, then the per-stream write-back
@@ -403,13 +449,14 @@ module woc_order
       for (int s = 0; s < STREAMS; s++) begin
         lane_read[i] = lane_read[i] | (lane_onehot[i][s] ? view_eff[s] : '0);
       end
+      read_fences[i] = queue_entry_q[i].upper ? lane_read[i].tail_upper_fences : lane_read[i].tail_fences;
       read_writes_up[i] = lane_read[i].tail_writes + 10'd1;
-      read_fences_up[i] = lane_read[i].tail_fences + 8'd1;
+      read_fences_up[i] = read_fences[i] + 8'd1;
       read_slot_up[i] = lane_read[i].tail_slot + 3'd1;
     end
     // lane 1 also needs two steps when both lanes hit one stream
     read_writes_up2 = lane_read[1].tail_writes + 10'd2;
-    read_fences_up2 = lane_read[1].tail_fences + 8'd2;
+    read_fences_up2 = read_fences[1] + 8'd2;
     read_slot_up2 = lane_read[1].tail_slot + 3'd2;
   end
 
@@ -419,6 +466,7 @@ module woc_order
       ring_room_two[p] = !ring_queue_valid_q[p][0];
     end
     same_stream = queue_entry_q[1].stream == queue_entry_q[0].stream;
+    same_count = queue_entry_q[1].upper == queue_entry_q[0].upper;
 
     // lane 0
     lane_view[0].base = lane_read[0];
@@ -427,9 +475,9 @@ module woc_order
     lane_view[0].in_rest = lane_read[0].sig_rest[queue_entry_q[0].bucket];
     lane_view[0].tail_writes_up = read_writes_up[0];
     lane_view[0].tail_fences_up = read_fences_up[0];
-    lane_view[0].tail_fences_full = &lane_read[0].tail_fences;
+    lane_view[0].tail_fences_full = &read_fences[0];
     ring_room_lane[0] = ring_room_one[queue_entry_q[0].stream[0]];
-    lane_result[0] = stamp_request(lane_view[0], queue_entry_q[0].kind, queue_entry_q[0].bucket, bank_parked[queue_entry_q[0].bank], ring_room_lane[0]);
+    lane_result[0] = stamp_request(lane_view[0], queue_entry_q[0].kind, queue_entry_q[0].upper, queue_entry_q[0].bucket, bank_parked[queue_entry_q[0].bank], ring_room_lane[0]);
 
     // Lane 1 on the same stream sees lane 0's result. The view is built from its own read (equal
     // to lane 0's) and lane 0's decision bits, so lane 0 only drives selects here.
@@ -443,15 +491,15 @@ module woc_order
       end else begin
         lane_view[1].tail_slot_up = read_slot_up[1];
         lane_view[1].tail_writes_up = lane_result[0].join_tail ? read_writes_up2 : read_writes_up[1];
-        lane_view[1].tail_fences_up = lane_result[0].fence_tail ? read_fences_up2 : read_fences_up[1];
-        lane_view[1].tail_fences_full = lane_result[0].fence_tail ? (lane_read[1].tail_fences == 8'd254) : (&lane_read[1].tail_fences);
+        lane_view[1].tail_fences_up = (lane_result[0].fence_tail && same_count) ? read_fences_up2 : read_fences_up[1];
+        lane_view[1].tail_fences_full = (lane_result[0].fence_tail && same_count) ? (read_fences[1] == 8'd254) : (&read_fences[1]);
       end
     end else begin
       lane_view[1].base = lane_read[1];
       lane_view[1].tail_slot_up = read_slot_up[1];
       lane_view[1].tail_writes_up = read_writes_up[1];
       lane_view[1].tail_fences_up = read_fences_up[1];
-      lane_view[1].tail_fences_full = &lane_read[1].tail_fences;
+      lane_view[1].tail_fences_full = &read_fences[1];
     end
     lane_view[1].in_head = lane_read[1].sig_head[queue_entry_q[1].bucket] || (same_stream && lane_result[0].join_head && (queue_entry_q[0].bucket == queue_entry_q[1].bucket));
     lane_view[1].in_rest = lane_read[1].sig_rest[queue_entry_q[1].bucket] || (same_stream && lane_result[0].set_rest && (queue_entry_q[0].bucket == queue_entry_q[1].bucket));
@@ -460,7 +508,7 @@ module woc_order
     end else begin
       ring_room_lane[1] = ring_room_one[queue_entry_q[1].stream[0]];
     end
-    lane_result[1] = stamp_request(lane_view[1], queue_entry_q[1].kind, queue_entry_q[1].bucket, bank_parked[queue_entry_q[1].bank], ring_room_lane[1]);
+    lane_result[1] = stamp_request(lane_view[1], queue_entry_q[1].kind, queue_entry_q[1].upper, queue_entry_q[1].bucket, bank_parked[queue_entry_q[1].bank], ring_room_lane[1]);
 
     // a held request holds every later one
     stamp[0] = queue_valid_q[0] && !lane_result[0].hold;
@@ -483,8 +531,10 @@ module woc_order
   logic lane_load_next [2];
   logic lane_push_ring [2];
   logic lane_head_fence [2];
+  logic lane_head_upper_fence [2];
   logic lane_head_publish [2];
   logic lane_second_fence [2];
+  logic lane_second_upper_fence [2];
   logic lane_second_publish [2];
 
   always_comb begin
@@ -493,9 +543,11 @@ module woc_order
       lane_join_second[i] = stamp[i] && lane_result[i].join_second;
       lane_load_next[i] = stamp[i] && lane_result[i].load_next;
       lane_push_ring[i] = stamp[i] && lane_result[i].push_ring;
-      lane_head_fence[i] = stamp[i] && lane_result[i].head_fence;
+      lane_head_fence[i] = stamp[i] && lane_result[i].head_fence && !queue_entry_q[i].upper;
+      lane_head_upper_fence[i] = stamp[i] && lane_result[i].head_fence && queue_entry_q[i].upper;
       lane_head_publish[i] = stamp[i] && lane_result[i].head_publish;
-      lane_second_fence[i] = stamp[i] && lane_result[i].second_fence;
+      lane_second_fence[i] = stamp[i] && lane_result[i].second_fence && !queue_entry_q[i].upper;
+      lane_second_upper_fence[i] = stamp[i] && lane_result[i].second_fence && queue_entry_q[i].upper;
       lane_second_publish[i] = stamp[i] && lane_result[i].second_publish;
     end
   end
@@ -548,7 +600,8 @@ module woc_order
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       arrival[i].kind = order_req[i].kind;
-      arrival[i].stream = order_req[i].stream;
+      arrival[i].stream = tracked_stream(order_req[i].stream);
+      arrival[i].upper = upper_stream(order_req[i].stream);
       arrival[i].bank = order_req[i].bank;
       arrival[i].entry = order_req[i].entry;
       arrival[i].bucket = order_req[i].bucket;
@@ -733,21 +786,33 @@ module woc_order
   // fence completion queue
   // ---------------------------------------------------------------------------------------------
 
-  logic fence_pop;
-  logic fence_push;
+  logic fence_push_first;
+  logic fence_push_second;
+  logic [5:0] upper_stream_id;
+  logic [5:0] fence_first_stream;
+  logic [FCOUNT_W-1:0] fence_first_count;
   logic [FENCE_DEPTH-1:0] fence_shift_valid;
   logic [5:0] fence_shift_stream [FENCE_DEPTH];
   logic [FCOUNT_W-1:0] fence_shift_count [FENCE_DEPTH];
+  logic [FENCE_DEPTH-1:0] fence_free_first;
+  logic [FENCE_DEPTH-1:0] fence_free_second;
   logic [FENCE_DEPTH-1:0] fence_valid_next;
   logic [5:0] fence_stream_next [FENCE_DEPTH];
   logic [FCOUNT_W-1:0] fence_count_next [FENCE_DEPTH];
-  logic fence_room_next;
+  logic fence_room_one;
+  logic fence_room_two;
 
   always_comb begin
-    fence_pop = fence_valid_q[0] && (fence_count_q[0] <= 8'd2);
-    fence_push = retire_valid_q && (retire_head_fences != '0);
+    // A retirement pushes one entry for each ID of its tracker whose count is not zero, the own
+    // ID first. The two IDs are different, so their order does not matter.
+    upper_stream_id = 6'({1'b0, retire_stream_q} + 7'(STREAMS));
+    fence_push_first = retire_push_own_q || retire_push_upper_q;
+    fence_push_second = retire_push_own_q && retire_push_upper_q;
+    fence_first_stream = retire_push_own_q ? retire_stream_q : upper_stream_id;
+    fence_first_count = retire_push_own_q ? retire_head_fences : retire_head_upper_fences;
+
     for (int k = 0; k < FENCE_DEPTH; k++) begin
-      if (fence_pop) begin
+      if (fence_pop_q) begin
         fence_shift_valid[k] = (k < FENCE_DEPTH - 1) && fence_valid_q[(k < FENCE_DEPTH - 1) ? k + 1 : k];
         fence_shift_stream[k] = fence_stream_q[(k < FENCE_DEPTH - 1) ? k + 1 : k];
         fence_shift_count[k] = fence_count_q[(k < FENCE_DEPTH - 1) ? k + 1 : k];
@@ -758,28 +823,42 @@ module woc_order
       end
     end
     for (int k = 0; k < FENCE_DEPTH; k++) begin
+      fence_free_first[k] = !fence_shift_valid[k] && ((k == 0) || fence_shift_valid[(k == 0) ? 0 : k - 1]);
+      fence_free_second[k] = (k > 0) && fence_free_first[(k > 0) ? k - 1 : 0];
+    end
+    for (int k = 0; k < FENCE_DEPTH; k++) begin
       fence_valid_next[k] = fence_shift_valid[k];
       fence_stream_next[k] = fence_shift_stream[k];
       fence_count_next[k] = fence_shift_count[k];
-      if (fence_push && !fence_shift_valid[k] && ((k == 0) || fence_shift_valid[(k == 0) ? 0 : k - 1])) begin
+      if (fence_push_first && fence_free_first[k]) begin
         fence_valid_next[k] = 1'b1;
-        fence_stream_next[k] = retire_stream_q;
-        fence_count_next[k] = retire_head_fences;
+        fence_stream_next[k] = fence_first_stream;
+        fence_count_next[k] = fence_first_count;
+      end
+      if (fence_push_second && fence_free_second[k]) begin
+        fence_valid_next[k] = 1'b1;
+        fence_stream_next[k] = upper_stream_id;
+        fence_count_next[k] = retire_head_upper_fences;
       end
     end
-    // Room for a retirement next cycle, not counting next cycle's completions. Any retirement now
-    // is counted as a push, which keeps the retiring stream's fence count off the pick path.
-    fence_room_next = fence_pop || (!fence_valid_q[FENCE_DEPTH-1] && !(fence_valid_q[FENCE_DEPTH-2] && retire_valid_q));
+
+    // Room for a retirement next cycle that pushes one or two entries, not counting next cycle's
+    // completions. This cycle's pushes and pop were registered a cycle ahead, which keeps the
+    // retiring stream's fence counts and the count compare off the pick path.
+    fence_room_one = !fence_valid_next[FENCE_DEPTH-1];
+    fence_room_two = !fence_valid_next[FENCE_DEPTH-2];
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       fence_valid_q <= '0;
+      fence_pop_q <= 1'b0;
       fence_done[0].valid <= 1'b0;
       fence_done[1].valid <= 1'b0;
       ev_fences_done <= '0;
     end else begin
       fence_valid_q <= fence_valid_next;
+      fence_pop_q <= fence_valid_next[0] && (fence_count_next[0] <= 8'd2);
       fence_done[0].valid <= fence_valid_q[0];
       fence_done[1].valid <= fence_valid_q[0] && (fence_count_q[0] >= 8'd2);
       ev_fences_done <= {fence_valid_q[0] && (fence_count_q[0] >= 8'd2), fence_valid_q[0]};
@@ -798,13 +877,25 @@ module woc_order
 
   // Eligibility is read from the registers now and used next cycle. It holds until the stream
   // retires, since a closed head takes no writes; the stream retiring now is left out.
+  logic [STREAMS-1:0] own_fenced;
+  logic [STREAMS-1:0] upper_fenced;
+  logic [STREAMS-1:0] fence_room;
   logic [STREAMS-1:0] retire_request;
   logic [STREAMS-1:0] retire_pool;
   logic [STREAMS-1:0] retire_pick;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      retire_request[s] = stream_q[s].epochs[2] && (stream_q[s].go_head == '0) && (pending_head_count[s] == 2'd0) && (!stream_q[s].head_publish || stream_q[s].head_released) && (!stream_q[s].epochs[4] || stream_q[s].next_valid) && !retire_select_q[s] && ((stream_q[s].head_fences == '0) || fence_room_next);
+      own_fenced[s] = stream_q[s].head_fences != '0;
+      upper_fenced[s] = upper_q[s].head_fences != '0;
+      if (own_fenced[s] && upper_fenced[s]) begin
+        fence_room[s] = fence_room_two;
+      end else if (own_fenced[s] || upper_fenced[s]) begin
+        fence_room[s] = fence_room_one;
+      end else begin
+        fence_room[s] = 1'b1;
+      end
+      retire_request[s] = stream_q[s].epochs[2] && (stream_q[s].go_head == '0) && (pending_head_count[s] == 2'd0) && (!stream_q[s].head_publish || stream_q[s].head_released) && (!stream_q[s].epochs[4] || stream_q[s].next_valid) && !retire_select_q[s] && fence_room[s];
     end
     retire_pool = ((retire_request & retire_after_q) != '0) ? (retire_request & retire_after_q) : retire_request;
     retire_pick = retire_pool & ~below_any(retire_pool);
@@ -815,12 +906,16 @@ module woc_order
       retire_valid_q <= 1'b0;
       retire_select_q <= '0;
       retire_after_q <= '0;
+      retire_push_own_q <= 1'b0;
+      retire_push_upper_q <= 1'b0;
     end else begin
       retire_valid_q <= retire_request != '0;
       retire_select_q <= retire_pick;
       if (retire_valid_q) begin
         retire_after_q <= below_any(retire_select_q);
       end
+      retire_push_own_q <= (retire_pick & own_fenced) != '0;
+      retire_push_upper_q <= (retire_pick & upper_fenced) != '0;
     end
     retire_stream_q <= encode_stream(retire_pick);
   end
@@ -861,7 +956,7 @@ module woc_order
     ring_read_address = {retire_stream_q[5:1], retire_head_slot + 3'd3};
     for (int i = 0; i < 2; i++) begin
       lane_ring_address[i] = {queue_entry_q[i].stream[5:1], lane_view[i].base.tail_slot};
-      lane_ring_record[i] = {1'b1, lane_result[i].record_fences, lane_result[i].record_writes};
+      lane_ring_record[i] = {lane_result[i].record_upper_fences, 1'b1, lane_result[i].record_fences, lane_result[i].record_writes};
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -942,6 +1037,7 @@ module woc_order
     return_record_q[1] <= return_record_q[0];
   end
 
+  // A ring word is {5'b0, upper fence count[7:0], has_pub, fence count[7:0], write count[9:0]}.
   woc_sram_256x32 u_ring_even (
     .clk(clk),
     .ce(ring_enable_q[0]),
@@ -1006,6 +1102,7 @@ module woc_order
       stream_next[s].epochs = lane_after[s].epochs;
       stream_next[s].tail_writes = lane_after[s].tail_writes;
       stream_next[s].tail_fences = lane_after[s].tail_fences;
+      upper_next[s].tail_fences = lane_after[s].tail_upper_fences;
 
       // GO counters: pending increments and accepted GOs; a retirement moves the second down.
       // Long path: pending decode, delta and the 10-bit add (about 20 gate levels).
@@ -1040,6 +1137,11 @@ module woc_order
       end else begin
         stream_next[s].head_fences = head_fences_eff[s];
       end
+      if ((lane_target[0][s] && lane_head_upper_fence[0]) || (lane_target[1][s] && lane_head_upper_fence[1])) begin
+        upper_next[s].head_fences = 8'd1;
+      end else begin
+        upper_next[s].head_fences = head_upper_fences_eff[s];
+      end
       stream_next[s].head_publish = head_publish_eff[s] || (lane_target[0][s] && lane_head_publish[0]) || (lane_target[1][s] && lane_head_publish[1]);
       stream_next[s].head_granted = !retire_select_q[s] && (stream_q[s].head_granted || grant_accept[0][s] || grant_accept[1][s]);
       stream_next[s].head_released = !retire_select_q[s] && (stream_q[s].head_released || release_pick[s]);
@@ -1048,24 +1150,30 @@ module woc_order
       end else begin
         stream_next[s].second_fences = second_fences_eff[s];
       end
+      if ((lane_target[0][s] && lane_second_upper_fence[0]) || (lane_target[1][s] && lane_second_upper_fence[1])) begin
+        upper_next[s].second_fences = 8'd1;
+      end else begin
+        upper_next[s].second_fences = second_upper_fences_eff[s];
+      end
       stream_next[s].second_publish = second_publish_eff[s] || (lane_target[0][s] && lane_second_publish[0]) || (lane_target[1][s] && lane_second_publish[1]);
 
       // next record: ring return, or a publish closing the tail at position 2
       stream_return_record[s] = return_record[s % 2];
       if (ring_load[s]) begin
         stream_next[s].next_valid = 1'b1;
-        {stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = stream_return_record[s];
+        {upper_next[s].next_fences, stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = stream_return_record[s];
       end else if (lane_target[1][s] && lane_load_next[1]) begin
         stream_next[s].next_valid = 1'b1;
-        {stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = lane_ring_record[1];
+        {upper_next[s].next_fences, stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = lane_ring_record[1];
       end else if (lane_target[0][s] && lane_load_next[0]) begin
         stream_next[s].next_valid = 1'b1;
-        {stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = lane_ring_record[0];
+        {upper_next[s].next_fences, stream_next[s].next_publish, stream_next[s].next_fences, stream_next[s].next_writes} = lane_ring_record[0];
       end else begin
         stream_next[s].next_valid = next_valid_eff[s];
         stream_next[s].next_publish = stream_q[s].next_publish;
         stream_next[s].next_fences = stream_q[s].next_fences;
         stream_next[s].next_writes = stream_q[s].next_writes;
+        upper_next[s].next_fences = upper_q[s].next_fences;
       end
     end
   end
@@ -1079,8 +1187,9 @@ module woc_order
     for (int s = 0; s < STREAMS; s++) begin
       stream_active[s] = lane_target[0][s] || lane_target[1][s] || host_onehot[0][s] || host_onehot[1][s] || pending_onehot[0][s] || pending_onehot[1][s] || retire_select_q[s] || release_request[s] || ring_load[s];
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      group_enable[g] = rst_q || (stream_active[g*GROUP_SIZE +: GROUP_SIZE] != '0);
+    group_enable = {GROUPS{rst_q}};
+    for (int s = 0; s < STREAMS; s++) begin
+      group_enable[s / GROUP_SIZE] = group_enable[s / GROUP_SIZE] || stream_active[s];
     end
   end
 
@@ -1105,20 +1214,36 @@ module woc_order
     end
 
     assign stream_q[s] = state_q;
+
+    // Only trackers below 64 - STREAMS have an upper ID. The others get no registers for its
+    // counts, because synthesis keeps constant registers.
+    if (s < UPPER_TRACKERS) begin : g_upper
+      upper_state_t upper_state_q;
+
+      always_ff @(posedge group_clk[s / GROUP_SIZE]) begin
+        if (rst_q) begin
+          upper_state_q <= '0;
+        end else begin
+          upper_state_q <= upper_next[s];
+        end
+      end
+
+      assign upper_q[s] = upper_state_q;
+    end else begin : g_single
+      assign upper_q[s] = '0;
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
   // invariants
   // ---------------------------------------------------------------------------------------------
 
-  // Checks start after the first reset, so a random power-up state does not trip them.
-  // synthesis translate_off
-  logic checks_on;
+  // Checks start after the first reset, so a random power-up state does not trip them. Only the
+  // assertions read this logic, so synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic hold_seen_q;
-
-  initial begin
-    checks_on = 1'b0;
-  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -1203,10 +1328,17 @@ module woc_order
         assert (return_record[return_stream_q[1][0]] == shadow_expect_q[1])
           else $error("woc_order: prefetch returned the wrong record");
       end
-      assert (!(fence_push && fence_valid_q[FENCE_DEPTH-1] && !fence_pop))
+      assert (!(fence_push_first && (fence_free_first == '0)) && !(fence_push_second && (fence_free_second == '0)))
         else $error("woc_order: fence completion queue overflow");
+      assert (fence_pop_q == (fence_valid_q[0] && (fence_count_q[0] <= 8'd2)))
+        else $error("woc_order: fence pop disagrees with the oldest entry");
+      assert ((retire_push_own_q == (retire_valid_q && (retire_head_fences != '0))) && (retire_push_upper_q == (retire_valid_q && (retire_head_upper_fences != '0))))
+        else $error("woc_order: completion pushes disagree with the retiring head");
+      for (int i = 0; i < 2; i++) begin
+        assert (!queue_valid_q[i] || !queue_entry_q[i].upper || (int'(queue_entry_q[i].stream) < UPPER_TRACKERS))
+          else $error("woc_order: upper ID on a tracker that has none");
+      end
     end
   end
-  // synthesis translate_on
 
 endmodule

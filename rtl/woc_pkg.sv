@@ -1,7 +1,7 @@
 package woc_pkg;
 
   // sizes
-  localparam int STREAMS = 64;
+  localparam int STREAMS = 40;
   localparam int BANKS = 8;
   localparam int ENTRIES = 64;
   localparam int EPOCHS = 8;
@@ -153,6 +153,15 @@ package woc_pkg;
     logic bad_go;
     logic bad_grant;
   } woc_events_t;
+
+  // IDs from STREAMS up share the tracker of the ID STREAMS below them
+  function automatic logic upper_stream(input logic [5:0] stream);
+    return {1'b0, stream} >= 7'(STREAMS);
+  endfunction
+
+  function automatic logic [5:0] tracked_stream(input logic [5:0] stream);
+    return upper_stream(stream) ? stream - 6'(STREAMS) : stream;
+  endfunction
 
   // bank of a sector address
   function automatic logic [2:0] bank_hash(input logic [LINE_W-1:0] line, input logic [1:0] sector);
