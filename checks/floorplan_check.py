@@ -372,7 +372,7 @@ def check_chains(check, placed, settings):
 
     def is_repeater(inst):
         master = placed.components[inst]["master"]
-        return re.match(r"(BUF|INV|HB)", master) is not None
+        return re.match(r"(CK)?(BUF|INV|HB)", master) is not None
 
     def next_scan_inputs(net, depth=0):
         found = []
@@ -380,7 +380,7 @@ def check_chains(check, placed, settings):
         for inst, pin in sinks.get(net, []):
             if pin == "SI":
                 found.append(inst)
-            elif pin == "A" and is_repeater(inst) and depth < 12:
+            elif pin == "A" and is_repeater(inst) and depth < 64:
                 deeper, deeper_ports = next_scan_inputs(output_net.get((inst, "Y")), depth + 1)
                 found += deeper
                 ports += deeper_ports
