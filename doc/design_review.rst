@@ -5,8 +5,9 @@ Termite-WOC design review
 The architecture was reviewed before design work by reviewers who had no part
 in it. They worked concrete cases through it and kept only faults they could
 show. R1 to R12 are the findings on the first version, and S1 to S5 come from a
-second reading after the micro-architecture was refined. Every fix below is part
-of the specification.
+second reading after the micro-architecture was refined. M1 to M3 are
+counterexamples of the Murphi models that changed the design or its documents.
+Every fix below is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
 ``model/`` are the messages model and the pipeline model.
@@ -88,9 +89,10 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - medium
      - With 40 tracked streams, a fence of stream 45 completes under the ID of
        the stream it shares a tracker with and delays that stream
-     - Not applicable at ``STREAMS`` = 64, where no ID folds. The rule for a
-       smaller setting is in the specification, and the RTL supports only 64
-     - none at 64
+     - Each epoch record keeps a fence count for each of the two IDs of its
+       tracker, and a retirement completes each under its own ID. The two IDs
+       stay ordered as one stream, which the architecture accepts below 64
+     - test=fences (aliased IDs with fences), test=random
    * - R11
      - medium
      - Ready is registered, so a request still arrives in the cycle after the
@@ -134,14 +136,45 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
    * - S5
      - high
      - Ownership requests in the second epoch deadlock two blocks that publish
-       to two lines in opposite order. A revoked grant leaves a stale flag
+       to two lines in opposite order, and even one stream that publishes one
+       line twice when the host grants the second request first. A revoked
+       grant leaves a stale flag
      - Ownership is requested only at the head, so a held grant never waits on
        another. The host never takes a grant back
      - messages model, test=ordering
+   * - M1
+     - high
+     - Arrival queue of four behind the arrival register, held at two queued
+       requests. Stream 0 has five epochs behind a withheld GO, and its sixth
+       epoch's publish is held beside a fence of stream 1. The row in the
+       arrival register and the row that the ingress formed before it saw
+       ``order_hold`` bring a fifth request, and the queue overflows
+     - The arrival register and four entries form one queue of six, held when
+       three or more requests remain after the cycle
+     - pipeline model, overflow assertion in every bench run
+   * - M2
+     - high
+     - Eligibility computed in the cycle of a retirement still shows the old
+       head. After F, W, F the stream retires again at once, taking the epoch
+       of W while W has no GO, and the second fence completes before W is
+       observed
+     - The stream that retires is left out of that cycle's eligibility, so it
+       retires at most every other cycle
+     - pipeline model, retirement assertion in every bench run
+   * - M3
+     - medium
+     - P(B), F, W1(A), F, W2(A) on one stream. The second fence joins the
+       parked tail, W1 and W2 share an epoch, and W2 can be observed first
+     - None. A merged fence starts no epoch, so the order across it is free,
+       as the interface states. Holding the port would let one stream's fence
+       stall another
+     - messages model
 
 Two points were noted that are not faults. The two spines take more than half
-of the channel's horizontal tracks on M4 and M6, so congestion is read at global
-placement and global route of the first floorplan. The throughput argument needs
+of the horizontal tracks on M4 and M6 in the planned 75 um channel, so
+congestion is read at global placement and global route of the first
+floorplan. The derived die has a channel of about 111 um, and the global route
+of the first placement (run r02) had no overflow. The throughput argument needs
 writes spread over at least four banks, and both ports writing one sector every
 cycle is held by the bank-full cause, as the specification's section Throughput
 states.

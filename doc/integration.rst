@@ -64,14 +64,22 @@ Pins
    * - north
      - M5, M7
      - 121
-     - west to east: ``ahb_*``, ``clk`` at the centre, ``rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+     - west to east: ``scan_in``, ``scan_en``, ``rst_n``, the ``ahb_*``
+       inputs with ``clk`` at the centre among the ``ahb_hwdata`` bits, the
+       ``ahb_*`` outputs, ``scan_out``
 
-Pins are spread evenly over their edge. Within a group they follow the order of
-the port tables in the Termite-WOC interface document, lowest bit first. The
-fabric router's and link controller's pins should follow the same order to keep
-the abutment and the channel free of crossings. The LEF view gives the exact
-positions. Port budgets and loads are given in the interface document.
+West and east pins are spread evenly over their edge, and north pins over the
+middle 70% of theirs. The ``gpuN`` and ``linkN`` ports follow the order of their
+port tables in the Termite-WOC interface document, lowest bit first, and the
+fence and host groups are in alphabetical order of their signals. The fabric
+router's and link controller's pins should follow the same order to keep the
+abutment and the channel free of crossings. The LEF view and the pin-order file
+give the exact positions. Port budgets and loads are given in the interface
+document.
+
+The outline is derived from the synthesized netlist and fixed at RTL freeze.
+The first placement, on a netlist with 64 trackers, gave a die of
+330.3 x 207.1 um (an early figure, the LEF view holds the final one).
 
 Power
 -----
@@ -82,6 +90,17 @@ The block's static IR-drop target of 2% per rail is measured from its M9 pins,
 so the chip grid's own drop to those pins comes on top of it and must be
 budgeted at the chip level. The IR figure rests on assumed SRAM power at full
 activity and is an estimate.
+
+Stream IDs
+----------
+
+The block orders 40 trackers. IDs 40 to 63 are ordered together with the ID 40
+below them, so a fence of one ID of such a pair also waits for the other's
+earlier writes. Traffic that must stay independent should use IDs 24 to 39,
+which share with no other, or leave the partner ID of a pair unused. The stream
+field of every link tag is the tracker, and the link controller echoes it
+unchanged in GO and grant messages. Fence completions carry the fence's own
+ID.
 
 Scan
 ----

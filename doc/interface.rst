@@ -90,7 +90,7 @@ GPU write requests
      - in
      - 6
      - west
-     - stream ID
+     - stream ID (see `Stream IDs and tags`_)
      - in 400 ps
    * - ``gpuN_req_line``
      - in
@@ -140,7 +140,7 @@ Fence completions
      - out
      - 6
      - west
-     - the fence's stream ID
+     - the fence's own stream ID
      - out 400 ps
 
 Link request channels
@@ -172,7 +172,7 @@ Link request channels
      - out
      - 9
      - east
-     - ``{stream[5:0], epoch slot[2:0]}``, echoed by the GO or grant
+     - ``{tracker[5:0], epoch slot[2:0]}``, echoed by the GO or grant
      - out 450 ps
    * - ``linkN_line``
      - out
@@ -400,9 +400,20 @@ Encodings
      - 0
      - GO for one write (opcode 0 or 1) with this tag
 
-A tag names a stream and one of its eight epoch slots, not a single write. A
+A tag names a tracker and one of its eight epoch slots, not a single write. A
 relaxed write that was charged early carries the slot of the epoch that it was
 charged to, which can be older than the epoch in which it was issued.
+
+Stream IDs and tags
+-------------------
+
+The block orders 40 trackers. IDs 0 to 39 each have their own, and an ID s from
+40 to 63 is ordered on tracker s - 40 together with ID s - 40. The stream field
+of a link tag is the tracker (0 to 39), and a GO or grant must echo it. A
+completion carries the fence's own ID, so ID 45's fences complete as 45. Two
+IDs that share a tracker are ordered as one stream at the ports, so for example
+a fence of ID 45 completes only after the earlier writes of ID 5 are
+observed.
 
 Transfers
 ---------
@@ -424,7 +435,7 @@ Completion lanes
 ~~~~~~~~~~~~~~~~
 
 Each fence produces exactly one completion, a cycle with ``fenceN_valid`` high
-and its stream on ``fenceN_stream``. There is no back-pressure. Up to two
+and its own stream ID on ``fenceN_stream``. There is no back-pressure. Up to two
 completions go out in a cycle, and lane 0 carries the older one. A stream's
 completions keep the order of its fences.
 
@@ -438,9 +449,9 @@ with ``linkN_credit`` high returns one credit. Fields other than
 
 Every write and publish write is sent exactly once. Every publish has at most
 one ownership request, sent with the publish's tag, line and sector when its
-epoch is the head, and none when a grant for it arrived first. The cycle in
-which an uncontended write is sent is derived in the specification's section
-Latency budget.
+epoch is the head. It has none when the publish was released (after an early
+grant) before the request was picked. The cycle in which an uncontended write
+is sent is derived in the specification's section Latency budget.
 
 GO and grant messages
 ~~~~~~~~~~~~~~~~~~~~~
@@ -449,7 +460,8 @@ Each cycle can carry one message on each host input. A GO decrements the count
 of the epoch that its tag names, and a grant marks the head's publish as granted.
 Messages that the block does not expect are dropped or taken as the
 specification's section Unexpected messages gives, and set a ``STATUS`` bit.
-Within one cycle ``host1`` is applied after ``host0``.
+A tag whose stream field is 40 or more names no tracker, so its GO or grant is
+dropped. Within one cycle ``host1`` is applied after ``host0``.
 
 Ordering at the ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -461,11 +473,16 @@ For one stream, in program order:
 * A fence completion appears only after a GO has arrived for every write of the
   stream accepted before the fence. It can also wait for writes accepted after
   it (see `Where requests meet`_).
-* Of two writes to one sector in different epochs, the later appears on a link
-  channel only after the earlier one's GO has arrived.
+* Of two writes to one sector with a publish between them, the later appears
+  on a link channel only after the earlier one's GO has arrived. A fence between
+  them keeps this order only when it closed an epoch, which the fabric cannot
+  see. The fabric must treat the order across a fence as free unless it waits
+  for the fence's completion before it sends the later write (see `Where
+  requests meet`_).
 * Relaxed writes of one epoch appear in any order.
 
-Streams are independent of each other.
+Streams are independent of each other, except that two IDs that share a
+tracker are ordered as one stream.
 
 Host-side contract
 ------------------
@@ -564,17 +581,20 @@ address-phase cycle.
      - ``PARK_THRESHOLD``
      - RW
      - 0x00000030
-     - [6:0] parked entries at which a bank's parked flag is set. 0 sets every
-       flag, and values above 64 set none
+     - [6:0] waiting entries (PARKED, HOLDHEAD or PUBWAIT) at which a bank's
+       parked flag is set. 0 sets every flag, and values above 64 set none. The
+       flag follows the count two cycles late, so a bank can pass the value by
+       a few writes
    * - 0x00C
      - ``STATUS``
      - W1C
      - 0x00000000
      - sticky, a 1 written clears the bit. [0] ``BAD_GO``, a GO for an epoch
-       that is not active or whose count is zero. [1] ``BAD_GRANT``, a grant
-       that does not name a head with an ungranted publish. [2] ``BAD_ATTR``, a
-       request with attribute 3. [3] ``CREDIT_OVF``, a credit beyond the loaded
-       value
+       that is not active or whose count is zero, or with a tag stream field of
+       40 or more. [1] ``BAD_GRANT``, a grant that does not name a head with an
+       ungranted publish, or with a tag stream field of 40 or more. [2]
+       ``BAD_ATTR``, a request with attribute 3. [3] ``CREDIT_OVF``, a credit
+       beyond the loaded value
    * - 0x010
      - ``WRITES_IN``
      - RO
@@ -635,10 +655,10 @@ XOR of its 3-bit groups, and the signature bucket is the XOR of its 4-bit groups
    bucket = SA[3:0] ^ SA[7:4] ^ ... ^ SA[39:36] ^ {1'b0, SA[42:40]}
 
 ``woc_pkg`` holds both as ``bank_hash`` and ``bucket_hash``. A write goes to its
-hashed bank, except that when the two requests stamped together are both writes
-that hash alike, the younger goes to the partner bank (bank XOR 1). To aim a
-write at bank k with nothing else in flight, take line ``k >> 2`` and sector
-``k & 3``. More examples:
+hashed bank, except that when the two requests that the ingress takes together
+are both writes that hash alike, the younger goes to the partner bank (bank XOR
+1). To aim a write at bank k with nothing else in flight, take line ``k >> 2``
+and sector ``k & 3``. More examples:
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +693,12 @@ write at bank k with nothing else in flight, take line ``k >> 2`` and sector
 The four sectors of one line fall in four different banks, which share bank
 bit 2 and so fill two columns.
 
+Every bit of SA falls in exactly one group of each hash, so the hashed bank and
+the bucket always have the same parity (the XOR of their bits), which is the
+parity of SA. Writes that hash to partner banks therefore never share a bucket,
+and a testbench that wants a given bank and bucket must pick them of equal
+parity. A write moved to the partner bank keeps its bucket.
+
 Where requests meet
 -------------------
 
@@ -682,12 +708,21 @@ Where requests meet
 
    * - case
      - outcome
-   * - two writes of one stream to one sector in one epoch
+   * - two writes of one stream to one sector with no publish or fence between
+       them
      - order free, which value is observed last is undefined
-   * - two writes of one stream to one sector in different epochs
+   * - two writes of one stream to one sector with a publish between them
      - observed in program order, the later leaves after the earlier's GO
-   * - writes of different streams to one sector
+   * - two writes of one stream to one sector with fences but no publish
+       between them
+     - order free. The order is kept when one of the fences closed an epoch,
+       and not when every one of them joined a parked tail
+   * - writes of IDs on different trackers to one sector
      - order free
+   * - requests of two IDs that share a tracker
+     - ordered as one stream. Each fence completes once under its own ID, and
+       when one retirement completes fences of both, those of the lower ID come
+       first
    * - a publish and a relaxed write of its stream to one line
      - an earlier write is observed before the publish leaves. A later write to
        the publish's sector leaves after the publish's GO. A later write to
@@ -703,13 +738,16 @@ Where requests meet
    * - two grants for one head in one cycle
      - ``host0`` is accepted, ``host1`` is dropped and sets ``BAD_GRANT``
    * - a grant for the head's publish before its ownership request was sent
-     - accepted, and no ownership request is sent
+     - accepted. The request is not sent if the publish is released before the
+       request is picked, and is sent otherwise. The host must not grant again
+   * - a GO or grant whose tag has a stream field of 40 or more
+     - dropped, sets ``BAD_GO`` or ``BAD_GRANT``
    * - a fence merged into a parked tail
      - completes with that tail, so it also waits for writes that joined the
        tail after it
    * - two requests of one stream on the two ports in one cycle
      - port 0 first in program order
-   * - two writes stamped together that hash to one bank
+   * - two writes taken together by the ingress that hash to one bank
      - the older takes the bank, the younger the partner bank
    * - a write and a read of one bank
      - never in one cycle, the scheduler moves the read to another cycle

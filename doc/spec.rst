@@ -7,9 +7,10 @@ coherent host-link port. It takes two streams of 32-byte write sectors from the
 fabric, parks them in eight SRAM banks and sends them onto two credit-based link
 request channels in an order that keeps every stream's publish and fence rules.
 The GPU carries four instances, one behind each link port. The block is flat,
-built in ASAP7 and clocked by the 1.0 GHz fabric clock. We plan about 50,000
-cells (an estimate until synthesis reports) and 18 SRAM macros. The top module
-and the sign-off level are both ``termite_woc``.
+built in ASAP7 and clocked by the 1.0 GHz fabric clock, with 18 SRAM macros.
+The plan estimated about 50,000 cells, and the first synthesis gave about
+153,000 (see `Outline`_). The top module and the sign-off level are both
+``termite_woc``.
 
 Every port, encoding and register field is defined in the Termite-WOC interface
 document.
@@ -26,9 +27,15 @@ first and port 0 before port 1 within a cycle. For every stream:
   stream before it has been globally observed.
 * Relaxed writes of one epoch may leave in any order.
 * Two writes of the stream to one sector in different epochs are observed in
-  program order.
+  program order. A publish always starts a new epoch, and a fence does so
+  unless it joins a parked tail (see `Fences`_).
 * Nothing is dropped or duplicated, and one stream's fence never stalls another
   stream.
+
+In these rules a stream is one tracker of the ordering engine. IDs 40 to 63
+share the tracker of the ID 40 below them (see `Stream IDs`_), so the two IDs of
+a shared tracker are ordered as one stream, and a fence of one can hold back the
+later writes of the other. Only their fence completions stay apart.
 
 Throughput is two sectors a cycle in and out (64 GB/s at 1.0 GHz). The limits
 fix two latencies, derived under `Latency budget`_. An
@@ -49,8 +56,9 @@ The shared sizes stand in ``woc_pkg``.
      - value
      - meaning
    * - ``STREAMS``
-     - 64
-     - tracked streams (IDs are six bits wide)
+     - 40
+     - trackers, each holding the ordering state of one or two stream IDs
+       (IDs are six bits wide)
    * - ``BANKS``
      - 8
      - pending-write banks
@@ -91,7 +99,7 @@ counts its writes that were stamped and are not yet globally observed. Writes
 at positions 2 and up are parked. They stay in their bank, counted in their
 epoch's record, until the epoch becomes active.
 
-The ordering engine keeps this state for each stream:
+The ordering engine keeps this state for each tracker:
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +123,12 @@ The ordering engine keeps this state for each stream:
    * - signatures
      - ``sig_head`` (buckets of unobserved writes at position 0) and
        ``sig_rest`` (buckets of writes at positions 1 and up), 16 bits each
+   * - upper fence counts
+     - trackers 0 to 23 only: a second fence count in the head, second, next
+       and tail records, for the ID 40 above the tracker
 
 Records of closed epochs at positions 3 and up live in the epoch ring (see
-`Memories`_).
+`Memories`_). Every fence count below is the count of the fence's own ID.
 
 Stamping
 ~~~~~~~~
@@ -184,18 +195,26 @@ position 2 goes straight into the next record.
 A held request holds every later request of both ports, so program order is
 kept across the ports. Stamping sits in the same cycle and place as retirement,
 so a stamp always sees the current head and count of its stream, and no write
-can be charged to an epoch that has already retired.
+can be charged to an epoch that has already retired. When a stream retires in
+the cycle one of its requests is stamped, the retirement comes first and the
+request is stamped against the shifted stream.
 
 Early charging
 ~~~~~~~~~~~~~~
 
 A relaxed write that would park is charged to the second active epoch when its
-bank's parked entries have reached ``PARK_THRESHOLD`` (48 of 64 after reset) or
-when the stream already has eight epochs. It is eligible at once. Early charging
-only makes the second epoch retire later, and the head never takes new writes
-once it is closed, so the head still drains. Without it, one stream that fences
-often behind a slow GO fills all 512 entries with parked writes and holds every
-other stream at the ports.
+bank's parked flag is set or when the stream already has eight epochs. It is
+eligible at once. The flag is set while the bank's waiting entries (PARKED,
+HOLDHEAD or PUBWAIT) number at least ``PARK_THRESHOLD`` (48 of 64 after reset).
+The scheduler registers the count by quarters before it compares, so the flag
+lags the entry table by two cycles, and the table lags stamping by two more. A
+bank can therefore take a few writes past its threshold before early charging
+starts.
+
+Early charging only makes the second epoch retire later, and the head never
+takes new writes once it is closed, so the head still drains. Without it, one
+stream that fences often behind a slow GO fills all 512 entries with parked
+writes and holds every other stream at the ports.
 
 For example, stream 5 has n = 4 and bank 2 has reached its threshold. A relaxed
 write of stream 5 that goes to bank 2 is counted in ``go1``, carries the tag
@@ -218,6 +237,17 @@ every older epoch has retired, so F = 1 has been observed. A hit write is never
 charged early. Buckets are a 4-bit hash of the sector address, so unrelated
 sectors sometimes share a bucket, which costs only waiting.
 
+The signatures order the engine's epochs, and a fence that joins a parked tail
+starts no epoch. Two writes to one sector with only such a fence between them
+are in one epoch and may be observed in either order. For example, stream 0
+sends P(B), F, W1(A), F, W2(A). The first fence closes position 1, W1 parks in
+the tail, the second fence joins that tail, and W2 joins it as HOLDHEAD. When
+P's epoch retires, W1 becomes READY but need not be picked. When the fence's
+epoch retires, W2 becomes READY as well and can be observed first. A publish
+always closes its epoch, so the order is kept across a publish. We accept this
+because holding the port at such a fence would let one stream's fence stall
+another.
+
 ``sig_head`` is cleared when ``go0`` is zero after the cycle, and ``sig_rest`` is
 cleared when ``go1`` is zero after the cycle and n is 2 or less. On retirement
 ``sig_head`` takes ``sig_rest``, and ``sig_rest`` is kept (cleared when the new
@@ -237,15 +267,21 @@ the head is not yet granted. The ordering engine releases the publish when the
 head is granted and ``go0`` is 1, which means only the publish itself is
 unobserved. Releases are issued one per cycle, round-robin over the streams. The
 release moves the entry from PUBOWN or PUBGRANT to PUBREADY, and its pick sends
-the publish write (opcode 1). If a grant arrives before the request was picked,
-the request is never sent.
+the publish write (opcode 1). The host may grant the head's pending publish
+before its ownership request is sent. If the release then reaches the PUBOWN
+entry before its pick, the entry goes straight to PUBREADY and the publish
+leaves without an ownership request. If the pick comes first, the request is
+still sent.
 
 The request is still early, because the grant normally arrives while the head's
 other writes drain. We do not request in the second epoch. If two blocks publish
 to lines A and B in opposite order, each could hold one grant while its older
-epoch waits on the other, and neither would ever release. With requests at the
-head only, a held grant never waits on another grant. The host never takes a
-grant back, and a granted line is held until its publish write has left.
+epoch waits on the other, and neither would ever release. The same rule
+deadlocks even one stream on one line. A stream that publishes line X twice
+would send both requests, and if the host granted X to the second one first,
+the head's publish could never get X. With requests at the head only, a held
+grant never waits on another grant. The host never takes a grant back, and a
+granted line is held until its publish write has left.
 
 Fences
 ~~~~~~
@@ -255,30 +291,41 @@ while the tail is parked joins that tail instead and leaves it open, so fences
 alone never fill the ring. When a parked tail that holds fences becomes the
 second epoch, it closes on activation. A merged fence therefore also waits for
 the writes that joined its tail after it, which is later than needed and never
-earlier.
+earlier. It also starts no epoch, so it does not order same-sector writes (see
+`Same-sector signatures`_).
 
 Retirement and fence completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The head retires when all of these hold:
 
-* it is closed (n is 2 or more) and ``go0`` is zero,
+* it is closed (n is 2 or more), ``go0`` is zero and no increment of it is
+  pending,
 * if it holds a publish, the publish has been released,
 * the next record is valid when n is 4 or more,
-* the fence-completion queue has room when the head's fence count is not zero.
+* the fence-completion queue has room for one entry for each ID of the tracker
+  whose fence count in the head is not zero.
 
-One stream retires per cycle, round-robin, with eligibility registered one
-cycle ahead. Retirement advances ``h``, decrements n and moves ``go1`` (with
-this cycle's changes) into ``go0``. The new second's write count is loaded into
-``go1``, from the next record when n was 4 or more and from the parked tail
-record when n was 3. If the new second is the open tail and holds fences, it
-closes. If the new position 2 is closed, a ring read is issued for it, and the
-next record stays invalid until the read returns two cycles later.
+One stream retires per cycle, round-robin. Eligibility is computed from each
+cycle's register values and registered for the next cycle, and the stream that
+retires in a cycle is left out of that computation. A stream therefore retires
+at most every other cycle, and a head closed by a request stamped in cycle t
+retires in cycle t+2 at the earliest. A registered eligibility cannot go stale,
+because a closed head takes no new writes.
 
-A retirement with a fence count pushes ``{stream, count}`` into the
-fence-completion queue (four entries). The queue sends up to two completions a
-cycle, both from its oldest entry and lane 0 first, so one completion goes out
-for every fence and a stream's completions keep fence order.
+Retirement advances ``h``, decrements n and moves ``go1`` (with this cycle's
+changes) into ``go0``. The new second's write count is loaded into ``go1``, from
+the next record when n was 4 or more and from the parked tail record when n was
+3. If the new second is the open tail and holds fences of either ID, it closes.
+If the new position 2 is closed, a ring read is issued for it, and the next
+record stays invalid until the read returns two cycles later.
+
+A retirement pushes ``{ID, count}`` into the fence-completion queue (four
+entries) for each ID of its tracker whose count is not zero, the tracker's own
+ID first, so one retirement can push two entries. The queue sends up to two
+completions a cycle, both from its oldest entry and lane 0 first. One
+completion goes out for every fence, and each ID's completions keep the order
+of its fences.
 
 Entry states and wake-up
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +370,14 @@ slot}``, and each release broadcasts ``{stream, slot}``. An entry event that
 reaches the scheduler in the same cycle as a broadcast gets the broadcast's rule
 before it is written. Without that rule, a write stamped PARKED in the cycle its
 epoch activates would be written after the wake-up and never picked, and its
-stream would deadlock.
+stream would deadlock. The rule covers the whole window only while events and
+broadcasts pass the same number of register stages. An arriving event can be
+picked in its arrival cycle, with the state that the broadcasts leave it in.
+
+A pick's state change is written one cycle after the pick, and the entry is
+masked from further picks until then. Broadcasts of that cycle still apply to
+it, so an ownership request picked just as its release arrives leaves the entry
+in PUBREADY, and the publish write follows.
 
 A worked example
 ~~~~~~~~~~~~~~~~
@@ -344,18 +398,60 @@ W3 and a fence F.
 #. W3's GO brings ``go0`` to zero, slot 1 retires, and one completion for
    stream 3 goes out on a fence lane.
 
+Stream IDs
+~~~~~~~~~~
+
+Stream IDs are six bits wide, and the engine has 40 trackers. An ID below 40
+has a tracker of its own. An ID s from 40 to 63 is ordered on tracker s - 40,
+together with ID s - 40, so IDs 0 to 23 share their trackers and IDs 24 to 39
+do not. Sharing only adds ordering. The two IDs act as one stream for epochs,
+publishes and signatures, so a fence or publish of one also orders the earlier
+writes of the other.
+
+Fences keep their own ID. Every record of trackers 0 to 23 holds a second fence
+count for the upper ID, and each retirement sends the completions of each ID
+under that ID. For example, ID 45 sends a write W and a fence, and then ID 5
+sends a fence. W joins tracker 5's head, the first fence closes the head with an
+upper fence count of 1, and the second closes the next epoch with an own count
+of 1. The completion for 45 goes out after W is observed, and the one for 5
+when the next epoch retires.
+
+The stream field of a tag carries the tracker, so the link sees only trackers 0
+to 39. We chose 40 after the first synthesis (see `Outline`_).
+
 Model checking
 ~~~~~~~~~~~~~~
 
 The message protocol and the ordering engine's pipeline are checked in Murphi
-before the ordering engine's RTL is written. The messages model treats every
-message that a state does not expect as an error and checks ownership, data,
-order and deadlock. The pipeline model runs stamping, the GO loop, retirement,
-the ring prefetch with its write queue and the scheduler's wake-up cycle by
-cycle, with only the stalls and bypasses stated here (the order hold, the
-in-flight event rule, the next-record valid bit and the write-queue forwarding).
-Each counterexample becomes a bench run. The models' sizes and what each leaves
-out are stated with the models in ``model/``.
+(``make model``, outside CI). The messages model treats every message that a
+state does not expect as an error and checks ownership, data, order and
+deadlock. The pipeline model runs stamping, the GO loop, retirement, the ring
+prefetch with its write queue and the scheduler's wake-up cycle by cycle, with
+only the stalls and bypasses stated here (the order hold, the in-flight event
+rule, the next-record valid bit and the write-queue forwarding). The models'
+sizes, what each leaves out, the runs and their counterexamples are given in
+``model/README.rst``. The models settled four rules stated above and under
+`Units`_: the ownership request at the head, free same-sector order across a
+merged fence, the registered retirement eligibility and the depth of the
+arrival queue.
+
+The RTL differs from the models in a few places. These are covered by the bench
+runs and the ordering engine's assertions, not by the models:
+
+* The RTL retires a stream and stamps a request of it in one cycle, retirement
+  first. The pipeline model checks the stricter rule that a stream retires only
+  in the cycle after one of its closings is stamped (test=window,
+  test=random).
+* The RTL's arrival queue has six entries, the arrival register included, and
+  holds at three. The pipeline model keeps the arrival register apart from a
+  queue of six and holds at one request left (overflow assertion in every run).
+* An arriving event can be picked in its arrival cycle with the state the
+  broadcasts leave it in. In the pipeline model such a pick uses the stamped
+  state (test=window).
+* The messages model's host grants only after an ownership request, so a
+  release never reaches a PUBOWN entry there (test=ordering).
+* The models have two streams on two trackers, so IDs that share a tracker are
+  not modelled (test=fences, test=random).
 
 Units
 -----
@@ -389,10 +485,11 @@ Data flows west to east. The positions are the floorplan's targets (see
    * - ``woc_sched``
      - entry table, wake-up, two picks a cycle, ownership requests, channel
        credits, parked flags
-     - channel, x about 200 um
+     - channel, east half
    * - ``woc_order``
-     - stamping, GO counters, stream records, epoch ring with its write queues,
-       grants, releases, fence-completion queue, host port registers
+     - arrival queue, stamping, GO counters, stream records, epoch ring with
+       its write queues, grants, releases, fence-completion queue, host port
+       registers
      - channel, east of the scheduler
    * - ``woc_egress``
      - east output registers, credit port registers
@@ -412,10 +509,17 @@ when both are accepted in one cycle, and takes up to the two oldest a cycle.
 The older of the pair takes its hashed bank. The younger takes the partner bank
 (bank XOR 1) when both hash alike. A write needs a free entry in its bank, and
 a fence needs none. A request that cannot go holds itself and every younger one.
-Between the ingress and the ordering engine sits an arrival queue of four
-requests. Its hold signal (``order_hold``) is registered and rises when two or
-more requests would be left in the queue after the cycle, so the pair already
-in flight still fits.
+
+The ingress output register feeds the ordering engine's arrival queue, in which
+the arrival register and four queue entries are merged into one in-order queue
+of six requests. Each request's ID is mapped to its tracker on the way in, and
+the two oldest entries are stamped. ``order_hold`` is registered and is set
+when three or more requests remain after the cycle. The ingress sees it one
+cycle later, so the worst case is two requests left just below the level, a row
+that arrives and sets the hold, and the row that the ingress formed in that
+same cycle, which fills the six entries exactly. The pipeline model showed that
+four entries behind a separate arrival register, held at two, overflow in this
+way.
 
 Memories
 --------
@@ -439,13 +543,14 @@ Memories
    * - ``fakeram7_256x32`` (1RW)
      - 8.36 x 42.0
      - 2
-     - the epoch ring, 64 streams x 8 slots, even streams in one macro and odd
-       streams in the other
+     - the epoch ring, 40 trackers x 8 slots, even trackers in one macro and
+       odd trackers in the other (160 of each macro's 256 words)
 
 The metadata word is ``{6'b0, publish, stream[5:0], mask[7:0], sector[1:0],
-line[40:0]}``. A ring word is ``{13'b0, has_pub, fcount[7:0], wcount[9:0]}`` at
-address ``{stream[5:1], slot}``. All macro pins lie on the macro's west edge on
-M4.
+line[40:0]}``, with the request's own ID in the stream field. A ring word is
+``{5'b0, upper fcount[7:0], has_pub, fcount[7:0], wcount[9:0]}`` at address
+``{tracker[5:1], slot}``, where the upper fence count belongs to the ID 40 above
+the tracker. All macro pins lie on the macro's west edge on M4.
 
 Bank access
 ~~~~~~~~~~~
@@ -542,12 +647,14 @@ Considerations* (section Input synchronization logic) does for its inputs. A
 wrong delay value, or one changed under traffic, would let two banks' data meet
 on the AND-OR merge.
 
-The longest one-cycle crossings are estimates from the floorplan. They are about
-240 um from the pick register to bank column 0, about 230 um from column 0 to
-the east output register, about 210 um from the ingress to the ordering engine
-and about 180 um from the ingress to the scheduler. The fence-completion lanes
-cross back from the ordering engine to the west output registers in one cycle
-as well.
+The longest one-cycle crossings were estimated on the planned 272 um die. They
+are about 240 um from the pick register to bank column 0, about 230 um from
+column 0 to the east output register, about 210 um from the ingress to the
+ordering engine and about 180 um from the ingress to the scheduler. The
+fence-completion lanes cross back from the ordering engine to the west output
+registers in one cycle as well. The derived die is about 58 um wider, so these
+crossings grow. In the first placement (run r02) every failing path after
+repair lay inside the ingress, and no crossing failed.
 
 Throughput
 ----------
@@ -597,7 +704,7 @@ fit. These are the only causes that hold a request:
 #. a write whose bank has no free entry,
 #. a publish that needs a ninth epoch,
 #. a publish whose closed record finds no room in its ring macro's write queue,
-#. a fence that would take a parked tail's fence count past 255,
+#. a fence that would take its own ID's fence count in a parked tail past 255,
 #. the joint queue, in which a held request on either port holds the later
    requests of both ports.
 
@@ -636,6 +743,10 @@ Within a cycle ``host1`` is applied after ``host0``.
    * - grant for a head that is already granted
      - dropped
      - ``BAD_GRANT``
+   * - GO or grant whose tag has a stream field of 40 or more, which names no
+       tracker
+     - dropped
+     - ``BAD_GO`` or ``BAD_GRANT``
    * - request with the reserved attribute 3
      - taken as a relaxed write and counted in ``WRITES_IN``
      - ``BAD_ATTR``
@@ -656,17 +767,6 @@ engine does not learn when a released publish leaves.
 The GO counters have 10 bits and are not checked for overflow. The host must
 keep no more than 1,023 writes of one epoch waiting for GO. At two writes a
 cycle on a single stream, that is a GO round trip below about 500 cycles.
-
-Stream IDs
-~~~~~~~~~~
-
-Stream IDs are six bits wide and ``STREAMS`` is 64, so every ID has its own
-tracker and no ID folds. For a smaller setting (40 to 63) the architecture folds
-an ID s at or above ``STREAMS`` onto tracker s - ``STREAMS``. That only adds
-ordering between the two IDs that share a tracker, and a fence must keep its own
-ID for its completion. Keeping the ID needs a fence count per ID in the epoch
-records, two per record since at most two IDs share a tracker. The RTL supports
-only ``STREAMS`` = 64 at present.
 
 Reset
 -----
@@ -866,37 +966,61 @@ mean. SRAM clock pins are balanced with the flops and get no tree of their own.
 Floorplan
 ---------
 
-The floorplan figures below are the targets from which the outline is fixed at
-RTL freeze. Measured figures replace them after the first placement.
+The floorplan stage derives the outline from the synthesized netlist. It divides
+the netlist's cell and macro area by the starting utilization of 53%, shapes the
+core at 1.6:1 in whole rows and sites, and adds a margin of 1.08 um to the die
+edge. The outline follows the netlist until RTL freeze, when it is fixed.
+Figures that a run measured name the run, and the others are targets.
 
 Outline
 ~~~~~~~
 
+The plan estimated about 50,000 cells. The first synthesis (run r01, at
+``STREAMS`` = 64) gave 153,327 cells, of which 152,442 are logic cells without
+buffers, above the sign-off bar of 150,000. About 26,000 of them are
+inverters, one behind each register, because the only flop with a scan twin
+(SDFH) has just an inverted output and synthesis keeps every register's
+polarity. By unit, the scheduler takes about 63,000 cells for its 512-entry
+table, with a broadcast compare and two write paths per entry, the ordering
+engine about 53,000 for 64 trackers of about 130 bits each, and the ingress
+about 17,000.
+
+``STREAMS`` moves only the ordering engine, so we set it to 40. Synthesized
+alone, the engine came to about 50,200 cells at 64 and about 33,600 at 40, so
+the block should drop to about 136,000 logic cells. The full count at 40 is
+still to be measured.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - item
-     - area (um2)
+     - plan (um2)
+     - r01 (um2)
    * - 8 data macros, 33.25 x 46.8 um
+     - 12,449
      - 12,449
    * - 8 register files, 8.36 x 28.0 um
      - 1,873
+     - 1,873
    * - 2 ring macros, 8.36 x 42.0 um
      - 702
-   * - macros
-     - 15,024
-   * - standard cells, estimate for about 50,000 cells
-     - 9,000
+     - 702
+   * - standard cells
+     - 9,000 (estimate)
+     - 20,255
    * - total
      - 24,024
+     - 35,279
 
-At 53% starting utilization the core needs about 45,300 um2, which at 1.6:1 is
-about 269 x 168 um. With a narrow ring between core and die edge the die
-target is about 272 x 170 um, long west to east. The height holds two macro
-rows of 46.8 um and a central channel of about 75 um. The width holds the
-ingress (20 um), four bank columns of about 58 um and an east strip of about
-20 um for the ring macros and the egress.
+On the netlist of r01 the floorplan stage gave a core of 328.2 x 204.9 um and a
+die of 330.3 x 207.1 um (run r02, 53.0% at the floorplan), against the plan's
+272 x 170 um. The height holds two macro rows of 46.8 um and a central channel
+of about 111 um. From the west, the width holds the ingress zone of 20 um, four
+bank columns at a pitch of 58 um, the ring macros one pitch past the last
+column, and about 69 um east of them for the ordering engine, the egress and
+the east port registers. A netlist at ``STREAMS`` = 40 will give a smaller
+outline.
 
 Placement
 ~~~~~~~~~
@@ -904,17 +1028,20 @@ Placement
 Data flows west to east along the central channel. Both crossbars run in it as
 spines on M4 and M6. By our estimate about 1,400 wires cross the channel at mid
 die (two write lanes of about 330 bits and two read lanes of 320 bits, with the
-control buses), against about 2,700 horizontal tracks on M4 and M6, so the
-channel is tight. Congestion is read at global placement and global route of
-the first floorplan.
+control buses). The 111 um channel has about 4,000 horizontal tracks on M4 and
+M6, against about 2,700 in the planned 75 um channel. Global route of the first
+placement (run r02) had no overflow.
 
 Bank 2k and bank 2k+1 are partners and form column k, with column 0 at the west.
 The even bank sits against the north edge and the odd bank against the south
-edge. Within a bank, from west to east, we place the register file, a logic
-strip about 12 um wide and the data macro. The data macro's pin edge faces west
-onto the strip, and the register file is mirrored so its pins face the same
-strip. South banks are flipped about the x axis. Every column's tap into the
-spines has the same length, so the path from either row is the same.
+edge. Within a bank, from west to east, the macro script places the register
+file, a logic strip 12 um wide and the data macro. Column k's register file
+starts 20 + 58k um from the west die edge, and its data macro 20.36 um further
+east, which leaves about 4.4 um before the next column. The data macro's pin
+edge faces west onto the strip, and the register file is mirrored so its pins
+face the same strip. South banks are flipped about the x axis. Every column's
+tap into the spines has the same length, so the path from either row is the
+same. Every macro has a keep-out of 1.08 um.
 
 .. list-table::
    :header-rows: 1
@@ -933,14 +1060,14 @@ spines has the same length, so the path from either row is the same.
      - R0 (``u_ring_even``)
      - MX (``u_ring_odd``)
 
-The ring macros sit at the east ends of the north and south rows, with their
-pins facing west toward the ordering engine. The write spine's stage 1 register
-sits at mid die (x about 136 um). The ingress takes the west 20 um beside its
-pins. The scheduler sits in the channel at x about 200 um, and the ordering
-engine east of it, near the host inputs. The egress registers sit against the
-east pins. The register block and the reset synchronizer sit in the channel at
-mid die, and the north pins reach them on M5 and M7, which pass over the
-macros.
+The ring macros close the north and south rows at x = 252 um, with their pins
+facing west toward the ordering engine. The logic has no placement regions. The
+data flow should pull the write spine's stage 1 register to mid die (x about
+165 um), the ingress into the west 20 um beside its pins, the scheduler into the
+channel in the east half, the ordering engine east of it near the host inputs,
+and the egress registers against the east pins. The register block and the
+reset synchronizer belong in the channel at mid die, and the north pins reach
+them on M5 and M7, which pass over the macros.
 
 Pins
 ~~~~
@@ -964,17 +1091,23 @@ Pins
    * - north
      - M5, M7
      - 121
-     - west to east: ``ahb_*``, then ``clk`` at the centre, ``rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+     - west to east: ``scan_in``, ``scan_en``, ``rst_n``, the ``ahb_*``
+       inputs with ``clk`` at the centre among the ``ahb_hwdata`` bits, the
+       ``ahb_*`` outputs, ``scan_out``
    * - south
      -
      - 0
      -
 
-West and east pins are spread evenly over their edges. Within a group they
-follow the order of the port tables in the interface document, lowest bit
-first. On the west edge 648 pins over 170 um on two layers is one pin about
-every 0.52 um on each layer, which is about 11 tracks of M4 and 8 of M6.
+West and east pins are spread evenly from 2 um inside one corner to 2 um inside
+the other, and north pins over the middle 70% of the edge, with 60 pins on each
+side of ``clk``, which puts it between bits 21 and 22 of ``ahb_hwdata``.
+The ``gpuN`` and ``linkN`` ports follow the order of their port tables in the
+interface document, lowest bit first. The fence and host groups are in
+alphabetical order of their signals, and the pin-order file written by the pin
+stage gives every pin's edge, layer and position. The layers alternate from pin
+to pin. On the west edge 648 pins over 203 um is one pin about every
+0.63 um on each layer, which is about 13 tracks of M4 and 10 of M6.
 
 Power grid
 ~~~~~~~~~~
