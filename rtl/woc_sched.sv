@@ -1,9 +1,10 @@
 // The scheduler holds the state of all 512 pending-write entries and picks up to two of them a cycle
 // for the link channels. An entry event is written into the table and, once the broadcasts of the same
 // cycle are applied to it, can be picked in the cycle it arrives. Each bank offers one entry round-robin,
-// and the two channels take the first two unreserved banks after the last one picked, each with a link
-// credit. A pick changes its entry's state one cycle later, and the entry is masked from the grant
-// until then, so the late bank choice never reaches the table.
+// and the two channels take the two unreserved banks with the longest registered backlog, ties going
+// round-robin after the last bank picked, each with a link credit. A pick changes its entry's state one
+// cycle later, and the entry is masked from the grant until then, so the late bank choice never reaches
+// the table.
 module woc_sched
   import woc_pkg::*;
 (
@@ -32,6 +33,7 @@ module woc_sched
   localparam int QUARTER = ENTRIES / 4;
   localparam int QUARTER_W = $clog2(QUARTER) + 1;
   localparam int TAG_W = 9;
+  localparam int PASS_W = 4;
 
   function automatic logic is_eligible(input logic [2:0] state);
     return state == ST_READY || state == ST_PUBOWN || state == ST_PUBREADY;
@@ -102,15 +104,6 @@ module woc_sched
     return value & ~below_or(value);
   endfunction
 
-  function automatic logic [2*BANKS-1:0] first_candidate(input logic [2*BANKS-1:0] value);
-    logic [2*BANKS-1:0] below;
-    below = value << 1;
-    for (int span = 1; span < 2 * BANKS; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return value & ~below;
-  endfunction
-
   function automatic logic [BANK_W-1:0] encode_bank(input logic [BANKS-1:0] onehot);
     logic [BANK_W-1:0] result;
     result = '0;
@@ -138,6 +131,13 @@ module woc_sched
       checks_on <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst_q) begin
+      assert (!reserve_valid[0] || !reserve_valid[1] || reserve_bank[0] != reserve_bank[1])
+        else $error("woc_sched: two reservations for one bank");
+    end
+  end
 `endif
 
   // arriving events after the broadcasts of this cycle
@@ -153,14 +153,17 @@ module woc_sched
   end
 
   // bank reservations
+  logic [BANKS-1:0] reserved_next;
   logic [BANKS-1:0] reserved_q;
+
+  assign reserved_next = (reserve_valid[0] ? BANKS'(1) << reserve_bank[0] : '0)
+                       | (reserve_valid[1] ? BANKS'(1) << reserve_bank[1] : '0);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       reserved_q <= '0;
     end else begin
-      reserved_q <= (reserve_valid[0] ? BANKS'(1) << reserve_bank[0] : '0)
-                  | (reserve_valid[1] ? BANKS'(1) << reserve_bank[1] : '0);
+      reserved_q <= reserved_next;
     end
   end
 
@@ -170,9 +173,9 @@ module woc_sched
   logic [ENTRY_W-1:0] grant_entry [BANKS];
   logic [1:0]         grant_opcode [BANKS];
   logic [TAG_W-1:0]   picked_tag [BANKS];
-`ifndef SYNTHESIS
+  logic [1:0]         backlog [BANKS];
+  logic [BANKS-1:0]   picked_last;
   logic [ENTRY_W-1:0] last_entry [BANKS];
-`endif
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_table
     logic               table_clk;
@@ -197,6 +200,10 @@ module woc_sched
     logic [ENTRIES-1:0] upper;
     logic [ENTRIES-1:0] grant;
     logic [ENTRY_W-1:0] last_q;
+    logic [COUNT_W-1:0] table_count;
+    logic [1:0]         table_level;
+    logic [2:0]         backlog_sum;
+    logic [1:0]         backlog_q;
     logic [QUARTER_W-1:0] quarter_count_q [4];
     logic [COUNT_W-1:0] waiting_count;
     logic               parked_q;
@@ -332,6 +339,28 @@ module woc_sched
       end
     end
 
+    // Backlog level, saturated at three. It estimates what the bank offers in the next cycle: the table's
+    // eligible entries, this cycle's arrivals in any state and the write that reserved_q announces. This
+    // cycle's pick is not taken off, to keep the bank choice out of the register's input. The table's
+    // count saturates first, so the late arrival bits join after the adder tree.
+    assign table_count = COUNT_W'($countones(table_eligible));
+    assign table_level = table_count >= COUNT_W'(3) ? 2'd3 : table_count[1:0];
+    assign backlog_sum = 3'(table_level) + 3'(lane_in_bank[0]) + 3'(lane_in_bank[1]) + 3'(reserved_q[bank]);
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        backlog_q <= '0;
+      end else if (backlog_sum >= 3'd3) begin
+        backlog_q <= 2'd3;
+      end else begin
+        backlog_q <= backlog_sum[1:0];
+      end
+    end
+
+    assign backlog[bank] = backlog_q;
+    assign picked_last[bank] = taken_q;
+    assign last_entry[bank] = last_q;
+
     // Read back in the cycle after the pick, when last_q holds the picked entry and its stream and
     // slot are in the table even if the entry arrived by bypass.
     assign picked_tag[bank] = {stream_q[last_q], slot_q[last_q]};
@@ -362,8 +391,6 @@ module woc_sched
 
 `ifndef SYNTHESIS
     logic [ENTRIES-1:0] free_vector;
-
-    assign last_entry[bank] = last_q;
 
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -400,12 +427,14 @@ module woc_sched
 
   // bank choice
   logic [BANKS-1:0]   bank_after_last;
-  logic [2*BANKS-1:0] candidates;
-  logic [2*BANKS-1:0] first_wide;
-  logic [2*BANKS-1:0] second_wide;
+  logic [PASS_W-1:0]  passed_q [BANKS];
+  logic [BANKS-1:0]   urgent;
+  logic [2:0]         rank [BANKS];
+  logic [BANKS-1:0]   ahead [BANKS];
+  logic [BANKS-1:0]   available;
+  logic [BANKS-1:0]   remaining;
   logic [BANKS-1:0]   first_bank;
   logic [BANKS-1:0]   second_bank;
-  logic [BANKS-1:0]   available;
   logic [BANKS-1:0]   bank_select [2];
   logic [BANKS-1:0]   last_bank_taken;
   logic [BANK_W-1:0]  bank_last_q;
@@ -413,20 +442,56 @@ module woc_sched
   logic               credit_ok [2];
   logic               both_ok;
 
+  // Bank order. ahead[bank][other] is set when other goes first: urgent banks, then the higher rank, then
+  // circular order after the last pick. A bank reserved in the next cycle ranks one above its backlog,
+  // because it cannot be picked then and is refilled in the cycle after, so draining it now costs nothing.
+  // The order comes from flops and the reservation inputs only, so it is ready before has_eligible.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_after_last[bank] = BANK_W'(bank) > bank_last_q;
+      urgent[bank] = passed_q[bank] == '1;
+      rank[bank] = {1'b0, backlog[bank]} + 3'(reserved_next[bank]);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ahead[bank][bank] = 1'b0;
+      for (int other = bank + 1; other < BANKS; other++) begin
+        if (urgent[other] != urgent[bank]) begin
+          ahead[bank][other] = urgent[other];
+        end else if (rank[other] != rank[bank]) begin
+          ahead[bank][other] = rank[other] > rank[bank];
+        end else begin
+          ahead[bank][other] = bank_after_last[other] && !bank_after_last[bank];
+        end
+        ahead[other][bank] = !ahead[bank][other];
+      end
     end
   end
 
-  // Banks after the last pick sit in the low half and the rest in the high half, so the first two
-  // ones of the doubled vector are the next two banks in circular order.
+  // first two available banks in that order
   assign available = has_eligible & ~reserved_q;
-  assign candidates = {available & ~bank_after_last, available & bank_after_last};
-  assign first_wide = first_candidate(candidates);
-  assign second_wide = first_candidate(candidates & ~first_wide);
-  assign first_bank = first_wide[BANKS-1:0] | first_wide[2*BANKS-1:BANKS];
-  assign second_bank = second_wide[BANKS-1:0] | second_wide[2*BANKS-1:BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      first_bank[bank] = available[bank] && !(|(available & ahead[bank]));
+    end
+    remaining = available & ~first_bank;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      second_bank[bank] = remaining[bank] && !(|(remaining & ahead[bank]));
+    end
+  end
+
+  // A bank passed over for fifteen cycles in which it could have been picked becomes urgent, so that
+  // banks that keep refilling cannot hold a short backlog back for good. The count restarts on the
+  // registered pick to keep the bank choice off this path.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (rst_q || picked_last[bank]) begin
+        passed_q[bank] <= '0;
+      end else if (available[bank] && !urgent[bank]) begin
+        passed_q[bank] <= passed_q[bank] + 1'b1;
+      end
+    end
+  end
 
   // first_channel_q names the channel that takes the first bank. It alternates after every pick,
   // so a single busy bank serves both channels in turn.
@@ -569,6 +634,8 @@ module woc_sched
         else $error("woc_sched: both channels picked one bank");
       assert ((bank_taken & reserved_q) == '0)
         else $error("woc_sched: pick in a reserved bank");
+      assert (!both_ok || $countones(available) < 2 || $countones(bank_taken) == 2)
+        else $error("woc_sched: fewer than two picks with two banks available");
       for (int channel = 0; channel < 2; channel++) begin
         assert (!pick_d[channel].valid || credit_count_q[channel] != '0)
           else $error("woc_sched: pick on channel %0d without a credit", channel);
