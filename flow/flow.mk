@@ -200,3 +200,7 @@ floorplan-check-test: $(LAYOUT_DIR)/9_place.odb
 
 # Landing check: through global placement, with the reports and the floorplan check
 ci-flow: report floorplan-check floorplan-check-test
+
+# Clock tree to GDS and hand-off views, and the equivalence check of the placed netlist
+include flow/backend.mk
+include tools/equiv.mk

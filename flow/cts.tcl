@@ -1,0 +1,305 @@
+# Clock tree from the north clock pin, SRAM clock pins on the register tree, repair at SS and FF
+
+# Slow and fast corners
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires
+# The platform's default clock RC is far above that of the M5 and M6 wires the tree uses, and
+# it overstates insertion delay by about half.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# SRAM clock pins off the clock net
+# The tree builder would put the macro clock pins on a tree of their own, clocked well ahead
+# of the bank registers. They are taken off here and joined to leaves of the register tree below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
+
+# Clock tree
+# The builder's root buffer sits at the north clock pin, and its upper levels are the trunk to
+# the west port registers, the bank columns and the east port registers. The trunk is not
+# built by hand, because the builder does not balance clock gate branches below a hand-built
+# trunk. The skew bound keeps the port registers of both edges close to the mean arrival.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+
+# Ungated leaves of the tree
+# A leaf is a tree net that reaches flop clock pins from the clock port through buffers alone,
+# so a clock gate's branch is never taken. Nets that only feed clock gates arrive early and are
+# no leaves.
+proc lib_property {master property} {
+  global lib_properties
+  set key "[$master getName] $property"
+  if {![info exists lib_properties($key)]} {
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    set lib_properties($key) [expr {$cell ne "" && [get_property $cell $property]}]
+  }
+  return $lib_properties($key)
+}
+
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [lib_property $master is_clock_gate]} {
+      continue
+    } elseif {[$master isSequential]} {
+      incr registers
+    } elseif {[lib_property $master is_buffer]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers > 0 && $driver ne "NULL"} {
+    set box [[$driver getInst] getBBox]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+puts "cts: [llength $leaves] ungated leaf nets"
+if {[llength $leaves] == 0} {
+  error "cts: the tree has no ungated leaf for the SRAM clock pins"
+}
+
+# SRAM clock pins on buffers of their own
+# A macro clock pin loads 25 fF, as much as two leaves of flops, so the pins are not put on a
+# leaf net. Each group of pins gets a buffer that is fed from the same net as its nearest
+# ungated leaf buffer, so the SRAMs start at about the depth of the bank registers.
+set groups {}
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  dict lappend groups [$best getName] $iterm
+}
+
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_buffers {}
+set index 0
+dict for {leaf_name pins} $groups {
+  set leaf_driver [[$block findNet $leaf_name] getFirstOutput]
+  set feed NULL
+  foreach iterm [[$leaf_driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    $iterm connect $net
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
+  puts "cts: clkbuf_sram_$index beside [[$leaf_driver getInst] getName] drives [join [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
+  incr index
+}
+detailed_placement
+
+# Constraints on the built tree
+# Port budgets follow the tree's mean arrival, so the SDC is read again once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# SRAM clock arrival
+# A leaf's feed net can sit at another depth than the register mean, and the SRAM buffer is
+# slower than a leaf buffer under its load. Each SRAM buffer is tried on its feed and on the
+# nets up to CTS_SRAM_LEVELS levels above it, and keeps the one whose pins arrive nearest to
+# the register mean at SS.
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  expr {($early + $late) / 2}
+}
+
+proc sram_lateness {buffer corner mean} {
+  set net [[$buffer findITerm Y] getNet]
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set late [expr {[clock_arrival_at [sta::db_to_sta_pin $iterm] $corner] - $mean}]
+    if {$worst eq "" || abs($late) > abs($worst)} {
+      set worst $late
+    }
+  }
+  return $worst
+}
+
+proc feed_of {buffer} {
+  [$buffer findITerm A] getNet
+}
+
+proc feed_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
+foreach buffer $sram_buffers {
+  set net [feed_of $buffer]
+  set feeds($buffer) [list $net]
+  for {set level 1} {$level <= $::env(CTS_SRAM_LEVELS)} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set upper NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set upper [$iterm getNet]
+      }
+    }
+    if {$upper eq "NULL"} break
+    set net $upper
+    lappend feeds($buffer) $net
+  }
+}
+
+for {set level 0} {$level <= $::env(CTS_SRAM_LEVELS)} {incr level} {
+  foreach buffer $sram_buffers {
+    feed_buffer $buffer [lindex $feeds($buffer) [expr {min($level, [llength $feeds($buffer)] - 1)}]]
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  foreach buffer $sram_buffers {
+    set lateness($buffer,$level) [sram_lateness $buffer slow $mean]
+  }
+}
+
+foreach buffer $sram_buffers {
+  set best 0
+  for {set level 1} {$level < [llength $feeds($buffer)]} {incr level} {
+    if {abs($lateness($buffer,$level)) < abs($lateness($buffer,$best))} {
+      set best $level
+    }
+  }
+  set net [lindex $feeds($buffer) $best]
+  feed_buffer $buffer $net
+  puts [format "cts: %s fed from %s (leaf feed plus %d), %.1f ps after the mean" [$buffer getName] \
+    [$net getName] $best $lateness($buffer,$best)]
+}
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+proc clock_report {label} {
+  puts [format "cts: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF" $label \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+    [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+}
+clock_report "after the tree"
+report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
+report_clock_skew -hold -digits 1 >> $::env(STAGE_OUT).skew.rpt
+
+# Setup repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold repair at SS and FF
+# The fakeram inputs want 50 ps of hold at every corner, and thousands of them miss it by one or
+# two buffers at FF. The kit's hold cells, barred elsewhere for their thin pins, give that delay
+# in one cell, so they are allowed for hold repair alone to keep the bank strips routable.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+
+# Design rules, scan enable included
+# Case analysis holds scan_en, so its nets go untimed and the repairs leave their slew alone,
+# which sign-off checks all the same. The case is lifted for a last design rule repair, which
+# also takes in the new hold cells.
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
+repair_design
+read_sdc $::env(SDC_FILE)
+detailed_placement
+estimate_parasitics -placement
+clock_report "after repair"
+
+# Clock arrival by corner
+# The spread of the register clock arrivals is printed for each corner, with the worst port
+# register's distance from the mean, which the port skew limit bounds. Scan and reset inputs
+# are left out, as their first registers are no port registers. The arrivals come from the
+# procedures of the sign-off clock arrival script that the SDC sources.
+set inputs [get_ports -filter "direction == input" {gpu* link* host* ahb_*}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set arrivals [::clock_arrival::sinks clk]
+set summary [open $::env(STAGE_OUT).clock.rpt w]
+puts $summary "# Register clock arrivals by corner (ps), written by flow/cts.tcl"
+dict for {corner pins} $arrivals {
+  set values [dict values $pins]
+  set mean [::clock_arrival::mean $pins]
+  set port_deviation 0.0
+  set port_count 0
+  dict for {pin time} $pins {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      incr port_count
+      set port_deviation [expr {max($port_deviation, abs($time - $mean))}]
+    }
+  }
+  set line [format "%s registers %d min %.1f mean %.1f max %.1f port_registers %d port_deviation %.1f" \
+    $corner [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] \
+    $port_count $port_deviation]
+  puts $summary $line
+  puts "cts: $line"
+  set sram [lmap buffer $sram_buffers {sram_lateness $buffer $corner $mean}]
+  set line [format "%s sram_after_mean min %.1f max %.1f" $corner [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram]]
+  puts $summary $line
+  puts "cts: $line"
+}
+close $summary
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
