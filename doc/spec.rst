@@ -987,8 +987,8 @@ about 17,000.
 
 ``STREAMS`` moves only the ordering engine, so we set it to 40. Synthesized
 alone, the engine came to about 50,200 cells at 64 and about 33,600 at 40, so
-the block should drop to about 136,000 logic cells. The full count at 40 is
-still to be measured.
+the block should drop to about 136,000 logic cells. The synthesis of run r03,
+at 40 streams and with the final scheduler, gave 136,755 logic cells.
 
 .. list-table::
    :header-rows: 1
@@ -1019,8 +1019,16 @@ die of 330.3 x 207.1 um (run r02, 53.0% at the floorplan), against the plan's
 of about 111 um. From the west, the width holds the ingress zone of 20 um, four
 bank columns at a pitch of 58 um, the ring macros one pitch past the last
 column, and about 69 um east of them for the ordering engine, the egress and
-the east port registers. A netlist at ``STREAMS`` = 40 will give a smaller
-outline.
+the east port registers.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the scheduler change that picks the banks with the longest
+backlog (run r03). The outline that 53% starting utilization gives on that
+netlist is fixed from then on: a die of 321.2 x 201.4 um (64,704 um2) and a core
+of 319.1 x 199.3 um, an aspect of 1.60, long west to east. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 Placement
 ~~~~~~~~~

@@ -48,3 +48,13 @@ reason = "scan flops are swapped in after the floorplan and stitched into sixtee
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never gives an ERROR response, so hresp is OKAY (0) in every cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ahb_hwdata[7]"]
+reason = "every access acts on the whole 32-bit word whatever its size and SEQ or NONSEQ kind, and no register field lies in write-data bits 7 or 14 to 31"
