@@ -437,7 +437,8 @@ Completion lanes
 Each fence produces exactly one completion, a cycle with ``fenceN_valid`` high
 and its own stream ID on ``fenceN_stream``. There is no back-pressure. Up to two
 completions go out in a cycle, and lane 0 carries the older one. A stream's
-completions keep the order of its fences.
+completions keep the order of its fences. Outside reset ``fenceN_stream`` keeps
+its value while ``fenceN_valid`` is low.
 
 Link requests
 ~~~~~~~~~~~~~
@@ -445,7 +446,8 @@ Link requests
 Every message takes one credit of its channel, and there are no other flow
 controls. Each channel starts from ``LINK_CREDITS`` after reset, and each cycle
 with ``linkN_credit`` high returns one credit. Fields other than
-``linkN_valid`` are meaningful only while it is high.
+``linkN_valid`` are meaningful only while it is high. Outside reset they keep
+their values while it is low.
 
 Every write and publish write is sent exactly once. Every publish has at most
 one ownership request, sent with the publish's tag, line and sector when its
@@ -555,7 +557,8 @@ and writes to them or to read-only registers are ignored. Bits not listed read
 0. ``STATUS`` and the configuration registers read as they stand after the edge
 that ends the address phase, so a write just before the read and an event in
 the address-phase cycle are included. A counter reads as it stood in the
-address-phase cycle.
+address-phase cycle. ``ahb_hrdata`` changes only in the data phase of a read
+and holds its value through idle cycles and write data phases.
 
 .. list-table::
    :header-rows: 1
@@ -733,6 +736,9 @@ Where requests meet
        and sets ``BAD_GO``
    * - a GO and a grant for one stream in one cycle
      - both are applied
+   * - a GO at the port in cycle 3 of a write of its slot (the write's stamping
+       cycle when uncontended), before the write has left
+     - counts for that write, whose own GO must then not be sent
    * - a grant for an epoch that has none pending
      - dropped, sets ``BAD_GRANT``
    * - two grants for one head in one cycle

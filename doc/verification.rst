@@ -48,27 +48,26 @@ Throughput figure
   warm-up would be needed to make it hold for every seed.
 
 Mutants
-  The sign-off draw catches 18 of 30 general mutants (bar 26) and 17 of 20 control mutants
-  (bar 14). The general survivors are listed below. Some change nothing at the ports under any
-  traffic that the specification allows (a register file read enable held on, a clock gate's
-  test enable held on), and the others need sharper directed cases.
+  The sign-off draw catches 25 of 30 general mutants (bar 26) and 19 of 20 control mutants
+  (bar 14). Directed phases were added for the first round's survivors (link, fence and AHB read
+  data held while idle, deep-entry publishes, head and second signature clearing on every
+  tracker, 20 merged fences, ring reads beside relaxed traffic, a GO in a write's stamping cycle).
+  The survivors left change nothing at the ports in any run, as far as we can show:
 
-  ======================================================== =====================================
-  Survivor                                                 Why the bench misses it
-  ======================================================== =====================================
-  scheduler entry state after an ownership pick            needs a release racing the pick
-  register file read enable stuck at 1                     extra reads change no port
-  AHB read data loaded on a write                          bench reads hrdata only on reads
-  east output gate enable always on                        bench ignores link data when idle
-  bank clock gate test enable stuck at 1                   gate open changes no port
-  publish opcode on event lane 1                           needs two publishes in one cycle
-  constant bit in the ingress next-entry write             allocation order is not visible
-  parked count bit 6                                       needs a park threshold above 63
-  pending second-epoch increments in second_nonzero        needs a GO racing an increment
-  head and second sum-zero compares                        needs a GO racing an increment
-  second-epoch fence count bit 4                           needs 16 or more merged fences
-  lane 1 head increment select                             needs two head writes of one stream
-  ======================================================== =====================================
+  ============================================= ==============================================
+  Survivor                                      Why no port shows it
+  ============================================= ==============================================
+  register file read enable stuck at 1          the read-data register loads only on a pick
+  a bank write clock gate held open             the write register is used only after a write
+  next-entry pointer reset value                entry numbers never reach the ports
+  parked count of 64 read as 0                  a full bank is held at the port before it counts
+  publish on event lane 1 already released      the release comes three cycles after the event
+  next-free refresh condition (control draw)    a freed entry is reused long after its read
+  ============================================= ==============================================
+
+  The general bar therefore stays open in ``signoff/pending``. The ``stamp_cycle_go`` phase
+  sends a GO before its write has left the link, which the host contract forbids, so it tests
+  behaviour outside the contract.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,

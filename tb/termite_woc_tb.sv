@@ -296,6 +296,12 @@ module termite_woc_tb;
   logic [3:0] status_open;
   int expected_link_credits;
 
+  // output fields seen in the last cycle
+  logic [317:0] link_fields_last[2];
+  logic [5:0] fence_stream_last[2];
+  logic [31:0] hrdata_last;
+  bit fields_judged_last;
+
   // statistics
   longint accepted_total;
   longint departed_total;
@@ -386,6 +392,8 @@ module termite_woc_tb;
     hold_count = 0;
     ready_transitions = 0;
     last_progress = 0;
+    fields_judged_last = 0;
+    hrdata_last = '0;
 
     rst_n = 1'b0;
     gpu0_req_valid = 1'b0;
@@ -551,6 +559,43 @@ module termite_woc_tb;
         model.fail($sformatf("channel %0d sends opcode 3", channel));
       end
     end
+  endfunction
+
+  // The output registers load only with a message, so outside reset every field holds while its
+  // valid is low. The registers still load in the reset's last cycles, hence the margin after it.
+  function automatic void hold_step();
+    logic [317:0] link_fields[2];
+    logic link_valid[2];
+    logic [5:0] fence_stream[2];
+    logic fence_valid[2];
+    bit judged = !block_reset && tick > reset_rise + 6;
+    bit read_phase = ahb_data_phase.valid && !ahb_data_phase.other && !ahb_data_phase.write;
+    link_fields[0] = {link0_opcode, link0_tag, link0_line, link0_sector, link0_mask, link0_data};
+    link_fields[1] = {link1_opcode, link1_tag, link1_line, link1_sector, link1_mask, link1_data};
+    link_valid[0] = link0_valid;
+    link_valid[1] = link1_valid;
+    fence_stream[0] = fence0_stream;
+    fence_stream[1] = fence1_stream;
+    fence_valid[0] = fence0_valid;
+    fence_valid[1] = fence1_valid;
+    if (judged && fields_judged_last) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        if (link_valid[channel] === 1'b0 && link_fields[channel] !== link_fields_last[channel]) begin
+          model.fail($sformatf("link%0d fields changed while link%0d_valid was low", channel, channel));
+        end
+        if (fence_valid[channel] === 1'b0 && fence_stream[channel] !== fence_stream_last[channel]) begin
+          model.fail($sformatf("fence%0d_stream changed from %0d to %0d while fence%0d_valid was low", channel,
+                               fence_stream_last[channel], fence_stream[channel], channel));
+        end
+      end
+    end
+    if (tick > 2 && !read_phase && ahb_hrdata !== hrdata_last) begin
+      model.fail($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h outside a read data phase", hrdata_last, ahb_hrdata));
+    end
+    link_fields_last = link_fields;
+    fence_stream_last = fence_stream;
+    hrdata_last = ahb_hrdata;
+    fields_judged_last = judged;
   endfunction
 
   function automatic void credit_step();
@@ -846,6 +891,7 @@ module termite_woc_tb;
     check_reset_outputs();
     fence_step();
     link_step();
+    hold_step();
     credit_step();
     host_step();
     source_step();
@@ -1355,6 +1401,172 @@ module termite_woc_tb;
     if (watch_depart[probe] >= 0) model.fail("a write left before the GO of an earlier write to its sector in another epoch");
   endtask
 
+  // The head's signature clears when its count falls from one to zero, on every tracker at once. A
+  // probe behind the observed write of its sector leaves while the head waits for its grant.
+  task automatic head_signature_every_tracker();
+    logic [40:0] line[STREAMS];
+    logic [1:0] sector[STREAMS];
+    int unsigned first[STREAMS];
+    int unsigned publish[STREAMS];
+    int unsigned probe[STREAMS];
+    logic [1:0] publish_sector;
+    longint start;
+    mix_defaults();
+    set_go_delay(2, 2);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      line[stream] = random_line();
+      sector[stream] = random32();
+      first[stream] = push_directed(stream % 2, 0, 2'd0, stream, line[stream], sector[stream]);
+      watch_depart[first[stream]] = -1;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) wait_until_departed(first[stream], 200, "head signature on every tracker");
+    wait_cycles(12);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      grant_hold[stream] = 1;
+      publish_sector = random32();
+      publish[stream] = push_directed(stream % 2, 0, 2'd1, stream,
+                                      line_other_bucket(publish_sector, line[stream], sector[stream], line[stream], sector[stream]),
+                                      publish_sector);
+      watch_own[int'(publish[stream])] = -1;
+    end
+    start = tick;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      while (watch_own[int'(publish[stream])] < 0 && tick - start < 300) wait_cycles(1);
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      probe[stream] = push_directed(stream % 2, 0, 2'd0, stream, line[stream], sector[stream]);
+      watch_depart[probe[stream]] = -1;
+    end
+    wait_cycles(80);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (watch_depart[probe[stream]] < 0) begin
+        model.fail($sformatf("tracker %0d: a write behind an observed write of its sector waited for the head's grant", stream));
+      end
+      grant_hold[stream] = 0;
+    end
+    drain(2000, "head signature on every tracker");
+  endtask
+
+  // The head's count falls to zero in the cycle before another write joins the head, so the
+  // signature must clear in that one cycle. The GO is sent in the cycle after the second write's
+  // acceptance, which puts it one cycle ahead of the write's stamping.
+  task automatic head_count_edge_every_tracker();
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 2;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [40:0] line = random_line();
+      logic [1:0] sector = random32();
+      logic [1:0] other_sector = random32();
+      logic [1:0] publish_sector = random32();
+      int unsigned first;
+      int unsigned probe;
+      go_hold[stream] = 1;
+      grant_hold[stream] = 1;
+      first = push_directed(0, 0, 2'd0, stream, line, sector);
+      watch_depart[first] = -1;
+      wait_until_departed(first, 60, "head count edge");
+      wait_cycles(4);
+      void'(push_directed(0, 0, 2'd0, stream, line_other_bucket(other_sector, line, sector, line, sector), other_sector));
+      wait_cycles(1);
+      release_go(first);
+      void'(push_directed(0, 0, 2'd1, stream, line_other_bucket(publish_sector, line, sector, line, sector), publish_sector));
+      probe = push_directed(0, 0, 2'd0, stream, line, sector);
+      watch_depart[probe] = -1;
+      wait_cycles(40);
+      if (watch_depart[probe] < 0) begin
+        model.fail($sformatf("tracker %0d: a write behind an observed write of its sector waited for the head", stream));
+      end
+      go_hold[stream] = 0;
+      grant_hold[stream] = 0;
+    end
+    drain(2000, "head count edge");
+  endtask
+
+  // Two writes of the second epoch wait for their GOs, and then a publish closes that epoch and a
+  // write to the first one's sector follows. When the head retires, that write's epoch becomes
+  // the second, and it must still wait for the GO of the earlier write (the model checks it).
+  task automatic second_signature_every_tracker();
+    logic [40:0] line[STREAMS];
+    logic [1:0] sector[STREAMS];
+    int unsigned head[STREAMS];
+    int unsigned pair[STREAMS][2];
+    logic [40:0] head_line;
+    logic [1:0] head_sector;
+    logic [1:0] other_sector;
+    longint start;
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 4;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int port = stream % 2;
+      go_hold[stream] = 1;
+      grant_hold[stream] = 1;
+      head_line = random_line();
+      head_sector = random32();
+      sector[stream] = random32();
+      other_sector = random32();
+      line[stream] = line_other_bucket(sector[stream], head_line, head_sector, head_line, head_sector);
+      head[stream] = push_directed(port, 0, 2'd1, stream, head_line, head_sector);
+      pair[stream][0] = push_directed(port, 0, 2'd0, stream, line[stream], sector[stream]);
+      pair[stream][1] = push_directed(port, 0, 2'd0, stream, line_other_bucket(other_sector, head_line, head_sector, head_line,
+                                                                               head_sector), other_sector);
+      watch_depart[head[stream]] = -1;
+      watch_depart[pair[stream][0]] = -1;
+      watch_depart[pair[stream][1]] = -1;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_departed(pair[stream][0], 200, "second signature on every tracker");
+      wait_until_departed(pair[stream][1], 200, "second signature on every tracker");
+    end
+    wait_cycles(10);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      void'(push_directed(stream % 2, 0, 2'd1, stream, random_line(), random32()));
+      void'(push_directed(stream % 2, 0, 2'd0, stream, line[stream], sector[stream]));
+    end
+    wait_cycles(40);
+    for (int stream = 0; stream < STREAMS; stream++) grant_hold[stream] = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_departed(head[stream], 200, "second signature on every tracker");
+      release_go(head[stream]);
+    end
+    wait_cycles(60);
+    for (int stream = 0; stream < STREAMS; stream++) go_hold[stream] = 0;
+    drain(2000, "second signature on every tracker");
+  endtask
+
+  // A write that joins an empty head on lane 1, beside a write of another tracker on lane 0. Its
+  // sector must stay in the head's signature, so a same-sector write behind the publish that
+  // follows waits for its GO (the model checks it). Each half of the trackers takes its lane 0
+  // writes from the other half, whose heads must be empty again when their turn comes.
+  task automatic lane_one_head_every_tracker();
+    for (int half = 0; half < 2; half++) begin
+      mix_defaults();
+      set_go_delay(2, 4);
+      for (int index = 0; index < STREAMS / 2; index++) begin
+        int stream = half * (STREAMS / 2) + index;
+        int partner = (stream + STREAMS / 2) % STREAMS;
+        logic [40:0] line = random_line();
+        logic [1:0] sector = random32();
+        logic [1:0] publish_sector = random32();
+        int unsigned write;
+        go_hold[stream] = 1;
+        void'(push_directed(0, 0, 2'd0, partner, random_line(), random32()));
+        write = push_directed(1, 0, 2'd0, stream, line, sector);
+        watch_accept[write] = -1;
+        while (watch_accept[write] < 0) wait_cycles(1);
+        void'(push_directed(1, 0, 2'd1, stream, line_other_bucket(publish_sector, line, sector, line, sector), publish_sector));
+        void'(push_directed(1, 0, 2'd0, stream, line, sector));
+        while (directed[1].size() > 0 || source_present[1]) wait_cycles(1);
+      end
+      wait_cycles(60);
+      for (int index = 0; index < STREAMS / 2; index++) go_hold[half * (STREAMS / 2) + index] = 0;
+      drain(2000, "lane 1 head writes");
+    end
+  endtask
+
   task automatic run_ordering();
     mix_defaults();
     go_reorder = 1;
@@ -1402,6 +1614,10 @@ module termite_woc_tb;
     full_bank_fence(3, 12, 12);
     full_bank_fence(6, 13, 14);
     signature_clearing();
+    head_signature_every_tracker();
+    head_count_edge_every_tracker();
+    second_signature_every_tracker();
+    lane_one_head_every_tracker();
 
     // every bucket in play on two streams, with fast and reordered GOs around many closings
     make_bucket_pool();
@@ -1596,13 +1812,95 @@ module termite_woc_tb;
     audit_registers("fences");
   endtask
 
+  // Right after reset every bank allocates from entry 0 up, so a publish behind 31 writes in each
+  // bank takes entry 31 there. Its ownership request and its publish write must both leave once
+  // the credits come back.
+  task automatic deep_entry_publish();
+    int unsigned publish[8];
+    logic [1:0] sector;
+    logic [40:0] line;
+    configure_credits(0, 0);
+    for (int round = 0; round < 31; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        line = line_for_bank(random_line(), random32(), bank, sector);
+        void'(push_directed(0, 0, 2'd0, 20, line, sector));
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      line = line_for_bank(random_line(), random32(), bank, sector);
+      publish[bank] = push_directed(0, 0, 2'd1, bank, line, sector);
+      watch_own[int'(publish[bank])] = -1;
+    end
+    wait_cycles(300);
+    raise_credits(16, 16);
+    drain(3000, "publishes deep in the banks");
+    foreach (publish[bank]) begin
+      if (watch_own[int'(publish[bank])] < 0) begin
+        model.fail($sformatf("the publish at entry 31 of bank %0d sent no ownership request", bank));
+      end
+    end
+  endtask
+
+  // A head and a second publish, then a parked tail of one write and 20 fences, on every tracker.
+  // The tail's fence count becomes the second's when the head retires, with bit 4 in use.
+  task automatic tail_fences_every_tracker();
+    mix_defaults();
+    grant_low = 2;
+    grant_high = 10;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int port = stream % 2;
+      grant_hold[stream] = 1;
+      void'(push_directed(port, 0, 2'd1, stream, random_line(), random32()));
+      void'(push_directed(port, 0, 2'd1, stream, random_line(), random32()));
+      void'(push_directed(port, 0, 2'd0, stream, random_line(), random32()));
+      for (int fence = 0; fence < 20; fence++) void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+    end
+    wait_cycles(600);
+    for (int stream = 0; stream < STREAMS; stream++) grant_hold[stream] = 0;
+    drain(6000, "parked tail fences on every tracker");
+  endtask
+
+  // Ring reads beside relaxed traffic of the same parity. A tracker holds seven closed epochs, four
+  // of them in the ring, and retires them while both ports send relaxed writes of even streams. The
+  // relaxed writes push nothing into the ring, so ready must stay high throughout.
+  task automatic ring_reads_beside_relaxed();
+    int ring_stream = STREAMS - 4;
+    longint low_start;
+    mix_defaults();
+    set_go_delay(24, 24);
+    grant_low = 2;
+    grant_high = 6;
+    grant_hold[ring_stream] = 1;
+    for (int epoch = 0; epoch < 7; epoch++) begin
+      void'(push_directed(0, 0, 2'd0, ring_stream, random_line(), random32()));
+      void'(push_directed(0, 0, 2'd1, ring_stream, random_line(), random32()));
+    end
+    wait_cycles(40);
+    for (int port = 0; port < 2; port++) begin
+      mix_enable[port] = 1;
+      set_streams(port, 2 + 6 * port, 2 + 6 * port, 1);
+    end
+    mix_gap_percent[1] = 30;
+    mix_gap_max[1] = 2;
+    wait_cycles(200);
+    low_start = ready_low_cycles;
+    grant_hold[ring_stream] = 0;
+    wait_cycles(400);
+    if (ready_low_cycles != low_start) begin
+      model.fail($sformatf("ready fell for %0d cycles while a tracker retired epochs from the ring", ready_low_cycles - low_start));
+    end
+    drain(4000, "ring reads beside relaxed traffic");
+    set_go_delay(10, 40);
+  endtask
+
   task automatic run_limits();
     longint low_start;
     mix_defaults();
     set_go_delay(10, 40);
-    go_reorder = 1;
     credit_low = 1;
     credit_high = 3;
+    deep_entry_publish();
+    go_reorder = 1;
 
     // zero credits until every bank is full, then credits back
     configure_credits(0, 0);
@@ -1689,6 +1987,8 @@ module termite_woc_tb;
     wait_cycles(400);
     for (int closed = 1; closed <= 5; closed++) grant_hold[31 + closed] = 0;
     drain(6000, "fence counts at each epoch count");
+    tail_fences_every_tracker();
+    ring_reads_beside_relaxed();
 
     // back-pressure toggling: credits come back only in every other cycle, so the banks fill and
     // ready follows the freed entries, while port 1 withdraws its request in half the cycles it waits
@@ -2103,6 +2403,69 @@ module termite_woc_tb;
 
   // A write is stamped parked in the cycle that its epoch is activated. The activation is moved
   // over every cycle of the write's pipeline, and the write must leave while its epoch is active.
+  // A GO counts against its epoch from the cycle in which its write is stamped, cycle 3 for an
+  // uncontended write, before the write has left. Each tracker gets a second epoch whose count is
+  // back at zero, and then a write to it whose GO the host sends in that cycle. The write's own
+  // GO is withheld, so the fence behind it completes only if the early one counted.
+  task automatic stamp_cycle_go();
+    int unsigned head[STREAMS];
+    int unsigned first[STREAMS];
+    logic [2:0] slot[STREAMS];
+    logic [40:0] head_line[STREAMS];
+    logic [1:0] head_sector[STREAMS];
+    logic [1:0] sector;
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 2;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      go_hold[stream] = 1;
+      grant_hold[stream] = 1;
+      head_line[stream] = random_line();
+      head_sector[stream] = random32();
+      sector = random32();
+      head[stream] = push_directed(stream % 2, 0, 2'd1, stream, head_line[stream], head_sector[stream]);
+      first[stream] = push_directed(stream % 2, 0, 2'd0, stream, line_other_bucket(sector, head_line[stream], head_sector[stream],
+                                                                                  head_line[stream], head_sector[stream]), sector);
+      watch_depart[head[stream]] = -1;
+      watch_depart[first[stream]] = -1;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_departed(first[stream], 200, "GO in the stamping cycle");
+      release_go(first[stream]);
+      foreach (host_pending[position]) begin
+        if (!host_pending[position].grant && host_pending[position].request.id == first[stream]) begin
+          slot[stream] = host_pending[position].tag[2:0];
+        end
+      end
+    end
+    wait_cycles(20);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int unsigned write;
+      host_item item;
+      sector = random32();
+      write = push_directed(0, 0, 2'd0, stream, line_other_bucket(sector, head_line[stream], head_sector[stream],
+                                                                  head_line[stream], head_sector[stream]), sector);
+      watch_accept[write] = -1;
+      watch_depart[write] = -1;
+      while (watch_accept[write] < 0) wait_cycles(1);
+      wait_cycles(2);
+      host_inject.push_back({1'b0, 6'(stream), slot[stream]});
+      void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+      wait_until_departed(write, 40, "GO in the stamping cycle");
+      item = take_host_item(write, 0);
+      if (item != null) model.observe(item.request);
+      wait_cycles(2);
+    end
+    for (int stream = 0; stream < STREAMS; stream++) grant_hold[stream] = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_departed(head[stream], 200, "GO in the stamping cycle");
+      release_go(head[stream]);
+    end
+    for (int stream = 0; stream < STREAMS; stream++) go_hold[stream] = 0;
+    drain(2000, "GO in the stamping cycle");
+  endtask
+
   task automatic run_window();
     int stream = 0;
     mix_defaults();
@@ -2162,6 +2525,7 @@ module termite_woc_tb;
         drain(600, "window");
       end
     end
+    stamp_cycle_go();
     audit_registers("window");
   endtask
 
