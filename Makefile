@@ -18,7 +18,7 @@ bench:
 
 # Landing checks
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(MAKE) early
