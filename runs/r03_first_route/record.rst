@@ -39,13 +39,24 @@ Lines read from the whole run (checks in the order they finished):
                        a rerun of structure alone passes 7 of 7)
     FAIL  drc          3 of 5: rule/M6.W.2 481 markers, rule/V7.M7.EN.1 86 markers, stock blocks have none
     FAIL  mutants      23 of 30 general with the bench of e3ab014 (25 of 30 with the bench of c0ec6f8)
+    PASS  placement, grid, parasitics, slack (36 of 36), corners
+    FAIL  electrical   12 of 13: port_buffers, 28 AHB inputs with no buffer
 
 The DRC markers repeat at the 5.4 um pitch of the M5 power straps, so they sit in the grid's
 via stacks from M5 up to the M8 mesh, whose cut arrays leave M6 pads wider than 640 nm and V7
 cuts without enough M7 enclosure. The fix is a smaller cut array on that connection and a rerun
-of the grid and everything after it, which this run did not have time for. The timing, power
-and IR checks of this run had not finished when this record was written, so their figures are
-not given here.
+of the grid and everything after it, which this run did not have time for. Then slack passed 36 of 36 items and
+corners 11 of 11, with these worst paths of the clk group read from the run's reports:
 
-The sign-off run used the bench of commit e3ab014 and not the sharpened bench of the later
-commit, whose mutant count (25 of 30) came from a separate run of the mutants check.
+====== ====== ============ ============
+Mode   Corner Setup (ps)   Hold (ps)
+====== ====== ============ ============
+func   SS     +21.5        see below
+shift  SS     +9,021.5     see below
+func   FF     n/a          +3.6 (worst of all corners)
+====== ====== ============ ============
+
+Electrical failed one item: 28 AHB inputs (``ahb_haddr`` among them) reach the read-address mux
+with no buffer after the pin. The run then hit our own 90-minute limit on the command, so clocks,
+sdc, constrained, exceptions, routing, macros, power, IR and goals were not judged in this run and
+have no figure here. The early run on the placed DEF had passed sdc, constrained and exceptions.
