@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells. The bar is twice that, because synthesis
-# settings alone move the count by half.
+# The first estimate was about 50,000 cells. The first full-size synthesis gave
+# 136,755 logic cells at 40 streams, and that is now the planned size. The
+# setting stays at 100,000, so the bar of 1.5 times it still holds the netlist.
 cells = 100000
 
 [limits]
@@ -82,3 +83,10 @@ max = 9
 [[goal]]
 figure = "bench_bank_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 321.2 x 201.4 um die, aspect 1.6, at 53%
+# starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 64600
+max = 64710
