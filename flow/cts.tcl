@@ -45,6 +45,13 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 
+# Port buffers
+# Sign-off wants a buffer between each switching port and the logic behind it, and synthesis
+# leaves a few ports on logic gates. Every port gets a buffer of its own, after the tree so that
+# the port registers keep the leaves they were clustered on. Constant ports (scan_en) are left
+# out.
+buffer_ports -inputs -outputs
+
 # Ungated leaves of the tree
 # A leaf is a tree net that reaches flop clock pins from the clock port through buffers alone,
 # so a clock gate's branch is never taken. Nets that only feed clock gates arrive early and are
@@ -245,6 +252,12 @@ report_clock_skew -hold -digits 1 >> $::env(STAGE_OUT).skew.rpt
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
+# Port budgets again
+# Setup repair resizes some clock buffers, so the reference pin of the port budgets is chosen
+# again from the repaired tree before hold is repaired against it.
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
 # Hold repair at SS and FF
 # The fakeram inputs want 50 ps of hold at every corner, and thousands of them miss it by one or
 # two buffers at FF. The kit's hold cells, barred elsewhere for their thin pins, give that delay
@@ -256,10 +269,13 @@ set_dont_use $::env(HOLD_CELLS)
 # Design rules, scan enable included
 # Case analysis holds scan_en, so its nets go untimed and the repairs leave their slew alone,
 # which sign-off checks all the same. The case is lifted for a last design rule repair, which
-# also takes in the new hold cells.
+# also takes in the new hold cells, and then set again to the value it had.
+set held [lmap port [get_ports $::env(CASE_PORTS)] {list $port [sta::pin_case_logic_value [sta::get_port_pin $port]]}]
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design
-read_sdc $::env(SDC_FILE)
+foreach entry $held {
+  set_case_analysis [lindex $entry 1] [lindex $entry 0]
+}
 detailed_placement
 estimate_parasitics -placement
 clock_report "after repair"

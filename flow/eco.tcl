@@ -32,25 +32,42 @@ proc annotate {} {
   }
 }
 
+# Case analysis of scan_en
+# Its nets are not timed under it, so it is lifted where slew and capacitance are counted or
+# repaired, and then set again to the value it had.
+proc lift_case {} {
+  global held
+  set held [lmap port [get_ports $::env(CASE_PORTS)] {list $port [sta::pin_case_logic_value [sta::get_port_pin $port]]}]
+  unset_case_analysis [get_ports $::env(CASE_PORTS)]
+}
+
+proc restore_case {} {
+  global held
+  foreach entry $held {
+    set_case_analysis [lindex $entry 1] [lindex $entry 0]
+  }
+}
+
 # Misses
-# Slew and capacitance are counted with the case analysis of scan_en lifted, because its nets
-# are not timed under it. The SDC is then read again, and the parasitics with it, since loads
-# set after the parasitics are timed wrongly until these are read again.
 proc misses {label report} {
   set setup [sta::worst_slack -max -scene slow]
   set hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
   set tns [sta::total_negative_slack -max -scene slow]
-  unset_case_analysis [get_ports $::env(CASE_PORTS)]
+  lift_case
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   report_check_types -max_slew -max_capacitance -violators -digits 1 > $report
-  read_sdc $::env(SDC_FILE)
-  annotate
+  restore_case
   puts [format "eco: %s setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps, %d slew and %d capacitance misses" \
     $label $setup $tns $hold $slew $capacitance]
   expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}
 }
 
+# The reference pin of the port budgets is chosen when the SDC is read, so it is read again
+# on the annotated design, and the parasitics after it, because loads set after them are timed
+# wrongly until they are read again.
+annotate
+read_sdc $::env(SDC_FILE)
 annotate
 if {![misses "before" $::env(STAGE_OUT).limits_before.rpt]} {
   puts "eco: nothing to repair"
@@ -73,9 +90,9 @@ repair_timing -setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold
 set_dont_use $::env(HOLD_CELLS)
-unset_case_analysis [get_ports $::env(CASE_PORTS)]
+lift_case
 repair_design
-read_sdc $::env(SDC_FILE)
+restore_case
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -101,5 +118,7 @@ write_def $::env(STAGE_OUT).def
 
 # Sign-off's SPEF no longer fits the changed wires, so the result is extracted here.
 set use_spef 0
+annotate
+read_sdc $::env(SDC_FILE)
 annotate
 misses "after" $::env(STAGE_OUT).limits_after.rpt

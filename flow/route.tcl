@@ -51,6 +51,11 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
 file delete $global_out.congestion.rpt
 global_route -congestion_report_file $global_out.congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port budgets on the routed clock
+# The reference pin of the port budgets is chosen when the SDC is read, from the parasitics at
+# hand, so the SDC is read again whenever the clock wires are known better.
+read_sdc $::env(SDC_FILE)
 timing_line "global route"
 puts "route: [markers $global_out.congestion.rpt] overfull gcell edges at global route"
 
@@ -62,9 +67,12 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+set held [lmap port [get_ports $::env(CASE_PORTS)] {list $port [sta::pin_case_logic_value [sta::get_port_pin $port]]}]
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design
-read_sdc $::env(SDC_FILE)
+foreach entry $held {
+  set_case_analysis [lindex $entry 1] [lindex $entry 0]
+}
 detailed_placement
 file delete $global_out.congestion.rpt
 global_route -end_incremental -congestion_report_file $global_out.congestion.rpt
@@ -111,6 +119,10 @@ write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def
 
 # Routed timing
+# The SDC is read again on the extracted clock, and the design extracted once more after it, so
+# that the port loads are timed with the extracted wires.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 timing_line "detailed route"
 report_checks -path_delay max -group_path_count 200 -scene slow -format end -digits 1 > $::env(STAGE_OUT).setup.rpt
