@@ -27,6 +27,11 @@ early: $(LAYOUT_DIR)/9_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/9_place.def --out $(BUILD)/signoff/early
 
 # Whole sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks
+# It builds the whole layout first, and the own checks then run on the final netlist whatever
+# the verdict, so that one run reports every miss.
+SIGNOFF_CORES := 4
+
+signoff: $(FINAL_GDS) views
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	  $(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v SLVT_DESIGN=$(FINAL_DEF) || status=1; \
+	  exit $$status

@@ -104,7 +104,7 @@ $(eval $(call stage_hash,$(LAYOUT_DIR)/final.hash,$(LAYOUT_DIR)/13_eco.odb flow/
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.hash
 	$(call backend_stage,finish,13_eco,final,$(FINISH_VARS))
 
-$(FINAL_DEF): $(LAYOUT_DIR)/final.odb ;
+$(FINAL_DEF) $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
 
 $(REPORT_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl
 	@echo "layout: routed picture"
