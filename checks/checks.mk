@@ -20,7 +20,8 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)
 $(LAYOUT_DIR)/9_place.v $(LAYOUT_DIR)/9_place.def: $(LAYOUT_DIR)/9_place.odb
 
 .PHONY: own-checks own-checks-test scan-flush scan-flush-test four-state four-state-rtl four-state-synth \
-  four-state-test slvt-share slvt-share-test latency latency-test
+  four-state-test slvt-share slvt-share-test latency latency-test latency-table latency-table-test \
+  pin-order pin-order-test
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
@@ -30,7 +31,7 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$check || { echo "own-checks: $$check failed"; status=1; }; done; exit $$status
 
 own-checks-test:
-	@status=0; for test in scan-flush-test four-state-test slvt-share-test latency-test; do \
+	@status=0; for test in scan-flush-test four-state-test slvt-share-test latency-test latency-table-test; do \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$test || { echo "own-checks-test: $$test failed"; status=1; }; done; exit $$status
 
 # Scan flush
@@ -78,3 +79,25 @@ latency:
 
 latency-test:
 	@sh tests/latency_bad.sh $(CHECK_DIR)/latency_bad $(LIMITS_FILE)
+
+# Latency table of the final netlist, one row a bank, handed over with the views
+LATENCY_BANKS := 8
+
+latency-table:
+	@mkdir -p $(VIEW_DIR)
+	@python3 checks/latency_table.py --logs $(SIGNOFF_OUT)/gatesim/final --banks $(LATENCY_BANKS) \
+	  --out $(VIEW_DIR)/latency.rst
+
+latency-table-test:
+	@sh tests/latency_table_bad.sh $(CHECK_DIR)/latency_table
+
+# Pin order table
+# Pins are fixed at the floorplan, so the placed DEF gives the final positions.
+PIN_ORDER := doc/pin_order.rst
+PIN_DEF := $(LAYOUT_DIR)/9_place.def
+
+pin-order: $(PIN_DEF)
+	@python3 checks/pin_order.py --def $(PIN_DEF) --check $(PIN_ORDER)
+
+pin-order-test: $(PIN_DEF)
+	@sh tests/pin_order_moved.sh $(PIN_DEF) $(PIN_ORDER) $(CHECK_DIR)/pin_order_moved

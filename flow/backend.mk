@@ -73,7 +73,7 @@ define backend_stage
 	  echo "layout: $(3) took $$(( $$(date +%s) - start )) s" | tee $(LAYOUT_DIR)/$(3).time
 endef
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts route eco finish gds views views-compare views-compare-test
 
 # Clock tree
 cts: $(LAYOUT_DIR)/10_cts.odb
@@ -123,16 +123,56 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	  --tech $(GDS_TECH) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(FLOW_DESIGN) --out $@ \
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { rm -f $@; tail -30 $(LAYOUT_DIR)/gds.log; exit 1; }
 
-# Hand-off views: LEF, netlist, SPEF and SDC first, then the Liberty model of each corner in a session of its own
-views: $(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib $(VIEW_DIR)/$(FLOW_DESIGN)_fast.lib
+# Hand-off views
+# The abstract, netlist, parasitics and model constraints come first, then the SDC of each mode
+# and the Liberty model of each corner, every one in a session of its own.
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(FLOW_DESIGN)_$(mode).sdc)
+
+# Run one step of the views: $(call view_step,step,log,settings)
+define view_step
+	@$(call stage_env,$(CORNER_VARS) $(VIEW_VARS)) STAGE_IN=$(LAYOUT_DIR)/final.odb VIEW_STEP=$(1) $(3) \
+	  $(LAYOUT_RUN) flow/views.tcl > $(VIEW_DIR)/$(2).log 2>&1 || { tail -30 $(VIEW_DIR)/$(2).log; exit 1; }
+endef
+
+views: $(FINAL_GDS) $(VIEW_FILES)
 
 $(eval $(call stage_hash,$(VIEW_DIR)/views.hash,$(LAYOUT_DIR)/final.odb $(SDC_FILE) flow/views.tcl flow/load.tcl,$(COMMON_VARS) $(CORNER_VARS) $(VIEW_VARS)))
-$(VIEW_DIR)/$(FLOW_DESIGN).spef: $(VIEW_DIR)/views.hash
-	@echo "views: LEF, netlist, SPEF, SDC"
-	@$(call stage_env,$(CORNER_VARS) $(VIEW_VARS)) STAGE_IN=$(LAYOUT_DIR)/final.odb VIEW_CORNER= \
-	  $(LAYOUT_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -30 $(VIEW_DIR)/views.log; exit 1; }
+$(VIEW_DIR)/$(FLOW_DESIGN).lef: $(VIEW_DIR)/views.hash
+	@echo "views: LEF, netlist, SPEF, model SDC"
+	$(call view_step,physical,views,)
 
-$(VIEW_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEW_DIR)/$(FLOW_DESIGN).spef
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.sdc: $(VIEW_DIR)/$(FLOW_DESIGN).lef
+	@echo "views: SDC of the $* mode"
+	$(call view_step,sdc,views_$*_sdc,VIEW_MODE=$*)
+
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEW_DIR)/$(FLOW_DESIGN).lef
 	@echo "views: Liberty at the $* corner"
-	@$(call stage_env,$(CORNER_VARS) $(VIEW_VARS)) STAGE_IN=$(LAYOUT_DIR)/final.odb VIEW_CORNER=$* \
-	  $(LAYOUT_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -30 $(VIEW_DIR)/views_$*.log; exit 1; }
+	$(call view_step,liberty,views_$*,VIEW_CORNER=$*)
+
+# Liberty arcs against the routed block's own timing of the same ports, at each corner
+# The block is timed from an ideal clock edge at the clk pin with no port delays, which is what
+# the model's arcs stand for. Arcs whose paths pass an SRAM are marked as estimates.
+COMPARE_INPUTS := gpu0_req_valid link1_credit ahb_hwdata[0]
+COMPARE_OUTPUTS := gpu1_req_ready link0_valid ahb_hrdata[0]
+COMPARE_LOAD := 10
+COMPARE_DERATE := 0.95 1.05
+COMPARE_TOLERANCE := 2
+
+views-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_DESIGN)_$(corner).lib)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  echo "views: block timing at the $$corner corner"; \
+	  $(call stage_env,$(CORNER_VARS) $(VIEW_VARS)) STAGE_IN=$(LAYOUT_DIR)/final.odb VIEW_CORNER=$$corner \
+	    COMPARE_INPUTS='$(COMPARE_INPUTS)' COMPARE_OUTPUTS='$(COMPARE_OUTPUTS)' COMPARE_LOAD=$(COMPARE_LOAD) \
+	    $(LAYOUT_RUN) flow/port_timing.tcl > $(VIEW_DIR)/port_timing_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEW_DIR)/port_timing_$$corner.log; exit 1; }; \
+	  python3 checks/liberty_compare.py --liberty $(VIEW_DIR)/$(FLOW_DESIGN)_$$corner.lib \
+	    --block $(VIEW_DIR)/port_timing_$$corner.tsv --tolerance $(COMPARE_TOLERANCE) \
+	    --derate $(COMPARE_DERATE) || status=1; \
+	done; exit $$status
+
+# The comparison must fail on a measured arc moved by 10 ps
+views-compare-test:
+	@sh tests/liberty_compare_shifted.sh $(VIEW_DIR) $(FLOW_DESIGN) slow $(COMPARE_TOLERANCE) $(COMPARE_DERATE)

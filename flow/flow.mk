@@ -198,8 +198,8 @@ floorplan-check: $(LAYOUT_DIR)/9_place.odb
 floorplan-check-test: $(LAYOUT_DIR)/9_place.odb
 	@sh tests/floorplan_check_rotated.sh $(LAYOUT_DIR) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
-# Landing check: through global placement, with the reports and the floorplan check
-ci-flow: report floorplan-check floorplan-check-test
+# Landing check: through global placement, with the reports, the floorplan check and the pin order
+ci-flow: report floorplan-check floorplan-check-test pin-order pin-order-test
 
 # Clock tree to GDS and hand-off views, and the equivalence check of the placed netlist
 include flow/backend.mk
