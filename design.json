@@ -35,6 +35,7 @@
       "+test=reset",
       "+test=ahb",
       "+test=window",
+      "+test=go_limit",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

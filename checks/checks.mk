@@ -21,7 +21,7 @@ $(LAYOUT_DIR)/9_place.v $(LAYOUT_DIR)/9_place.def: $(LAYOUT_DIR)/9_place.odb
 
 .PHONY: own-checks own-checks-test scan-flush scan-flush-test four-state four-state-rtl four-state-synth \
   four-state-test slvt-share slvt-share-test latency latency-test latency-table latency-table-test \
-  pin-order pin-order-test
+  pin-order pin-order-test throughput-seeds
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
@@ -101,3 +101,10 @@ pin-order: $(PIN_DEF)
 
 pin-order-test: $(PIN_DEF)
 	@sh tests/pin_order_moved.sh $(PIN_DEF) $(PIN_ORDER) $(CHECK_DIR)/pin_order_moved
+
+# Workload rates over traffic seeds, each held to the locked output rate
+THROUGHPUT_SEEDS ?= 20
+
+throughput-seeds:
+	@python3 checks/throughput_seeds.py --seeds $(THROUGHPUT_SEEDS) --jobs 4 --limits $(LIMITS_FILE) \
+	  --work $(CHECK_DIR)/throughput_seeds $(SIM_ARGS)

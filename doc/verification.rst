@@ -9,7 +9,7 @@ is still weak. Figures name the run that made them (see ``runs/``).
 Testbench
 ---------
 
-The bench has ten runs, together about 8 s of RTL simulation. Its scoreboard checks at the ports
+The bench has eleven runs, together about 8 s of RTL simulation. Its scoreboard checks at the ports
 that nothing is lost or duplicated, the publish and fence rules, same-sector order across epochs,
 credits, reset behaviour and the register file. The reference model in ``tb/woc_ref_model.sv``
 holds the epoch rules, so a legal early departure is told from an illegal one.
@@ -18,7 +18,8 @@ holds the epoch rules, so a legal early departure is told from an illegal one.
 Run                 What it drives
 =================== =========================================================================
 test=workload       both ports a relaxed write every cycle; prints in and out sectors a cycle
-test=latency        one write hashed to each bank; prints edge latency and bank spread
+test=latency        one write hashed to each bank from each port; prints edge latency, bank
+                    spread and a ``LATENCY`` line for each bank
 test=ordering       publish and fence mixes, slow and reordered GO, early and late grants,
                     cross-port order, same-sector writes across epochs
 test=fences         more fences than the ring holds behind slow GO, a fence-heavy stream beside
@@ -30,13 +31,41 @@ test=reset          reset in mid-traffic, at the minimum length, repeated, with 
 test=ahb            every register, write-one-to-clear, counters, bus wait states, error bits
 test=window         a write stamped parked in the cycle its epoch is activated, at each offset
 test=random (x2)    random mixes of everything, seeds 1 and 2
+test=go_limit       1,030 writes of one epoch with every GO held, then a fence, then the GOs
 =================== =========================================================================
 
-On the frozen RTL every run passes, coverage reaches the 90% bars on lines and branches, and the
+The latency run prints one line per bank, for example
+``LATENCY bank=3 edge_cycles=9 pick_to_east_cycles=4``, so that the gate-level logs give a table
+by bank. The edge latency is the slower of the two ports. The pick is not visible at the ports, so
+the pick-to-east figure is derived from port timing: the edge latency less the four cycles from
+acceptance to the earliest pick (specification, Latency budget) and less the cycle in which the
+east output register drives the pins. A write that is picked late would therefore show up as a
+longer pick-to-east path.
+
+The go_limit run holds every GO of stream 9 while 1,030 relaxed writes join its open head, more
+than the 10-bit GO counter can count. A fence follows the last write. Once every write is in, or
+once ready has been low for 64 cycles, the GOs are released. The run fails if a write is lost or
+sent twice, if the fence completes before the last GO of its epoch, or if a counter register or
+``STATUS`` disagrees at the end. Ready may fall while the GOs are held, because a write that would
+take a GO counter past its maximum is to wait at the ports until GOs come back. On the frozen RTL
+the run fails, because the counter wraps (see Known weaknesses). ``+go_writes=N`` changes the
+number of writes.
+
+On the frozen RTL every run except go_limit passes, coverage reaches the 90% bars on lines and branches, and the
 figures are 2.0 sectors a cycle in and out, 9 cycles edge to edge and a bank spread of 0.
 
 Known weaknesses
 ----------------
+
+GO counter limit
+  On the frozen RTL the go_limit run fails. The ordering engine's own assertion stops it in cycle
+  534, at the 1,024th write (``woc_order: head GO counter wrapped``). With the simulator told to
+  carry on past errors, the bench's checks fail as well: the head counter ends at 6 instead of
+  1,030, so the fence completes in cycle 582 after six GOs while the last GO comes in cycle 1,088,
+  and at the end ``GO_COUNT`` reads 6 against 1,030 and ``STATUS.BAD_GO`` is set. The run is meant
+  to pass once a write that would take a GO counter past its maximum is held at the ports. That
+  back-pressure path cannot be exercised until then. With 1,000 writes the run passes on the
+  frozen RTL.
 
 Throughput figure
   The output rate is measured over 4,000 cycles after a 500-cycle warm-up. The input is exactly
@@ -47,23 +76,44 @@ Throughput figure
   clean). The figure of 2.0 therefore rests on the bench's seed. A spare read slot or a longer
   warm-up would be needed to make it hold for every seed.
 
+  ``make throughput-seeds`` runs the workload for the bench's seed and for seeds 1 to 20, prints
+  both rates for each with their minimum and mean, and fails when a seed sends fewer sectors a
+  cycle than the locked goal of the output rate. The workload takes ``+seed``, ``+warm_up`` and
+  ``+window`` (500 and 4,000 cycles unless given). On the frozen RTL it fails. In the four-state
+  simulator that make uses, seeds 1 to 19 and the bench's own seed 0 fall short (lowest 1.9990,
+  mean of seeds 1 to 20 is 1.9994) and only seed 20 gives 2.0000. Sign-off's two-state runs give
+  2.0000 at seed 0 but still fall short on 16 of seeds 1 to 20 (lowest 1.9980, seed 4). Why the
+  two simulators differ by a few sectors a window at the same seed is not yet known.
+
 Mutants
   The sign-off draw catches 25 of 30 general mutants (bar 26) and 19 of 20 control mutants
   (bar 14). Directed phases were added for the first round's survivors (link, fence and AHB read
   data held while idle, deep-entry publishes, head and second signature clearing on every
   tracker, 20 merged fences, ring reads beside relaxed traffic, a GO in a write's stamping cycle).
-  The survivors left change nothing at the ports in any run, as far as we can show:
+  The survivors left are below. The sign-off command's equivalence analysis decided none of them
+  within its time limit, so none is proved equivalent and each counts as a survivor. We looked at
+  each for a port or register that could show it:
 
   ============================================= ==============================================
-  Survivor                                      Why no port shows it
+  Survivor                                      Why no test shows it
   ============================================= ==============================================
-  register file read enable stuck at 1          the read-data register loads only on a pick
-  a bank write clock gate held open             the write register is used only after a write
-  next-entry pointer reset value                entry numbers never reach the ports
-  parked count of 64 read as 0                  a full bank is held at the port before it counts
+  register file read enable stuck at 1          the read-data register loads only on a pick,
+  (bank 1)                                      and the read spine passes only valid banks
+  a bank write clock gate held open (bank 2)    the write register is used only after a write
+  next-entry pointer reset value                allocation starts at entry 4 instead of 0,
+                                                which only reorders picks within a bank
+  parked count of 64 read as 0 (bank 4)         a write being stamped holds a free entry of
+                                                its bank, so the count the flag sees is at
+                                                most 63
   publish on event lane 1 already released      the release comes three cycles after the event
-  next-free refresh condition (control draw)    a freed entry is reused long after its read
+  (bank 1)
+  next-free refresh condition (control draw)    a freed entry becomes the next entry sooner,
+                                                which only reorders picks within a bank
   ============================================= ==============================================
+
+  The two allocation survivors do reach the ports, as a different order of relaxed writes leaving
+  one bank. The specification leaves that order open, so a test that pinned it would fail a legal
+  design, and we have written none.
 
   The general bar therefore stays open in ``signoff/pending``. The ``stamp_cycle_go`` phase
   sends a GO before its write has left the link, which the host contract forbids, so it tests

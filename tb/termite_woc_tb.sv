@@ -162,6 +162,9 @@ module termite_woc_tb;
   localparam int MINIMUM_RESET_CYCLES = 8;
   localparam int ERROR_LIMIT = 10;
 
+  // cycle after acceptance in which an uncontended write can first be picked
+  localparam int PICK_CYCLE = 4;
+
   localparam int ADDRESS_RANDOM = 0;
   localparam int ADDRESS_POOL = 1;
   localparam int ADDRESS_HOT_ALTERNATE = 2;
@@ -315,6 +318,8 @@ module termite_woc_tb;
   longint watch_depart[int unsigned];
   longint watch_accept[int unsigned];
   longint watch_own[int];
+  longint last_go_tick[64];
+  longint fence_done_tick[64];
 
   assign scan_en = 1'b0;
   assign scan_in = '0;
@@ -368,6 +373,8 @@ module termite_woc_tb;
       stream_accepted[stream] = 0;
       stream_departed[stream] = 0;
       stream_max_latency[stream] = 0;
+      last_go_tick[stream] = -1;
+      fence_done_tick[stream] = -1;
     end
     pool_size = 16;
     hot_line = '0;
@@ -481,6 +488,7 @@ module termite_woc_tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (valid[lane] === 1'b1) begin
         model.fence_done(lane, int'(stream[lane]));
+        fence_done_tick[stream[lane]] = tick;
         last_progress = tick;
       end else if (valid[lane] !== 1'b0) begin
         model.fail($sformatf("fence%0d_valid is unknown", lane));
@@ -679,8 +687,12 @@ module termite_woc_tb;
           valid[sent] = 1'b1;
           grant[sent] = item.grant;
           tag[sent] = item.tag;
-          if (item.grant) model.grant(item.request);
-          else model.observe(item.request);
+          if (item.grant) begin
+            model.grant(item.request);
+          end else begin
+            model.observe(item.request);
+            last_go_tick[item.request.tracker] = tick;
+          end
           sent++;
         end
       end
@@ -1204,6 +1216,8 @@ module termite_woc_tb;
     longint out_count;
     int warm_up = 500;
     int window = 4000;
+    void'($value$plusargs("warm_up=%d", warm_up));
+    void'($value$plusargs("window=%d", window));
     mix_defaults();
     credit_low = 1;
     credit_high = 1;
@@ -1247,6 +1261,12 @@ module termite_woc_tb;
         drain(200, "latency");
         wait_cycles(8);
       end
+    end
+    // The slower port gives the bank's figure. The pick is not visible at the ports, so pick to east is
+    // the edge latency less the four cycles before an uncontended pick and the output register's cycle.
+    for (int bank = 0; bank < 8; bank++) begin
+      int worst = (latency[0][bank] > latency[1][bank]) ? latency[0][bank] : latency[1][bank];
+      $display("LATENCY bank=%0d edge_cycles=%0d pick_to_east_cycles=%0d", bank, worst, worst - PICK_CYCLE - 1);
     end
     $display("FIGURE edge_latency_max_cycles %0d", largest);
     $display("FIGURE bank_latency_spread_cycles %0d", largest - smallest);
@@ -2529,6 +2549,59 @@ module termite_woc_tb;
     audit_registers("window");
   endtask
 
+  // More writes of one epoch wait for GO than the 10-bit GO counter holds. The block may hold the
+  // writes past the counter's limit at the ports until GOs come back, so we release the GOs once
+  // every write is in or once ready has stayed low for a while.
+  task automatic run_go_limit();
+    int stream = 9;
+    int writes = 1030;
+    int held = 0;
+    longint start;
+    longint accepted_start = stream_accepted[stream];
+    longint departed_start = stream_departed[stream];
+    void'($value$plusargs("go_writes=%d", writes));
+    mix_defaults();
+    set_go_delay(4, 4);
+    go_hold[stream] = 1;
+
+    // writes alternate between the ports, so the fence on port 1 follows the last of them
+    for (int write = 0; write < writes; write++) begin
+      void'(push_directed(write % 2, 0, 2'd0, stream, random_line(), random32()));
+    end
+    void'(push_directed(1, 0, 2'd2, stream, '0, 2'd0));
+
+    start = tick;
+    while ((directed[0].size() > 0 || directed[1].size() > 0 || source_present[0] || source_present[1]) && held < 64) begin
+      if (tick - start > 4 * writes) begin
+        model.fail($sformatf("go limit: %0d writes still wait at the ports after %0d cycles", directed[0].size() + directed[1].size(),
+                             tick - start));
+        break;
+      end
+      held = (ready_sample[0]) ? 0 : held + 1;
+      @(bench_tick);
+    end
+    wait_cycles(40);
+    $display("INFO go limit: %0d requests of stream %0d accepted, %0d writes sent, %0d waiting for GO, ready low for the last %0d cycles",
+             stream_accepted[stream] - accepted_start, stream, stream_departed[stream] - departed_start,
+             model.pending_writes(), held);
+    if (fence_done_tick[stream] >= 0) model.fail("go limit: the fence completed while every GO of its epoch was withheld");
+
+    go_hold[stream] = 0;
+    drain(8 * writes, "go limit");
+    if (stream_accepted[stream] - accepted_start != writes + 1 || stream_departed[stream] - departed_start != writes) begin
+      model.fail($sformatf("go limit: %0d requests accepted and %0d writes sent, expected %0d and %0d",
+                           stream_accepted[stream] - accepted_start, stream_departed[stream] - departed_start, writes + 1, writes));
+    end
+    if (fence_done_tick[stream] < 0) begin
+      model.fail("go limit: the fence never completed");
+    end else if (fence_done_tick[stream] <= last_go_tick[stream]) begin
+      model.fail($sformatf("go limit: the fence completed in cycle %0d, before the last GO of its epoch in cycle %0d",
+                           fence_done_tick[stream], last_go_tick[stream]));
+    end
+    $display("INFO go limit: last GO in cycle %0d, fence completed in cycle %0d", last_go_tick[stream], fence_done_tick[stream]);
+    audit_registers("go limit");
+  endtask
+
   task automatic run_random();
     int phases = 8;
     int park_threshold;
@@ -2608,6 +2681,7 @@ module termite_woc_tb;
       "ahb": run_ahb();
       "window": run_window();
       "random": run_random();
+      "go_limit": run_go_limit();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     drain(4000, "end of run");
