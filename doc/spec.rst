@@ -158,7 +158,8 @@ scheduler entry states are explained under `Entry states and wake-up`_.
      - joins the second, ``go1`` + 1
      - HOLDHEAD if hit, else READY
    * - relaxed
-     - n of 3 or more, bank parked flag set or n = 8, and not hit
+     - n of 3 or more, bank parked flag set or n = 8, not hit, and ``go1``
+       not full
      - charged early to the second, ``go1`` + 1, tag slot of the second
      - READY
    * - relaxed
@@ -192,6 +193,10 @@ it is never charged early. When a publish closes a tail at position 3 or more,
 the closed record goes to its ring macro's write queue. A tail closed at
 position 2 goes straight into the next record.
 
+A write or publish that joins the head (n = 1) or the second (n = 2) is held
+while that epoch's GO counter is full (see `GO counter limit`_). A relaxed write
+that would be charged early to a full ``go1`` joins the parked tail instead.
+
 A held request holds every later request of both ports, so program order is
 kept across the ports. Stamping sits in the same cycle and place as retirement,
 so a stamp always sees the current head and count of its stream, and no write
@@ -221,6 +226,56 @@ write of stream 5 that goes to bank 2 is counted in ``go1``, carries the tag
 slot of position 1 and can be picked at once. The publish that closed
 position 1 now also waits for this write's GO before its epoch retires, which is
 more ordering than needed and never less.
+
+When ``go1`` is full, a write that would be charged early parks in the tail
+(PARKED, or HOLDHEAD if hit) and is not held. Its tail count stays at 512 or
+less because every parked write holds an entry.
+
+GO counter limit
+~~~~~~~~~~~~~~~~
+
+The GO counters have 10 bits, so an active epoch can count at most 1,023
+unobserved writes. The count includes writes that are still parked in their
+bank waiting for a pick, HOLDHEAD writes of the second epoch and writes on
+their way to the link, not only those waiting for the host's GO. Stamping keeps
+the counters below the wrap with a registered flag per counter. The flag is set
+when the counter, after that cycle's retirement, stands at 1,018 or more, and a
+write or publish that would join an epoch whose flag is set is held. So the
+back-pressure cause is a write or publish that joins an epoch whose GO counter
+stood at 1,018 or more in the cycle before.
+
+The threshold leaves room for six increments below 1,023. A stamp in cycle t reaches the counter at the
+end of t+1, so the counter in cycle t holds the stamps up to t-2. The flag read
+in cycle t was formed from the counter of t-1, which holds the stamps up to
+t-3. Still missing from it are the stamps of t-2 and t-1 (two each) and lane 0
+of cycle t, so lane 1 can bring the counter to the flag's source plus six. A
+flag source of 1,017 therefore ends at most at 1,023. A retirement in t-1 or t
+only moves these increments from ``go1`` to ``go0``, and it loads ``go1`` with
+at most 512, because every write counted in a parked tail or next record still
+holds an entry. GO decrements are left out of the flag, which keeps the host
+decode off the stamp path and costs at most two cycles of extra hold after the
+GO that brings the counter below the limit.
+
+The flags share their group's clock gate. The group enable is set in every
+cycle with a stamp or a pending increment of the stream, so a flag is stale
+only over cycles in which its counter cannot rise, and at most four increments
+are then in flight, which is inside the margin of six.
+
+While the hold lasts, every later request of both ports waits, as for the other
+hold causes, so a slow host on one stream also stalls the other streams. One
+stream at two writes a cycle reaches the limit at a GO round trip of about
+(1,018 - B - 12) / 2 cycles, where B is the stream's backlog in the banks and 12
+covers the writes between stamping and the east edge. With a backlog of 64 that
+is about 471 cycles, and after a long link stall with a backlog of 400 it is
+about 300. At n of 3 or more, parking the writes that would be charged early
+only delays the stall. Their bank fills and the bank-full cause then holds both
+ports for every stream. The hold never breaks the fence rule, because only
+writes that are still unobserved raise it.
+
+We considered closing a full open epoch at n = 1 or 2 without a fence, so that
+later writes join the next epoch and the tolerated round trip roughly doubles.
+We did not take it. It uses more of the epoch ring, and it is a larger change
+of the stamping rules after RTL freeze than one more hold term.
 
 Same-sector signatures
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -452,6 +507,9 @@ runs and the ordering engine's assertions, not by the models:
   release never reaches a PUBOWN entry there (test=ordering).
 * The models have two streams on two trackers, so IDs that share a tracker are
   not modelled (test=fences, test=random).
+* The pipeline model's GO counters have no limit, so the GO counter hold and
+  the parking of writes that would be charged early to a full ``go1`` are not
+  modelled (test=go_limit).
 
 Units
 -----
@@ -668,6 +726,18 @@ a quarter of a write and a quarter of a read a cycle, half its capacity. So
 neither port stalls on the banks, and out matches in whenever two eligible
 entries lie in banks that are free.
 
+The scheduler takes the two unreserved banks with the highest backlog level.
+The level is a registered estimate of the entries a bank offers in the next
+cycle, saturated at 15 (4 bits), and a bank reserved in the next cycle ranks one
+above it. An earlier 2-bit level saturated at 3, so the scheduler could not
+tell banks apart above three entries and the per-bank counts drifted under a
+standing backlog. In the review runs a 64-cycle link stall at full input then
+filled one bank to 64 entries (seed 35) and held the GPU ports. With the 4-bit
+level, stalls of 64 and 80 cycles were clean on 40 seeds, and a 100-cycle stall
+still held the input on one seed in 40 over 4,000 cycles. The compare starts
+from the level registers and the reservation inputs, as before, and the wider
+level adds about two gate levels to the bank order.
+
 The argument has limits that the bench should respect:
 
 * Every sector is written once and read once, so a bank sustains at most half a
@@ -705,10 +775,12 @@ fit. These are the only causes that hold a request:
 #. a publish that needs a ninth epoch,
 #. a publish whose closed record finds no room in its ring macro's write queue,
 #. a fence that would take its own ID's fence count in a parked tail past 255,
+#. a write or publish that joins an epoch whose GO counter stood at 1,018 or
+   more in the cycle before (see `GO counter limit`_),
 #. the joint queue, in which a held request on either port holds the later
    requests of both ports.
 
-Causes 2 to 4 are held in the ordering engine and reach the ingress through
+Causes 2 to 5 are held in the ordering engine and reach the ingress through
 ``order_hold``. A slow GO, a slow grant or missing credits reach the ports only
 through these causes, mostly the first. ``HOLD_CYCLES`` counts the cycles in
 which ready is low outside reset.
@@ -764,9 +836,9 @@ The last case breaks the host contract, and the stream's ordering is not
 guaranteed after it. The block cannot see it earlier, because the ordering
 engine does not learn when a released publish leaves.
 
-The GO counters have 10 bits and are not checked for overflow. The host must
-keep no more than 1,023 writes of one epoch waiting for GO. At two writes a
-cycle on a single stream, that is a GO round trip below about 500 cycles.
+A host that keeps too many GOs of one epoch outstanding is not an unexpected
+message. It holds the ports through the GO counter limit (see
+`GO counter limit`_), and no count is lost.
 
 Reset
 -----

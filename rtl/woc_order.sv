@@ -35,6 +35,8 @@ module woc_order
   localparam int GROUPS = (STREAMS + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int UPPER_TRACKERS = 64 - STREAMS;
   localparam int RECORD_W = 1 + 2 * FCOUNT_W + WCOUNT_W;
+  // A full flag lags its counter by up to six increments, so it is raised six short of the top.
+  localparam int GO_FULL = (1 << WCOUNT_W) - 6;
 
   // IDs are six bits, so at most two share a tracker
   if (STREAMS < 32 || STREAMS > 64) begin : g_streams_range
@@ -61,6 +63,8 @@ module woc_order
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
     logic [FCOUNT_W-1:0] tail_upper_fences;
+    logic head_full;
+    logic second_full;
   } stream_view_t;
 
   typedef struct packed {
@@ -183,7 +187,8 @@ module woc_order
     eight = view.base.epochs[8];
     bucket_bit = BUCKETS'(1) << bucket;
 
-    charge_early = is_write && three_up && (parked || eight) && !view.in_head && !view.in_rest;
+    // an early charge to a full second parks instead
+    charge_early = is_write && three_up && (parked || eight) && !view.in_head && !view.in_rest && !view.base.second_full;
 
     result.is_fence = is_fence;
     result.join_head = !is_fence && one;
@@ -198,7 +203,8 @@ module woc_order
     result.head_publish = is_publish && one;
     result.second_fence = is_fence && two;
     result.second_publish = is_publish && two;
-    result.hold = (is_publish && eight) || (result.push_ring && !ring_room) || (result.fence_tail && view.tail_fences_full);
+    result.hold = (is_publish && eight) || (result.push_ring && !ring_room) || (result.fence_tail && view.tail_fences_full)
+                || (result.join_head && view.base.head_full) || (!is_fence && two && view.base.second_full);
 
     // slot and scheduler state
     result.slot = charge_early ? view.base.head_slot + 3'd1 : view.base.tail_slot;
@@ -279,6 +285,10 @@ module woc_order
   stream_state_t stream_next [STREAMS];
   upper_state_t upper_q [STREAMS];
   upper_state_t upper_next [STREAMS];
+
+  // GO counters at GO_FULL or above in the cycle before, after that cycle's retirement
+  logic go_head_full_q [STREAMS];
+  logic go_second_full_q [STREAMS];
 
   // GO counter increments of the last stamp, applied one cycle late
   logic pending_valid_q [2];
@@ -367,6 +377,8 @@ module woc_order
       view_eff[s].tail_writes = stream_q[s].tail_writes;
       view_eff[s].tail_fences = stream_q[s].tail_fences;
       view_eff[s].tail_upper_fences = upper_q[s].tail_fences;
+      view_eff[s].head_full = go_head_full_q[s];
+      view_eff[s].second_full = go_second_full_q[s];
       head_fences_eff[s] = stream_q[s].head_fences;
       head_upper_fences_eff[s] = upper_q[s].head_fences;
       head_publish_eff[s] = stream_q[s].head_publish;
@@ -379,6 +391,8 @@ module woc_order
         // shift: second to head, next or parked tail to second
         view_eff[s].head_slot = stream_q[s].head_slot + 3'd1;
         view_eff[s].sig_head = stream_q[s].sig_rest;
+        view_eff[s].head_full = go_second_full_q[s];
+        view_eff[s].second_full = 1'b0;
         head_fences_eff[s] = stream_q[s].second_fences;
         head_upper_fences_eff[s] = upper_q[s].second_fences;
         head_publish_eff[s] = stream_q[s].second_publish;
@@ -1214,6 +1228,26 @@ module woc_order
     end
 
     assign stream_q[s] = state_q;
+
+    // Full flags, from registers only to keep the compare off the stamp path. They share the
+    // group's gate. Its enable covers every cycle with a stamp or a pending increment of the
+    // stream, so a flag goes stale only while its counter cannot rise, with at most four
+    // increments in flight, which is inside the margin of six.
+    logic head_full_q;
+    logic second_full_q;
+
+    always_ff @(posedge group_clk[s / GROUP_SIZE]) begin
+      if (rst_q) begin
+        head_full_q <= 1'b0;
+        second_full_q <= 1'b0;
+      end else begin
+        head_full_q <= (retire_select_q[s] ? state_q.go_second : state_q.go_head) >= WCOUNT_W'(GO_FULL);
+        second_full_q <= !retire_select_q[s] && (state_q.go_second >= WCOUNT_W'(GO_FULL));
+      end
+    end
+
+    assign go_head_full_q[s] = head_full_q;
+    assign go_second_full_q[s] = second_full_q;
 
     // Only trackers below 64 - STREAMS have an upper ID. The others get no registers for its
     // counts, because synthesis keeps constant registers.

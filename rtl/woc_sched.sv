@@ -34,6 +34,8 @@ module woc_sched
   localparam int QUARTER_W = $clog2(QUARTER) + 1;
   localparam int TAG_W = 9;
   localparam int PASS_W = 4;
+  localparam int LEVEL_W = 4;
+  localparam int LEVEL_MAX = (1 << LEVEL_W) - 1;
 
   function automatic logic is_eligible(input logic [2:0] state);
     return state == ST_READY || state == ST_PUBOWN || state == ST_PUBREADY;
@@ -173,7 +175,7 @@ module woc_sched
   logic [ENTRY_W-1:0] grant_entry [BANKS];
   logic [1:0]         grant_opcode [BANKS];
   logic [TAG_W-1:0]   picked_tag [BANKS];
-  logic [1:0]         backlog [BANKS];
+  logic [LEVEL_W-1:0] backlog [BANKS];
   logic [BANKS-1:0]   picked_last;
   logic [ENTRY_W-1:0] last_entry [BANKS];
 
@@ -201,9 +203,9 @@ module woc_sched
     logic [ENTRIES-1:0] grant;
     logic [ENTRY_W-1:0] last_q;
     logic [COUNT_W-1:0] table_count;
-    logic [1:0]         table_level;
-    logic [2:0]         backlog_sum;
-    logic [1:0]         backlog_q;
+    logic [LEVEL_W-1:0] table_level;
+    logic [LEVEL_W:0]   backlog_sum;
+    logic [LEVEL_W-1:0] backlog_q;
     logic [QUARTER_W-1:0] quarter_count_q [4];
     logic [COUNT_W-1:0] waiting_count;
     logic               parked_q;
@@ -339,21 +341,22 @@ module woc_sched
       end
     end
 
-    // Backlog level, saturated at three. It estimates what the bank offers in the next cycle: the table's
+    // Backlog level, saturated at fifteen. It estimates what the bank offers in the next cycle: the table's
     // eligible entries, this cycle's arrivals in any state and the write that reserved_q announces. This
     // cycle's pick is not taken off, to keep the bank choice out of the register's input. The table's
     // count saturates first, so the late arrival bits join after the adder tree.
     assign table_count = COUNT_W'($countones(table_eligible));
-    assign table_level = table_count >= COUNT_W'(3) ? 2'd3 : table_count[1:0];
-    assign backlog_sum = 3'(table_level) + 3'(lane_in_bank[0]) + 3'(lane_in_bank[1]) + 3'(reserved_q[bank]);
+    assign table_level = table_count >= COUNT_W'(LEVEL_MAX) ? LEVEL_W'(LEVEL_MAX) : table_count[LEVEL_W-1:0];
+    assign backlog_sum = (LEVEL_W+1)'(table_level) + (LEVEL_W+1)'(lane_in_bank[0]) + (LEVEL_W+1)'(lane_in_bank[1])
+                       + (LEVEL_W+1)'(reserved_q[bank]);
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
         backlog_q <= '0;
-      end else if (backlog_sum >= 3'd3) begin
-        backlog_q <= 2'd3;
+      end else if (backlog_sum >= (LEVEL_W+1)'(LEVEL_MAX)) begin
+        backlog_q <= LEVEL_W'(LEVEL_MAX);
       end else begin
-        backlog_q <= backlog_sum[1:0];
+        backlog_q <= backlog_sum[LEVEL_W-1:0];
       end
     end
 
@@ -429,7 +432,7 @@ module woc_sched
   logic [BANKS-1:0]   bank_after_last;
   logic [PASS_W-1:0]  passed_q [BANKS];
   logic [BANKS-1:0]   urgent;
-  logic [2:0]         rank [BANKS];
+  logic [LEVEL_W:0]   rank [BANKS];
   logic [BANKS-1:0]   ahead [BANKS];
   logic [BANKS-1:0]   available;
   logic [BANKS-1:0]   remaining;
@@ -450,7 +453,7 @@ module woc_sched
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_after_last[bank] = BANK_W'(bank) > bank_last_q;
       urgent[bank] = passed_q[bank] == '1;
-      rank[bank] = {1'b0, backlog[bank]} + 3'(reserved_next[bank]);
+      rank[bank] = {1'b0, backlog[bank]} + (LEVEL_W+1)'(reserved_next[bank]);
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       ahead[bank][bank] = 1'b0;
