@@ -4,12 +4,9 @@
 import argparse
 import re
 import sys
+import tomllib
 
 # Targets
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.01
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.05
 CHANNEL_MIN_UM = 70.0
 CHAINS = 16
 TOP_SIGNAL_LAYER = 7
@@ -142,6 +139,9 @@ class Check:
         if not good:
             self.failed += 1
 
+    def note(self, detail):
+        print(f"NOTE  {detail}")
+
 
 def macro_role(name):
     match = re.search(r"g_bank\[(\d+)\]\.u_bank\.u_(data|meta)\.u_macro$", name)
@@ -173,24 +173,47 @@ def box_of(entry, sizes, units):
     return (entry["x"], entry["y"], entry["x"] + round(width * units), entry["y"] + round(height * units))
 
 
-def check_floorplan(check, start, sizes, settings):
+def outline_setting(settings, key, units):
+    values = settings.get(key, "").split()
+    if len(values) != 4:
+        return None
+    return tuple(round(float(value) * units) for value in values)
+
+
+def die_area_goal(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return goal["min"], goal["max"]
+    raise KeyError(f"{path} has no goal on die_area_um2")
+
+
+def show(box, units):
+    return "(" + " ".join(f"{value / units:.3f}" for value in box) + ")"
+
+
+def check_floorplan(check, start, sizes, settings, goal):
     units = start.units
     row_height = 0.27
-    left, bottom, right, top = core_of(start, round(row_height * units))
-    core_area = (right - left) * (top - bottom) / units / units
+    core = core_of(start, round(row_height * units))
+    die = start.die
+    for name, key, found in (("die outline", "DIE_AREA", die), ("core outline", "CORE_AREA", core)):
+        wanted = outline_setting(settings, key, units)
+        check.item(name, wanted is not None and found == wanted,
+                   f"{show(found, units)} um, {key} {settings.get(key) or 'unset'}")
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+    check.item("die area", goal[0] <= die_area <= goal[1],
+               f"{die_area:.1f} um2 (locked goal {goal[0]} to {goal[1]} um2)")
+
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
     cells = sum(sizes[entry["master"]][0] * sizes[entry["master"]][1]
                 for entry in start.components.values() if not macro_role_of_master(entry["master"]))
     macros = sum(sizes[entry["master"]][0] * sizes[entry["master"]][1]
                  for entry in start.components.values() if macro_role_of_master(entry["master"]))
-    share = (cells + macros) / core_area
-    check.item("starting utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
-               f"{100 * share:.1f}% of a {(right - left) / units:.1f} x {(top - bottom) / units:.1f} um core "
-               f"(cells {cells:.0f} um2, macros {macros:.0f} um2; target {100 * UTILIZATION:.0f}%)")
-    setting = float(settings.get("CORE_UTILIZATION", "nan"))
-    check.item("utilization setting", abs(setting - UTILIZATION) < 1e-6, f"CORE_UTILIZATION {setting}")
-    aspect = (right - left) / (top - bottom)
-    check.item("aspect ratio", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-               f"{aspect:.2f} west to east (target {ASPECT})")
+    check.note(f"utilization at the floorplan {100 * (cells + macros) / core_area:.1f}% of a "
+               f"{(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um core "
+               f"(cells {cells:.0f} um2, macros {macros:.0f} um2)")
 
 
 def check_macros(check, placed, sizes, settings):
@@ -445,6 +468,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage, before the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after global placement")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limits", required=True, help="locked limits, with the goal on die_area_um2")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE of the flow")
     arguments = parser.parse_args()
     settings = dict(item.split("=", 1) for item in arguments.setting)
@@ -452,9 +476,10 @@ def main():
     sizes = read_lef(arguments.lef)
     start = Def(arguments.floorplan)
     placed = Def(arguments.placed)
+    goal = die_area_goal(arguments.limits)
 
     check = Check()
-    check_floorplan(check, start, sizes, settings)
+    check_floorplan(check, start, sizes, settings, goal)
     check_macros(check, placed, sizes, settings)
     check_pins(check, placed)
     check_layers(check, settings)

@@ -40,11 +40,12 @@ CLOCK_LAYERS := M4-M7
 COMMON_VARS := PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEF LIB_FILES DONT_USE SIGNAL_LAYERS CLOCK_LAYERS THREADS
 
 # Floorplan
-CORE_UTILIZATION := 0.53
-CORE_ASPECT := 1.6
-CORE_MARGIN := 1.08
+# The outline was fixed at RTL freeze (run r03): x0 y0 x1 y1 in um. The core is 738 rows of 5909
+# sites, 1.08 um inside the die on every side.
+DIE_AREA := 0 0 321.246 201.420
+CORE_AREA := 1.08 1.08 320.166 200.340
 PLACE_SITE := asap7sc7p5t
-FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE
+FLOORPLAN_VARS := DIE_AREA CORE_AREA PLACE_SITE
 
 # Macros
 WEST_ZONE := 20
@@ -69,7 +70,14 @@ ROW_MIN_WIDTH := 5
 TAP_VARS := TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH MACRO_HALO
 
 # Power grid
-PDN_VARS := MACRO_HALO
+# M6 straps (horizontal) under the M8 straps, M7 straps (vertical) at the M8 pitch. Widths avoid
+# the even multiples of 64 nm that the kit's deck forbids on M6 and M7.
+PDN_M6_WIDTH := 0.288
+PDN_M7_WIDTH := 0.288
+PDN_M7_SPACING := 2.4
+PDN_M7_PITCH := 10.8
+PDN_M7_OFFSET := 2.0
+PDN_VARS := MACRO_HALO PDN_M6_WIDTH PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET
 
 # Scan
 SCAN_CHAINS := 16
@@ -103,7 +111,7 @@ define layout_stage
 	  || { tail -30 $(LAYOUT_DIR)/$(3).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place report ci-flow floorplan-check floorplan-check-test
+.PHONY: synth floorplan place report ci-flow floorplan-check floorplan-check-test grid-drc
 
 # Synthesis
 synth: $(NETLIST)
@@ -186,20 +194,35 @@ $(REPORT_DIR)/placed.png: $(REPORT_DIR)/picture.hash
 	@test -s $@ || { echo "picture: no image written"; exit 1; }
 
 # Floorplan and scan targets of the placed design
+FLOORPLAN_CHECK_ARGS = --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --limits $(LIMITS_FILE) \
+  --setting DIE_AREA='$(DIE_AREA)' --setting CORE_AREA='$(CORE_AREA)' --setting SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+  --setting CLOCK_LAYERS=$(CLOCK_LAYERS) --setting SCAN_CHAINS=$(SCAN_CHAINS) \
+  --setting MACRO_HALO=$(MACRO_HALO) --setting STRIP_WIDTH=$(STRIP_WIDTH) --setting BANK_PITCH=$(BANK_PITCH)
+
 floorplan-check: $(LAYOUT_DIR)/9_place.odb
 	@python3 checks/floorplan_check.py \
-	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/9_place.def \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
-	  --setting CORE_UTILIZATION=$(CORE_UTILIZATION) --setting SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
-	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS) --setting SCAN_CHAINS=$(SCAN_CHAINS) \
-	  --setting MACRO_HALO=$(MACRO_HALO) --setting STRIP_WIDTH=$(STRIP_WIDTH) --setting BANK_PITCH=$(BANK_PITCH)
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/9_place.def $(FLOORPLAN_CHECK_ARGS)
 
-# The floorplan check must fail on a macro turned by 90 degrees
+# The floorplan check must fail on a macro turned by 90 degrees, and on a die of another size
 floorplan-check-test: $(LAYOUT_DIR)/9_place.odb
-	@sh tests/floorplan_check_rotated.sh $(LAYOUT_DIR) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+	@sh tests/floorplan_check_rotated.sh $(LAYOUT_DIR) $(FLOORPLAN_CHECK_ARGS)
+	@sh tests/floorplan_check_wrong_die.sh $(LAYOUT_DIR) $(FLOORPLAN_CHECK_ARGS)
 
-# Landing check: through global placement, with the reports, the floorplan check and the pin order
-ci-flow: report floorplan-check floorplan-check-test pin-order pin-order-test
+# The kit's deck on the power grid of the floorplan, M4 and up
+# Stock blocks break the via rules V*.M*.AUX.2 (a cut as wide as the wire above it) under every wide
+# strap, and sign-off does not judge them, so they are counted here and not judged.
+GRID_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+GRID_DRC_ALLOW := V*.M*.AUX.2
+
+grid-drc: $(LAYOUT_DIR)/5_pdn.odb
+	@python3 flow/gds.py --def $(LAYOUT_DIR)/5_pdn.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(CELL_GDS) \
+	  --tech $(GDS_TECH) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(FLOW_DESIGN) --out $(LAYOUT_DIR)/5_pdn.gds \
+	  > $(LAYOUT_DIR)/5_pdn.gds.log 2>&1 || { tail -30 $(LAYOUT_DIR)/5_pdn.gds.log; exit 1; }
+	@python3 checks/grid_drc.py --gds $(LAYOUT_DIR)/5_pdn.gds --deck $(GRID_DECK) --top $(FLOW_DESIGN) \
+	  --work $(BUILD)/checks/grid_drc --allow '$(GRID_DRC_ALLOW)'
+
+# Landing check: through global placement, with the reports, the floorplan check, the pin order and the grid DRC
+ci-flow: report floorplan-check floorplan-check-test pin-order pin-order-test grid-drc
 
 # Clock tree to GDS and hand-off views, and the equivalence check of the placed netlist
 include flow/backend.mk

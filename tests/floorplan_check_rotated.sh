@@ -1,6 +1,6 @@
 #!/bin/sh
 # The floorplan check must fail on a placed DEF whose bank 0 data macro is turned by 90 degrees.
-# Usage: tests/floorplan_check_rotated.sh LAYOUT_DIR LEF_FILES..
+# Usage: tests/floorplan_check_rotated.sh LAYOUT_DIR CHECK_ARGUMENTS..
 set -eu
 layout=$1
 shift
@@ -12,9 +12,7 @@ if cmp -s "$layout/9_place.def" "$bad"; then
   exit 1
 fi
 
-if python3 checks/floorplan_check.py --floorplan "$layout/1_floorplan.def" --placed "$bad" --lef "$@" \
-    --setting CORE_UTILIZATION=0.53 --setting SIGNAL_LAYERS=M2-M7 --setting CLOCK_LAYERS=M4-M7 \
-    --setting SCAN_CHAINS=16 --setting MACRO_HALO=1.08 --setting STRIP_WIDTH=12 --setting BANK_PITCH=58 \
+if python3 checks/floorplan_check.py --floorplan "$layout/1_floorplan.def" --placed "$bad" "$@" \
     > "$layout/rotated_macro.log"; then
   echo "floorplan_check_rotated: the check passed a rotated macro"
   exit 1
