@@ -36,6 +36,7 @@
       "+test=ahb",
       "+test=window",
       "+test=go_limit",
+      "+test=link_stall +seed=9",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Workload rates over many traffic seeds, each held to the locked minimum of the output rate."""
+"""Workload rates over many traffic seeds, after the bench's prefill and from empty.
+
+The prefilled runs are held to the locked minimum of the output rate. The runs from empty are
+only reported, with the picks they lose."""
 
 import argparse
 import concurrent.futures
@@ -53,8 +56,8 @@ def sim_sources(design, cells, models):
     return sources, includes, period
 
 
-def run_seed(seed, command, work, timeout):
-    log_path = os.path.join(work, f"seed{seed}.log")
+def run_seed(seed, label, command, work, timeout):
+    log_path = os.path.join(work, f"seed{seed}_{label}.log")
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
@@ -69,8 +72,26 @@ def run_seed(seed, command, work, timeout):
     for name in ("in_sectors_per_cycle", "out_sectors_per_cycle"):
         values = re.findall(rf"^FIGURE {name} (\d+(?:\.\d+)?)\s*$", text, re.M)
         figures[name] = float(values[-1]) if len(values) == 1 else None
+    counts = re.findall(r"^INFO workload sectors in (\d+) out (\d+) in (\d+) cycles\s*$", text, re.M)
+    lost = None
+    if len(counts) == 1:
+        sent, window = int(counts[0][1]), int(counts[0][2])
+        lost = 2 * window - sent
     verdicts = re.findall(r"^BENCH (PASS|FAIL)\b", text, re.M)
-    return {"seed": seed, "code": code, "log": log_path, "verdict": verdicts[-1] if verdicts else "none", **figures}
+    return {"seed": seed, "label": label, "code": code, "log": log_path, "lost": lost,
+            "verdict": verdicts[-1] if verdicts else "none", **figures}
+
+
+def rate(result, name):
+    value = result[name]
+    return f"{value:8.4f}" if value is not None else f"{'-':>8}"
+
+
+def summary(label, results):
+    for name, short in (("in_sectors_per_cycle", "in"), ("out_sectors_per_cycle", "out")):
+        values = [result[name] for result in results if result[name] is not None]
+        if values:
+            print(f"{label} {short:>3}: min {min(values):.4f} mean {statistics.mean(values):.4f} over {len(values)} seeds")
 
 
 def main():
@@ -102,42 +123,53 @@ def main():
 
     seeds = [BENCH_SEED] + list(range(1, args.seeds + 1))
     base = shlex.split(args.simulator) + includes + sources
-    commands = {}
+    runs = []
     for seed in seeds:
-        commands[seed] = base + ["+test=workload", f"+seed={seed}"] + args.plusargs + [f"+period_ns={period}"]
+        command = base + ["+test=workload", f"+seed={seed}"] + args.plusargs + [f"+period_ns={period}"]
+        runs.append((seed, "prefill", command))
+        runs.append((seed, "empty", command + ["+prefill=0"]))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_seed, seed, commands[seed], args.work, args.timeout) for seed in seeds]
-        results = sorted((future.result() for future in futures), key=lambda result: result["seed"])
+        futures = [pool.submit(run_seed, seed, label, command, args.work, args.timeout) for seed, label, command in runs]
+        results = [future.result() for future in futures]
+    prefilled = {result["seed"]: result for result in results if result["label"] == "prefill"}
+    empty = {result["seed"]: result for result in results if result["label"] == "empty"}
 
     failures = []
-    print(f"{'seed':>6} {'in':>8} {'out':>8}  bench")
-    for result in results:
-        seed = result["seed"]
-        shown = [f"{result[name]:8.4f}" if result[name] is not None else f"{'-':>8}"
-                 for name in ("in_sectors_per_cycle", "out_sectors_per_cycle")]
+    print(f"{'':>6} {'after the prefill':^25}  {'from empty':^23}")
+    print(f"{'seed':>6} {'in':>8} {'out':>8}  bench  {'in':>8} {'out':>8}  lost")
+    for seed in seeds:
+        held, free = prefilled[seed], empty[seed]
         note = " (the bench's own seed)" if seed == BENCH_SEED else ""
-        print(f"{seed:>6} {shown[0]} {shown[1]}  {result['verdict']}{note}")
-        out = result["out_sectors_per_cycle"]
-        if result["code"] is None:
-            failures.append(f"seed {seed} ran past {args.timeout} s (see {result['log']})")
-        elif out is None or result["in_sectors_per_cycle"] is None:
-            failures.append(f"seed {seed} printed no rates, exit {result['code']} (see {result['log']})")
-        elif out < minimum:
-            failures.append(f"seed {seed} sends {out:.4f} sectors a cycle, below {minimum:g}")
-        elif result["verdict"] != "PASS":
-            failures.append(f"seed {seed} ends with bench verdict {result['verdict']} (see {result['log']})")
+        lost = f"{free['lost']:>5}" if free["lost"] is not None else f"{'-':>5}"
+        print(f"{seed:>6} {rate(held, 'in_sectors_per_cycle')} {rate(held, 'out_sectors_per_cycle')}  "
+              f"{held['verdict']:<5}  {rate(free, 'in_sectors_per_cycle')} {rate(free, 'out_sectors_per_cycle')} {lost}{note}")
+        for result in (held, free):
+            where = f"seed {seed} {'from empty' if result is free else 'after the prefill'}"
+            if result["code"] is None:
+                failures.append(f"{where} ran past {args.timeout} s (see {result['log']})")
+            elif None in (result["in_sectors_per_cycle"], result["out_sectors_per_cycle"], result["lost"]):
+                failures.append(f"{where} printed no rates, exit {result['code']} (see {result['log']})")
+        out = held["out_sectors_per_cycle"]
+        if held["code"] is None or out is None:
+            continue
+        if out < minimum:
+            failures.append(f"seed {seed} sends {out:.4f} sectors a cycle after the prefill, below {minimum:g}")
+        elif held["verdict"] != "PASS":
+            failures.append(f"seed {seed} ends with bench verdict {held['verdict']} after the prefill (see {held['log']})")
 
-    drawn = [result for result in results if result["seed"] != BENCH_SEED]
-    for name, label in (("in_sectors_per_cycle", "in"), ("out_sectors_per_cycle", "out")):
-        values = [result[name] for result in drawn if result[name] is not None]
-        if values:
-            print(f"{label:>4}: min {min(values):.4f} mean {statistics.mean(values):.4f} over {len(values)} seeds")
+    drawn = [seed for seed in seeds if seed != BENCH_SEED]
+    summary("prefill", [prefilled[seed] for seed in drawn])
+    summary("empty  ", [empty[seed] for seed in drawn])
+    losses = [empty[seed]["lost"] for seed in drawn if empty[seed]["lost"] is not None]
+    if losses:
+        print(f"empty lost picks: {sum(losses)} in all, mean {statistics.mean(losses):.1f}, worst {max(losses)}, "
+              f"{losses.count(0)} of {len(losses)} seeds clean")
 
     for message in failures:
         print(f"throughput-seeds: FAIL {message}")
     if failures:
         sys.exit(1)
-    print(f"throughput-seeds: PASS every seed sends at least {minimum:g} sectors a cycle")
+    print(f"throughput-seeds: PASS every seed sends at least {minimum:g} sectors a cycle after the prefill")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,9 @@ in it. They worked concrete cases through it and kept only faults they could
 show. R1 to R12 are the findings on the first version, and S1 to S5 come from a
 second reading after the micro-architecture was refined. M1 to M3 are
 counterexamples of the Murphi models that changed the design or its documents.
+F5 and F6 come from a reading of the block after its first full layout, and
+the rows below each, such as F5-b, from one fresh reviewer's reading of its
+change before the RTL was written.
 Every fix below is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
@@ -169,6 +172,81 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        as the interface states. Holding the port would let one stream's fence
        stall another
      - messages model
+   * - F5
+     - high
+     - A slow host holds the GOs of one epoch. The 1,024th unobserved write
+       wraps the 10-bit head counter to zero, and the fence behind the epoch
+       completes after six GOs while 1,024 writes are still unobserved
+     - Registered full flags per tracker at 1,018 (six increments can be in
+       flight). A write or publish that joins a full head or second epoch is
+       held at stamping, and an early charge to a full second parks. Every
+       later request of both ports waits, as for the other hold causes
+     - test=go_limit (failed on the frozen RTL, passes now)
+   * - F5-b
+     - medium
+     - Reading of F5 before its RTL: parking at three or more epochs only
+       delays the stall, since the parked bank fills and the bank-full cause
+       holds the ports
+     - The specification says so, and no longer claims that parking spares the
+       other streams
+     - specification, GO counter limit
+   * - F5-c
+     - medium
+     - Reading of F5: the counter also counts writes still parked in the banks,
+       so one stream at full rate behind a standing backlog is held at a GO
+       round trip of about 470 cycles, not 500
+     - The limit is stated as a count of unobserved writes, with the backlog in
+       the round-trip figure. Closing a full open epoch without a fence was
+       weighed and not taken, because it uses ring slots and is a larger
+       change after freeze
+     - specification, GO counter limit
+   * - F5-d
+     - low
+     - Reading of F5: the proposal's reason for keeping the flags outside the
+       group's clock gate was wrong
+     - The flags share the gate. Its enable covers every cycle with a stamp or a
+       pending increment, so a flag is stale only while at most four
+       increments are in flight
+     - comment in the ordering engine
+   * - F5-e
+     - medium
+     - Reading of F5: a threshold raised to 1,019 is caught only from an even
+       count, and odd starts, shared trackers, n of 8 and a GO at the limit were
+       untested
+     - Bench phases for each, with the hold predicted by the bench
+     - test=go_limit
+   * - F6
+     - high
+     - Over 40 traffic seeds a 4,000-cycle window after a 500-cycle warm-up lost
+       99 picks (worst seed 1.9980 out, 8 seeds clean). Input is exactly two
+       a cycle, so the backlog grows only by lost picks and stays near ten
+       entries, too few to ride out a run of writes to one bank column
+     - The workload defines its steady state by a standing backlog: the link
+       holds its credits for the first 48 cycles of the warm-up. The
+       from-empty figure stays listed as a weakness
+     - test=workload, make throughput-seeds
+   * - F6-b
+     - high
+     - Reading of F6: with the backlog level saturating at three, a 64-cycle
+       link stall at full input filled one bank to 64 entries on one seed and
+       held the GPU ports (in 1.9980)
+     - Backlog level widened to four bits, so the scheduler balances banks up
+       to fifteen entries
+     - test=link_stall
+   * - F6-c
+     - medium
+     - Reading of F6: the proposal's probability bound assumed eight entries in
+       every bank, which the three-level count could not keep
+     - The specification rests the figure on the runs over seeds, not on that
+       bound
+     - make throughput-seeds
+   * - F6-e
+     - low
+     - Reading of F6: after the hold the bench's link returns one credit a cycle
+       and keeps about 15 in the link, which is not a prompt return
+     - The specification and the verification notes describe the credit
+       return as it is
+     - specification, Warm-up and window
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so

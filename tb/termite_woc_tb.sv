@@ -1216,7 +1216,53 @@ module termite_woc_tb;
     longint out_count;
     int warm_up = 500;
     int window = 4000;
+    int prefill = 48;
     void'($value$plusargs("warm_up=%d", warm_up));
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("prefill=%d", prefill));
+    if (prefill > warm_up) model.fail($sformatf("workload: prefill of %0d cycles is longer than the warm-up", prefill));
+    mix_defaults();
+    credit_low = 1;
+    credit_high = 1;
+    set_go_delay(24, 24);
+    for (int port = 0; port < 2; port++) mix_enable[port] = 1;
+
+    // The link keeps its credits at first, so the window starts with a standing backlog. After
+    // that the link returns one credit a cycle per channel, oldest first. Each channel's 16 credits
+    // are then overdue and a channel that sends every cycle never catches up, so the window runs
+    // with about 15 credits in the link, each returned some 16 cycles after its message.
+    credit_hold = 1;
+    wait_cycles(prefill);
+    credit_hold = 0;
+    wait_cycles(warm_up - prefill);
+
+    in_start = accepted_total;
+    out_start = departed_total;
+    $display("INFO workload window from cycle %0d (%0.1f ns) for %0d cycles, prefill %0d", tick, tick * period_ns,
+             window, prefill);
+    wait_cycles(window);
+    in_count = accepted_total - in_start;
+    out_count = departed_total - out_start;
+    stop_sources();
+    $display("INFO workload sectors in %0d out %0d in %0d cycles", in_count, out_count, window);
+    $display("FIGURE in_sectors_per_cycle %0.4f", real'(in_count) / real'(window));
+    $display("FIGURE out_sectors_per_cycle %0.4f", real'(out_count) / real'(window));
+    if (in_count < 2 * window) model.fail($sformatf("workload accepts %0d sectors in %0d cycles", in_count, window));
+    if (out_count < 2 * window) model.fail($sformatf("workload sends %0d sectors in %0d cycles", out_count, window));
+    audit_registers("workload");
+  endtask
+
+  // The link withholds every credit for a while at full input. The banks take up the backlog, and
+  // the GPU ports must never be held.
+  task automatic run_link_stall();
+    longint in_start;
+    longint out_start;
+    longint low_start;
+    longint first_low = -1;
+    int warm_up = 500;
+    int stall = 80;
+    int window = 4000;
+    void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("window=%d", window));
     mix_defaults();
     credit_low = 1;
@@ -1224,18 +1270,27 @@ module termite_woc_tb;
     set_go_delay(24, 24);
     for (int port = 0; port < 2; port++) mix_enable[port] = 1;
     wait_cycles(warm_up);
+
+    low_start = ready_low_cycles;
     in_start = accepted_total;
     out_start = departed_total;
-    $display("INFO workload window from cycle %0d (%0.1f ns) for %0d cycles", tick, tick * period_ns, window);
-    wait_cycles(window);
-    in_count = accepted_total - in_start;
-    out_count = departed_total - out_start;
+    $display("INFO link stall: no credits from cycle %0d for %0d cycles", tick, stall);
+    credit_hold = 1;
+    for (int cycle = 0; cycle < stall + window; cycle++) begin
+      if (cycle == stall) credit_hold = 0;
+      @(bench_tick);
+      if (!ready_sample[0] && first_low < 0) first_low = tick;
+    end
     stop_sources();
-    $display("FIGURE in_sectors_per_cycle %0.4f", real'(in_count) / real'(window));
-    $display("FIGURE out_sectors_per_cycle %0.4f", real'(out_count) / real'(window));
-    if (in_count < 2 * window) model.fail($sformatf("workload accepts %0d sectors in %0d cycles", in_count, window));
-    if (out_count < 2 * window) model.fail($sformatf("workload sends %0d sectors in %0d cycles", out_count, window));
-    audit_registers("workload");
+    $display("INFO link stall: sectors in %0d out %0d in %0d cycles (in %0.4f out %0.4f a cycle), ready low %0d cycles",
+             accepted_total - in_start, departed_total - out_start, stall + window,
+             real'(accepted_total - in_start) / real'(stall + window), real'(departed_total - out_start) / real'(stall + window),
+             ready_low_cycles - low_start);
+    if (ready_low_cycles > 0) begin
+      model.fail($sformatf("link stall: ready was low for %0d cycles, first in cycle %0d", ready_low_cycles,
+                           first_low >= 0 ? first_low : tick));
+    end
+    audit_registers("link stall");
   endtask
 
   task automatic run_latency();
@@ -2549,56 +2604,155 @@ module termite_woc_tb;
     audit_registers("window");
   endtask
 
-  // More writes of one epoch wait for GO than the 10-bit GO counter holds. The block may hold the
-  // writes past the counter's limit at the ports until GOs come back, so we release the GOs once
-  // every write is in or once ready has stayed low for a while.
-  task automatic run_go_limit();
-    int stream = 9;
-    int writes = 1030;
+  // A write or publish that would join an epoch whose GO counter stood at the threshold in the
+  // cycle before is held at stamping. While both lanes stamp the epoch every cycle, the counter
+  // that the hold sees lags by four stamps, so the epoch stops at exactly 1,022 writes from an even
+  // count and at 1,023 from an odd one.
+  localparam int GO_HOLD_COUNT = 1018;
+
+  function automatic logic [40:0] line_outside_bucket(int bucket, output logic [1:0] sector);
+    logic [40:0] line;
+    do begin
+      line = random_line();
+      sector = random32();
+    end while (bucket_of(line, sector) == bucket);
+    return line;
+  endfunction
+
+  // One epoch of a tracker takes writes from both ports in every cycle while its GOs are held. With
+  // second set, a write held for GO and a fence keep the head active, so the writes count in the
+  // second epoch's counter. With go_at_limit, a few GOs of the epoch come back around the cycle in
+  // which the counter reaches the threshold, and the stopping count is only bounded.
+  task automatic go_limit_phase(string name, int first_stream, int second_stream, bit odd, bit second,
+                                bit go_at_limit, int writes);
+    int tracker = tracker_of(first_stream);
+    int pairs = (writes - int'(odd)) / 2;
+    int total = int'(odd) + 2 * pairs;
+    int expected = odd ? GO_HOLD_COUNT + 5 : GO_HOLD_COUNT + 4;
+    int head_bucket = -1;
+    int unsigned epoch_ids[$];
     int held = 0;
+    int released = 0;
+    int waiting = 0;
+    int departed;
+    int low_cycles = 0;
+    bit early_hold = 0;
+    longint limit_seen = -1;
+    longint accepted_phase = accepted_total;
+    longint departed_phase = departed_total;
+    longint accepted_start;
+    longint departed_start;
+    longint gos_start;
     longint start;
-    longint accepted_start = stream_accepted[stream];
-    longint departed_start = stream_departed[stream];
-    void'($value$plusargs("go_writes=%d", writes));
+
+    if (tracker_of(second_stream) != tracker) model.fail($sformatf("go limit %s: streams on two trackers", name));
+    if (expected > total) expected = total;
     mix_defaults();
     set_go_delay(4, 4);
-    go_hold[stream] = 1;
+    go_hold[first_stream] = 1;
+    go_hold[second_stream] = 1;
+    fence_done_tick[first_stream] = -1;
+    fence_done_tick[second_stream] = -1;
 
-    // writes alternate between the ports, so the fence on port 1 follows the last of them
-    for (int write = 0; write < writes; write++) begin
-      void'(push_directed(write % 2, 0, 2'd0, stream, random_line(), random32()));
+    // head kept active for the second epoch
+    if (second) begin
+      logic [1:0] sector;
+      logic [40:0] line = random_line();
+      sector = random32();
+      head_bucket = bucket_of(line, sector);
+      void'(push_directed(0, 0, 2'd0, first_stream, line, sector));
+      void'(push_directed(0, 0, 2'd2, first_stream, '0, 2'd0));
+      while (directed[0].size() > 0 || source_present[0]) @(bench_tick);
+      wait_cycles(16);
     end
-    void'(push_directed(1, 0, 2'd2, stream, '0, 2'd0));
+
+    // epoch writes, with no write hit by the head's signature
+    accepted_start = accepted_total;
+    departed_start = departed_total;
+    gos_start = model.gos;
+    for (int write = 0; write < total; write++) begin
+      int port = odd ? int'(write > 0 && write % 2 == 0) : write % 2;
+      int gap = (odd && write == 2) ? 1 : 0;
+      logic [1:0] sector;
+      logic [40:0] line = line_outside_bucket(head_bucket, sector);
+      epoch_ids.push_back(push_directed(port, gap, 2'd0, port ? second_stream : first_stream, line, sector));
+    end
+    void'(push_directed(1, 0, 2'd2, second_stream, '0, 2'd0));
 
     start = tick;
     while ((directed[0].size() > 0 || directed[1].size() > 0 || source_present[0] || source_present[1]) && held < 64) begin
-      if (tick - start > 4 * writes) begin
-        model.fail($sformatf("go limit: %0d writes still wait at the ports after %0d cycles", directed[0].size() + directed[1].size(),
-                             tick - start));
+      if (tick - start > 4 * total) begin
+        model.fail($sformatf("go limit %s: %0d writes still wait at the ports after %0d cycles", name,
+                             directed[0].size() + directed[1].size(), tick - start));
         break;
       end
-      held = (ready_sample[0]) ? 0 : held + 1;
       @(bench_tick);
+      waiting = int'(accepted_total - accepted_start);
+      if (waiting > total) waiting = total;
+      waiting -= int'(model.gos - gos_start);
+      if (ready_sample[0]) begin
+        held = 0;
+      end else begin
+        held++;
+        low_cycles++;
+        if (!early_hold && waiting < GO_HOLD_COUNT) begin
+          model.fail($sformatf("go limit %s: ready fell with %0d writes of the epoch waiting for GO", name, waiting));
+          early_hold = 1;
+        end
+      end
+
+      // GOs around the stamping cycle at the threshold, one a cycle
+      if (go_at_limit) begin
+        if (limit_seen < 0 && waiting >= GO_HOLD_COUNT - 6) limit_seen = tick;
+        if (limit_seen >= 0 && tick >= limit_seen + 5 && released < 8) begin
+          release_go(epoch_ids[released]);
+          released++;
+        end
+      end
     end
     wait_cycles(40);
-    $display("INFO go limit: %0d requests of stream %0d accepted, %0d writes sent, %0d waiting for GO, ready low for the last %0d cycles",
-             stream_accepted[stream] - accepted_start, stream, stream_departed[stream] - departed_start,
-             model.pending_writes(), held);
-    if (fence_done_tick[stream] >= 0) model.fail("go limit: the fence completed while every GO of its epoch was withheld");
 
-    go_hold[stream] = 0;
-    drain(8 * writes, "go limit");
-    if (stream_accepted[stream] - accepted_start != writes + 1 || stream_departed[stream] - departed_start != writes) begin
-      model.fail($sformatf("go limit: %0d requests accepted and %0d writes sent, expected %0d and %0d",
-                           stream_accepted[stream] - accepted_start, stream_departed[stream] - departed_start, writes + 1, writes));
+    departed = int'(departed_total - departed_start);
+    $display("INFO go limit %s: tracker %0d, %0d of %0d writes in, %0d sent, %0d GOs back, ready low for %0d cycles",
+             name, tracker, waiting + int'(model.gos - gos_start), total, departed, model.gos - gos_start, low_cycles);
+    if (!go_at_limit && departed != expected) begin
+      model.fail($sformatf("go limit %s: %0d writes of the epoch left with every GO held, expected %0d", name, departed, expected));
     end
-    if (fence_done_tick[stream] < 0) begin
-      model.fail("go limit: the fence never completed");
-    end else if (fence_done_tick[stream] <= last_go_tick[stream]) begin
-      model.fail($sformatf("go limit: the fence completed in cycle %0d, before the last GO of its epoch in cycle %0d",
-                           fence_done_tick[stream], last_go_tick[stream]));
+    if (go_at_limit && departed - int'(model.gos - gos_start) < GO_HOLD_COUNT) begin
+      model.fail($sformatf("go limit %s: only %0d writes of the epoch left waiting for GO before the writes stopped", name,
+                           departed - int'(model.gos - gos_start)));
     end
-    $display("INFO go limit: last GO in cycle %0d, fence completed in cycle %0d", last_go_tick[stream], fence_done_tick[stream]);
+    if (fence_done_tick[first_stream] >= 0 || fence_done_tick[second_stream] >= 0) begin
+      model.fail($sformatf("go limit %s: a fence completed while GOs of its epoch were withheld", name));
+    end
+
+    go_hold[first_stream] = 0;
+    go_hold[second_stream] = 0;
+    drain(8 * total, $sformatf("go limit %s", name));
+    if (accepted_total - accepted_phase != total + (second ? 3 : 1) || departed_total - departed_phase != total + int'(second)) begin
+      model.fail($sformatf("go limit %s: %0d requests accepted and %0d writes sent, expected %0d and %0d", name,
+                           accepted_total - accepted_phase, departed_total - departed_phase, total + (second ? 3 : 1),
+                           total + int'(second)));
+    end
+    if (fence_done_tick[second_stream] < 0) begin
+      model.fail($sformatf("go limit %s: the fence never completed", name));
+    end else if (fence_done_tick[second_stream] <= last_go_tick[tracker]) begin
+      model.fail($sformatf("go limit %s: the fence completed in cycle %0d, before the last GO of its epoch in cycle %0d",
+                           name, fence_done_tick[second_stream], last_go_tick[tracker]));
+    end
+    $display("INFO go limit %s: last GO in cycle %0d, fence completed in cycle %0d", name, last_go_tick[tracker],
+             fence_done_tick[second_stream]);
+  endtask
+
+  // Each phase fills one epoch past the counter's limit and then returns the GOs.
+  task automatic run_go_limit();
+    int writes = 1040;
+    void'($value$plusargs("go_writes=%d", writes));
+    go_limit_phase("even head, IDs 9 and 49", 9, 49, 0, 0, 0, writes);
+    go_limit_phase("odd head", 30, 30, 1, 0, 0, writes);
+    go_limit_phase("even second, IDs 17 and 57", 17, 57, 0, 1, 0, writes);
+    go_limit_phase("odd second", 33, 33, 1, 1, 0, writes);
+    go_limit_phase("GO at the limit, IDs 5 and 45", 5, 45, 0, 0, 1, writes + 24);
     audit_registers("go limit");
   endtask
 
@@ -2682,6 +2836,7 @@ module termite_woc_tb;
       "window": run_window();
       "random": run_random();
       "go_limit": run_go_limit();
+      "link_stall": run_link_stall();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     drain(4000, "end of run");

@@ -5,6 +5,9 @@ package woc_ref_pkg;
   localparam int STREAM_COUNT = 64;
   localparam int SLOT_COUNT = 8;
 
+  // most writes of one epoch that its 10-bit GO counter can hold
+  localparam int GO_COUNT_MAX = 1023;
+
   typedef enum int {
     REQUEST_WRITE,
     REQUEST_PUBLISH,
@@ -341,6 +344,10 @@ package woc_ref_pkg;
       end
       state.slot_live[slot]++;
       request.group = state.slot_group[slot];
+      if (state.slot_live[slot] == GO_COUNT_MAX + 1) begin
+        fail($sformatf("%s: tracker %0d has %0d writes of slot %0d at the link waiting for GO, more than its GO counter holds",
+                       where, request.tracker, state.slot_live[slot], slot));
+      end
       check_active_slots(request.tracker, where);
 
       if (request.kind == REQUEST_PUBLISH) begin
