@@ -27,7 +27,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # Every check runs, and the target fails at the end if one of them failed.
 own-checks:
-	@status=0; for check in scan-flush four-state slvt-share latency; do \
+	@status=0; for check in scan-flush four-state slvt-share latency latency-table; do \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$check || { echo "own-checks: $$check failed"; status=1; }; done; exit $$status
 
 own-checks-test:
