@@ -13,7 +13,7 @@ say on their own.
 Outline and orientation
 -----------------------
 
-The block is 320.868 x 201.420 um, with its origin at the lower left corner of
+The block is 321.246 x 201.420 um, with its origin at the lower left corner of
 the outline. Its rows are ASAP7 rows of 0.270 um on a 0.054 um site, and the
 outline is an even number of rows high (746), so an instance keeps the top's
 row pattern whether it is mirrored or not. Place the origin on the top's row
