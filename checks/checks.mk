@@ -21,7 +21,7 @@ $(LAYOUT_DIR)/9_place.v $(LAYOUT_DIR)/9_place.def: $(LAYOUT_DIR)/9_place.odb
 
 .PHONY: own-checks own-checks-test scan-flush scan-flush-test four-state four-state-rtl four-state-synth \
   four-state-test slvt-share slvt-share-test latency latency-test latency-table latency-table-test \
-  pin-order pin-order-test throughput-seeds
+  pin-order pin-order-test throughput-seeds worst-paths
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
@@ -108,3 +108,7 @@ THROUGHPUT_SEEDS ?= 20
 throughput-seeds:
 	@python3 checks/throughput_seeds.py --seeds $(THROUGHPUT_SEEDS) --jobs 4 --limits $(LIMITS_FILE) \
 	  --work $(CHECK_DIR)/throughput_seeds $(SIM_ARGS)
+
+# Ten worst endpoints of each mode and corner of the last sign-off run, for the run records
+worst-paths:
+	@python3 checks/worst_paths.py --timing $(SIGNOFF_OUT)/timing --count 10
