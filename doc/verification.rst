@@ -9,7 +9,7 @@ is still weak. Figures name the run that made them (see ``runs/``).
 Testbench
 ---------
 
-The bench has twelve runs, together about 9 s of RTL simulation. Its scoreboard checks at the ports
+The bench has twelve runs, together about 10 s of RTL simulation. Its scoreboard checks at the ports
 that nothing is lost or duplicated, the publish and fence rules, same-sector order across epochs,
 credits, reset behaviour and the register file. The reference model in ``tb/woc_ref_model.sv``
 holds the epoch rules, so a legal early departure is told from an illegal one.
@@ -27,14 +27,14 @@ test=ordering       publish and fence mixes, slow and reordered GO, early and la
 test=fences         more fences than the ring holds behind slow GO, a fence-heavy stream beside
                     a relaxed one, aliased IDs (for example 21 and 61) with fences
 test=limits         full banks, zero credits, publishes on same-parity streams every cycle,
-                    ready toggling, a hot line
+                    ready toggling, a hot line, each bank filled half from each port
 test=reset          reset in mid-traffic, at the minimum length, repeated, with an access on
                     every port in the first cycle after it
 test=ahb            every register, write-one-to-clear, counters, bus wait states, error bits
 test=window         a write stamped parked in the cycle its epoch is activated, at each offset
 test=random (x2)    random mixes of everything, seeds 1 and 2
 test=go_limit       five epochs filled past the GO counter's limit from both ports, then a
-                    fence and the GOs
+                    fence and the GOs, and a second epoch of 520 writes on every tracker
 =================== =========================================================================
 
 The latency run prints one line per bank, for example
@@ -44,6 +44,12 @@ the pick-to-east figure is derived from port timing: the edge latency less the f
 acceptance to the earliest pick (specification, Latency budget) and less the cycle in which the
 east output register drives the pins. A write that is picked late would therefore show up as a
 longer pick-to-east path.
+
+The limits run also fills each bank in turn with the link closed (``LINK_CREDITS`` of zero): 32
+writes from port 0 and then 32 from port 1, one a cycle, so the partner rule never applies. Ready
+must stay high for all 64, and a 65th write to the bank, followed by writes to other banks, must
+then bring ready low and keep it low until credits return. A port whose bank hash differed from
+the interface document would leave room in the bank, and ready would stay high.
 
 The workload run keeps every credit in the link for the first 48 cycles of its 500-cycle
 warm-up (``+prefill=N``), so the window starts with a standing backlog in the banks. From then on
@@ -79,6 +85,14 @@ GO at the limit                 ``go0``   even   IDs 5 and 45, 24 more writes, a
                                                  returned one a cycle around the cycle in which
                                                  the counter reaches the threshold
 =============================== ========= ====== ================================================
+
+After the five phases every tracker (IDs 0 to 39) takes one head write, a fence, 520 writes and
+a second fence, with its GOs held, so its second epoch counts more than 512 writes. Two trackers
+fill at a time, one on each port. The head's GO is then returned ahead of any other, and the second
+epoch's GOs only once the first fence has completed, so the whole count moves from ``go1`` into
+``go0`` at the retirement. A count that lost its top bit there would retire the epoch early and
+complete the second fence before its last GO, which the reference model and the phase both fail.
+The phase takes about 10,000 cycles.
 
 An odd phase starts with one write on port 0 alone, so the counter passes 1,017 at odd values.
 The writes of a second epoch are drawn outside the head write's bucket, so none is held by the
@@ -133,12 +147,15 @@ Throughput figure
   they lose, and are not held to the goal. The 42 runs take about 15 s at four jobs.
 
 Mutants
-  On the RTL with the GO counter hold the sign-off draw catches 24 of 30 general mutants (80%,
-  bar 85%) and 18 of 20 control mutants (90%, bar 70%). The draw changed with the RTL. Two of its
-  survivors are new and not yet looked at: bit 1 of the bank hash inverted in the ingress
-  (``woc_pkg.sv`` line 173, in ``port_request``) and bit 19 of the second record stuck at 0 in
-  the retirement shift (``woc_order.sv`` line 1132, control draw). Before the change the draw
-  caught 25 of 30 and 19 of 20.
+  On the RTL with the GO counter hold the sign-off draw catches 25 of 30 general mutants (83%,
+  bar 85%) and 19 of 20 control mutants (95%, bar 70%). The draw changed with the RTL, and two of
+  its survivors were new. Bit 1 of the bank hash inverted on port 0 (``woc_pkg.sv`` line 173, in
+  ``port_request``) moves that port's writes to the bank two above or below, and the limits run now
+  fails it at every bank, because ready stays high with a 65th write behind a bank that both ports
+  filled. Bit 9 of tracker 12's second count stuck at 0 in the retirement shift (``woc_order.sv``
+  line 1132, control draw) retires an epoch of 520 writes after 8 GOs, and the second-count phase
+  of the go_limit run fails it with a fence that completes early. Before these phases the draw
+  caught 24 of 30 and 18 of 20.
 
   Directed phases were added for the first round's survivors (link, fence and AHB read data held
   while idle, deep-entry publishes, head and second signature clearing on every tracker, 20

@@ -1366,6 +1366,52 @@ module termite_woc_tb;
     drain(3000, "full bank");
   endtask
 
+  // Both ports fill one bank with the link closed, each with its own half, so a port that hashed
+  // to another bank would leave room there. The next write to the bank must then hold the ports.
+  task automatic full_bank_both_ports();
+    for (int bank = 0; bank < 8; bank++) begin
+      int unsigned last_fill;
+      int unsigned probe;
+      logic [1:0] sector;
+      logic [40:0] line;
+      bit fell = 0;
+
+      // one bank filled at one write a cycle, port 0 then port 1
+      mix_defaults();
+      configure_credits(0, 0);
+      for (int entry = 0; entry < 64; entry++) begin
+        int port = entry / 32;
+        line = line_for_bank(random_line(), random32(), bank, sector);
+        last_fill = push_directed(port, (entry == 32) ? 40 : 0, 2'd0, bank, line, sector);
+        if (entry == 63) watch_accept[last_fill] = -1;
+      end
+      while (watch_accept[last_fill] < 0) begin
+        if (!ready_sample[0]) begin
+          model.fail($sformatf("full bank %0d: ready fell before its 64th entry was taken", bank));
+          break;
+        end
+        @(bench_tick);
+      end
+
+      // one more write to the bank, then writes to other banks behind it
+      line = line_for_bank(random_line(), random32(), bank, sector);
+      probe = push_directed(bank % 2, 2, 2'd0, bank, line, sector);
+      for (int extra = 0; extra < 8; extra++) begin
+        line = line_for_bank(random_line(), random32(), (bank + 1 + extra % 7) % 8, sector);
+        void'(push_directed(bank % 2, 0, 2'd0, bank, line, sector));
+      end
+      repeat (40) begin
+        @(bench_tick);
+        if (!ready_sample[0]) fell = 1;
+      end
+      if (!fell) model.fail($sformatf("full bank %0d: ready stayed high with 64 writes of both ports in the bank and a 65th behind them", bank));
+      if (fell && ready_sample[0]) model.fail($sformatf("full bank %0d: ready rose again with no credit returned", bank));
+      raise_credits(16, 16);
+      drain(3000, $sformatf("full bank %0d from both ports", bank));
+    end
+    configure_credits(16, 16);
+  endtask
+
   // A write whose earlier same-sector write was already observed is not held. In the first case
   // the head's signature clears when its count reaches zero, before a publish closes the head. In
   // the second, the second epoch's signature clears when its count reaches zero with two epochs,
@@ -2122,6 +2168,7 @@ module termite_woc_tb;
     $display("INFO fence count limit: ready low for %0d cycles", ready_low_cycles - low_start);
     grant_hold[30] = 0;
     drain(6000, "fence count limit");
+    full_bank_both_ports();
     audit_registers("limits");
   endtask
 
@@ -2744,6 +2791,67 @@ module termite_woc_tb;
              fence_done_tick[second_stream]);
   endtask
 
+  // A second epoch of more than 512 writes becomes the head on every tracker. Two trackers fill at
+  // a time, one on each port, while the pair before them gets its GOs back: the head's GO first,
+  // and the second epoch's only after the retirement has moved its count into go0.
+  task automatic second_count_every_tracker();
+    int second_writes = 520;
+    int unsigned head_id[STREAMS];
+    int unsigned last_id[STREAMS];
+    mix_defaults();
+    set_go_delay(4, 8);
+    for (int pair = 0; pair <= STREAMS / 2; pair++) begin
+      if (pair < STREAMS / 2) begin
+        for (int port = 0; port < 2; port++) begin
+          int stream = 2 * pair + port;
+          logic [1:0] sector;
+          logic [40:0] line = random_line();
+          int head_bucket;
+          go_hold[stream] = 1;
+          fence_done_tick[stream] = -1;
+          sector = random32();
+          head_bucket = bucket_of(line, sector);
+          head_id[stream] = push_directed(port, 0, 2'd0, stream, line, sector);
+          void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+
+          // no write hit by the head's signature, which would wait for the held GO
+          for (int write = 0; write < second_writes; write++) begin
+            line = line_outside_bucket(head_bucket, sector);
+            last_id[stream] = push_directed(port, 0, 2'd0, stream, line, sector);
+          end
+          void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+          watch_depart[last_id[stream]] = -1;
+        end
+      end
+      if (pair > 0) begin
+        for (int port = 0; port < 2; port++) begin
+          int stream = 2 * (pair - 1) + port;
+          wait_until_departed(last_id[stream], 4 * second_writes, $sformatf("second count, tracker %0d", stream));
+          if (fence_done_tick[stream] >= 0) model.fail($sformatf("second count: tracker %0d completed a fence with its GOs held", stream));
+          release_go(head_id[stream]);
+          foreach (host_pending[position]) if (host_pending[position].request.id == head_id[stream]) host_pending[position].due = 0;
+        end
+
+        // The head's GO goes ahead of the GOs still draining, and the second epoch's GOs follow only
+        // once the head has retired, which its fence's completion shows.
+        for (int port = 0; port < 2; port++) begin
+          int stream = 2 * (pair - 1) + port;
+          longint start = tick;
+          while (fence_done_tick[stream] < 0 && tick - start < 200) @(bench_tick);
+          if (fence_done_tick[stream] < 0) model.fail($sformatf("second count: tracker %0d did not retire its head after the head's GO", stream));
+          go_hold[stream] = 0;
+        end
+      end
+    end
+    drain(8000, "second count on every tracker");
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (fence_done_tick[stream] <= last_go_tick[stream]) begin
+        model.fail($sformatf("second count: tracker %0d completed its fences in cycle %0d, last GO in cycle %0d", stream,
+                             fence_done_tick[stream], last_go_tick[stream]));
+      end
+    end
+  endtask
+
   // Each phase fills one epoch past the counter's limit and then returns the GOs.
   task automatic run_go_limit();
     int writes = 1040;
@@ -2753,6 +2861,7 @@ module termite_woc_tb;
     go_limit_phase("even second, IDs 17 and 57", 17, 57, 0, 1, 0, writes);
     go_limit_phase("odd second", 33, 33, 1, 1, 0, writes);
     go_limit_phase("GO at the limit, IDs 5 and 45", 5, 45, 0, 0, 1, writes + 24);
+    second_count_every_tracker();
     audit_registers("go limit");
   endtask
 
