@@ -70,14 +70,17 @@ ROW_MIN_WIDTH := 5
 TAP_VARS := TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH MACRO_HALO
 
 # Power grid
-# M6 straps (horizontal) under the M8 straps, M7 straps (vertical) at the M8 pitch. Widths avoid
-# the even multiples of 64 nm that the kit's deck forbids on M6 and M7.
+# M6 straps (horizontal) under the M8 straps, M7 straps (vertical) at half the M8 pitch. Widths
+# avoid the even multiples of 64 nm that the kit's deck forbids on M6 and M7. The macros carry M5
+# straps at a quarter of the core pitch, because a register file's current otherwise enters its M4
+# pins through one or two V4 arrays, and its drop was 4% of the supply (run r04).
 PDN_M6_WIDTH := 0.288
 PDN_M7_WIDTH := 0.288
 PDN_M7_SPACING := 2.4
-PDN_M7_PITCH := 10.8
+PDN_M7_PITCH := 5.4
 PDN_M7_OFFSET := 2.0
-PDN_VARS := MACRO_HALO PDN_M6_WIDTH PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET
+PDN_MACRO_M5_PITCH := 1.35
+PDN_VARS := MACRO_HALO PDN_MACRO_M5_PITCH PDN_M6_WIDTH PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET
 
 # Scan
 SCAN_CHAINS := 16

@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # take them up to the core grid's M6 straps, which run on over the macros. The grid's halo is
 # half the row cut, so the core straps still cross the rails of the rows next to a macro.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [expr {$::env(MACRO_HALO) / 2}]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch {0.078 0.078}
 
