@@ -7,9 +7,9 @@ in it. They worked concrete cases through it and kept only faults they could
 show. R1 to R12 are the findings on the first version, and S1 to S5 come from a
 second reading after the micro-architecture was refined. M1 to M3 are
 counterexamples of the Murphi models that changed the design or its documents.
-F5 and F6 come from a reading of the block after its first full layout, and
-the rows below each, such as F5-b, from one fresh reviewer's reading of its
-change before the RTL was written.
+F1 to F10 come from a reading of the block after its first full layout, and
+the rows below F5 and F6, such as F5-b, from one fresh reviewer's reading of
+each change before the RTL was written.
 Every fix below is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
@@ -247,6 +247,56 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - The specification and the verification notes describe the credit
        return as it is
      - specification, Warm-up and window
+   * - F1
+     - medium
+     - ``make signoff`` ran the sign-off command on whatever stood in the build
+       folder, so from a clean checkout it could not pass
+     - The target depends on the GDS and the views, so it rebuilds from
+       synthesis, and the own checks run on the final netlist
+     - run r05, ``make signoff`` in a fresh clone
+   * - F2
+     - high
+     - No whole sign-off run had judged the routed block: run r03 stopped
+       after slack
+     - Whole runs r04 and r05 with the command's own time-outs
+     - runs r04, r05
+   * - F3
+     - high
+     - Power grid DRC: the M5 to M8 via stacks left M6 pads of 1.5 um across the
+       tracks (M6.W.2) and bare V7 cuts (V7.M7.EN.1)
+     - M6 and M7 straps, each connection between neighbouring layers, and a
+       check of the grid alone against the deck
+     - ``make grid-drc``, drc of run r04
+   * - F4
+     - medium
+     - 28 AHB inputs reached logic without a buffer
+     - Every port is buffered after the clock tree
+     - electrical of run r04
+   * - F7
+     - medium
+     - The mutant draw caught 25 of 30 general mutants, under the bar of 26
+     - New phases for the bank hash and the second record's count. The
+       survivors left change no port, or only the order of relaxed writes in
+       a bank, which the specification leaves open
+     - test=limits, test=go_limit, mutants of run r04 (still open)
+   * - F8
+     - medium
+     - Setup and hold margins of a few picoseconds, and a long path from the
+       ingress reservation to the pick register
+     - Each run record lists the ten worst endpoints of each mode and corner
+       and what limits them
+     - ``make worst-paths``, run records
+   * - F9
+     - medium
+     - Global routing started with 26,686 tracks of overflow
+     - The same M6 pads cut every horizontal M6 track under the M8 straps;
+       the new grid left 116 tracks after the first pass instead of 2,446
+     - global route of the back-end runs after run r03
+   * - F10
+     - low
+     - The sign-off figures had no record
+     - ``signoff run --record`` writes ``runs/signoff.csv`` after the whole run
+     - run r05
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so
