@@ -12,8 +12,9 @@ Run   Stage reached          Setup WNS    Setup TNS  Hold WNS   Overflow   DRC  
 r01   synthesis              n/a          n/a        n/a        n/a        n/a      35,279    r01_first_synthesis
 r02   placement and repair   -5.8         -11.1      not run    0          n/a      68,405    r02_first_place
 r03   route, GDS, sign-off   +22.0        0          +4.3       0          0        64,704    r03_first_route
+r04   whole sign-off, cut    +12.9        0          +4.8       0          0        64,705    r04_whole_signoff
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
-slacks are the flow's own after routing at SS; the router count is the router's, before the
-KLayout deck found the grid markers that the record lists.
+and r04 slacks are the flow's own after routing (setup at SS, hold the worse of SS and FF); the
+router count is the router's. The sign-off figures of each run are in its record.
