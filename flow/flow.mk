@@ -114,7 +114,7 @@ define layout_stage
 	  || { tail -30 $(LAYOUT_DIR)/$(3).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place report ci-flow floorplan-check floorplan-check-test grid-drc
+.PHONY: synth floorplan place report ci-flow floorplan-check floorplan-check-test grid-drc floorplan-picture
 
 # Synthesis
 synth: $(NETLIST)
@@ -194,6 +194,17 @@ $(REPORT_DIR)/placed.png: $(REPORT_DIR)/picture.hash
 	@TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEF='$(MACRO_LEF)' PICTURE_DEF=$(LAYOUT_DIR)/9_place.def \
 	  PICTURE_FILE=$@ PICTURE_WIDTH=1600 $(PICTURE_RUN) flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
 	  || { tail -30 $(REPORT_DIR)/picture.log; exit 1; }
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
+
+# Picture of the floorplan: macros, pins and the power grid
+floorplan-picture: $(REPORT_DIR)/floorplan.png
+
+$(REPORT_DIR)/floorplan.png: $(LAYOUT_DIR)/5_pdn.odb flow/picture.tcl
+	@echo "layout: floorplan picture"
+	@mkdir -p $(@D)
+	@TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEF='$(MACRO_LEF)' PICTURE_DEF=$(LAYOUT_DIR)/5_pdn.def \
+	  PICTURE_FILE=$@ PICTURE_WIDTH=800 PICTURE_SUPPLY=1 $(PICTURE_RUN) flow/picture.tcl > $(REPORT_DIR)/floorplan_picture.log 2>&1 \
+	  || { tail -30 $(REPORT_DIR)/floorplan_picture.log; exit 1; }
 	@test -s $@ || { echo "picture: no image written"; exit 1; }
 
 # Floorplan and scan targets of the placed design
