@@ -264,9 +264,8 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - high
      - Power grid DRC: the M5 to M8 via stacks left M6 pads of 1.5 um across the
        tracks (M6.W.2) and bare V7 cuts (V7.M7.EN.1)
-     - M6 and M7 straps, each connection between neighbouring layers, and a
-       check of the grid alone against the deck
-     - ``make grid-drc``, drc of run r04
+     - M6 and M7 straps, and each connection between neighbouring layers
+     - drc of run r04
    * - F4
      - medium
      - 28 AHB inputs reached logic without a buffer

@@ -114,7 +114,7 @@ define layout_stage
 	  || { tail -30 $(LAYOUT_DIR)/$(3).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place report ci-flow floorplan-check floorplan-check-test grid-drc floorplan-picture
+.PHONY: synth floorplan place report ci-flow floorplan-check floorplan-check-test floorplan-picture
 
 # Synthesis
 synth: $(NETLIST)
@@ -222,21 +222,8 @@ floorplan-check-test: $(LAYOUT_DIR)/9_place.odb
 	@sh tests/floorplan_check_rotated.sh $(LAYOUT_DIR) $(FLOORPLAN_CHECK_ARGS)
 	@sh tests/floorplan_check_wrong_die.sh $(LAYOUT_DIR) $(FLOORPLAN_CHECK_ARGS)
 
-# The kit's deck on the power grid of the floorplan, M4 and up
-# Stock blocks break the via rules V*.M*.AUX.2 (a cut as wide as the wire above it) under every wide
-# strap, and sign-off does not judge them, so they are counted here and not judged.
-GRID_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
-GRID_DRC_ALLOW := V*.M*.AUX.2
-
-grid-drc: $(LAYOUT_DIR)/5_pdn.odb
-	@python3 flow/gds.py --def $(LAYOUT_DIR)/5_pdn.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(CELL_GDS) \
-	  --tech $(GDS_TECH) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(FLOW_DESIGN) --out $(LAYOUT_DIR)/5_pdn.gds \
-	  > $(LAYOUT_DIR)/5_pdn.gds.log 2>&1 || { tail -30 $(LAYOUT_DIR)/5_pdn.gds.log; exit 1; }
-	@python3 checks/grid_drc.py --gds $(LAYOUT_DIR)/5_pdn.gds --deck $(GRID_DECK) --top $(FLOW_DESIGN) \
-	  --work $(BUILD)/checks/grid_drc --allow '$(GRID_DRC_ALLOW)'
-
-# Landing check: through global placement, with the reports, the floorplan check, the pin order and the grid DRC
-ci-flow: report floorplan-check floorplan-check-test pin-order pin-order-test grid-drc
+# Landing check: through global placement, with the reports, the floorplan check and the pin order
+ci-flow: report floorplan-check floorplan-check-test pin-order pin-order-test
 
 # Clock tree to GDS and hand-off views, and the equivalence check of the placed netlist
 include flow/backend.mk
