@@ -29,7 +29,10 @@ early: $(LAYOUT_DIR)/9_place.def
 # Whole sign-off
 # It builds the whole layout first, and the own checks then run on the final netlist whatever
 # the verdict, so that one run reports every miss.
-SIGNOFF_CORES := 4
+# Timer sessions and audits run side by side as far as the command's memory estimate allows
+# (each timer session is counted at 22 times the database); ten jobs keep them, the DRC windows
+# and the mutant runs overlapping on the fifteen cores.
+SIGNOFF_CORES := 10
 
 signoff: $(FINAL_GDS) views
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \

@@ -1,6 +1,9 @@
 include = "signoff/termite_woc.limits.toml"
 design = "design.json"
-patience = 3
+# The shift mode's SDC audit ran for more than 174 minutes in a whole run at four jobs
+# (timing each of the 1,431 ports in turn), against the 180 that patience 3 allowed a timer
+# session; 6 gives each session twice the measured time.
+patience = 6
 
 [files]
 synth = "build/synth/termite_woc.v"
