@@ -34,7 +34,11 @@ early: $(LAYOUT_DIR)/9_place.def
 # and the mutant runs overlapping on the fifteen cores.
 SIGNOFF_CORES := 10
 
+# The first whole run of a release writes runs/signoff.csv (make signoff SIGNOFF_RECORD=--record),
+# and later runs compare their figures with it.
+SIGNOFF_RECORD :=
+
 signoff: $(FINAL_GDS) views
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	  $(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v SLVT_DESIGN=$(FINAL_DEF) || status=1; \
 	  exit $$status
