@@ -1223,13 +1223,72 @@ to pin. On the west edge 648 pins over 203 um is one pin about every
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 straps that also
-reach the macros' M4 supply pins, and an M8 and M9 mesh whose M9 straps are the
-block's supply pins (``VDD``, ``VSS``). The static IR-drop target is 2% per
-rail. The estimate assumes 4.0 mW per data macro, 2.0 mW per register file and
-2.5 mW per ring macro at full activity (53 mW for the 18 macros) and the cell
-activity of the workload run. It rests on these assumed figures and is an
-estimate.
+Signals route on M2 to M7, and M1 holds the cell rails and pins. The grid is
+built by ``flow/pdn.tcl`` from these straps, each pair of neighbouring layers
+joined by its own via arrays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - purpose
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     - 0.27 (row)
+     - standard cell supply
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - rails up to the upper grid
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 1.35
+     - macro M4 supply pins up to M6
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - under each M8 strap
+   * - M7
+     - vertical
+     - 0.288
+     - 5.4
+     - M6 up to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - mesh, and the block's ``VDD`` and ``VSS`` pins
+
+A stack from M5 straight to M8 would leave an M6 pad across the M6 tracks at
+every crossing, which breaks the M6 width rule, so the M6 straps lie under the
+M8 straps and every via array joins two neighbouring layers. The V5 to V7
+arrays use a 78 nm cut pitch and the V8 arrays 114 nm, because the default
+pitch breaks the kit's cut spacing. The M6 and M7 widths avoid the even
+multiples of 64 nm that the deck forbids on those layers.
+
+The macro straps follow from the macros' supply pins. A register file's
+``VDD`` and ``VSS`` pins are M4 bars 8.17 um long at a 1.536 um pitch across the
+whole macro. With the core's 5.4 um M5 pitch only one or two straps crossed
+each bar, so a register file's current entered through one or two V4 arrays
+and its drop was 4% of the supply (run r04). At 1.35 um six straps cross each
+bar. The M7 pitch was halved to 5.4 um at the same time, which took the
+flow's own drop estimate from 13.2 to 11.8 mV at its worst point (run r04).
+
+The static IR-drop limit is 2% per rail, judged by the sign-off command at the
+M9 pins with the macro powers and the cell activity of the workload run.
 
 Hand-off views
 --------------
