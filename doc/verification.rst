@@ -9,7 +9,7 @@ is still weak. Figures name the run that made them (see ``runs/``).
 Testbench
 ---------
 
-The bench has twelve runs, together about 10 s of RTL simulation. Its scoreboard checks at the ports
+The bench has twelve runs, together about 13 s of RTL simulation (12.7 s in the mutant check of release 1.1). Its scoreboard checks at the ports
 that nothing is lost or duplicated, the publish and fence rules, same-sector order across epochs,
 credits, reset behaviour and the register file. The reference model in ``tb/woc_ref_model.sv``
 holds the epoch rules, so a legal early departure is told from an illegal one.
@@ -159,33 +159,97 @@ Mutants
 
   Directed phases were added for the first round's survivors (link, fence and AHB read data held
   while idle, deep-entry publishes, head and second signature clearing on every tracker, 20
-  merged fences, ring reads beside relaxed traffic, a GO in a write's stamping cycle). The older
-  survivors are below. The sign-off command's equivalence analysis decided none of them
-  within its time limit, so none is proved equivalent and each counts as a survivor. We looked at
-  each for a port or register that could show it:
+  merged fences, ring reads beside relaxed traffic, a GO in a write's stamping cycle). A new run of
+  the mutant check drew the same mutants, and six of them survive. The equivalence analysis
+  decided none of them within its time limit, so each counts as a survivor. We traced each through
+  the RTL to see whether any input sequence within the interface contract changes a port.
 
-  ============================================= ==============================================
-  Survivor                                      Why no test shows it
-  ============================================= ==============================================
-  register file read enable stuck at 1          the read-data register loads only on a pick,
-  (bank 1)                                      and the read spine passes only valid banks
-  a bank write clock gate held open (bank 2)    the write register is used only after a write
-  next-entry pointer reset value                allocation starts at entry 4 instead of 0,
-                                                which only reorders picks within a bank
-  parked count of 64 read as 0 (bank 4)         a write being stamped holds a free entry of
-                                                its bank, so the count the flag sees is at
-                                                most 63
-  publish on event lane 1 already released      the release comes three cycles after the event
-  (bank 1)
-  next-free refresh condition (control draw)    a freed entry becomes the next entry sooner,
-                                                which only reorders picks within a bank
-  ============================================= ==============================================
+  ====== ======= ========================================== ===================================
+  Number Draw    Change                                     Verdict
+  ====== ======= ========================================== ===================================
+  4      general bank 1 register file ``ren_in`` stuck at 1 no port changes
+  10     general bank 2 write clock gate ``SE`` stuck at 1  no port changes
+  15     general bank 1 ``source_publish`` of a lane 1      no port changes
+                 arrival stuck at 0
+  22     general bit 2 of the reset value of                reorders relaxed writes in a bank,
+                 ``next_entry_q`` inverted                  which the specification leaves open
+  23     general bank 4 ``waiting_count[6]`` stuck at 0 in  no port changes
+                 the park compare
+  101    control ``allocate || !next_valid_q[bank]`` stuck  reorders relaxed writes in a bank,
+                 at 1 in the next-entry refresh             which the specification leaves open
+  ====== ======= ========================================== ===================================
 
-  The two allocation survivors do reach the ports, as a different order of relaxed writes leaving
-  one bank. The specification leaves that order open, so a test that pinned it would fail a legal
-  design, and we have written none.
+  Line numbers below are those of the RTL at release 1.0.
 
-  The general bar therefore stays open in ``signoff/pending``. The ``stamp_cycle_go`` phase
+  Survivor 4 adds register file reads in bank 1. The read-data register is clocked only when
+  ``read_cmd_valid_q`` is set (``woc_bank.sv`` lines 116 to 121), which is the cycle after a pick.
+  In that cycle the macro output still holds the word of the pick's own read, because a read at the
+  same edge changes the output only after the register has sampled it (lines 136 to 140). Words
+  loaded during reset are not passed on, because the read spine takes a bank only while its
+  ``read_valid_q`` is set (``woc_read_xbar.sv`` line 27).
+
+  Survivor 10 clocks bank 2's write register in every cycle. The register feeds the SRAM address,
+  the write data and the register file only while ``write_valid_q`` is set (``woc_bank.sv`` lines
+  73 to 95). In those cycles it was loaded at an edge where ``write_valid`` was high, which opens
+  the gate anyway (line 37). At other times only the data pins of a macro that is not writing
+  change.
+
+  Survivor 15 would change the opcode only if an entry arriving on lane 1 were granted in its
+  arrival cycle with ``lane_state[1]`` equal to PUBREADY (``woc_sched.sv`` lines 241 to 243 and
+  317 to 323). A PUBOWN arrival takes the ownership opcode through ``source_own`` first. The
+  ordering engine stamps a publish as PUBOWN or PUBWAIT, never as PUBGRANT or PUBREADY
+  (``woc_order.sv`` lines 211 to 219), so an arrival reaches PUBREADY only if a release for its
+  stream and slot is broadcast in the same cycle (``woc_sched.sv`` lines 82 to 86). That release
+  cannot come so early. A PUBOWN publish is stamped into an open head in some cycle t, and its
+  event reaches the scheduler in t+1 (``woc_order.sv`` lines 572 to 582). The stream's
+  ``head_publish`` is set at the same edge, and a grant is accepted only once it is set (lines 738
+  and 739), so ``head_granted`` is set in t+2 at the earliest (line 1160). The release request
+  needs ``head_granted`` (line 773) and is registered once more (line 790), so the release reaches
+  the scheduler in t+3, two cycles after the event. This holds for an early grant in cycle t too.
+  No older release can match. A retiring head has already been released (line 912), and the
+  shift moves the head slot up by one (line 392), so the new publish never shares its slot.
+
+  Survivor 23 reads a count of 64 waiting entries in bank 4 as 0 (``woc_sched.sv`` line 389).
+  The parked flag is read only when a relaxed write of that bank is stamped (``woc_order.sv``
+  lines 191, 494 and 525), and the flag in the stamping cycle t reflects the table of cycle t-2
+  (``woc_sched.sv`` lines 372 to 391). The write being stamped holds an entry of the bank that was
+  free in the table at t-2. The table holds FREE from the second cycle after a pick (lines 253 and
+  281), the ingress can hand the entry out again in the third (``woc_ingress.sv`` lines 257 to
+  318), and the output register and the arrival queue delay the stamp by two more cycles, so the
+  stamp comes five cycles after the pick at the earliest. At t-2 the bank therefore holds at most
+  63 waiting entries, and bit 6 of the count is 0 in both designs.
+
+  We checked 15 and 23 on a copy of the RTL with display statements added, over all twelve runs. No
+  arrival was PUBREADY, while lane 1 arrivals in PUBOWN were granted by bypass 236 times. The
+  ordering run meets the bound exactly, with one release two cycles after its publish's event. Bank
+  counts of 64 waiting entries occurred in the ordering run and in random seed 1, and no write of
+  such a bank was stamped while its flag saw 64.
+
+  Survivors 22 and 101 change which free entry the ingress hands out next. With 22 a bank
+  allocates entries 4, 0, 1, 2, 3, 5 and so on after reset (``woc_ingress.sv`` line 300). With
+  101 a freed entry becomes the next entry at once, even when one is ready (line 309), and the
+  entry that was ready stays in ``free_q`` for later. Neither mutant hands out a busy entry or
+  loses a free one, and ``next_valid_q`` is unchanged, so ready and every hold are as before. The
+  entry number reaches the ports only through the round-robin grant within a bank (``woc_sched.sv``
+  lines 292 to 305), which then takes the bank's eligible entries in another order. The
+  specification orders none of these. Relaxed writes of one epoch may leave in any order, a
+  same-sector write of a later epoch stays HOLDHEAD or PARKED until the earlier epoch retires, a
+  publish becomes eligible only after every earlier write of its stream has its GO, and an
+  ownership request has no order against writes. The two
+  mutants do change the ports (the ordering run, for example, takes a different course on both and
+  still passes), but a test that failed them would also fail a legal design, so we have written
+  none.
+
+  Survivors 4 and 10 change only power. A bench monitor that held every macro enable and every
+  gated clock idle in the cycles where the clock gate table says so would catch them, but the
+  bench may not reach inside the design (the command's bench rules), and the command removes
+  assertions from the RTL before it inserts a mutant, so neither a monitor nor an assertion in the
+  RTL can be counted.
+
+  This was the third attempt at the bar. The first added the directed phases listed above, the
+  second the go_limit and limits phases that caught the bank hash and second-count survivors (24
+  to 25 of 30), and the third, above, found no test within the interface contract for the six
+  that are left. The general bar therefore stays open in ``signoff/pending``, at 25 of 30. The ``stamp_cycle_go`` phase
   sends a GO before its write has left the link, which the host contract forbids, so it tests
   behaviour outside the contract.
 
