@@ -9,7 +9,7 @@ is still weak. Figures name the run that made them (see ``runs/``).
 Testbench
 ---------
 
-The bench has twelve runs, together about 13 s of RTL simulation (12.7 s in the mutant check of release 1.1). Its scoreboard checks at the ports
+The bench has twelve runs, together about 13 s of RTL simulation. Its scoreboard checks at the ports
 that nothing is lost or duplicated, the publish and fence rules, same-sector order across epochs,
 credits, reset behaviour and the register file. The reference model in ``tb/woc_ref_model.sv``
 holds the epoch rules, so a legal early departure is told from an illegal one.
