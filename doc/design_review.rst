@@ -9,7 +9,8 @@ second reading after the micro-architecture was refined. M1 to M3 are
 counterexamples of the Murphi models that changed the design or its documents.
 F1 to F10 come from a reading of the block after its first full layout, and
 the rows below F5 and F6, such as F5-b, from one fresh reviewer's reading of
-each change before the RTL was written.
+each change before the RTL was written. G0 to G5 come from running release 1.0
+from a fresh clone as a new user would, and from reading what had landed.
 Every fix below is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
@@ -253,13 +254,15 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        folder, so from a clean checkout it could not pass
      - The target depends on the GDS and the views, so it rebuilds from
        synthesis, and the own checks run on the final netlist
-     - run r05, ``make signoff`` in a fresh clone
+     - runs r05 and r06, ``make signoff`` in a fresh clone
    * - F2
      - high
      - No whole sign-off run had judged the routed block: run r03 stopped
        after slack
-     - Whole runs r04 and r05 with the command's own time-outs
-     - runs r04, r05
+     - Whole runs r04 and r05 with the command's own time-outs. No whole run can
+       end within six hours (G0 below), so run r06 judges the block in two runs
+       on one build
+     - runs r04, r05, r06 (the audit-bound checks still open)
    * - F3
      - high
      - Power grid DRC: the M5 to M8 via stacks left M6 pads of 1.5 um across the
@@ -277,7 +280,8 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - New phases for the bank hash and the second record's count. The
        survivors left change no port, or only the order of relaxed writes in
        a bank, which the specification leaves open
-     - test=limits, test=go_limit, mutants of run r04 (still open)
+     - test=limits, test=go_limit, mutants of run r06 (still open, 25 of 30
+       after three attempts; ``doc/verification.rst``)
    * - F8
      - medium
      - Setup and hold margins of a few picoseconds, and a long path from the
@@ -294,8 +298,54 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
    * - F10
      - low
      - The sign-off figures had no record
-     - ``signoff run --record`` writes ``runs/signoff.csv`` after the whole run
-     - run r05
+     - ``signoff run --record`` writes ``runs/signoff.csv``. Run r06 wrote it
+       from the checks it judged, which leaves out clocks, sdc, constrained and
+       exceptions
+     - run r06
+   * - G0
+     - high
+     - No whole run of release 1.0 reached its verdict line: the timing audit
+       of the shift mode alone ran about three hours after six timer sessions
+       that ran one after another
+     - Ten jobs and patience 6. The command admits one timer session at a time
+       on this database whatever the job count, so a whole run needs well over
+       six hours. The audit-bound checks stand in ``signoff/pending`` with
+       ``tool:`` reasons and the rest were judged in one run on the same build
+     - run r06
+   * - G1
+     - medium
+     - The grid check against the kit's DRC deck copied a sign-off check
+     - Script and make step removed; the drc check of the sign-off command is
+       the only DRC of record
+     - drc of run r06
+   * - G2
+     - medium
+     - README and release note cited run r05, which had no record, and some
+       figures had none
+     - Records for r05 (cut, no figure cited) and r06, and every figure in the
+       README, release note and integration notes names a run with a record
+     - runs r05, r06
+   * - G3
+     - medium
+     - Port registers 42.7 ps from the mean arrival at SS after the clock tree,
+       against 19.4 ps in r04 and the plan's 30 ps
+     - Cause found: two SRAM clock buffers on one BUFx4 feed net delay the
+       AHB and ordering engine leaves. Two script fixes were tried and
+       rejected (SRAM skew and hold); the fix is open
+     - run r06 record (still open)
+   * - G4
+     - low
+     - The specification's power grid section described the grid before the
+       M6 and M7 straps and the macro straps
+     - The section follows ``flow/pdn.tcl``, with the macro strap pitch
+       derived from the register files' pins
+     - specification, Power grid
+   * - G5
+     - low
+     - Thin margins: +20.5 ps setup at SS and +8.1 ps hold at FF
+     - The record of the deciding run lists the ten worst paths of each mode and
+       corner
+     - run r06 record
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so
