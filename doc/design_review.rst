@@ -299,7 +299,7 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - low
      - The sign-off figures had no record
      - ``signoff run --record`` writes ``runs/signoff.csv``. Run r06 wrote it
-       from the checks it judged, which leaves out clocks, sdc, constrained and
+       from the checks it judged, which leave out clocks, sdc, constrained and
        exceptions
      - run r06
    * - G0

@@ -136,27 +136,30 @@ pins are balanced with the flops. In scan shift the same pin carries the
 100 MHz shift clock with ``scan_en`` held high.
 
 The top's tree must treat the block as a sink with the insertion delay below,
-and the Liberty view carries the same delay in its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk``. The port registers must sit within
-30 ps of their mean arrival at every corner.
+and the Liberty view carries the delay in its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``. The plan puts the port registers within
+30 ps of their mean arrival at every corner. Release 1.1 misses that at SS, and
+the sign-off command's clocks check, whose bar is 50 ps, has not run on it
+(``signoff/pending``), so the figures below are the flow's.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 30 28 28
 
    * - corner
-     - insertion delay, ``clk`` pin to the mean of the port registers
-     - skew at the port registers
+     - insertion delay, ``clk`` pin to the mean register arrival
+     - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - FIGURE-TBD
-     - FIGURE-TBD
-     - sign-off report.json, clocks check (``clock_latency_ns``,
-       ``port_skew_ns``), and ``timing/func/SS/max_skew.rpt``
+     - 328.6 ps (Liberty ``min_clock_tree_path`` 269.5 ps and
+       ``max_clock_tree_path`` 346.8 ps at the smallest transition)
+     - 42.7 ps
+     - run r06, flow clock report after the tree (placement parasitics);
+       Liberty view of the slow corner (routed parasitics)
    * - FF
-     - FIGURE-TBD
-     - FIGURE-TBD
-     - sign-off report.json, clocks check, and ``timing/func/FF/max_skew.rpt``
+     - 194.2 ps (Liberty 162.9 ps and 199.2 ps)
+     - 16.3 ps
+     - run r06, flow clock report; Liberty view of the fast corner
 
 Reset
 -----
@@ -242,13 +245,16 @@ the figures that rest on them are estimates.
      - value
      - source
    * - static IR drop, worst rail
-     - FIGURE-TBD
-     - sign-off report.json, ir check (``ir_drop_pct``, ``ir_drop_mv``)
+     - 1.83% (12.8 mV) on ``VDD``, 1.31% (9.16 mV) on ``VSS``, both at the
+       register file of bank 2
+     - run r06, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - FIGURE-TBD
-     - sign-off report.json, power check on ``test=workload`` (``power_mw``,
-       ``macro_power_mw``)
+     - 182.7 mW at TT, of which the macros take 126.6 mW and the clock 10.7 mW
+     - run r06, power check on ``test=workload``
+
+The sign-off command takes each macro's power from its typical Liberty view,
+not from the table above, so its figures lie above the table's estimate.
 
 Four instances at full rate draw four times the workload figure.
 
@@ -356,7 +362,21 @@ not rest on the typical-only SRAM views.
 
 ``make latency-table`` writes the bank latency table (edge latency and pick to
 east latency of each bank on the final netlist) beside the views, from
-sign-off's gate-level runs of ``test=latency``.
+sign-off's gate-level runs of ``test=latency``. In run r06 it read four starts
+(all ones and three random) and every start gave the same figures:
+
+====  =====================  =====================
+bank  edge latency (cycles)  pick to east (cycles)
+====  =====================  =====================
+0     9                      4
+1     9                      4
+2     9                      4
+3     9                      4
+4     9                      4
+5     9                      4
+6     9                      4
+7     9                      4
+====  =====================  =====================
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,24 +1,32 @@
 =======================
-Termite-WOC release 1.0
+Termite-WOC release 1.1
 =======================
 
-Release 1.0 is commit f9ae42c. Its whole ``make signoff`` from a clean checkout is run r05
-(``runs/r05_release``), and the README's figures come from r05 and from run r04, each row naming
-its run. The block is **not signed off**: the sign-off command has not returned SIGNOFF PASS on
-any run of it.
+Release 1.1 is the first commit that carries this note and the record of run r06. Its sources and layout scripts are those of commit 88417c5,
+whose clean-checkout build was judged in run r06 (``runs/r06_release_1_1``); later commits add
+the run record, ``runs/signoff.csv``, the pending rows and documents only. Every figure below
+comes from r06. The block is **not signed off**. No single run has given a verdict line, because
+a whole run on this block needs more than the six hours that a run has here. Run r06 judged the
+block in three parts on one build: every check but clocks, sdc, constrained and exceptions with
+``--record`` (SIGNOFF FAIL on goals alone, which lacked the die area because placement was left
+out), placement, bench and goals (goals then passed, 6 of 6), and the four audit-bound checks, stopped
+before their audits ended.
 
 Closed
 ------
 
-* Function: bench (15 runs), coverage, gate-level runs on both netlists, equivalence of the
-  RTL with the final netlist, structure and crossings (r05).
-* Layout: size, grid, LVS (r05); DRC, placement, macros, parasitics, corners, electrical with
-  a buffer at every port, and slack in both modes at SS, TT and FF (r04, setup +22.5 ps at SS,
-  hold +7.4 ps at FF).
-* The power grid DRC of r03 (481 M6.W.2 and 86 V7.M7.EN.1 markers) and the congestion of the
-  first global route pass (2,446 tracks over, now 116) were fixed in the grid.
-* The GO counter can no longer wrap: a write that would take it past its maximum is held
-  (test=go_limit, which failed on the frozen RTL).
+* Function: bench (15 runs), coverage (100% of lines and branches), gate-level runs on both
+  netlists (24 of 24), equivalence of the RTL with the final netlist, structure and crossings.
+* Layout: size (138,204 logic cells), placement, macros, grid, routing (0 violations, opens and
+  shorts), DRC, LVS, parasitics and corners.
+* Timing: slack in both modes at SS, TT and FF (setup +20.5 ps at SS, hold +8.1 ps at FF), and
+  the electrical limits with a buffer at every port.
+* IR drop: 1.83% on VDD and 1.31% on VSS against 2%, with the macro straps at 1.35 um. It
+  failed in r04 at 3.97%.
+* Power: 182.7 mW for the workload at TT, of which the macros take 126.6 mW (an estimate on the
+  macros' typical views).
+* Our own checks on the final netlist: scan flush of the 16 chains, no unknown control output
+  after reset, SLVT share 13.75%, and the latency table (9 cycles, every bank).
 
 Open
 ----
@@ -26,14 +34,18 @@ Open
 ================================ ============================================================
 Item                             Figure and cause
 ================================ ============================================================
-IR drop (r04)                    3.97% on VDD and 2.93% on VSS against 2%, at the register
-                                 file macros. The grid of this release has denser M5 and M7
-                                 straps; only r05's ir check can close it.
-Mutants (``signoff/pending``)    25 of 30 general mutants caught, bar 26. The survivors change
-                                 no port, or only the order of relaxed writes in a bank.
-Clocks, sdc, constrained,        Not judged on a routed block. The timing audit of r04 ran more
-exceptions, routing, goals       than 90 minutes a mode and the run was stopped. The flow put
-                                 the port registers 42.7 ps from the mean arrival at SS in r05.
+clocks, sdc, constrained,        Not judged on the routed block. The command runs one timer
+exceptions (``signoff/pending``, session at a time on this database and audits the 1,431 ports
+``tool:``)                       one at a time, 7 to 8 a minute, so the two audits need about
+                                 three hours each after six sessions of 13 to 17 minutes. The
+                                 early run of ``make ci`` passes sdc, constrained and exceptions
+                                 on the placed design with ideal clocks.
+Port registers against the plan  42.7 ps from the mean clock arrival at SS and 16.3 ps at FF
+                                 (flow), against the plan's 30 ps and the command's 50 ps. Two
+                                 SRAM clock buffers load a BUFx4 of the AHB and ordering engine
+                                 leaves. The fix is not written.
+Mutants (``signoff/pending``)    25 of 30 general mutants caught, bar 26, after three attempts.
+                                 The six survivors are traced in ``doc/verification.rst``.
 Throughput from empty            Out is 2.0 with a standing backlog. From empty, seeds 1 to 20
                                  lose 42 picks in 4,000 cycles (worst 1.9980).
 ================================ ============================================================
@@ -41,6 +53,8 @@ Throughput from empty            Out is 2.0 with a standing backlog. From empty,
 Not run
 -------
 
-The Murphi pipeline model has no GO counter limit. The hand-off views are built by ``make
-views`` and not committed, so the sign-off command's ``rebuilt`` check has nothing to compare.
-The sign-off command's release bars (``--release``) were not run, since items are open.
+No whole run of the sign-off command ended, so ``--release`` was not run either. The audit-bound
+checks above were not judged. The Murphi pipeline model has no GO counter limit. The hand-off
+views are built by ``make views`` and not committed, so the command's ``rebuilt`` check has
+nothing to compare. ``runs/signoff.csv`` holds the thirteen figures that parts 1 and 3 of r06 measured, and a
+later whole run will also compare figures that it does not hold.

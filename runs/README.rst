@@ -13,8 +13,13 @@ r01   synthesis              n/a          n/a        n/a        n/a        n/a  
 r02   placement and repair   -5.8         -11.1      not run    0          n/a      68,405    r02_first_place
 r03   route, GDS, sign-off   +22.0        0          +4.3       0          0        64,704    r03_first_route
 r04   whole sign-off, cut    +12.9        0          +4.8       0          0        64,705    r04_whole_signoff
+r05   whole sign-off, cut    +18.3        0          +8.9       0          0        64,705    r05_release
+r06   sign-off in parts      +18.3        0          +8.9       0          0        64,705    r06_release_1_1
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
-and r04 slacks are the flow's own after routing (setup at SS, hold the worse of SS and FF); the
+to r06 slacks are the flow's own after routing (setup at SS, hold the worse of SS and FF); the
 router count is the router's. The sign-off figures of each run are in its record.
+
+``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in parts 1 and 3
+of run r06. A run without ``--record`` compares its figures with it.
