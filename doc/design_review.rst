@@ -330,8 +330,8 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - Port registers 42.7 ps from the mean arrival at SS after the clock tree,
        against 19.4 ps in r04 and the plan's 30 ps
      - Cause found: two SRAM clock buffers on one BUFx4 feed net delay the
-       AHB and ordering engine leaves. Two script fixes were tried and
-       rejected (SRAM skew and hold); the fix is open
+       AHB and ordering engine leaves. Three script fixes were tried and
+       rejected (SRAM skew up to 95 ps, hold misses); the fix is open
      - run r06 record (still open)
    * - G4
      - low

@@ -180,13 +180,17 @@ as built                                                 42.7      16.3      -9.
 as BUFx6f
 ======================================================== ========= ========= ================
 
-Two script fixes were tried in full clock tree runs of the flow. Judging each feed by the worse
+Three script fixes were tried in clock tree runs of the flow. Judging each feed by the worse
 of its SRAM pins and the port registers under it chose feeds that put SRAM pins 44 ps early and
 54 ps late. Allowing only feeds whose driver is at least as large as the SRAM buffer gave 17.9 ps
 at SS and 10.4 at FF, but left four SRAM buffers on their leaf feeds 35 to 38 ps after the mean,
-and after routing hold was -6.7 ps at SS and -9.5 ps at FF, against +20.8 and +8.9 ps. Neither
-went into the release. The fix that remains to be written chooses the SRAM feeds first and then
-sizes each feed's driver so that the registers below it keep their arrival, judged at SS and FF.
+and after routing hold was -6.7 ps at SS and -9.5 ps at FF, against +20.8 and +8.9 ps. A third
+try put each SRAM buffer beside the driver of its feed, so that the feed takes one input pin and
+no long wire. The port registers then lay 10.4 ps from the mean at SS and 8.3 ps at FF, but the
+SRAM buffers drove the long wires themselves and their pins arrived up to 95 ps late at SS. None
+of the three went into the release. The fix that remains to be written gives each SRAM group two
+buffers, one beside the feed's driver and one at the macros, and chooses the feed level for the
+pair, judged at SS and FF.
 
 
 Ten worst endpoints
