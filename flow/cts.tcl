@@ -121,7 +121,12 @@ foreach iterm $sram_pins {
   dict lappend groups [$best getName] $iterm
 }
 
+# Each SRAM group gets two buffers: one at the macros drives their pins, and one beside the
+# driver of the feed net drives the wire to it. The feed net then takes one small input pin and
+# no long wire. With a single buffer at the macros, two of them on the net of a BUFx4 put the AHB
+# port registers below it 43 ps after the mean at SS (build of run r06).
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_front_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_FEED_BUFFER)]
 set sram_buffers {}
 set index 0
 dict for {leaf_name pins} $groups {
@@ -135,8 +140,14 @@ dict for {leaf_name pins} $groups {
   set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  set front [odb::dbInst_create $block $sram_front_buffer "clkbuf_sram_feed_$index"]
+  set front_net [odb::dbNet_create $block "clknet_sram_feed_$index"]
+  $front_net setSigType CLOCK
+  [$front findITerm A] connect $feed
+  [$front findITerm Y] connect $front_net
+  [$buffer findITerm A] connect $front_net
   [$buffer findITerm Y] connect $net
+  set fronts($buffer) $front
   set sum_x 0
   set sum_y 0
   foreach iterm $pins {
@@ -147,6 +158,9 @@ dict for {leaf_name pins} $groups {
   }
   $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
+  lassign [[$leaf_driver getInst] getLocation] x y
+  $front setLocation $x $y
+  $front setPlacementStatus PLACED
   lappend sram_buffers $buffer
   puts "cts: clkbuf_sram_$index beside [[$leaf_driver getInst] getName] drives [join [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
   incr index
@@ -186,13 +200,20 @@ proc sram_lateness {buffer corner mean} {
 }
 
 proc feed_of {buffer} {
-  [$buffer findITerm A] getNet
+  global fronts
+  [$fronts($buffer) findITerm A] getNet
 }
 
 proc feed_buffer {buffer net} {
-  set input [$buffer findITerm A]
+  global fronts
+  set input [$fronts($buffer) findITerm A]
   $input disconnect
   $input connect $net
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+    $fronts($buffer) setLocation $x $y
+  }
 }
 
 foreach buffer $sram_buffers {
