@@ -331,8 +331,10 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        against 19.4 ps in r04 and the plan's 30 ps
      - Cause found: two SRAM clock buffers on one BUFx4 feed net delay the
        AHB and ordering engine leaves. Three script fixes were tried and
-       rejected (SRAM skew up to 95 ps, hold misses); the fix is open
-     - run r06 record (still open)
+       rejected (SRAM skew up to 95 ps, hold misses). The fourth gives each
+       SRAM group a second buffer beside the feed's driver: 9.7 ps at SS and
+       7.7 ps at FF, SRAM pins within 13 ps, after release 1.1
+     - runs r06 and r07 (the clocks check has not run)
    * - G4
      - low
      - The specification's power grid section described the grid before the

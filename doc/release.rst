@@ -43,7 +43,7 @@ exceptions (``signoff/pending``, session at a time on this database and audits t
 Port registers against the plan  42.7 ps from the mean clock arrival at SS and 16.3 ps at FF
                                  (flow), against the plan's 30 ps and the command's 50 ps. Two
                                  SRAM clock buffers load a BUFx4 of the AHB and ordering engine
-                                 leaves. The fix is not written.
+                                 leaves. A fix landed after this release (run r07).
 Mutants (``signoff/pending``)    25 of 30 general mutants caught, bar 26, after three attempts.
                                  The six survivors are traced in ``doc/verification.rst``.
 Throughput from empty            Out is 2.0 with a standing backlog. From empty, seeds 1 to 20

@@ -8,16 +8,28 @@ After 20 minutes it was stopped, because its timer sessions were seen to
 run one at a time (below) and a whole run could not end within the six hours that a run has
 here. The same build was then judged by three runs of the command, each with its own folder:
 
-======= ============================================================ ============== ==================
-Part    Checks                                                       Length         Verdict
-======= ============================================================ ============== ==================
-1       every check except clocks, sdc, constrained and exceptions,  2 h 28 min     FAIL on goals alone
-        with ``--record`` (default folder)
-2       clocks, sdc, constrained, exceptions (``build/signoff/audit``) stopped, below  none
-3       placement, bench and goals (``build/signoff/goals``), since   5 min 32 s     PARTIAL, 3 passed
-        part 1 had left placement out and goals then lacked the die
-        area
-======= ============================================================ ============== ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - part
+     - checks
+     - length
+     - verdict
+   * - 1
+     - every check except clocks, sdc, constrained and exceptions, with
+       ``--record`` (default folder)
+     - 2 h 28 min
+     - FAIL on goals alone
+   * - 2
+     - clocks, sdc, constrained, exceptions (``build/signoff/audit``)
+     - stopped, below
+     - none
+   * - 3
+     - placement, bench and goals (``build/signoff/goals``), since part 1 had
+       left placement out and goals then lacked the die area
+     - 5 min 32 s
+     - PARTIAL, 3 passed
 
 No single run gave a verdict line. The layout is the one of run r05: the flow gave the same
 figures to the tenth of a picosecond.
@@ -170,15 +182,15 @@ every register below it arrives later. The step judged only the SRAM pins. The b
 had another placement, and its feed choices were not kept, so we cannot say which of them
 differed. We measured the cause on the tree of this build, with placement parasitics:
 
-======================================================== ========= ========= ================
-Change on the built tree                                 SS (ps)   FF (ps)   SRAM pins, SS
-======================================================== ========= ========= ================
-as built                                                 42.7      16.3      -9.8 to +8.7
-``clkbuf_sram_2`` and ``_4`` on their leaf feed           20.2      8.7       not measured
-``clkbuf_5_6_0_clk`` as BUFx6f                            20.2      8.7       -25.2 to +8.8
-``clkbuf_5_6_0_clk`` as BUFx12f and ``clkbuf_6_13_0_clk``  23.0      8.7       -13.8 to +8.7
+========================================================== ======= ======= ==============
+Change on the built tree                                   SS (ps) FF (ps) SRAM pins, SS
+========================================================== ======= ======= ==============
+as built                                                   42.7    16.3    -9.8 to +8.7
+``clkbuf_sram_2`` and ``_4`` on their leaf feed            20.2    8.7     not measured
+``clkbuf_5_6_0_clk`` as BUFx6f                             20.2    8.7     -25.2 to +8.8
+``clkbuf_5_6_0_clk`` as BUFx12f, ``clkbuf_6_13_0_clk``     23.0    8.7     -13.8 to +8.7
 as BUFx6f
-======================================================== ========= ========= ================
+========================================================== ======= ======= ==============
 
 Three script fixes were tried in clock tree runs of the flow. Judging each feed by the worse
 of its SRAM pins and the port registers under it chose feeds that put SRAM pins 44 ps early and
@@ -188,9 +200,8 @@ and after routing hold was -6.7 ps at SS and -9.5 ps at FF, against +20.8 and +8
 try put each SRAM buffer beside the driver of its feed, so that the feed takes one input pin and
 no long wire. The port registers then lay 10.4 ps from the mean at SS and 8.3 ps at FF, but the
 SRAM buffers drove the long wires themselves and their pins arrived up to 95 ps late at SS. None
-of the three went into the release. The fix that remains to be written gives each SRAM group two
-buffers, one beside the feed's driver and one at the macros, and chooses the feed level for the
-pair, judged at SS and FF.
+of the three went into the release. A fourth, written after the release, gives each SRAM group
+two buffers, one beside the feed's driver and one at the macros (run r07).
 
 
 Ten worst endpoints
