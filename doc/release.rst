@@ -2,9 +2,10 @@
 Termite-WOC release 1.1
 =======================
 
-Release 1.1 is the first commit that carries this note and the record of run r06. Its sources and layout scripts are those of commit 88417c5,
-whose clean-checkout build was judged in run r06 (``runs/r06_release_1_1``); later commits add
-the run record, ``runs/signoff.csv``, the pending rows and documents only. Every figure below
+Release 1.1 is commit 4d73b9b. Its sources and layout scripts are those of commit 88417c5,
+whose clean-checkout build was judged in run r06 (``runs/r06_release_1_1``); commit 4d73b9b adds
+the run record, ``runs/signoff.csv``, the pending rows and documents only. Later commits on main
+change the clock tree (run r07) and are not part of this release. Every figure below
 comes from r06. The block is **not signed off**. No single run has given a verdict line, because
 a whole run on this block needs more than the six hours that a run has here. Run r06 judged the
 block in three parts on one build: every check but clocks, sdc, constrained and exceptions with
