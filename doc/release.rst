@@ -7,7 +7,7 @@ whose clean-checkout build was judged in run r06 (``runs/r06_release_1_1``); com
 the run record, ``runs/signoff.csv``, the pending rows and documents only. Later commits on main
 change the clock tree (run r07) and are not part of this release. Every figure below
 comes from r06. The block is **not signed off**. No single run has given a verdict line, because
-a whole run on this block needs more than the six hours that a run has here. Run r06 judged the
+a whole run on this block needs about nine hours, more than the six that a run has here. Run r06 judged the
 block in three parts on one build: every check but clocks, sdc, constrained and exceptions with
 ``--record`` (SIGNOFF FAIL on goals alone, which lacked the die area because placement was left
 out), placement, bench and goals (goals then passed, 6 of 6), and the four audit-bound checks, stopped
@@ -37,8 +37,8 @@ Item                             Figure and cause
 ================================ ============================================================
 clocks, sdc, constrained,        Not judged on the routed block. The command runs one timer
 exceptions (``signoff/pending``, session at a time on this database and audits the 1,431 ports
-``tool:``)                       one at a time, 7 to 8 a minute, so the two audits need about
-                                 three hours each after six sessions of 13 to 17 minutes. The
+``tool:``)                       one at a time in two passes, so the two audits need three to
+                                 four hours each after six sessions of 13 to 17 minutes. The
                                  early run of ``make ci`` passes sdc, constrained and exceptions
                                  on the placed design with ideal clocks.
 Port registers against the plan  42.7 ps from the mean clock arrival at SS and 16.3 ps at FF

@@ -150,12 +150,14 @@ shift FF             23:29 to 23:42  00:21 to 00:36
 
 Parts 1 and 2 ran side by side, each with its own memory estimate, which a single run cannot
 do. In part 2 the audit of the func mode's SDC started at 00:36, once all six sessions had
-ended. It times the 1,431 ports one at a time: 92 of them by 01:10, 247 by 01:32 and 366 by
-01:47, 405 by 01:53, 678 by 02:23 and 1,371 by 02:32. The AHB and west data ports took 6 to 9 a minute, and the
-east ports about 75. The audit of the shift mode runs after it, and took
-about three hours in run r05. A whole run therefore needs its six sessions, then two audits
-of three hours or more one after the other, then the checks that read them: more than seven
-hours, against the six that a run has here. These four checks stand in ``signoff/pending``
+ended. It times the ports one at a time, first with the path exceptions held back and then
+with them. The first pass reached 92 ports by 01:10, 247 by 01:32, 405 by 01:53, 678 by 02:23
+and all 1,371 functional ports by 02:32. The AHB and west data ports went at 6 to 9 a minute
+and the east ports at about 75. The second pass started at about 02:50 and had reached 116
+ports by 03:04, again at about 8 a minute on the west side. The audit of the shift
+mode runs after it, and took about three hours in run r05. A whole run therefore needs its six
+sessions, then two audits of three to four hours one after the other, then the checks that read
+them: about nine hours, against the six that a run has here. These four checks stand in ``signoff/pending``
 with ``tool:`` reasons. The early run of ``make ci`` judges sdc, constrained and exceptions on
 the placed design with ideal clocks, and the flow's clock report gives the port registers'
 distance from the mean.
