@@ -23,7 +23,7 @@ here. The same build was then judged by three runs of the command, each with its
      - FAIL on goals alone
    * - 2
      - clocks, sdc, constrained, exceptions (``build/signoff/audit``)
-     - stopped, below
+     - stopped after 5 h, below
      - none
    * - 3
      - placement, bench and goals (``build/signoff/goals``), since part 1 had
@@ -154,7 +154,9 @@ ended. It times the ports one at a time, first with the path exceptions held bac
 with them. The first pass reached 92 ports by 01:10, 247 by 01:32, 405 by 01:53, 678 by 02:23
 and all 1,371 functional ports by 02:32. The AHB and west data ports went at 6 to 9 a minute
 and the east ports at about 75. The second pass started at about 02:50 and had reached 116
-ports by 03:04, again at about 8 a minute on the west side. The audit of the shift
+ports by 03:04 and 593 by 04:04, again at about 8 a minute on the west side, where part 2 was
+stopped so that the session could end with its records written. The second pass would have
+ended at about 04:50 at that pace. The audit of the shift
 mode runs after it, and took about three hours in run r05. A whole run therefore needs its six
 sessions, then two audits of three to four hours one after the other, then the checks that read
 them: about nine hours, against the six that a run has here. These four checks stand in ``signoff/pending``
