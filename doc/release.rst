@@ -16,7 +16,7 @@ before their audits ended.
 Closed
 ------
 
-* Function: bench (15 runs), coverage (100% of lines and branches), gate-level runs on both
+* Function: bench (twelve runs, 15 of 15 items), coverage (100% of lines and branches), gate-level runs on both
   netlists (24 of 24), equivalence of the RTL with the final netlist, structure and crossings.
 * Layout: size (138,204 logic cells), placement, macros, grid, routing (0 violations, opens and
   shorts), DRC, LVS, parasitics and corners.
