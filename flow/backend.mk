@@ -49,7 +49,9 @@ ECO_SPEF_FAST ?=
 ECO_VARS := ECO_SPEF_SLOW ECO_SPEF_FAST ROUTE_ITERATIONS ROUTE_TIME_LIMIT HOLD_CELLS CASE_PORTS
 
 # Finish
-FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# Decap cells before plain fillers, in each threshold flavor (see flow/finish.tcl).
+FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,$(FILL_MASTERS),$(cell)_ASAP7_75t_$(vt)))
 FINISH_VARS := FILL_CELLS TAP_CELL
 
 # GDS
