@@ -259,10 +259,10 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - high
      - No whole sign-off run had judged the routed block: run r03 stopped
        after slack
-     - Whole runs r04 and r05 with the command's own time-outs. No whole run can
-       end within six hours (G0 below), so run r06 judges the block in two runs
-       on one build
-     - runs r04, r05, r06 (the audit-bound checks still open)
+     - Whole runs r04 and r05 with the command's own time-outs. Run r06 judged
+       the block in parts on one build; run r08 is a whole run that reached its
+       verdict line (G0 below)
+     - runs r04, r05, r06, r08
    * - F3
      - high
      - Power grid DRC: the M5 to M8 via stacks left M6 pads of 1.5 um across the
@@ -299,19 +299,20 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - low
      - The sign-off figures had no record
      - ``signoff run --record`` writes ``runs/signoff.csv``. Run r06 wrote it
-       from the checks it judged, which leave out clocks, sdc, constrained and
-       exceptions
-     - run r06
+       from the checks it judged; the whole run r08 wrote all 17 figures
+     - runs r06, r08
    * - G0
      - high
      - No whole run of release 1.0 reached its verdict line: the timing audit
        of the shift mode alone ran about three hours after six timer sessions
        that ran one after another
-     - Ten jobs and patience 6. The command admits one timer session at a time
-       on this database whatever the job count, so a whole run needs well over
-       six hours. The audit-bound checks stand in ``signoff/pending`` with
-       ``tool:`` reasons and the rest were judged in one run on the same build
-     - run r06
+     - Ten jobs and patience 6. At 390 MB the command's memory estimate
+       admitted one timer session at a time on this database whatever the job
+       count. Decap cells before plain fillers cut the fill from 803,270 to
+       232,291 instances and the database to 264 MB, so both audits run side
+       by side and the whole run r08 reached SIGNOFF OPEN (mutants alone) in
+       3 h 34 min
+     - runs r06, r08
    * - G1
      - medium
      - The grid check against the kit's DRC deck copied a sign-off check
@@ -333,8 +334,9 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        AHB and ordering engine leaves. Three script fixes were tried and
        rejected (SRAM skew up to 95 ps, hold misses). The fourth gives each
        SRAM group a second buffer beside the feed's driver: 9.7 ps at SS and
-       7.7 ps at FF, SRAM pins within 13 ps, after release 1.1
-     - runs r06 and r07 (the clocks check has not run)
+       7.7 ps at FF in the flow, SRAM pins within 13 ps. The clocks check
+       passes at 15.2 ps at SS, 10.4 at TT and 7.6 at FF
+     - runs r06, r07, r08 clocks check
    * - G4
      - low
      - The specification's power grid section described the grid before the
@@ -346,8 +348,8 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - low
      - Thin margins: +20.5 ps setup at SS and +8.1 ps hold at FF
      - The record of the deciding run lists the ten worst paths of each mode and
-       corner
-     - run r06 record
+       corner; in r08 setup is +29.4 ps at SS and hold +10.4 ps at FF
+     - run r06 and r08 records
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so

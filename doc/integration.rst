@@ -138,9 +138,8 @@ pins are balanced with the flops. In scan shift the same pin carries the
 The top's tree must treat the block as a sink with the insertion delay below,
 and the Liberty view carries the delay in its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. The plan puts the port registers within
-30 ps of their mean arrival at every corner. Release 1.1 misses that at SS, and
-the sign-off command's clocks check, whose bar is 50 ps, has not run on it
-(``signoff/pending``), so the figures below are the flow's.
+30 ps of their mean arrival at every corner, and the sign-off command's clocks
+check (bar 50 ps) passed in run r08 with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -151,15 +150,22 @@ the sign-off command's clocks check, whose bar is 50 ps, has not run on it
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 328.6 ps (Liberty ``min_clock_tree_path`` 269.5 ps and
-       ``max_clock_tree_path`` 346.8 ps at the smallest transition)
-     - 42.7 ps
-     - run r06, flow clock report after the tree (placement parasitics);
-       Liberty view of the slow corner (routed parasitics)
+     - 322.4 ps (Liberty ``min_clock_tree_path`` 269.6 ps and
+       ``max_clock_tree_path`` 316.1 ps rising, 330.1 ps falling, at the
+       smallest transition)
+     - 15.2 ps, 0 of 1,404 port registers over 30 ps
+     - run r08, clocks check; Liberty view of the slow corner
+   * - TT
+     - 236.6 ps
+     - 10.4 ps
+     - run r08, clocks check
    * - FF
-     - 194.2 ps (Liberty 162.9 ps and 199.2 ps)
-     - 16.3 ps
-     - run r06, flow clock report; Liberty view of the fast corner
+     - 189.1 ps (Liberty 162.2 ps and 195.5 ps rising, 203.3 ps falling)
+     - 7.6 ps
+     - run r08, clocks check; Liberty view of the fast corner
+
+Inside the block the register clock pins spread by 28.7 ps and the worst clock
+slew is 27.3 ps at TT (run r08, clocks check).
 
 Reset
 -----
@@ -247,11 +253,11 @@ the figures that rest on them are estimates.
    * - static IR drop, worst rail
      - 1.83% (12.8 mV) on ``VDD``, 1.31% (9.16 mV) on ``VSS``, both at the
        register file of bank 2
-     - run r06, ir check
+     - run r08, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - 182.7 mW at TT, of which the macros take 126.6 mW and the clock 10.7 mW
-     - run r06, power check on ``test=workload``
+     - 182.7 mW at TT, of which the macros take 126.6 mW and the clock 10.8 mW
+     - run r08, power check on ``test=workload``
 
 The sign-off command takes each macro's power from its typical Liberty view,
 not from the table above, so its figures lie above the table's estimate.
@@ -339,7 +345,8 @@ and hold arcs include the block's 5% on-chip variation, and their clock to
 output arcs do not. The top should therefore time each instance with its usual
 5% cell derate. ``make views-compare`` checks three inputs and three outputs of
 each model against the routed block's own timing of the same ports, with that
-derate on the model's delays, and fails beyond 2 ps.
+derate on the model's delays, and fails beyond 2 ps. On the views of run r08 it
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -349,11 +356,11 @@ derate on the model's delays, and fails beyond 2 ps.
      - setup and hold (12 arcs)
      - clock to output at 10 fF, early and late (12 arcs)
    * - SS
-     - within 0.01 ps
-     - within 0.81 ps
+     - within 0.11 ps
+     - within 0.79 ps
    * - FF
      - within 0.01 ps
-     - within 0.53 ps
+     - within 0.41 ps
 
 The model is the more pessimistic side on every output arc, late arcs being
 later and early ones earlier than the block's. None of these arcs passes an
@@ -362,7 +369,7 @@ not rest on the typical-only SRAM views.
 
 ``make latency-table`` writes the bank latency table (edge latency and pick to
 east latency of each bank on the final netlist) beside the views, from
-sign-off's gate-level runs of ``test=latency``. In run r06 it read four starts
+sign-off's gate-level runs of ``test=latency``. In run r08 it read four starts
 (all ones and three random) and every start gave the same figures:
 
 ====  =====================  =====================

@@ -16,12 +16,14 @@ r04   whole sign-off, cut    +12.9        0          +4.8       0          0    
 r05   whole sign-off, cut    +18.3        0          +8.9       0          0        64,705    r05_release
 r06   sign-off in parts      +18.3        0          +8.9       0          0        64,705    r06_release_1_1
 r07   SRAM clock feed        +21.8        0          +11.2      0          0        64,705    r07_sram_clock_feed
+r08   whole sign-off, OPEN   +21.8        0          +11.2      0          0        64,705    r08_release_1_2
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
 to r06 slacks are the flow's own after routing (setup at SS, hold the worse of SS and FF); the
 router count is the router's. The r07 hold figure is the one after the ECO stage, since its
-routing stage left -7.2 ps at FF. The sign-off figures of each run are in its record.
+routing stage left -7.2 ps at FF; r08 has the layout of r07 with decap fill, so its flow
+figures are the same. The sign-off figures of each run are in its record.
 
-``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in parts 1 and 3
-of run r06. A run without ``--record`` compares its figures with it.
+``signoff.csv`` holds the 17 figures that the sign-off command wrote with ``--record`` in the
+whole run r08. A run without ``--record`` compares its figures with it.

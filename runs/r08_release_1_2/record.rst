@@ -126,6 +126,11 @@ after reset on the RTL and the synthesized netlist, SLVT at 13.18% of the 175,04
 of the final DEF without taps, fillers and decaps (limit 35%; 13.75% in r06), and edge latency
 9 cycles with bank spread 0 in four starts of test=latency on the final netlist.
 
+``make views-compare`` on the run's hand-off views, after the run, put every setup and hold
+arc of the Liberty models within 0.11 ps of the routed block's own timing at SS and 0.01 ps at
+FF, and every clock to output arc within 0.79 ps and 0.41 ps, late arcs of the model later and
+early ones earlier (24 arcs at each corner, PASS).
+
 Where the time goes
 -------------------
 
