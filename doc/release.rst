@@ -2,7 +2,7 @@
 Termite-WOC release 1.2
 =======================
 
-Release 1.2 is the commit whose message begins "Release 1.2". Its sources and layout scripts are those of commit c29fc54,
+Release 1.2 is commit 7b6af8a. Its sources and layout scripts are those of commit c29fc54,
 whose clean-checkout ``make signoff SIGNOFF_RECORD=--record`` is run r08
 (``runs/r08_release_1_2``); the release commit adds the run record, ``runs/signoff.csv``, the
 pending rows and documents only. Every figure below comes from r08. The run ended with the
