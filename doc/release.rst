@@ -4,8 +4,8 @@ Termite-WOC release 1.2
 
 Release 1.2 is commit 7b6af8a. Its sources and layout scripts are those of commit c29fc54,
 whose clean-checkout ``make signoff SIGNOFF_RECORD=--record`` is run r08
-(``runs/r08_release_1_2``); the release commit adds the run record, ``runs/signoff.csv``, the
-pending rows and documents only. Every figure below comes from r08. The run ended with the
+(``runs/r08_release_1_2``); commits a8ed899 and 7b6af8a add the run record,
+``runs/signoff.csv``, the pending rows and documents only. Every figure below comes from r08. The run ended with the
 verdict line
 
 ::
