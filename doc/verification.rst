@@ -246,6 +246,9 @@ Mutants
   assertions from the RTL before it inserts a mutant, so neither a monitor nor an assertion in the
   RTL can be counted.
 
+  The whole run r08 drew the same 30 and 20 mutants and gave the same figures, 25 of 30 and 19
+  of 20, with the same six survivors.
+
   This was the third attempt at the bar. The first added the directed phases listed above, the
   second the go_limit and limits phases that caught the bank hash and second-count survivors (24
   to 25 of 30), and the third, above, found no test within the interface contract for the six
