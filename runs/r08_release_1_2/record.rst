@@ -126,6 +126,11 @@ after reset on the RTL and the synthesized netlist, SLVT at 13.18% of the 175,04
 of the final DEF without taps, fillers and decaps (limit 35%; 13.75% in r06), and edge latency
 9 cycles with bank spread 0 in four starts of test=latency on the final netlist.
 
+Since the decap cells are new in this layout, a second run of the drc check alone on the same
+GDS (``--only drc --seed 1``, its own folder) drew another 139 of the 693 windows and passed, in
+1,022 s (104,817 markers in 13 unjudged stock rules); the two draws may share windows, and the
+rest of the die was not checked by the deck.
+
 ``make views-compare`` on the run's hand-off views, after the run, put every setup and hold
 arc of the Liberty models within 0.11 ps of the routed block's own timing at SS and 0.01 ps at
 FF, and every clock to output arc within 0.79 ps and 0.41 ps, late arcs of the model later and
