@@ -259,8 +259,14 @@ the figures that rest on them are estimates.
      - 182.7 mW at TT, of which the macros take 126.6 mW and the clock 10.8 mW
      - run r08, power check on ``test=workload``
 
-The sign-off command takes each macro's power from its typical Liberty view,
-not from the table above, so its figures lie above the table's estimate.
+The sign-off command's power figure counts each macro twice: its typical
+Liberty view on the workload's activity (73.6 mW for the 18 macros in run r08)
+and, on top of that, the full-activity power of the table above (53.0 mW in
+all), which the specification's limits give the command for the IR-drop
+estimate and which it adds to each instance. The 126.6 mW of macro power is
+the sum of the two, so the power and IR-drop figures are upper estimates.
+Without the added table the workload draws 129.7 mW, of which the macros take
+73.6 mW (run r08, the command's table of instance powers).
 
 Four instances at full rate draw four times the workload figure.
 

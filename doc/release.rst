@@ -68,7 +68,12 @@ Throughput from empty            Out is 2.0 with a standing backlog. From empty,
                                  lose 42 picks in 4,000 cycles (worst 1.9980), in
                                  ``make throughput-seeds`` on the RTL.
 Macro power                      126.6 mW of macro power here and in r06, against 73.6 mW
-                                 in r04; the difference is not traced.
+                                 in r04. Traced after the release (r08 record, section
+                                 Traced after the run): the command adds the
+                                 specification's full-activity SRAM powers, 53.0 mW, to the
+                                 macros' Liberty power of 73.6 mW, which r04's figure
+                                 equals, so the figure is an upper estimate and the whole
+                                 difference is that addition.
 ================================ ============================================================
 
 Not run

@@ -309,3 +309,34 @@ The worst setup path at SS is still the AHB read data load from ``ahb_hready`` a
 550 ps north budget, now +29.4 ps against +20.5 ps in r06, since the AHB registers no longer
 arrive late. The worst hold at FF is a write data bit of bank 0 into its SRAM, +10.4 ps. No
 change was made for either.
+
+Traced after the run
+--------------------
+
+Two differences from run r06 that the sections above left open were traced on the run's own
+files.
+
+Macro power. The power check's table of instance powers (``power/instances.tsv`` of the run)
+sums to 129.7 mW, and its 18 macros to 73.6 mW: 44.4 mW in the eight ``fakeregfile_64x64``
+(5.5 to 5.6 mW each, nearly all of it internal power), 23.6 mW in the eight
+``fakeram7_64x256`` and 5.6 mW in the two ``fakeram7_256x32``. The run's figures are 182.7 mW
+and 126.6 mW, 53.0 mW more in both. That is the specification's full-activity SRAM power,
+8 x 4.0 + 8 x 2.0 + 2 x 2.5 mW, which the limits give under ``[power] macro_mw`` for the IR-drop
+estimate and which the command adds to each instance of the macro ('signoff help layout',
+section power). Run r04's figures, 129.7 and 73.6 mW, equal the table's sums without that
+addition (the limits held the same table then; the command's version in r04 was not recorded).
+The design's power did not change: the power and IR figures count each macro's Liberty power
+and its stated full-activity power, and are upper estimates.
+
+SLVT share. Our SLVT count on the DEF of each stage, for r06 (release 1.1) and this run::
+
+    stage            r06 SLVT / cells    r08 SLVT / cells
+    9_place          17,687 / 162,791    17,687 / 162,791
+    10_cts           20,032 / 171,197    19,195 / 170,944
+    11_global_route  24,155 / 175,687    23,071 / 175,001
+    13_eco           24,155 / 175,687    23,072 / 175,041
+
+The two part at the clock tree, the only stage that changed (run r07). After r07's tree the
+flow's log read setup WNS -48.0 ps and TNS -1,858.5 ps before repair, against -65.6 ps and
+-3,899.3 ps in r06, with 171 failing endpoints against 261, so the repairs after the tree and
+at global route swapped fewer cells to SLVT (13.18% against 13.75%).
