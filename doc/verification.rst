@@ -249,6 +249,16 @@ Mutants
   The whole run r08 drew the same 30 and 20 mutants and gave the same figures, 25 of 30 and 19
   of 20, with the same six survivors.
 
+  The command's help for the mutants check sets aside a survivor whose only change is a RAM's
+  pins while idle, or one that shows only when a clock gate's test pin rises where
+  ``[[inserted]]`` holds that input at 0, and says that on a large design this analysis may not
+  finish. In r08 it set aside mutant 11 (``ce_in`` of bank 7's SRAM stuck at 1), whose proof
+  script was a combinational one. For 4 (``ren_in`` of the register file, whose pin names are
+  not those of the kit's fakeram SRAMs) and 10 (``SE`` of a clock gate, fed by ``scan_en``, which
+  ``[[inserted]]`` holds at 0) its proof folder holds a sequential equivalence script under a
+  20-second CPU limit and an empty log, and the mutants stayed survivors. We have not found out
+  why these two were not set aside, and read no more of the check than its folder and help.
+
   This was the third attempt at the bar. The first added the directed phases listed above, the
   second the go_limit and limits phases that caught the bank hash and second-count survivors (24
   to 25 of 30), and the third, above, found no test within the interface contract for the six
