@@ -31,6 +31,15 @@ NETLIST := $(SYNTH_DIR)/$(FLOW_DESIGN).v
 
 # Synthesis settings
 SLVT_MAX := 0.35
+# Cells that synthesis may not use. DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops are
+# swapped in after the floorplan.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+# Clock gates inferred for enable registers: the cell, and the fewest register bits behind one
+# gate (0: only the RTL's gates).
+SYNTH_GATE_CELL := ICGx1_ASAP7_75t_R
+SYNTH_GATE_MIN_BITS := 0
+# 1 lets synthesis put its gates behind the RTL's own gates
+SYNTH_GATE_NESTED := 1
 
 # Settings of every layout stage
 # Signals route on M2 to M7 (M1 holds the rails and cell pins), M8 and M9 carry the grid.
@@ -119,11 +128,12 @@ endef
 # Synthesis
 synth: $(NETLIST)
 
-$(eval $(call stage_hash,$(SYNTH_DIR)/synth.hash,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),LIB_FILES TECH_LEF SC_LEF MACRO_LEF SLVT_MAX THREADS))
+$(eval $(call stage_hash,$(SYNTH_DIR)/synth.hash,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),LIB_FILES TECH_LEF SC_LEF MACRO_LEF SLVT_MAX THREADS SYNTH_DONT_USE SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_NESTED))
 $(NETLIST): $(SYNTH_DIR)/synth.hash
 	@echo "synth: $(FLOW_DESIGN)"
 	@SYNTH_TOP=$(FLOW_DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES='$(RTL_FILES)' SYNTH_SDC=$(SDC_FILE) \
 	  SYNTH_LIBS='$(LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)' SYNTH_SLVT_MAX=$(SLVT_MAX) \
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_GATE_CELL=$(SYNTH_GATE_CELL) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_NESTED=$(SYNTH_GATE_NESTED) \
 	  SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -E '$(SYNTH_SDC_FAILED)' $(SYNTH_DIR)/synth.log; then echo "synth: the SDC has lines that failed"; exit 1; fi

@@ -92,8 +92,29 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Test enable of the clock gates
+# Synthesis ties SE low on the gates that it infers for enable registers. Shift must clock every
+# chain flop, so each gate's SE goes to scan_en, as in the RTL's own gates.
+set gates 0
+set rewired 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL"} continue
+  incr gates
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr rewired
+  }
+}
+if {$gates == 0} {
+  error "scan_swap: no clock gate found"
+}
+
 global_connect
 puts "scan_swap: $swapped flops swapped, $kept kept plain"
+puts "scan_swap: $gates clock gates, $rewired of them given scan_en on SE"
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def
