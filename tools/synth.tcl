@@ -14,10 +14,8 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 read_lef $::env(SYNTH_LEFS)
 
-# Cells kept out of the netlist
-# DFFHQx4 and DFFLQx4 have no scan twin, the scan flops are swapped in after the floorplan, and the
-# thin xp and x1p cells crowd the M1 pins. Clock gates come only from the RTL's wrapper.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+# Cells kept out of the netlist: the list and its reasons are the flow's settings
+set_dont_use $::env(SYNTH_DONT_USE)
 
 # Design
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_SOURCES)
@@ -39,6 +37,14 @@ if {[llength $gates] == 0} {
   error "synth: no ICG instance found in the RTL"
 }
 set_dont_touch $gates
+
+# Inferred clock gates
+# Enables shared by at least SYNTH_GATE_MIN_BITS register bits get a gate of the named cell; 0 turns
+# inference off and leaves the RTL's gates alone.
+if {$::env(SYNTH_GATE_MIN_BITS) > 0} {
+  set nesting [expr {$::env(SYNTH_GATE_NESTED) ? {} : {-not_behind_gates}}]
+  set_clock_gating -cells $::env(SYNTH_GATE_CELL) -min_bits $::env(SYNTH_GATE_MIN_BITS) {*}$nesting
+}
 
 synthesize -stages $out/stages
 
@@ -77,7 +83,16 @@ foreach cell [get_cells *] {
   }
 }
 set logic [expr {$all - $buffers - $ties}]
-set kept_gates [llength [get_cells -filter "ref_name =~ ICG*" *]]
+# The RTL's gates are the u_cell of each clock gate wrapper; the rest are inferred.
+set kept_gates 0
+set inferred_gates 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[string match *u_cell [get_property $gate full_name]]} {
+    incr kept_gates
+  } else {
+    incr inferred_gates
+  }
+}
 if {$kept_gates != [llength $gates]} {
   error "synth: [llength $gates] clock gates in the RTL, $kept_gates in the netlist"
 }
@@ -88,7 +103,9 @@ puts $counts "logic_cells $logic"
 puts $counts "buffers $buffers"
 puts $counts "ties $ties"
 puts $counts "macros $macros"
-puts $counts "clock_gates $kept_gates"
+puts $counts "clock_gates [expr {$kept_gates + $inferred_gates}]"
+puts $counts "rtl_clock_gates $kept_gates"
+puts $counts "inferred_clock_gates $inferred_gates"
 puts $counts "slvt_cells $slvt"
 puts $counts [format "slvt_pct %.1f" $share]
 close $counts
