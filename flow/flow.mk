@@ -34,10 +34,11 @@ SLVT_MAX := 0.35
 # Cells that synthesis may not use. DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops are
 # swapped in after the floorplan.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
-# Clock gates inferred for enable registers: the cell, and the fewest register bits behind one
-# gate (0: only the RTL's gates).
+# Clock gates inferred for enable registers: the cell, and the fewest register bits that share one
+# enable (0: only the RTL's gates). Synthesis may split a set over gates of four or five bits. At 8
+# the netlist is smallest (run r10: 132,229 cells against 133,474 at 4 and 137,201 at 16).
 SYNTH_GATE_CELL := ICGx1_ASAP7_75t_R
-SYNTH_GATE_MIN_BITS := 0
+SYNTH_GATE_MIN_BITS := 8
 # 1 lets synthesis put its gates behind the RTL's own gates
 SYNTH_GATE_NESTED := 1
 
