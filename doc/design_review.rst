@@ -10,7 +10,10 @@ counterexamples of the Murphi models that changed the design or its documents.
 F1 to F10 come from a reading of the block after its first full layout, and
 the rows below F5 and F6, such as F5-b, from one fresh reviewer's reading of
 each change before the RTL was written. G0 to G5 come from running release 1.0
-from a fresh clone as a new user would, and from reading what had landed.
+from a fresh clone as a new user would, and from reading what had landed. H1
+and H2 come from a reading of the clock gating change of release 1.3 (inferred
+gates, gated macro clocks and the macro gates in the clock tree) by a reviewer
+with no part in it, on the change and the logs of its trial builds.
 Every fix below is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
@@ -350,6 +353,29 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - The record of the deciding run lists the ten worst paths of each mode and
        corner; in r08 setup is +29.4 ps at SS and hold +10.4 ps at FF
      - run r06 and r08 records
+   * - H1
+     - high
+     - A build from the tree inferred no clock gates. The flow settings left
+       the fewest bits of an inferred gate's enable set at 0, which turns
+       inference off, while the trial builds set it to 8 by hand and the
+       specification describes the inferred gates
+     - The flow settings set it to 8
+     - synthesis counts (``inferred_clock_gates``), run r11
+   * - H2
+     - medium
+     - The bound of eight bits applies to the set of bits on one enable, and
+       synthesis splits a set over several gates. In the trial 513 of the
+       1,307 inferred gates drive 4 bits and 512 drive 5 (6,806 bits, 5.2 a
+       gate). Entry 39 of scheduler table 5 has 9 bits on one enable and gets
+       gates of 5 and 4 bits. 1,026 inferred gates sit behind an RTL gate, and
+       two of them (AHB credit registers, 12 bits) take the same enable as
+       the RTL gate in front of them, so they never stop an edge
+     - The settings and the specification speak of the enable set. Nested
+       gates are kept because they pay. Without them synthesis gives 136,027
+       cells with 281 inferred gates, against 132,139 with them, and the
+       registers' power fell by 3.5 mW on the nested build. The two idle
+       gates cost two ICG cells and are left
+     - run r10 trials s10 and L8 (power), run r11
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so

@@ -1028,8 +1028,9 @@ SLVT is at most 35% of cells. ``rst_n`` is bounded to 1.0 ns from the pin to the
 first synchronizer flop instead of getting a port budget.
 
 Clock gates are ASAP7 ICG cells behind ``woc_clock_gate``, with their test
-enable on ``scan_en`` so that every gate is open in shift mode. Each enable is
-ORed with the unit's reset.
+enable on ``scan_en`` so that every gate is open in shift mode. Each enable of
+a register gate is ORed with the unit's reset. The table lists the gates that
+the RTL instantiates.
 
 .. list-table::
    :header-rows: 1
@@ -1049,6 +1050,31 @@ ORed with the unit's reset.
      - the delay line's valid
    * - AHB configuration registers
      - a write to the register
+   * - data SRAM clock, per bank
+     - the SRAM's ``ce`` (a write or a read of the bank)
+   * - register file write clock, per bank
+     - the register file's write enable
+   * - register file read clock, per bank
+     - the register file's read enable
+   * - epoch ring SRAM clock, per ring
+     - the ring's ``ce``
+
+A macro spends the same energy on every clock edge whether it is enabled or
+not (1.345 pJ per edge and clock pin in its Liberty view), so each macro clock
+runs only in the cycles in which its enable is set. The gate's enable is the
+same signal as the macro's enable pin, so a macro never sees an edge that its
+enable would have ignored and the read data hold between reads as before. The
+macro gates need no reset term because the macros hold no state that a reset
+defines.
+
+Synthesis adds gates of its own for enable registers. Where at least eight
+register bits share one enable, their enable multiplexers give way to ICGs that
+the enable drives, and a set may be split over gates of four or five bits.
+These gates can sit behind a gate of the table above. Synthesis ties their test
+enable low, and the scan swap in layout connects it to ``scan_en``, as for the
+RTL's gates. Where a reset overrides a register's enable (the AHB credit
+registers), the reset is part of the gate's enable, so the gate is open in
+reset cycles.
 
 A gated register's valid bit must still clear after its last data, so valid
 bits sit outside the gates or the enable includes the current valid.
@@ -1063,6 +1089,8 @@ to taps at the west port registers, the bank columns and the east port
 registers. The target is that every port register on both edges sits within
 30 ps of the mean clock arrival, because the port budgets are counted from that
 mean. SRAM clock pins are balanced with the flops and get no tree of their own.
+Each macro's clock gate sits beside the macro and is fed from the register tree
+at the level at which its macro pin arrives nearest the register mean.
 
 Floorplan
 ---------

@@ -25,16 +25,30 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # SRAM clock pins off the clock net
 # The tree builder would put the macro clock pins on a tree of their own, clocked well ahead
 # of the bank registers. They are taken off here and joined to leaves of the register tree below.
+# A macro clock behind its own clock gate is moved by the gate's CLK pin. The gate then takes
+# the place of the SRAM buffer below, and is sized up to drive the macro pin like that buffer.
 set sram_pins {}
+set sram_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-    lappend sram_pins $iterm
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate_clock [[$driver getInst] findITerm CLK]
+      if {[$gate_clock getNet] ne "NULL"} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(CTS_SRAM_GATE)]
+        lappend sram_pins $gate_clock
+        $gate_clock disconnect
+        incr sram_gates
+      }
+    } else {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
   }
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net, $sram_gates of them gate inputs"
 
 # Clock tree
 # The builder's root buffer sits at the north clock pin, and its upper levels are the trunk to
@@ -137,14 +151,28 @@ dict for {leaf_name pins} $groups {
       set feed [$iterm getNet]
     }
   }
-  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
-  set net [odb::dbNet_create $block "clknet_sram_$index"]
-  $net setSigType CLOCK
   set front [odb::dbInst_create $block $sram_front_buffer "clkbuf_sram_feed_$index"]
   set front_net [odb::dbNet_create $block "clknet_sram_feed_$index"]
   $front_net setSigType CLOCK
   [$front findITerm A] connect $feed
   [$front findITerm Y] connect $front_net
+  lassign [[$leaf_driver getInst] getLocation] x y
+  $front setLocation $x $y
+  $front setPlacementStatus PLACED
+  set macro_pin [lsearch -exact [lmap iterm $pins {[[$iterm getInst] getMaster] isBlock}] 1]
+  if {$macro_pin < 0} {
+    foreach iterm $pins {
+      $iterm connect $front_net
+    }
+    set fronts($front) $front
+    lappend sram_buffers $front
+    puts "cts: clkbuf_sram_feed_$index beside [[$leaf_driver getInst] getName] drives [join [lmap iterm $pins {[$iterm getInst] getName}] {, }]"
+    incr index
+    continue
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
   [$buffer findITerm A] connect $front_net
   [$buffer findITerm Y] connect $net
   set fronts($buffer) $front
@@ -158,9 +186,6 @@ dict for {leaf_name pins} $groups {
   }
   $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
-  lassign [[$leaf_driver getInst] getLocation] x y
-  $front setLocation $x $y
-  $front setPlacementStatus PLACED
   lappend sram_buffers $buffer
   puts "cts: clkbuf_sram_$index beside [[$leaf_driver getInst] getName] drives [join [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
   incr index
@@ -189,12 +214,27 @@ proc clock_arrival_at {pin corner} {
 proc sram_lateness {buffer corner mean} {
   set net [[$buffer findITerm Y] getNet]
   set worst ""
+  set pins {}
   foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+    } elseif {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$gated getInst] getMaster] isBlock]} {
+          lappend pins $gated
+        }
+      }
+    }
+  }
+  foreach iterm $pins {
     set late [expr {[clock_arrival_at [sta::db_to_sta_pin $iterm] $corner] - $mean}]
     if {$worst eq "" || abs($late) > abs($worst)} {
       set worst $late
     }
+  }
+  if {$worst eq ""} {
+    error "cts: [$buffer getName] reaches no macro clock pin"
   }
   return $worst
 }

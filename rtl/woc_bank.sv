@@ -73,12 +73,13 @@ module woc_bank
   assign sram_addr = write_valid_q ? write_entry_q : read_entry;
 
   woc_sram_64x256 u_data (
-    .clk   (clk),
-    .ce    (write_valid_q || read_valid),
-    .we    (write_valid_q),
-    .addr  (sram_addr),
-    .wdata (write_data_q),
-    .rdata (sram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_valid_q || read_valid),
+    .we      (write_valid_q),
+    .addr    (sram_addr),
+    .wdata   (write_data_q),
+    .rdata   (sram_rdata)
   );
 
   // entry metadata
@@ -86,6 +87,7 @@ module woc_bank
 
   woc_rf_64x64 u_meta (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_valid_q),
     .write_addr   (write_entry_q),
     .write_data   (write_meta_q),

@@ -1054,6 +1054,7 @@ module woc_order
   // A ring word is {5'b0, upper fence count[7:0], has_pub, fence count[7:0], write count[9:0]}.
   woc_sram_256x32 u_ring_even (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ring_enable_q[0]),
     .we(ring_write_q[0]),
     .addr(ring_address_q[0]),
@@ -1063,6 +1064,7 @@ module woc_order
 
   woc_sram_256x32 u_ring_odd (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ring_enable_q[1]),
     .we(ring_write_q[1]),
     .addr(ring_address_q[1]),

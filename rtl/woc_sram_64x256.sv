@@ -1,6 +1,7 @@
 // Wrapper of the 64x256 single-port data SRAM
 module woc_sram_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -8,8 +9,19 @@ module woc_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  // The macro clock runs only in cycles with ce set, because a clock edge costs the macro the
+  // same energy whether or not it is enabled.
+  logic macro_clk;
+
+  woc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
