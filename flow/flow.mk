@@ -31,9 +31,20 @@ NETLIST := $(SYNTH_DIR)/$(FLOW_DESIGN).v
 
 # Synthesis settings
 SLVT_MAX := 0.35
-# Cells that synthesis may not use. DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops are
-# swapped in after the floorplan.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+# Cells that synthesis may not use
+# The thin inverting cells that synthesis takes (INV, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21,
+# AOI22, OAI22, AOI211, OAI211, AOI221, OAI221, AOI222 and OAI222 in xp sizes) routed with no
+# violation in run r10, so they are allowed. Left out, each for its reason:
+#   SDF*                   scan flops, swapped in after the floorplan
+#   DFFHQx4* DFFLQx4*      no scan twin
+#   HB*                    hold cells, kept for hold repair in layout
+#   A2O1A1* O2A1O1*        three-level gates with three series devices, slowest at xp drive
+#   AOI3* OAI3*            three-input legs, as above
+#   *xp2_* *xp25_*         NAND5, NOR5 and the weakest NAND4 and NOR4
+#   HA* MAJI* XOR2xp* XNOR2xp*  not inverting gates; their x1 and x2 sizes stay in use
+#   *x1p*                  NAND2x1p5 and NOR2x1p5, not tried in run r10
+SYNTH_DONT_USE := *x1p*_ASAP7* A2O1A1* O2A1O1* *xp2_* *xp25_* AOI3* OAI3* HA* MAJI* XOR2xp* \
+  XNOR2xp* HB* SDF* DFFHQx4* DFFLQx4*
 # Clock gates inferred for enable registers: the cell, and the fewest register bits that share one
 # enable (0: only the RTL's gates). Synthesis may split a set over gates of four or five bits. At 8
 # the netlist is smallest (run r10: 132,229 cells against 133,474 at 4 and 137,201 at 16).
