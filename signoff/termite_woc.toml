@@ -61,3 +61,17 @@ reason = "the slave never gives an ERROR response, so hresp is OKAY (0) in every
 what = "unread_input"
 names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ahb_hwdata[7]"]
 reason = "every access acts on the whole 32-bit word whatever its size and SEQ or NONSEQ kind, and no register field lies in write-data bits 7 or 14 to 31"
+
+# Recovery targets of release 1.3 against run r08
+# Cells: 20% fewer than the 138,786 synthesized cells of r08.
+[[goal]]
+figure = "synth_cells"
+max = 111000
+
+# Power of test=workload at TT: the macro figure that power_mw includes, plus 50.5 mW for the
+# standard cells (10% under their 56.1 mW in r08). With the gated macro clocks the macro figure is
+# 77.7 mW (trial L8x of run r10: 24.7 mW of Liberty power and the 53.0 mW that the limits add at
+# full SRAM activity), against 126.6 mW in r08, so the bound is 77.7 + 50.5 = 128.2 mW.
+[[goal]]
+figure = "power_mw"
+max = 128.2
