@@ -1092,6 +1092,46 @@ mean. SRAM clock pins are balanced with the flops and get no tree of their own.
 Each macro's clock gate sits beside the macro and is fed from the register tree
 at the level at which its macro pin arrives nearest the register mean.
 
+Power and area
+--------------
+
+Release 1.2 spent 182.7 mW of ``test=workload`` power at TT (run r08). 126.6 mW
+of it were the macros, which spent all of their 73.6 mW of Liberty power in
+their clock pins, and 53.0 mW the full-activity SRAM power that the limits add
+to each macro. The standard cells took 56.1 mW (registers 24.0, logic 21.3,
+clock network 10.8) in 138,804 synthesized cells. Release 1.3 takes three
+levers, each judged on synthesis and then on a routed trial (run r10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - lever
+     - what it removes
+     - what it costs
+   * - synthesis infers clock gates for enable sets of at least eight bits
+     - 6,575 cells (enable multiplexers of 6,806 register bits) and 3.5 mW in
+       the registers
+     - 1,307 ICGs and 0.9 mW more in the clock network. Each gate's test
+       enable is wired to ``scan_en`` in layout, so shift and the scan flush
+       are unchanged
+   * - every macro clock is gated by the macro's enable
+     - 48.9 mW of macro clock power
+     - 26 ICGs in the RTL, placed beside their macros as ICGx4 and fed like
+       the SRAM buffers they replace. Macro pins arrive -10.4 to +38.2 ps
+       from the register mean at SS in trial L8x
+   * - synthesis may use the thin inverting cells (xp sizes of INV, NAND,
+       NOR, AOI and OAI gates up to three inputs a leg)
+     - 2.9 mW in the logic, because their inputs load the nets less
+     - 3,283 more cells, 1,592 more hold buffers, and hold at FF after routing
+       down to 3.0 ps in trial L8x
+
+Together they bring the standard cells to 51.7 mW and the macros to 77.7 mW
+(trial L8x). Neither target of the release is met: the standard cells stay
+above 50.5 mW and synthesis above 111,000 cells. Most of the remaining cells are
+the scheduler's per-entry compares and its logic, which only a new RTL of the
+entry table would shrink.
+
 Floorplan
 ---------
 
