@@ -131,15 +131,20 @@ Clock
 
 ``clk`` is the 1.0 GHz fabric clock and the block's only clock. It enters at
 the centre of the north edge and runs on a balanced trunk to taps at the west
-port registers, the bank columns and the east port registers. The SRAM clock
-pins are balanced with the flops. In scan shift the same pin carries the
-100 MHz shift clock with ``scan_en`` held high.
+port registers, the bank columns and the east port registers. Every macro
+clock passes a clock gate beside its macro, which opens only in the cycles in
+which the macro is enabled, and the gates are fed so that the macro pins arrive
+near the register mean. Synthesis adds 1,307 gates of its own for enable
+registers. In scan shift the same pin carries the 100 MHz shift clock with
+``scan_en`` held high, and every gate is open.
 
 The top's tree must treat the block as a sink with the insertion delay below,
 and the Liberty view carries the delay in its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. The plan puts the port registers within
 30 ps of their mean arrival at every corner, and the sign-off command's clocks
-check (bar 50 ps) passed in run r08 with the figures below.
+check (bar 50 ps) passed in run r11 with the figures below. The insertion delay
+at SS is 31.4 ps longer than in release 1.2, whose tree had 42 clock gates
+against 1,375 now.
 
 .. list-table::
    :header-rows: 1
@@ -150,22 +155,23 @@ check (bar 50 ps) passed in run r08 with the figures below.
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 322.4 ps (Liberty ``min_clock_tree_path`` 269.6 ps and
-       ``max_clock_tree_path`` 316.1 ps rising, 330.1 ps falling, at the
+     - 353.8 ps (Liberty ``min_clock_tree_path`` 319.0 ps and
+       ``max_clock_tree_path`` 381.8 ps rising, 398.3 ps falling, at the
        smallest transition)
-     - 15.2 ps, 0 of 1,404 port registers over 30 ps
-     - run r08, clocks check; Liberty view of the slow corner
+     - 22.8 ps, 0 of 1,402 port registers over 30 ps
+     - run r11, clocks check; Liberty view of the slow corner
    * - TT
-     - 236.6 ps
-     - 10.4 ps
-     - run r08, clocks check
+     - 264.4 ps
+     - 16.1 ps
+     - run r11, clocks check
    * - FF
-     - 189.1 ps (Liberty 162.2 ps and 195.5 ps rising, 203.3 ps falling)
-     - 7.6 ps
-     - run r08, clocks check; Liberty view of the fast corner
+     - 214.8 ps (Liberty 190.0 ps and 231.1 ps rising, 240.8 ps falling)
+     - 11.6 ps
+     - run r11, clocks check; Liberty view of the fast corner
 
-Inside the block the register clock pins spread by 28.7 ps and the worst clock
-slew is 27.3 ps at TT (run r08, clocks check).
+Inside the block the register clock pins spread by 36.6 ps and the worst clock
+slew is 30.3 ps at TT (run r11, clocks check). The clock pin loads the top's
+tree with 3.51 fF at SS and 3.96 fF at FF (Liberty views of run r11).
 
 Reset
 -----
@@ -198,15 +204,15 @@ Scan and shift mode
 The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``.
 They are shifted at 100 MHz on ``clk`` with ``scan_en`` high, which is the
 ``shift`` mode of the SDC. ``scan_en`` must be low in functional operation.
-The chains are stitched by location in layout and hold 24,181 scan flops, about
-1,510 a chain, so a full load or unload takes about 15 us at
+The chains are stitched by location in layout and hold 24,326 scan flops, 1,520
+or 1,521 a chain, so a full load or unload takes about 15 us at
 100 MHz. The macros are not in the chains.
 
 Every chain is stitched from the flops' inverting outputs, so the polarity of
 a chain depends on its length. The pattern generator must take both from the
 hand-off netlist, and our scan flush check reports them for each chain.
-Clock gates are open in shift mode, and the scan flops have no asynchronous
-reset.
+Clock gates are open in shift mode, the inferred ones included, and the scan
+flops have no asynchronous reset.
 
 Power
 -----
@@ -251,22 +257,24 @@ the figures that rest on them are estimates.
      - value
      - source
    * - static IR drop, worst rail
-     - 1.83% (12.8 mV) on ``VDD``, 1.31% (9.16 mV) on ``VSS``, both at the
-       register file of bank 2
-     - run r08, ir check
+     - 0.85% (5.93 mV) on ``VDD``, 0.68% (4.77 mV) on ``VSS``
+     - run r11, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - 182.7 mW at TT, of which the macros take 126.6 mW and the clock 10.8 mW
-     - run r08, power check on ``test=workload``
+     - 129.4 mW at TT, of which the macros take 77.7 mW and the clock
+       12.5 mW
+     - run r11, power check on ``test=workload``
 
 The sign-off command's power figure counts each macro twice: its typical
-Liberty view on the workload's activity (73.6 mW for the 18 macros in run r08)
-and, on top of that, the full-activity power of the table above (53.0 mW in
-all), which the specification's limits give the command for the IR-drop
-estimate and which it adds to each instance. The 126.6 mW of macro power is
-the sum of the two, so the power and IR-drop figures are upper estimates.
-Without the added table the workload draws 129.7 mW, of which the macros take
-73.6 mW (run r08, the command's table of instance powers).
+Liberty view on the workload's activity (24.7 mW for the 18 macros in run r11,
+with their clocks gated) and, on top of that, the full-activity power of the
+table above (53.0 mW in all), which the specification's limits give the command
+for the IR-drop estimate and which it adds to each instance whether its clock
+runs or not. The 77.7 mW of macro power is the sum of the two, so the power and
+IR-drop figures are upper estimates. Without the added table the workload draws
+76.4 mW, of which the macros take 24.7 mW and the standard cells 51.7 mW (run
+r11, the command's table of instance powers). Release 1.2 drew 182.7 mW by the
+same count.
 
 Four instances at full rate draw four times the workload figure.
 
@@ -351,8 +359,8 @@ and hold arcs include the block's 5% on-chip variation, and their clock to
 output arcs do not. The top should therefore time each instance with its usual
 5% cell derate. ``make views-compare`` checks three inputs and three outputs of
 each model against the routed block's own timing of the same ports, with that
-derate on the model's delays, and fails beyond 2 ps. On the views of run r08 it
-gave:
+derate on the model's delays, and fails beyond 2 ps. On the views of run r11 it
+fails at SS on one arc:
 
 .. list-table::
    :header-rows: 1
@@ -362,14 +370,19 @@ gave:
      - setup and hold (12 arcs)
      - clock to output at 10 fF, early and late (12 arcs)
    * - SS
-     - within 0.11 ps
-     - within 0.79 ps
+     - 11 within 0.01 ps; the rising setup of ``gpu0_req_valid`` is 2.62 ps
+       below the block's own (FAIL)
+     - within 0.97 ps
    * - FF
-     - within 0.01 ps
-     - within 0.41 ps
+     - within 1.92 ps (the same arc)
+     - within 0.49 ps
 
-The model is the more pessimistic side on every output arc, late arcs being
-later and early ones earlier than the block's. None of these arcs passes an
+The setup arc of ``gpu0_req_valid`` in the slow model asks 2.62 ps less than
+the routed block does, so a top timed with the model has that much less margin
+on this input than it shows. We have not found the cause. Release 1.2's views
+were within 0.11 ps on the same arc. The model is the more pessimistic side on
+every output arc, late arcs being later and early ones earlier than the
+block's. None of these arcs passes an
 SRAM, because every port has its own register, so the models' port arcs do
 not rest on the typical-only SRAM views.
 

@@ -247,7 +247,7 @@ Mutants
   RTL can be counted.
 
   The whole run r08 drew the same 30 and 20 mutants and gave the same figures, 25 of 30 and 19
-  of 20, with the same six survivors.
+  of 20, with the same six survivors. Release 1.3's draw differs at mutant 10 (below).
 
   The command's help for the mutants check sets aside a survivor whose only change is a RAM's
   pins while idle, or one that shows only when a clock gate's test pin rises where
@@ -262,9 +262,20 @@ Mutants
   This was the third attempt at the bar. The first added the directed phases listed above, the
   second the go_limit and limits phases that caught the bank hash and second-count survivors (24
   to 25 of 30), and the third, above, found no test within the interface contract for the six
-  that are left. The general bar therefore stays open in ``signoff/pending``, at 25 of 30. The ``stamp_cycle_go`` phase
-  sends a GO before its write has left the link, which the host contract forbids, so it tests
-  behaviour outside the contract.
+  that are left. The general bar therefore stayed open in ``signoff/pending``, at 25 of 30, up to
+  release 1.2. The ``stamp_cycle_go`` phase sends a GO before its write has left the link, which
+  the host contract forbids, so it tests behaviour outside the contract.
+
+  Release 1.3 gates every macro clock inside the macro wrappers, for power (run r10). The RTL
+  change altered the command's draw at one place. Mutant 10 is now the data SRAM gate's clock
+  stuck at 0 in bank 0, which the first run (test=latency) catches, and no longer the test enable
+  of bank 0's read-register gate stuck at 1, which survived. The other 29 and 20 mutants are those
+  of r08, with the line numbers of the new RTL, and mutant 4 now names the read gate's enable,
+  which drives ``ren_in`` too. Run r11 caught 26 of 30 general mutants (bar 85%) and 19 of 20
+  control mutants, so the check passes and its pending row is gone. The bench did not change. The
+  survivors 4, 15, 22, 23 and 101 are those traced above, and the class of the old mutant 10 (a
+  change that only costs power) is as untestable at the ports as before. The RTL was changed for
+  its power, as the r10 record shows, and not to lose a mutant.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,

@@ -17,13 +17,18 @@ r05   whole sign-off, cut    +18.3        0          +8.9       0          0    
 r06   sign-off in parts      +18.3        0          +8.9       0          0        64,705    r06_release_1_1
 r07   SRAM clock feed        +21.8        0          +11.2      0          0        64,705    r07_sram_clock_feed
 r08   whole sign-off, OPEN   +21.8        0          +11.2      0          0        64,705    r08_release_1_2
+r09   census of r08          n/a          n/a        n/a        n/a        n/a      n/a       r09_recovery_baseline
+r10   recovery trials (L8x)  +18.0        0          +3.0       0          0        64,705    r10_recovery_trials
+r11   whole sign-off, OPEN   +18.0        0          +3.0       0          0        64,705    r11_release_1_3
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
 to r06 slacks are the flow's own after routing (setup at SS, hold the worse of SS and FF); the
 router count is the router's. The r07 hold figure is the one after the ECO stage, since its
 routing stage left -7.2 ps at FF; r08 has the layout of r07 with decap fill, so its flow
-figures are the same. The sign-off figures of each run are in its record.
+figures are the same. r09 measures the files of r08 and builds nothing. The r10 row is its
+trial L8x, whose layout r11 built again byte for byte from the release commit. The sign-off
+figures of each run are in its record.
 
-``signoff.csv`` holds the 17 figures that the sign-off command wrote with ``--record`` in the
-whole run r08. A run without ``--record`` compares its figures with it.
+``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
+whole run r11 of release 1.3. A run without ``--record`` compares its figures with it.

@@ -14,7 +14,8 @@ Synthesis trials
 
 Each trial is one synthesis at SS with the settings named. Trials s1 to s7 have the RTL of
 release 1.2, s10 to s12 the RTL with the gated macro clocks. The slack is synthesis's own
-estimate of the layout.
+estimate of the layout. Cell counts are synthesis's own and include the 18 macros, which the
+sign-off figure ``synth_cells`` leaves out (138,786 in r08).
 
 ===== ================================================ ========= ======== ==============
 Trial Settings                                         Cells     Inferred Estimate
@@ -35,7 +36,7 @@ s12   as s6, macro gates (the netlist of trial L8x)    135,422   1,307    n/a
 Gates from 8 bits give the fewest cells. Synthesis splits a set of eight or more bits over
 gates of four or five, so 513 of the 1,307 gates of s2 drive 4 bits and 512 drive 5. With
 every xp cell allowed (s1, s3) synthesis loses the clock by about 150 ps on the paths from the
-ordering engine's event registers into the scheduler, gives up the period (its note FLOW-042)
+ordering engine's event registers into the scheduler, gives up the period
 and grows. The area goal builds the balanced netlist again and keeps it, byte for byte. No
 setting took the cell count near the goal of 111,000. The AO32 cells (22,596 in r08) are
 mostly the scheduler's per-entry compares and other logic, not hold multiplexers (record of
