@@ -2,7 +2,7 @@
 Termite-WOC release 1.3
 =======================
 
-Release 1.3 is commit @RELEASE_COMMIT@. Its sources and layout scripts are those of commit
+Release 1.3 is commit 1456b86. Its sources and layout scripts are those of commit
 740e4ee, whose clean-checkout ``make signoff SIGNOFF_RECORD=--record`` is run r11
 (``runs/r11_release_1_3``); the commits after 740e4ee add run records, ``runs/signoff.csv``
 and documents only. Every figure below comes from r11 unless it names another run. The run
