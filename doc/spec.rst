@@ -1199,7 +1199,10 @@ The RTL is frozen at the scheduler change that picks the banks with the longest
 backlog (run r03). The outline that 53% starting utilization gives on that
 netlist is fixed from then on: a die of 321.2 x 201.4 um (64,704 um2) and a core
 of 319.1 x 199.3 um, an aspect of 1.60, long west to east. A later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Release 1.3 changed
+the macro wrappers so that each macro clock passes a clock gate, because the
+power report of release 1.2 put all of the macros' Liberty power in their clock
+pins (run r09), and the change was reviewed (rows H1 and H2).
 
 Placement
 ~~~~~~~~~
