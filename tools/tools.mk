@@ -12,6 +12,10 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
+# Hold repair in the ECO round mends the ends that miss and pads no others: without the option,
+# the port margin's round added 524 hold cells for two failing ends (r11 layout).
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # Layout pictures, drawn from DEF by OpenROAD's own viewer
 PICTURE_TOOL := openroad
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -no_splash -threads $(THREADS)
