@@ -63,11 +63,23 @@ proc misses {label report} {
   expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}
 }
 
+# Port hold margin
+# Detailed routing takes a few ps off the hold that the earlier stages repaired, and the input
+# ports are the paths that an integrator's clock moves first (run r11: +2.9 ps at FF on
+# gpu0_req_data[0]). Their earliest arrival is moved ECO_PORT_HOLD_MARGIN earlier for this round
+# only, so hold repair lifts them to that margin and leaves the rest of the design alone.
+proc port_hold_margin {} {
+  set outside [at_mean_arrival clk]
+  set inputs [get_ports -filter "direction == input" {gpu* link* host* ahb_* scan_in*}]
+  set_input_delay {*}$outside -min [expr {-$::env(ECO_PORT_HOLD_MARGIN)}] $inputs
+}
+
 # The reference pin of the port budgets is chosen when the SDC is read, so it is read again
 # on the annotated design, and the parasitics after it, because loads set after them are timed
 # wrongly until they are read again.
 annotate
 read_sdc $::env(SDC_FILE)
+port_hold_margin
 annotate
 if {![misses "before" $::env(STAGE_OUT).limits_before.rpt]} {
   puts "eco: nothing to repair"
@@ -88,7 +100,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold
+repair_timing -hold {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
 lift_case
 repair_design
