@@ -19,7 +19,12 @@ set_dont_use $::env(SYNTH_DONT_USE)
 
 # Design
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_SOURCES)
-set_reset_inputs rst_n
+# The block's reset input is rst_n; a unit run names its own.
+if {[info exists ::env(SYNTH_RESET)]} {
+  set_reset_inputs $::env(SYNTH_RESET)
+} else {
+  set_reset_inputs rst_n
+}
 
 # Register policy
 # Constant and equal registers stay, so that register names match the RTL for the register check.
@@ -106,8 +111,30 @@ puts $counts "macros $macros"
 puts $counts "clock_gates [expr {$kept_gates + $inferred_gates}]"
 puts $counts "rtl_clock_gates $kept_gates"
 puts $counts "inferred_clock_gates $inferred_gates"
+set registers 0
+foreach cell [all_registers -cells -edge_triggered] {
+  if {![get_property $cell is_macro]} {
+    incr registers
+  }
+}
+puts $counts "registers $registers"
 puts $counts "slvt_cells $slvt"
 puts $counts [format "slvt_pct %.1f" $share]
+# Setup WNS twice: with ideal clocks and fan-out wires, and by the layout estimate (its worst path)
+puts $counts [format "setup_wns_ps %.1f" [worst_slack -max]]
+set estimate [open $out/estimate.rpt]
+set estimate_wns {}
+foreach line [split [read $estimate] \n] {
+  if {[regexp {^Path from .* slack (-?[0-9.]+)$} $line -> slack]} {
+    if {$estimate_wns eq {} || $slack < $estimate_wns} {
+      set estimate_wns $slack
+    }
+  }
+}
+close $estimate
+if {$estimate_wns ne {}} {
+  puts $counts [format "estimate_wns_ps %.1f" $estimate_wns]
+}
 close $counts
 puts [format "synth: %d cells, %d logic cells, SLVT %.1f%%" $all $logic $share]
 
