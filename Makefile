@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/termite_woc.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/unit.mk
 include checks/checks.mk
 -include model/model.mk
 

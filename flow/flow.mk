@@ -138,15 +138,20 @@ endef
 .PHONY: synth floorplan place report ci-flow floorplan-check floorplan-check-test floorplan-picture
 
 # Synthesis
+# The block and the unit runs share these settings.
+SYNTH_VARS := LIB_FILES TECH_LEF SC_LEF MACRO_LEF SLVT_MAX THREADS SYNTH_DONT_USE SYNTH_GATE_CELL \
+  SYNTH_GATE_MIN_BITS SYNTH_GATE_NESTED
+synth_env = SYNTH_LIBS='$(LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)' SYNTH_SLVT_MAX=$(SLVT_MAX) \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_GATE_CELL=$(SYNTH_GATE_CELL) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
+  SYNTH_GATE_NESTED=$(SYNTH_GATE_NESTED) SYNTH_THREADS=$(THREADS)
+
 synth: $(NETLIST)
 
-$(eval $(call stage_hash,$(SYNTH_DIR)/synth.hash,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),LIB_FILES TECH_LEF SC_LEF MACRO_LEF SLVT_MAX THREADS SYNTH_DONT_USE SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_NESTED))
+$(eval $(call stage_hash,$(SYNTH_DIR)/synth.hash,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH_VARS)))
 $(NETLIST): $(SYNTH_DIR)/synth.hash
 	@echo "synth: $(FLOW_DESIGN)"
 	@SYNTH_TOP=$(FLOW_DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES='$(RTL_FILES)' SYNTH_SDC=$(SDC_FILE) \
-	  SYNTH_LIBS='$(LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)' SYNTH_SLVT_MAX=$(SLVT_MAX) \
-	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_GATE_CELL=$(SYNTH_GATE_CELL) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_NESTED=$(SYNTH_GATE_NESTED) \
-	  SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  $(synth_env) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -E '$(SYNTH_SDC_FAILED)' $(SYNTH_DIR)/synth.log; then echo "synth: the SDC has lines that failed"; exit 1; fi
 	@cat $(SYNTH_DIR)/counts.rpt
