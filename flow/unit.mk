@@ -1,7 +1,6 @@
-# Synthesis of one unit as its own top, with the block's synthesis settings
-# Use: make unit UNIT=woc_sched (or woc_order). UNIT_SOURCES and UNIT_DIR may point at copies of
-# the RTL and at a folder of their own.
+# Synthesis of one module as its own top, with the block's synthesis settings
 
+# Module, sources and folder; a measurement run may point the last two at copies
 UNIT ?= woc_sched
 UNIT_DIR ?= $(BUILD)/unit/$(UNIT)
 UNIT_SOURCES ?= $(RTL_FILES)
