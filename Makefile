@@ -28,8 +28,9 @@ early: $(LAYOUT_DIR)/9_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/9_place.def --out $(BUILD)/signoff/early
 
 # Whole sign-off
-# It builds the whole layout first, and the own checks then run on the final netlist whatever
-# the verdict, so that one run reports every miss.
+# It builds the whole layout and the views first. The own checks on the final netlist and the
+# comparison of the Liberty models with the routed block then run whatever the verdict, so that
+# one run reports every miss.
 # Timer sessions and audits run side by side as far as the command's memory estimate allows
 # (each timer session is counted at 22 times the database); ten jobs keep them, the DRC windows
 # and the mutant runs overlapping on the fifteen cores.
@@ -42,4 +43,5 @@ SIGNOFF_RECORD :=
 signoff: $(FINAL_GDS) views
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	  $(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v SLVT_DESIGN=$(FINAL_DEF) || status=1; \
+	  $(MAKE) --no-print-directory views-compare || status=1; \
 	  exit $$status
