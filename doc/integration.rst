@@ -359,8 +359,19 @@ and hold arcs include the block's 5% on-chip variation, and their clock to
 output arcs do not. The top should therefore time each instance with its usual
 5% cell derate. ``make views-compare`` checks three inputs and three outputs of
 each model against the routed block's own timing of the same ports, with that
-derate on the model's delays, and fails beyond 2 ps. On the views of run r11 it
-fails at SS on one arc:
+derate on the model's delays, and fails beyond 2 ps. ``make signoff`` runs it
+after the sign-off command.
+
+The layout tool's model writer follows only the arcs that start at an input
+pin. The full adder (``FAx1``) also has arcs from its carry output to its sum
+output (``CON`` to ``SN``), which the block's timer and OpenSTA take. On the
+views of run r11 the rising setup of ``gpu0_req_valid`` reached
+``u_ingress.ready_q`` through such an arc, and the model missed it by 2.62 ps
+at SS and 1.92 ps at FF, so it was optimistic. The liberty step of
+``flow/views.tcl`` therefore times every port arc with and without the arcs
+from output pins, and moves each model table that lacks the difference by that
+much. On the r11 layout it moves this one arc of 5,610 at each corner. With the
+views rebuilt from that layout, the comparison reads:
 
 .. list-table::
    :header-rows: 1
@@ -370,19 +381,14 @@ fails at SS on one arc:
      - setup and hold (12 arcs)
      - clock to output at 10 fF, early and late (12 arcs)
    * - SS
-     - 11 within 0.01 ps; the rising setup of ``gpu0_req_valid`` is 2.62 ps
-       below the block's own (FAIL)
+     - within 0.01 ps
      - within 0.97 ps
    * - FF
-     - within 1.92 ps (the same arc)
+     - within 0.01 ps
      - within 0.49 ps
 
-The setup arc of ``gpu0_req_valid`` in the slow model asks 2.62 ps less than
-the routed block does, so a top timed with the model has that much less margin
-on this input than it shows. We have not found the cause. Release 1.2's views
-were within 0.11 ps on the same arc. The model is the more pessimistic side on
-every output arc, late arcs being later and early ones earlier than the
-block's. None of these arcs passes an
+The model is the more pessimistic side on every output arc, late arcs being
+later and early ones earlier than the block's. None of these arcs passes an
 SRAM, because every port has its own register, so the models' port arcs do
 not rest on the typical-only SRAM views.
 
