@@ -102,8 +102,9 @@ $(eval $(call stage_hash,$(LAYOUT_DIR)/13_eco.hash,$(LAYOUT_DIR)/12_route.odb $(
 $(LAYOUT_DIR)/13_eco.odb: $(LAYOUT_DIR)/13_eco.hash
 	$(call backend_stage,eco,12_route,13_eco,$(ECO_VARS))
 
-# Fillers, final database, DEF and netlist, and a picture of the routed block
-finish: $(FINAL_DEF) $(REPORT_DIR)/routed.png
+# Fillers, final database, DEF and netlist, and pictures of the routed block: one with every
+# wire, and one of the macros, placed cells and pins alone
+finish: $(FINAL_DEF) $(REPORT_DIR)/routed.png $(REPORT_DIR)/layout.png
 
 $(eval $(call stage_hash,$(LAYOUT_DIR)/final.hash,$(LAYOUT_DIR)/13_eco.odb flow/finish.tcl flow/load.tcl,$(COMMON_VARS) $(FINISH_VARS)))
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.hash
@@ -117,6 +118,14 @@ $(REPORT_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl
 	@TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEF='$(MACRO_LEF)' PICTURE_DEF=$(FINAL_DEF) \
 	  PICTURE_FILE=$@ PICTURE_WIDTH=1600 $(PICTURE_RUN) flow/picture.tcl > $(REPORT_DIR)/routed_picture.log 2>&1 \
 	  || { tail -30 $(REPORT_DIR)/routed_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
+
+$(REPORT_DIR)/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
+	@echo "layout: layout picture"
+	@mkdir -p $(@D)
+	@TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEF='$(MACRO_LEF)' PICTURE_DEF=$(FINAL_DEF) \
+	  PICTURE_FILE=$@ PICTURE_WIDTH=1600 $(PICTURE_RUN) flow/layout_picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
+	  || { tail -30 $(REPORT_DIR)/layout_picture.log; exit 1; }
 	@test -s $@ || { echo "picture: no image written"; exit 1; }
 
 # Final GDS
