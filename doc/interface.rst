@@ -755,6 +755,11 @@ Where requests meet
      - port 0 first in program order
    * - two writes taken together by the ingress that hash to one bank
      - the older takes the bank, the younger the partner bank
+   * - the two oldest writes or publishes at the ordering engine, from two
+       ingress cycles, in one bank
+     - the younger is stamped one cycle later, with every request behind it.
+       Its GO slot and the order of link messages follow the rules above, and
+       only its cycle moves (release 1.4)
    * - a write and a read of one bank
      - never in one cycle, the scheduler moves the read to another cycle
    * - two picks of one bank

@@ -421,7 +421,7 @@ and tag slot.
      - its pick (to FREE)
 
 Each retirement broadcasts ``{stream, new head slot, second valid, second
-slot}``, and each release broadcasts ``{stream, slot}``. An entry event that
+slot}``, and each release broadcasts ``{stream}`` (see `Entry table`_). An entry event that
 reaches the scheduler in the same cycle as a broadcast gets the broadcast's rule
 before it is written. Without that rule, a write stamped PARKED in the cycle its
 epoch activates would be written after the wake-up and never picked, and its
@@ -433,6 +433,74 @@ A pick's state change is written one cycle after the pick, and the entry is
 masked from further picks until then. Broadcasts of that cycle still apply to
 it, so an ownership request picked just as its release arrives leaves the entry
 in PUBREADY, and the publish write follows.
+
+Entry table
+~~~~~~~~~~~
+
+Each bank's table holds its 64 entries. An entry keeps its state (3 bits), its
+tracker stream (6 bits) and its tag slot (3 bits) in flops, because every
+broadcast is compared with all 512 entries in the cycle it arrives. Synthesized
+on its own with the block's settings (``make unit``), the scheduler of release
+1.3 takes 64,328 cells, about 125 an entry, and the present table 50,592 (run
+r12). The changes are listed below in the order in which they were added, each
+with the cells that it removed at that step. A change of the text redraws the
+netlist by a percent or two either way, so the steps are approximate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - change
+     - cells removed
+     - reason
+   * - pick by priority tree
+     - 780
+     - index and opcode flags come out of the tree
+   * - one write path an entry
+     - 7,872
+     - at most one entry event a bank in a cycle
+   * - release matched on the stream alone
+     - 2,145
+     - one publish at most can wait for a release in a stream
+   * - slot alone read back for the tag
+     - 2,939
+     - the tag's stream comes from the metadata
+
+Arrivals. The ordering engine stamps the two oldest requests of its queue, and
+these can come from different ingress cycles, so the partner rule alone does
+not keep them in distinct banks. The engine now stamps at most one entry event
+(a write or a publish) a bank in a cycle. When the two oldest requests are
+events for one bank, the younger waits one cycle, exactly as if it were held,
+and every later request waits with it. Each bank then merges the two lanes into
+one event, and each entry has one write path. With both ports writing
+in every cycle the wait costs no input rate, because the queue's pairs are then
+the ingress's pairs, which the partner rule keeps apart. A pair that straddles
+two ingress cycles forms after a cycle that stamped one request, or when a
+queue with a backlog meets an ingress row of one request. A clash stamps one
+request and so restores the ingress's pairing. The pipeline
+model lets the younger of any two events wait in this way, since it has no
+banks, and a release check in it compares the broadcast's slot, which the RTL
+no longer sends, with the entry's (model runs pipeline_bank_clash and
+pipeline_release_wrong_epoch).
+
+Broadcasts. A retirement is matched on the stream and the new head or second
+slot, as before. A release is matched on the stream alone. A release is sent
+only for its stream's head epoch, an epoch holds at most one publish because a
+publish closes it, and a publish reaches PUBOWN only when its epoch becomes the
+head. So in each stream at most one entry is in PUBOWN or PUBGRANT, and it
+belongs to the released epoch. The release broadcast carries no slot.
+
+Picks. Each bank finds the first eligible entry after the last pick, or failing
+that the first eligible entry, with two trees of six levels. A tree node passes
+on the lower half's result when that half has an eligible entry and the upper
+half's otherwise, with one more index bit and the entry's ownership and publish
+flags, so the grant's index and opcode leave the tree directly. The pick order
+is the one release 1.3 gave. The backlog level and the parked count are formed
+as before.
+
+Tag. The link tag is ``{stream, slot}``. The table reads back only the slot of
+the picked entry, and the egress takes the stream from the ID in the entry's
+metadata word, which the bank reads for every pick, mapped to its tracker.
 
 A worked example
 ~~~~~~~~~~~~~~~~
@@ -483,7 +551,8 @@ state does not expect as an error and checks ownership, data, order and
 deadlock. The pipeline model runs stamping, the GO loop, retirement, the ring
 prefetch with its write queue and the scheduler's wake-up cycle by cycle, with
 only the stalls and bypasses stated here (the order hold, the in-flight event
-rule, the next-record valid bit and the write-queue forwarding). The models'
+rule, the next-record valid bit, the write-queue forwarding and the wait of an
+entry event for its bank). The models'
 sizes, what each leaves out, the runs and their counterexamples are given in
 ``model/README.rst``. The models settled four rules stated above and under
 `Units`_: the ownership request at the head, free same-sector order across a
@@ -571,8 +640,9 @@ a fence needs none. A request that cannot go holds itself and every younger one.
 The ingress output register feeds the ordering engine's arrival queue, in which
 the arrival register and four queue entries are merged into one in-order queue
 of six requests. Each request's ID is mapped to its tracker on the way in, and
-the two oldest entries are stamped. ``order_hold`` is registered and is set
-when three or more requests remain after the cycle. The ingress sees it one
+the two oldest entries are stamped, unless both are entry events for one bank
+(see `Entry table`_). ``order_hold`` is registered and is set when three or
+more requests remain after the cycle. The ingress sees it one
 cycle later, so the worst case is two requests left just below the level, a row
 that arrives and sets the hold, and the row that the ingress formed in that
 same cycle, which fills the six entries exactly. The pipeline model showed that
@@ -684,8 +754,8 @@ west port. The write leaves in the cycle in which its ``linkN_valid`` is high.
      - column merge into spine stage 1 (per channel)
    * - 8
      - egress
-     - spine stage 2 into the east output register, with opcode and tag from
-       the scheduler's delay line
+     - spine stage 2 into the east output register, with opcode and tag slot
+       from the scheduler's delay line and the tag stream from the metadata
    * - 9
      - east pins
      - ``linkN_valid`` high
