@@ -61,6 +61,30 @@ pipeline_any_order.set := PROGRAM=0 PUBLISHES_0=1
 pipeline_any_order.covers := write charged early|write waits for the head|write stamped parked|fence joins a parked tail|tail with fences closes on activation
 pipeline_any_order.expect := pass
 
+MODEL_RUNS += pipeline_bank_clash
+pipeline_bank_clash.model := pipeline
+pipeline_bank_clash.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=1 FENCES_0=0 WRITES_1=1 PUBLISHES_1=1 FENCES_1=0
+pipeline_bank_clash.covers := younger event waits for its bank
+pipeline_bank_clash.expect := pass
+
+MODEL_RUNS += pipeline_two_publishes
+pipeline_two_publishes.model := pipeline
+pipeline_two_publishes.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=2 FENCES_0=0 WRITES_1=0 PUBLISHES_1=1 FENCES_1=0
+pipeline_two_publishes.covers := younger event waits for its bank
+pipeline_two_publishes.expect := pass
+
+MODEL_RUNS += pipeline_two_publishes_fence
+pipeline_two_publishes_fence.model := pipeline
+pipeline_two_publishes_fence.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=2 FENCES_0=1 WRITES_1=0 PUBLISHES_1=1 FENCES_1=0
+pipeline_two_publishes_fence.covers := younger event waits for its bank
+pipeline_two_publishes_fence.expect := pass
+
+MODEL_RUNS += pipeline_release_wrong_epoch
+pipeline_release_wrong_epoch.model := pipeline
+pipeline_release_wrong_epoch.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=1 FENCES_0=0 WRITES_1=0 PUBLISHES_1=1 FENCES_1=0 RELEASE_SLOT_SHIFT=1
+pipeline_release_wrong_epoch.covers := none
+pipeline_release_wrong_epoch.expect := release by stream reached a publish of another epoch
+
 MODEL_RUNS += pipeline_wake_window
 pipeline_wake_window.model := pipeline
 pipeline_wake_window.set := PROGRAM=1

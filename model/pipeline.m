@@ -7,6 +7,14 @@ const
   RING_QUEUE_HOLD : true;
   RETIRE_GAP : true;
 
+  -- entry table: the younger of two entry events may wait a cycle (two events
+  -- in one bank), and a release is matched on the stream alone
+  BANK_CLASH : true;
+  RELEASE_BY_STREAM : true;
+  -- a release names its stream's head epoch; 1 names the epoch after it, a
+  -- wrong broadcast that the release-by-stream check must catch
+  RELEASE_SLOT_SHIFT : 0;
+
   -- arrival queue and the level at which order_hold is set
   QUEUE_DEPTH : 6;
   HOLD_AT : 1;
@@ -320,7 +328,12 @@ begin
   if isundefined(release_bcast.stream) then
     return st;
   endif;
-  if release_bcast.stream = s & release_bcast.slot = slot then
+  -- The broadcast's slot stays in the model to check that the stream alone
+  -- names the same publish.
+  if RELEASE_BY_STREAM & release_bcast.stream = s & (st = PUBOWN | st = PUBGRANT) then
+    assert release_bcast.slot = slot "release by stream reached a publish of another epoch";
+  endif;
+  if release_bcast.stream = s & (RELEASE_BY_STREAM | release_bcast.slot = slot) then
     assert st != PUBOWN "release reached a publish that has not asked for ownership";
     if st = PUBGRANT then
       return PUBREADY;
@@ -502,9 +515,10 @@ endruleset;
 -- credit and bank-reservation pattern, and the parked flags for any count of
 -- parked entries in the writes' banks.
 
-ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boolean do
+ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boolean; clash : boolean do
   rule "clock"
-    (pick0 = ENTRIES -> pick1 = ENTRIES)
+    (clash -> BANK_CLASH)
+    & (pick0 = ENTRIES -> pick1 = ENTRIES)
     & (pick0 != ENTRIES -> pickable(pick0))
     & (pick1 != ENTRIES -> pick1 > pick0 & pickable(pick1))
   ==>
@@ -631,7 +645,14 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
       closing[x] := false;
     endfor;
 
+    -- Two entry events may share a bank, and then the younger waits as if held.
     for c : 0..1 do
+      if c = 1 & !held & clash & candidate_count >= 2
+         & streams[candidates[0].stream].kind[candidates[0].index] != FENCE
+         & streams[candidates[1].stream].kind[candidates[1].index] != FENCE then
+        cover "younger event waits for its bank" true;
+        held := true;
+      endif;
       if !held & c < candidate_count then
         s := candidates[c].stream;
         i := candidates[c].index;
@@ -912,7 +933,7 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
       release_last := s;
       streams[s].released := true;
       new_release.stream := s;
-      new_release.slot := slot_of(start[s].head_epoch);
+      new_release.slot := slot_of(start[s].head_epoch + RELEASE_SLOT_SHIFT);
     endif;
 
     ---------------------------------------------------------------- ring
