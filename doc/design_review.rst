@@ -13,7 +13,11 @@ each change before the RTL was written. G0 to G5 come from running release 1.0
 from a fresh clone as a new user would, and from reading what had landed. H1
 and H2 come from a reading of the clock gating change of release 1.3 (inferred
 gates, gated macro clocks and the macro gates in the clock tree) by a reviewer
-with no part in it, on the change and the logs of its trial builds.
+with no part in it, on the change and the logs of its trial builds. I1 to I6
+come from a reading of the entry table of release 1.4 (one write path an
+entry, release by stream, pick trees, tag stream from the metadata) before its
+RTL was committed, by a reviewer with no part in it, with bench runs under a
+monitor of its own and model runs.
 Every fix below is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
@@ -376,6 +380,59 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        registers' power fell by 3.5 mW on the nested build. The two idle
        gates cost two ICG cells and are left
      - run r10 trials s10 and L8 (power), run r11
+
+   * - I1
+     - medium
+     - The wait of an entry event for its bank was seen 17 times in 20 bench
+       runs under the reviewer's monitor, never in test=workload, link_stall,
+       limits, reset, window, go_limit, fences or latency, and never in the
+       cycle before a release broadcast. A clash needs a pair that straddles
+       two ingress rows, which forms only after one lane is held while both
+       ports are busy
+     - Cover statements in the ordering engine for a clash, a clash whose
+       younger request is a publish, and a clash beside a retirement or a
+       release. Under the review monitor, test=random with seeds 12 to 43
+       passed, and seed 15 reaches all four cases. A directed test needs a
+       change of the bench, which is locked, and the specification's limits
+       allow no thirteenth bench run, so neither was added and the case stays
+       open (``doc/verification.rst``)
+     - seed sweep of run r12
+   * - I2
+     - low
+     - Both new model runs have one publish a stream, where a release matched
+       on the stream alone and one matched on stream and slot are the same
+     - Two runs with two publishes in stream 0, with and without a fence
+       (pipeline_two_publishes, pipeline_two_publishes_fence)
+     - ``make model``, run r12
+   * - I3
+     - low
+     - The Latency budget still took the whole tag from the scheduler's delay
+       line
+     - Cycle 8 takes the tag slot from the delay line and the stream from the
+       metadata
+     - specification, Latency budget
+   * - I4
+     - low
+     - The Entry table section cited run r12, which had no record, and its
+       steps add up to more than the block synthesis shows
+     - Record r12. The steps are unit figures, and the block also holds the
+       ordering engine's and egress's changes and a redrawn netlist
+     - run r12
+   * - I5
+     - low
+     - The worst setup path after routing ends at ``backlog_q`` (+15.3 ps at
+       SS before the ECO round), and its adder still takes both lanes' arrival
+       bits, of which only one can be set
+     - The sum takes the bank's one event bit
+     - run r12 layout
+   * - I6
+     - low
+     - The Arrivals paragraph said a straddling pair forms only after a single
+       stamp. It also forms when a queue with a backlog meets an ingress row
+       of one request
+     - Paragraph corrected. The workload is unaffected, since both ports send
+       in every cycle
+     - specification, Entry table
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so
