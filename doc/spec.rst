@@ -1272,7 +1272,11 @@ of 319.1 x 199.3 um, an aspect of 1.60, long west to east. A later RTL change
 needs a reason from a report, a review or a failing test. Release 1.3 changed
 the macro wrappers so that each macro clock passes a clock gate, because the
 power report of release 1.2 put all of the macros' Liberty power in their clock
-pins (run r09), and the change was reviewed (rows H1 and H2).
+pins (run r09), and the change was reviewed (rows H1 and H2). Release 1.4
+changed the scheduler's entry table, the ordering engine's stamping of two events
+in one bank, the release broadcast and the egress tag, because the unit census
+put the scheduler at 64,328 cells against the recovery goal (run r12), and the
+change was reviewed before its RTL (rows I1 to I6).
 
 Placement
 ~~~~~~~~~

@@ -71,7 +71,7 @@ module woc_egress
 
     always_ff @(posedge out_clk) begin
       opcode_q <= link_head[channel].opcode;
-      tag_q <= link_head[channel].tag;
+      tag_q <= {tracked_stream(read_lane[channel].meta[56:51]), link_head[channel].slot};
       line_q <= read_lane[channel].meta[40:0];
       sector_q <= read_lane[channel].meta[42:41];
       mask_q <= ownership ? 8'd0 : read_lane[channel].meta[50:43];
@@ -86,10 +86,10 @@ module woc_egress
     assign out_data[channel] = data_q;
   end
 
-  // stream and kind bits of the metadata are not sent
+  // kind bits of the metadata are not sent
   logic unused_meta;
 
-  assign unused_meta = ^{read_lane[0].meta[META_W-1:51], read_lane[1].meta[META_W-1:51]};
+  assign unused_meta = ^{read_lane[0].meta[META_W-1:57], read_lane[1].meta[META_W-1:57]};
 
   assign link0_valid = out_valid_q[0];
   assign link0_opcode = out_opcode[0];

@@ -439,6 +439,7 @@ module woc_order
   lane_result_t lane_result [2];
   stream_view_t lane_final [2];
   logic same_stream;
+  logic bank_clash;
   logic [1:0] ring_room_one;
   logic [1:0] ring_room_two;
   logic ring_room_lane [2];
@@ -524,9 +525,13 @@ module woc_order
     end
     lane_result[1] = stamp_request(lane_view[1], queue_entry_q[1].kind, queue_entry_q[1].upper, queue_entry_q[1].bucket, bank_parked[queue_entry_q[1].bank], ring_room_lane[1]);
 
-    // a held request holds every later one
+    // A held request holds every later one. Two entry events never go to one bank in a cycle, so
+    // the younger of two writes to one bank waits a cycle and the scheduler needs one write path
+    // an entry.
+    bank_clash = !lane_result[0].is_fence && !lane_result[1].is_fence
+              && queue_entry_q[0].bank == queue_entry_q[1].bank;
     stamp[0] = queue_valid_q[0] && !lane_result[0].hold;
-    stamp[1] = queue_valid_q[1] && stamp[0] && !lane_result[1].hold;
+    stamp[1] = queue_valid_q[1] && stamp[0] && !lane_result[1].hold && !bank_clash;
 
     // values written back to the lanes' streams
     lane_final[0] = stamp[0] ? lane_result[0].after : lane_read[0];
@@ -766,7 +771,6 @@ module woc_order
   logic [STREAMS-1:0] release_request;
   logic [STREAMS-1:0] release_pool;
   logic [STREAMS-1:0] release_pick;
-  logic [2:0] release_slot;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -774,10 +778,6 @@ module woc_order
     end
     release_pool = ((release_request & release_after_q) != '0) ? (release_request & release_after_q) : release_request;
     release_pick = release_pool & ~below_any(release_pool);
-    release_slot = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      release_slot = release_slot | (release_pick[s] ? stream_q[s].head_slot : 3'd0);
-    end
   end
 
   // The round-robin pointer follows the pick of the cycle before, to keep the prefix network
@@ -793,7 +793,6 @@ module woc_order
       end
     end
     release_bcast.stream <= encode_stream(release_pick);
-    release_bcast.slot <= release_slot;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1321,6 +1320,13 @@ module woc_order
 
   always_ff @(posedge clk) begin
     if (checks_on && !rst_q) begin
+      // younger event waiting for its bank
+      cover (stamp[0] && queue_valid_q[1] && !lane_result[1].hold && bank_clash);
+      cover (stamp[0] && queue_valid_q[1] && !lane_result[1].hold && bank_clash
+             && queue_entry_q[1].kind == KIND_PUBLISH);
+      cover (stamp[0] && queue_valid_q[1] && !lane_result[1].hold && bank_clash && retire_valid_q);
+      cover (stamp[0] && queue_valid_q[1] && !lane_result[1].hold && bank_clash && release_request != '0);
+
       // the ingress sends nothing in the cycle after it saw order_hold
       assert (!(hold_seen_q && (order_req[0].valid || order_req[1].valid)))
         else $error("woc_order: request arrived after order_hold");

@@ -79,7 +79,6 @@ package woc_pkg;
   typedef struct packed {
     logic valid;
     logic [5:0] stream;
-    logic [2:0] slot;
   } release_bcast_t;
 
   // scheduler pick, one channel
@@ -96,11 +95,11 @@ package woc_pkg;
     logic [5:0] entry;
   } entry_free_t;
 
-  // link header from the scheduler delay line
+  // link header from the scheduler delay line; the egress takes the tag's stream from the metadata
   typedef struct packed {
     logic valid;
     logic [1:0] opcode;
-    logic [8:0] tag;
+    logic [2:0] slot;
   } link_head_t;
 
   // host grant or GO message

@@ -32,7 +32,6 @@ module woc_sched
   localparam int COUNT_W = $clog2(ENTRIES) + 1;
   localparam int QUARTER = ENTRIES / 4;
   localparam int QUARTER_W = $clog2(QUARTER) + 1;
-  localparam int TAG_W = 9;
   localparam int PASS_W = 4;
   localparam int LEVEL_W = 4;
   localparam int LEVEL_MAX = (1 << LEVEL_W) - 1;
@@ -61,7 +60,9 @@ module woc_sched
     retire_hit = retire_msg.valid && stream == retire_msg.stream;
     head_hit = retire_hit && slot == retire_msg.head_slot;
     second_hit = retire_hit && retire_msg.second_valid && slot == retire_msg.second_slot;
-    release_hit = release_msg.valid && stream == release_msg.stream && slot == release_msg.slot;
+    // A release is for its stream's head epoch, which holds at most one publish, and only that
+    // publish can be in PUBOWN or PUBGRANT. So the stream alone names the entry.
+    release_hit = release_msg.valid && stream == release_msg.stream;
     result = state;
     case (state)
       ST_PARKED: begin
@@ -92,18 +93,37 @@ module woc_sched
     return result;
   endfunction
 
-  // Bit i is the OR of the bits below i. The doubling steps keep the depth at log2 of the width.
-  function automatic logic [ENTRIES-1:0] below_or(input logic [ENTRIES-1:0] value);
-    logic [ENTRIES-1:0] result;
-    result = value << 1;
-    for (int span = 1; span < ENTRIES; span = span * 2) begin
-      result = result | (result << span);
-    end
-    return result;
-  endfunction
+  // Lowest set bit of a request vector as an index, with the own and publish flags of that entry.
+  // The halves are compared in a tree of six levels, and each level adds one index bit, so the
+  // index comes out without a one-hot grant and an encoder behind it.
+  typedef struct packed {
+    logic               found;
+    logic [ENTRY_W-1:0] index;
+    logic               own;
+    logic               publish;
+  } first_t;
 
-  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] value);
-    return value & ~below_or(value);
+  function automatic first_t first_request(
+    input logic [ENTRIES-1:0] request,
+    input logic [ENTRIES-1:0] own,
+    input logic [ENTRIES-1:0] publish
+  );
+    first_t node [ENTRIES];
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      node[entry] = '{found: request[entry], index: '0, own: own[entry], publish: publish[entry]};
+    end
+    for (int level = 0; level < ENTRY_W; level++) begin
+      for (int pair = 0; pair < (ENTRIES >> (level + 1)); pair++) begin
+        if (node[2*pair].found) begin
+          node[pair] = node[2*pair];
+        end else begin
+          node[pair] = node[2*pair+1];
+          node[pair].index[level] = 1'b1;
+        end
+        node[pair].found = node[2*pair].found || node[2*pair+1].found;
+      end
+    end
+    return node[0];
   endfunction
 
   function automatic logic [BANK_W-1:0] encode_bank(input logic [BANKS-1:0] onehot);
@@ -174,7 +194,7 @@ module woc_sched
   logic [BANKS-1:0]   bank_taken;
   logic [ENTRY_W-1:0] grant_entry [BANKS];
   logic [1:0]         grant_opcode [BANKS];
-  logic [TAG_W-1:0]   picked_tag [BANKS];
+  logic [2:0]         picked_slot [BANKS];
   logic [LEVEL_W-1:0] backlog [BANKS];
   logic [BANKS-1:0]   picked_last;
   logic [ENTRY_W-1:0] last_entry [BANKS];
@@ -188,7 +208,13 @@ module woc_sched
     logic [2:0]         state_d [ENTRIES];
     logic [2:0]         table_post [ENTRIES];
     logic               lane_in_bank [2];
-    logic [ENTRIES-1:0] arrive [2];
+    logic               bank_event;
+    logic [ENTRY_W-1:0] event_entry;
+    logic [5:0]         event_stream;
+    logic [2:0]         event_slot;
+    logic [2:0]         event_state;
+    logic               event_eligible;
+    logic [ENTRIES-1:0] arrive;
     logic               taken_q;
     logic               taken_own_q;
     logic [ENTRIES-1:0] taken;
@@ -200,7 +226,14 @@ module woc_sched
     logic [ENTRIES-1:0] waiting;
     logic [ENTRIES-1:0] after_last;
     logic [ENTRIES-1:0] upper;
-    logic [ENTRIES-1:0] grant;
+    first_t             upper_first;
+    // has_eligible is formed apart, so this tree's found flag is left unread.
+    /* verilator lint_off UNUSEDSIGNAL */
+    first_t             any_first;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [ENTRY_W-1:0] grant;
+    logic               grant_own;
+    logic               grant_publish;
     logic [ENTRY_W-1:0] last_q;
     logic [COUNT_W-1:0] table_count;
     logic [LEVEL_W-1:0] table_level;
@@ -210,13 +243,29 @@ module woc_sched
     logic [COUNT_W-1:0] waiting_count;
     logic               parked_q;
 
-    // event decode
+    // Event of this bank
+    // The ordering engine stamps at most one entry event a bank in a cycle, so the lanes are
+    // merged here and every entry has one write path.
     always_comb begin
       for (int lane = 0; lane < 2; lane++) begin
         lane_in_bank[lane] = entry_event[lane].valid && entry_event[lane].bank == BANK_W'(bank);
-        arrive[lane] = lane_in_bank[lane] ? ENTRIES'(1) << entry_event[lane].entry : '0;
       end
-      bypass = (lane_eligible[0] ? arrive[0] : '0) | (lane_eligible[1] ? arrive[1] : '0);
+      bank_event = lane_in_bank[0] || lane_in_bank[1];
+      if (lane_in_bank[1]) begin
+        event_entry = entry_event[1].entry;
+        event_stream = entry_event[1].stream;
+        event_slot = entry_event[1].slot;
+        event_state = lane_state[1];
+        event_eligible = lane_eligible[1];
+      end else begin
+        event_entry = entry_event[0].entry;
+        event_stream = entry_event[0].stream;
+        event_slot = entry_event[0].slot;
+        event_state = lane_state[0];
+        event_eligible = lane_eligible[0];
+      end
+      arrive = bank_event ? ENTRIES'(1) << event_entry : '0;
+      bypass = event_eligible ? arrive : '0;
     end
 
     // The entry picked in the last cycle is the one last_q points at. Decoding it from last_q
@@ -235,12 +284,9 @@ module woc_sched
         table_eligible[entry] = is_eligible(state_q[entry]) && !taken[entry];
         waiting[entry] = is_waiting(state_q[entry]);
 
-        if (arrive[0][entry]) begin
-          source_own[entry] = lane_state[0] == ST_PUBOWN;
-          source_publish[entry] = lane_state[0] == ST_PUBREADY;
-        end else if (arrive[1][entry]) begin
-          source_own[entry] = lane_state[1] == ST_PUBOWN;
-          source_publish[entry] = lane_state[1] == ST_PUBREADY;
+        if (arrive[entry]) begin
+          source_own[entry] = event_state == ST_PUBOWN;
+          source_publish[entry] = event_state == ST_PUBREADY;
         end else begin
           source_own[entry] = state_q[entry] == ST_PUBOWN;
           source_publish[entry] = state_q[entry] == ST_PUBREADY;
@@ -254,10 +300,8 @@ module woc_sched
           state_d[entry] = ST_FREE;
         end else if (taken[entry] && table_post[entry] != ST_PUBREADY) begin
           state_d[entry] = ST_PUBGRANT;
-        end else if (arrive[0][entry]) begin
-          state_d[entry] = lane_state[0];
-        end else if (arrive[1][entry]) begin
-          state_d[entry] = lane_state[1];
+        end else if (arrive[entry]) begin
+          state_d[entry] = event_state;
         end else begin
           state_d[entry] = table_post[entry];
         end
@@ -266,7 +310,7 @@ module woc_sched
 
     // The gate opens on any broadcast rather than on a matching entry, because a compare over
     // the bank would be too late for the gate's enable.
-    assign table_enable = rst_q || lane_in_bank[0] || lane_in_bank[1] || taken_q
+    assign table_enable = rst_q || bank_event || taken_q
                        || retire_bcast.valid || release_bcast.valid;
 
     woc_clock_gate u_table_gate (
@@ -279,12 +323,9 @@ module woc_sched
     always_ff @(posedge table_clk) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         state_q[entry] <= state_d[entry];
-        if (arrive[0][entry]) begin
-          stream_q[entry] <= entry_event[0].stream;
-          slot_q[entry] <= entry_event[0].slot;
-        end else if (arrive[1][entry]) begin
-          stream_q[entry] <= entry_event[1].stream;
-          slot_q[entry] <= entry_event[1].slot;
+        if (arrive[entry]) begin
+          stream_q[entry] <= event_stream;
+          slot_q[entry] <= event_slot;
         end
       end
     end
@@ -299,24 +340,21 @@ module woc_sched
     // Long path: the masked table state and an arriving event's broadcast check feed has_eligible,
     // then the bank choice, the pick register and the credit counters (about 22 cells at SS).
     // has_eligible is written apart from the grant so that the bank choice does not wait for the
-    // priority encoder.
+    // priority tree.
     assign eligible = table_eligible | bypass;
     assign upper = eligible & after_last;
-    assign grant = (|upper) ? first_one(upper) : first_one(eligible);
-    assign has_eligible[bank] = (|table_eligible) || (lane_in_bank[0] && lane_eligible[0])
-                             || (lane_in_bank[1] && lane_eligible[1]);
+    assign upper_first = first_request(upper, source_own, source_publish);
+    assign any_first = first_request(eligible, source_own, source_publish);
+    assign grant = upper_first.found ? upper_first.index : any_first.index;
+    assign grant_own = upper_first.found ? upper_first.own : any_first.own;
+    assign grant_publish = upper_first.found ? upper_first.publish : any_first.publish;
+    assign has_eligible[bank] = (|table_eligible) || (bank_event && event_eligible);
+    assign grant_entry[bank] = grant;
 
     always_comb begin
-      grant_entry[bank] = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        grant_entry[bank] = grant_entry[bank] | (grant[entry] ? ENTRY_W'(entry) : '0);
-      end
-    end
-
-    always_comb begin
-      if (|(grant & source_own)) begin
+      if (grant_own) begin
         grant_opcode[bank] = OP_OWNERSHIP;
-      end else if (|(grant & source_publish)) begin
+      end else if (grant_publish) begin
         grant_opcode[bank] = OP_PUBLISH;
       end else begin
         grant_opcode[bank] = OP_WRITE;
@@ -347,8 +385,7 @@ module woc_sched
     // count saturates first, so the late arrival bits join after the adder tree.
     assign table_count = COUNT_W'($countones(table_eligible));
     assign table_level = table_count >= COUNT_W'(LEVEL_MAX) ? LEVEL_W'(LEVEL_MAX) : table_count[LEVEL_W-1:0];
-    assign backlog_sum = (LEVEL_W+1)'(table_level) + (LEVEL_W+1)'(lane_in_bank[0]) + (LEVEL_W+1)'(lane_in_bank[1])
-                       + (LEVEL_W+1)'(reserved_q[bank]);
+    assign backlog_sum = (LEVEL_W+1)'(table_level) + (LEVEL_W+1)'(bank_event) + (LEVEL_W+1)'(reserved_q[bank]);
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
@@ -364,9 +401,9 @@ module woc_sched
     assign picked_last[bank] = taken_q;
     assign last_entry[bank] = last_q;
 
-    // Read back in the cycle after the pick, when last_q holds the picked entry and its stream and
-    // slot are in the table even if the entry arrived by bypass.
-    assign picked_tag[bank] = {stream_q[last_q], slot_q[last_q]};
+    // Read back in the cycle after the pick, when last_q holds the picked entry and its slot is in
+    // the table even if the entry arrived by bypass.
+    assign picked_slot[bank] = slot_q[last_q];
 
     // Parked flag. Quarter counts are registered first, so the flag lags the table by two cycles.
     always_ff @(posedge clk) begin
@@ -403,10 +440,10 @@ module woc_sched
 
     always_ff @(posedge clk) begin
       if (checks_on && !rst_q) begin
-        assert (((arrive[0] | arrive[1]) & ~free_vector) == '0)
+        assert ((arrive & ~free_vector) == '0)
           else $error("woc_sched: event on a busy entry in bank %0d", bank);
-        assert ((arrive[0] & arrive[1]) == '0)
-          else $error("woc_sched: both events on one entry in bank %0d", bank);
+        assert (!(lane_in_bank[0] && lane_in_bank[1]))
+          else $error("woc_sched: two entry events in bank %0d", bank);
         for (int entry = 0; entry < ENTRIES; entry++) begin
           if (taken[entry]) begin
             assert (taken_own_q ? state_q[entry] == ST_PUBOWN || state_q[entry] == ST_PUBREADY
@@ -583,7 +620,7 @@ module woc_sched
       end else begin
         head_stage1[channel].valid <= pick_q[channel].valid;
         head_stage1[channel].opcode <= opcode_q[channel];
-        head_stage1[channel].tag <= pick_q[channel].valid ? picked_tag[pick_q[channel].bank] : '0;
+        head_stage1[channel].slot <= pick_q[channel].valid ? picked_slot[pick_q[channel].bank] : '0;
         head_stage2[channel] <= head_stage1[channel];
         head_stage3[channel] <= head_stage2[channel];
       end
