@@ -277,6 +277,30 @@ Mutants
   change that only costs power) is as untestable at the ports as before. The RTL was changed for
   its power, as the r10 record shows, and not to lose a mutant.
 
+  Release 1.4 rebuilt the scheduler's entry table (specification, Entry table), and the draw
+  changed with it (run r12). The command caught 26 of 30 general mutants and 19 of 20 control
+  mutants, so the check passes. Survivor 4 is the register file ``ren_in`` above, survivor 21 is
+  the old 23 (``waiting_count[6]`` stuck at 0 in bank 4, now ``woc_sched.sv`` line 426), survivor
+  20 inverts bit 2 of the reset value of ``next_entry_q`` as the old 22 did, and control survivor
+  101 is unchanged, so the traces above hold for them. The old 15 is gone, because the lanes are
+  now merged ahead of the entries.
+
+  Survivor 30 is new. It holds at 1 the found flag of entries 56 and 57 of bank 1 where the tree
+  over all eligible entries combines it with entries 58 and 59 (``woc_sched.sv`` line 123), while
+  the select at that node still reads the true flag. The tree then prefers the group of entries 56
+  to 59 over the group of 60 to 63 even when the first holds no eligible entry. That tree is used
+  only when no eligible entry lies after the last pick, so the mutant changes a pick only when
+  bank 1 has picked entry 63 (or has just left reset) and its eligible entries all lie among 60
+  to 62. It then picks an entry that is not eligible, which a test would see at the ports. The
+  bench never reaches that state, since the ingress hands out low entries first. A directed test
+  needs a change of the bench, which is locked, and we list this as a weakness of the bench
+  rather than of the design.
+
+  The wait of an entry event for its bank (review row I1) is reached in the bench's ordering run
+  (6 times) and random seed 1 (3 times), counted by the reviewer's monitor, and in 15 of the
+  random seeds 12 to 43, of which seed 15 also reaches a wait in the cycle before a release. The
+  bench has no run aimed at it, and the specification's limits allow no thirteenth run.
+
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,
   while the RTL retires and stamps the same stream in one cycle, retirement first. That case is
