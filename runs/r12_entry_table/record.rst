@@ -145,6 +145,30 @@ would need the wake-up to come from the ordering engine entry by entry, which th
 name. In the ordering engine, the per-stream records and their next state (15,984 cells) and the
 stamping lanes (11,854) are the next candidates, and neither was changed here.
 
+Macro clock arrival
+-------------------
+
+Hold cells switch with their sources, so we also judged whether an earlier macro clock would
+save power. On the layout of r11 the 12,001 hold cells take 1.17 mW in all, and the 3,270 in
+front of macro inputs 0.48 mW. Setup into the macros at SS is at least 77.6 ps (median 611 ps),
+so the macro clocks could move 20 to 40 ps earlier. Three trials from r11's placement set the
+SRAM feed's aim (a trial setting of the clock tree step) and were measured by the sign-off power
+check:
+
+============ ============ ================ ================ ============ ============
+Trial        Aim, levels  Hold cells       Setup WNS SS     Hold SS/FF   Standard
+             (ps)         (macro inputs)   after routing    final        cells (mW)
+============ ============ ================ ================ ============ ============
+r11          0, 3         12,001 (3,270)   +18.0            +7.2 / +2.9  51.70
+T1           -20, 6       11,262 (2,634)   +20.9            +21.7 / +10.2 51.59
+T2           -40, 6       10,495 (1,672)   +15.3            +16.6 / +9.7 51.66
+T3           0, 6         11,616 (2,732)   +6.5             +16.7 / +9.6 51.64
+============ ============ ================ ================ ============ ============
+
+The hold cells go as planned, but the standard-cell power moves by 0.04 to 0.11 mW, no more
+than it moves between two layouts of the same netlist, because all the hold cells together take
+a little over 1 mW. We left the clock tree as it is. The entry table took 1.8 mW off instead.
+
 Verification
 ------------
 
