@@ -155,15 +155,15 @@ so the macro clocks could move 20 to 40 ps earlier. Three trials from r11's plac
 SRAM feed's aim (a trial setting of the clock tree step) and were measured by the sign-off power
 check:
 
-============ ============ ================ ================ ============ ============
-Trial        Aim, levels  Hold cells       Setup WNS SS     Hold SS/FF   Standard
-             (ps)         (macro inputs)   after routing    final        cells (mW)
-============ ============ ================ ================ ============ ============
-r11          0, 3         12,001 (3,270)   +18.0            +7.2 / +2.9  51.70
-T1           -20, 6       11,262 (2,634)   +20.9            +21.7 / +10.2 51.59
-T2           -40, 6       10,495 (1,672)   +15.3            +16.6 / +9.7 51.66
-T3           0, 6         11,616 (2,732)   +6.5             +16.7 / +9.6 51.64
-============ ============ ================ ================ ============ ============
+============ ============ ================ ================ ============== ============
+Trial        Aim, levels  Hold cells       Setup WNS SS     Hold SS/FF     Standard
+             (ps)         (macro inputs)   after routing    final          cells (mW)
+============ ============ ================ ================ ============== ============
+r11          0, 3         12,001 (3,270)   +18.0            +7.2 / +2.9    51.70
+T1           -20, 6       11,262 (2,634)   +20.9            +21.7 / +10.2  51.59
+T2           -40, 6       10,495 (1,672)   +15.3            +16.6 / +9.7   51.66
+T3           0, 6         11,616 (2,732)   +6.5             +16.7 / +9.6   51.64
+============ ============ ================ ================ ============== ============
 
 The hold cells go as planned, but the standard-cell power moves by 0.04 to 0.11 mW, no more
 than it moves between two layouts of the same netlist, because all the hold cells together take
