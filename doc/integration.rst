@@ -142,9 +142,9 @@ The top's tree must treat the block as a sink with the insertion delay below,
 and the Liberty view carries the delay in its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. The plan puts the port registers within
 30 ps of their mean arrival at every corner, and the sign-off command's clocks
-check (bar 50 ps) passed in run r11 with the figures below. The insertion delay
-at SS is 31.4 ps longer than in release 1.2, whose tree had 42 clock gates
-against 1,375 now.
+check (bar 50 ps) passed in run r13 with the figures below. The insertion delay
+at SS is 18.8 ps shorter than in release 1.3 and 12.6 ps longer than in release
+1.2, whose tree had 42 clock gates against 1,375 now.
 
 .. list-table::
    :header-rows: 1
@@ -155,23 +155,27 @@ against 1,375 now.
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 353.8 ps (Liberty ``min_clock_tree_path`` 319.0 ps and
-       ``max_clock_tree_path`` 381.8 ps rising, 398.3 ps falling, at the
+     - 335.0 ps (Liberty ``min_clock_tree_path`` 276.3 ps and
+       ``max_clock_tree_path`` 333.8 ps rising, 336.5 ps falling, at the
        smallest transition)
-     - 22.8 ps, 0 of 1,402 port registers over 30 ps
-     - run r11, clocks check; Liberty view of the slow corner
+     - 8.5 ps, 0 of 1,402 port registers over 30 ps
+     - run r13, clocks check; Liberty view of the slow corner
    * - TT
-     - 264.4 ps
-     - 16.1 ps
-     - run r11, clocks check
+     - 246.8 ps
+     - 10.3 ps
+     - run r13, clocks check
    * - FF
-     - 214.8 ps (Liberty 190.0 ps and 231.1 ps rising, 240.8 ps falling)
-     - 11.6 ps
-     - run r11, clocks check; Liberty view of the fast corner
+     - 197.9 ps (Liberty 161.9 ps and 201.5 ps rising, 211.1 ps falling)
+     - 10.9 ps
+     - run r13, clocks check; Liberty view of the fast corner
 
-Inside the block the register clock pins spread by 36.6 ps and the worst clock
-slew is 30.3 ps at TT (run r11, clocks check). The clock pin loads the top's
-tree with 3.51 fF at SS and 3.96 fF at FF (Liberty views of run r11).
+Inside the block the register clock pins spread by 30.0 ps and the worst clock
+slew is 30.0 ps at TT (run r13, clocks check). The clock pin loads the top's
+tree with 16.1 fF at SS and 16.5 fF at FF (Liberty views of run r13). In release
+1.3 the tree's root buffer stood beside the pin and the pin loaded 3.5 fF. The
+tree of release 1.4 puts the root buffer near the middle of the die, 99 um south
+of the pin, so that wire now counts in the pin's load and in the insertion delay
+above.
 
 Reset
 -----
@@ -204,8 +208,8 @@ Scan and shift mode
 The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``.
 They are shifted at 100 MHz on ``clk`` with ``scan_en`` high, which is the
 ``shift`` mode of the SDC. ``scan_en`` must be low in functional operation.
-The chains are stitched by location in layout and hold 24,326 scan flops, 1,520
-or 1,521 a chain, so a full load or unload takes about 15 us at
+The chains are stitched by location in layout and hold 24,347 scan flops, 1,521
+or 1,522 a chain, so a full load or unload takes about 15 us at
 100 MHz. The macros are not in the chains.
 
 Every chain is stitched from the flops' inverting outputs, so the polarity of
@@ -257,24 +261,24 @@ the figures that rest on them are estimates.
      - value
      - source
    * - static IR drop, worst rail
-     - 0.85% (5.93 mV) on ``VDD``, 0.68% (4.77 mV) on ``VSS``
-     - run r11, ir check
+     - 0.89% (6.25 mV) on ``VDD``, 0.61% (4.25 mV) on ``VSS``
+     - run r13, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - 129.4 mW at TT, of which the macros take 77.7 mW and the clock
-       12.5 mW
-     - run r11, power check on ``test=workload``
+     - 127.5 mW at TT, of which the macros take 77.6 mW and the clock
+       11.3 mW
+     - run r13, power check on ``test=workload``
 
 The sign-off command's power figure counts each macro twice: its typical
-Liberty view on the workload's activity (24.7 mW for the 18 macros in run r11,
+Liberty view on the workload's activity (24.6 mW for the 18 macros in run r13,
 with their clocks gated) and, on top of that, the full-activity power of the
 table above (53.0 mW in all), which the specification's limits give the command
 for the IR-drop estimate and which it adds to each instance whether its clock
-runs or not. The 77.7 mW of macro power is the sum of the two, so the power and
+runs or not. The 77.6 mW of macro power is the sum of the two, so the power and
 IR-drop figures are upper estimates. Without the added table the workload draws
-76.4 mW, of which the macros take 24.7 mW and the standard cells 51.7 mW (run
-r11, the command's table of instance powers). Release 1.2 drew 182.7 mW by the
-same count.
+74.5 mW, of which the macros take 24.6 mW and the standard cells 49.9 mW (run
+r13, the command's table of instance powers). Releases 1.2 and 1.3 drew 182.7
+and 129.4 mW by the same count.
 
 Four instances at full rate draw four times the workload figure.
 
@@ -370,8 +374,9 @@ views of run r11 the rising setup of ``gpu0_req_valid`` reached
 at SS and 1.92 ps at FF, so it was optimistic. The liberty step of
 ``flow/views.tcl`` therefore times every port arc with and without the arcs
 from output pins, and moves each model table that lacks the difference by that
-much. On the r11 layout it moves this one arc of 5,610 at each corner. With the
-views rebuilt from that layout, the comparison reads:
+much. On the r11 layout it moved one arc of 5,610 at each corner, the one above,
+by 2.62 ps at SS and 1.92 ps at FF. On the layout of release 1.4 it moves two arcs
+at each corner, by at most 0.26 ps, and the comparison in run r13 reads:
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +387,10 @@ views rebuilt from that layout, the comparison reads:
      - clock to output at 10 fF, early and late (12 arcs)
    * - SS
      - within 0.01 ps
-     - within 0.97 ps
+     - within 0.91 ps
    * - FF
      - within 0.01 ps
-     - within 0.49 ps
+     - within 0.41 ps
 
 The model is the more pessimistic side on every output arc, late arcs being
 later and early ones earlier than the block's. None of these arcs passes an

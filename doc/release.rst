@@ -1,60 +1,61 @@
 =======================
-Termite-WOC release 1.3
+Termite-WOC release 1.4
 =======================
 
-Release 1.3 is commit 1456b86. Its sources and layout scripts are those of commit
-740e4ee, whose clean-checkout ``make signoff SIGNOFF_RECORD=--record`` is run r11
-(``runs/r11_release_1_3``); the commits after 740e4ee add run records, ``runs/signoff.csv``
-and documents only. Every figure below comes from r11 unless it names another run. The run
-ended with the verdict line
+Release 1.4 is the commit that adds this note, with the sources and layout scripts of commit
+c0876e1. The clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of c0876e1 is run r13
+(``runs/r13_release_1_4``), and the commits after c0876e1 add run records, ``runs/signoff.csv``,
+notes of the tools and documents only. Every figure below comes from r13 unless it names another
+run. The run ended with the verdict line
 
 ::
 
     SIGNOFF OPEN termite_woc (not signed off): 26 passed; open: goals; not applicable: lock,
             frozen, antenna, rebuilt, levels, faults, record
 
-so the block is **not signed off**: the two goals of the recovery are missed and listed in
-``signoff/pending``, and every other check that applies passed. ``record`` is not applicable
-because the run wrote ``runs/signoff.csv`` with ``--record``.
+so the block is **not signed off**. The cell goal of the recovery is missed and listed in
+``signoff/pending``, and every other check that applies passed, the power goal among them.
+``record`` is not applicable because the run wrote ``runs/signoff.csv`` with ``--record``. Our own
+checks and the comparison of the Liberty views with the routed block, which ``make signoff`` runs
+after the command, passed too.
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
 
-Release 1.2 was commit 7b6af8a, with the sources and layout of commit c29fc54 (run r08). Release
-1.3 keeps the function, limits, outline, latencies and throughput, and recovers power. The bench
-and its cases are those of release 1.2.
+Release 1.3 was commit 1456b86, with the sources and layout of commit 740e4ee (run r11). Release
+1.4 keeps the function, limits, outline, latencies and throughput. The bench and its cases are
+those of release 1.3.
 
-* Synthesis infers clock gates where at least eight register bits share an enable: 1,307 ICGs
-  take over the enable multiplexers of 6,806 register bits. The layout's scan swap wires their
-  test enable to ``scan_en``.
-* Every macro clock is gated by the macro's own enable inside its wrapper (RTL change, review
-  rows H1 and H2). The clock tree feeds each macro gate where it fed the SRAM buffer, and sizes
-  it to ICGx4.
-* Synthesis may use the thin inverting cells (xp sizes of INV, NAND, NOR, AOI and OAI gates),
-  each cell it still leaves out with its reason in ``flow/flow.mk``.
-* The sign-off configuration has goals on ``synth_cells`` and ``power_mw``.
+* The scheduler's entry table is new (specification, Entry table; run r12). The ordering engine
+  stamps at most one entry event a bank in a cycle, so each entry has one write path. A release
+  is matched on the stream alone, the picks come from priority trees that keep the old order,
+  and the link tag's stream comes from the metadata word. The change was reviewed before its RTL
+  (rows I1 to I6), and the pipeline model was changed and run first.
+* The ECO round gives the input ports 10 ps of hold margin and mends only the ends that miss.
+* The Liberty views correct the arcs that the model writer leaves out (paths through a full
+  adder's carry-to-sum arc), and ``make signoff`` runs ``make views-compare`` after the command,
+  so a release run fails on an optimistic model.
+* ``make finish`` draws the layout without its wires (``layout.png``), which the README shows.
+* ``make unit`` synthesizes one module on its own with the block's settings.
 
-The trials behind these choices are in ``runs/r10_recovery_trials`` and the plan in the
-specification, section Power and area.
-
-=================================== ====================== ======================
-Figure                              Release 1.2 (r08)      Release 1.3 (r11)
-=================================== ====================== ======================
-Synthesized cells (``synth_cells``) 138,786                135,404
-Logic cells (size)                  138,204                134,925
-Clock gates                         42                     1,375 (68 in the RTL)
-Power of test=workload at TT        182.7 mW               129.4 mW
-Macros (limits' 53.0 mW included)   126.6 mW               77.7 mW
-Standard cells                      56.1 mW                51.7 mW
-Clock network                       10.8 mW                12.5 mW
-Static IR drop, VDD / VSS           1.83% / 1.31%          0.85% / 0.68%
-Setup WNS at SS                     +29.4 ps               +28.5 ps
-Hold WNS at FF                      +10.4 ps               +2.9 ps
-Port registers from the mean, SS    15.2 ps                22.8 ps
-Sign-off database (final DEF)       264.3 MB               259.0 MB
-Mutants, general / control          25 of 30 / 19 of 20    26 of 30 / 19 of 20
-Whole run after the build           3 h 34 min             3 h 12 min
-=================================== ====================== ======================
+===================================== ====================== ======================
+Figure                                Release 1.3 (r11)      Release 1.4 (r13)
+===================================== ====================== ======================
+Synthesized cells (``synth_cells``)   135,404                121,487
+Logic cells (size)                    134,925                121,011
+Power of test=workload at TT          129.37 mW              127.46 mW
+Standard cells                        51.7 mW                49.9 mW
+Clock network                         12.5 mW                11.3 mW
+Static IR drop, VDD / VSS             0.85% / 0.68%          0.89% / 0.61%
+Setup WNS at SS                       +28.5 ps               +39.2 ps
+Hold WNS at SS / TT / FF              +5.4 / +7.0 / +2.9 ps  +24.8 / +18.4 / +6.9 ps
+Worst input port hold at FF           +2.9 ps                +10.9 ps
+Port registers from the mean, SS      22.8 ps                8.5 ps
+Liberty arcs over 2 ps                1 of 24                0 of 24
+Sign-off database (final DEF)         259.0 MB               230.5 MB
+Mutants, general / control            26 of 30 / 19 of 20    26 of 30 / 19 of 20
+Whole run after the build             3 h 12 min             2 h 54 min
+===================================== ====================== ======================
 
 Closed
 ------
@@ -62,14 +63,16 @@ Closed
 * Function: bench (twelve runs, 15 of 15 items), coverage (100% of lines and branches),
   gate-level runs on both netlists (24 of 24), equivalence of the RTL with the final netlist,
   structure, crossings and mutants (26 of 30 general, 19 of 20 control).
-* Layout: size, placement, macros, grid, routing, DRC, LVS, parasitics and corners.
+* Layout: size, placement, macros, grid, routing, DRC (and a second draw with ``--seed 1``), LVS,
+  parasitics and corners.
 * Timing: slack in both modes at SS, TT and FF, the electrical limits and the SDC audit of both
   modes.
-* Clock: the port registers lie 22.8 ps from the mean register arrival at SS, 16.1 ps at TT
-  and 11.6 ps at FF, against the plan's 30 ps and the command's 50 ps; skew 36.6 ps, slew 30.3 ps.
-* IR drop: 0.85% / 0.68% against 2%.
-* Our own checks on the final netlist: scan flush of the 16 chains (24,326 flops), no unknown control output
-  after reset, SLVT share 13.40%, and the latency table (9 cycles, every bank).
+* Clock: the port registers lie 8.5 ps from the mean register arrival at SS, 10.3 ps at TT and
+  10.9 ps at FF, against the plan's 30 ps and the command's 50 ps; skew 30.0 ps, slew 30.0 ps.
+* Power goal: 127.46 mW against 128.2 mW, that is 49.9 mW of standard cells against 50.5 mW.
+* Hand-off views: the 24 compared arcs lie within 2 ps of the routed block at SS and FF.
+* Our own checks on the final netlist: scan flush of the 16 chains (24,347 flops), no unknown
+  control output after reset, SLVT share 11.74%, and the latency table (9 cycles, every bank).
 
 Open
 ----
@@ -77,27 +80,31 @@ Open
 ================================ ============================================================
 Item                             Figure and cause
 ================================ ============================================================
-Synthesized cells (goal)         135,404 against 111,000, after three attempts (run
-                                 r10). Inferred gates gave 132,229, the thin inverting cells
-                                 add 3,283 for 2.3 mW less, and no setting of synthesis went
-                                 lower. Most cells are the scheduler's per-entry compares and
-                                 logic, which only a new RTL of its entry table would shrink.
-Standard-cell power (goal)       51.7 mW against 50.5 mW, after three attempts
-                                 (inferred gates 53.8, gated macro clocks 54.0, thin cells
-                                 51.7 mW in run r10). ``power_mw`` is 129.4 mW against the
-                                 bound of 128.2 mW (the macro figure of 77.7 mW plus 50.5).
-Hold margin at FF                +2.9 ps at ``gpu0_req_data[0]``, against +10.4 ps in release
-                                 1.2. It passes.
-Liberty model, one arc           ``make views-compare`` fails at SS: the rising setup arc of
-                                 ``gpu0_req_valid`` is 2.62 ps more optimistic than the
-                                 routed block (tolerance 2 ps, 1.92 ps at FF). Cause not
-                                 known; the other 23 arcs are within 0.97 ps.
-Equivalence on random cycles     72 of 77,050 compare points of the rtl check rest on 20,000
-                                 random cycles; the check passes with that note.
+Synthesized cells (goal)         121,487 against 111,000, after three designs of the entry
+                                 table at unit synthesis (run r12). Most of what is left is
+                                 the per-entry compares of the retirement broadcast (about 40
+                                 cells an entry) and the ordering engine's per-stream records
+                                 and stamping lanes (about 28,000 cells), which this release
+                                 does not change.
+Bank wait, reach of the bench    The wait of an entry event for its bank is reached by the
+                                 ordering run and random seed 1 only, and never beside a
+                                 release. A directed run needs a change of the locked bench,
+                                 and the limits allow no thirteenth run (row I1).
+Mutant survivor 30               A found flag of bank 1's pick tree held at 1 changes a pick
+                                 only after entry 63 with every eligible entry among 60 to
+                                 62, which the bench never reaches (``doc/verification.rst``).
+Equivalence on random cycles     107 of 77,113 compare points of the rtl check rest on 20,000
+                                 random cycles (72 of 77,050 in release 1.3); the check passes
+                                 with that note.
 Throughput from empty            Out is 2.0 with a standing backlog. From empty, seeds 1 to 20
                                  lose 49 picks in 4,000 cycles (worst 1.9988) in ``make
-                                 throughput-seeds`` on the RTL of release 1.3, the same
-                                 figures as on the RTL of release 1.2.
+                                 throughput-seeds``, as on releases 1.2 and 1.3.
+Reset input in the views         The slow Liberty model gives ``rst_n`` a setup arc of about
+                                 -253 ps, written from its maximum delay of 1,000 ps, which
+                                 ignores clock latency. ``rst_n`` is asynchronous and is
+                                 synchronized in the block, so the top should bound its wire
+                                 by a maximum delay and not time it against that arc. It is
+                                 not one of the compared ports and was not compared.
 Power estimate                   The command adds the limits' full-activity SRAM power (53.0
                                  mW) to every macro whether its clock runs or not, so the
                                  macro figure is an upper estimate. Decap leakage is in no
@@ -107,7 +114,8 @@ Power estimate                   The command adds the limits' full-activity SRAM
 Not run
 -------
 
-``--release`` was not run, since the goals are open and nothing may be open there. Sign-off's
-two-state simulator was not run from empty on the RTL of release 1.3 (42 picks on release
-1.2). The hand-off views are built by ``make views`` and not committed, so the command's
-``rebuilt`` check has nothing to compare. The Murphi pipeline model has no GO counter limit.
+``--release`` was not run, since the cell goal is open and nothing may be open there. Sign-off's
+two-state simulator was not run from empty on the RTL of release 1.4. The hand-off views are
+built by ``make views`` and not committed, so the command's ``rebuilt`` check has nothing to
+compare. The Murphi pipeline model has no GO counter limit and no banks; it lets the younger of
+any two events wait instead.

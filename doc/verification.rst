@@ -279,7 +279,8 @@ Mutants
 
   Release 1.4 rebuilt the scheduler's entry table (specification, Entry table), and the draw
   changed with it (run r12). The command caught 26 of 30 general mutants and 19 of 20 control
-  mutants, so the check passes. Survivor 4 is the register file ``ren_in`` above, survivor 21 is
+  mutants, so the check passes, and the whole run r13 drew the same mutants with the same
+  survivors. Survivor 4 is the register file ``ren_in`` above, survivor 21 is
   the old 23 (``waiting_count[6]`` stuck at 0 in bank 4, now ``woc_sched.sv`` line 426), survivor
   20 inverts bit 2 of the reset value of ``next_entry_q`` as the old 22 did, and control survivor
   101 is unchanged, so the traces above hold for them. The old 15 is gone, because the lanes are

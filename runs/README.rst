@@ -20,6 +20,8 @@ r08   whole sign-off, OPEN   +21.8        0          +11.2      0          0    
 r09   census of r08          n/a          n/a        n/a        n/a        n/a      n/a       r09_recovery_baseline
 r10   recovery trials (L8x)  +18.0        0          +3.0       0          0        64,705    r10_recovery_trials
 r11   whole sign-off, OPEN   +18.0        0          +3.0       0          0        64,705    r11_release_1_3
+r12   entry table, layout    +39.2        0          +9.6       0          0        64,705    r12_entry_table
+r13   whole sign-off, OPEN   +39.2        0          +9.6       0          0        64,705    r13_release_1_4
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
@@ -27,8 +29,10 @@ to r06 slacks are the flow's own after routing (setup at SS, hold the worse of S
 router count is the router's. The r07 hold figure is the one after the ECO stage, since its
 routing stage left -7.2 ps at FF; r08 has the layout of r07 with decap fill, so its flow
 figures are the same. r09 measures the files of r08 and builds nothing. The r10 row is its
-trial L8x, whose layout r11 built again byte for byte from the release commit. The sign-off
-figures of each run are in its record.
+trial L8x, whose layout r11 built again byte for byte from the release commit. The r12 hold
+figure is the one after the ECO stage, which now gives the input ports 10 ps (routing left +9.4
+ps at FF), and r13 built the layout of r12 again byte for byte. The sign-off figures of each run
+are in its record.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
-whole run r11 of release 1.3. A run without ``--record`` compares its figures with it.
+whole run r13 of release 1.4. A run without ``--record`` compares its figures with it.

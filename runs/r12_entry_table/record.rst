@@ -125,7 +125,7 @@ Group               r11      r12
 =================== ======== ========
 Registers           20.6     20.2
 Logic               18.7     18.3
-Clock network       12.5     11.4
+Clock network       12.5     11.3
 Standard cells      51.7     49.9
 Macros, Liberty     24.7     24.6
 power_mw            129.37   127.46
