@@ -2,8 +2,7 @@
 Termite-WOC release 1.4
 =======================
 
-Release 1.4 is the commit that adds this note, with the sources and layout scripts of commit
-c0876e1. The clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of c0876e1 is run r13
+Release 1.4 is commit e353037, with the sources and layout scripts of commit c0876e1. The clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of c0876e1 is run r13
 (``runs/r13_release_1_4``), and the commits after c0876e1 add run records, ``runs/signoff.csv``,
 notes of the tools and documents only. Every figure below comes from r13 unless it names another
 run. The run ended with the verdict line
