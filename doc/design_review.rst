@@ -384,7 +384,7 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
    * - I1
      - medium
      - The wait of an entry event for its bank was seen 17 times in 20 bench
-       runs under the reviewer's monitor, never in test=workload, link_stall,
+       runs under the review's monitor, never in test=workload, link_stall,
        limits, reset, window, go_limit, fences or latency, and never in the
        cycle before a release broadcast. A clash needs a pair that straddles
        two ingress rows, which forms only after one lane is held while both

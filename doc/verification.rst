@@ -298,7 +298,7 @@ Mutants
   rather than of the design.
 
   The wait of an entry event for its bank (review row I1) is reached in the bench's ordering run
-  (6 times) and random seed 1 (3 times), counted by the reviewer's monitor, and in 15 of the
+  (6 times) and random seed 1 (3 times), counted by the review's monitor, and in 15 of the
   random seeds 12 to 43, of which seed 15 also reaches a wait in the cycle before a release. The
   bench has no run aimed at it, and the specification's limits allow no thirteenth run.
 

@@ -181,7 +181,7 @@ and ``make model``):
 * every model run ends as expected, the new ones included (``model/README.rst``);
 * ``make views-compare`` on this layout: 24 of 24 arcs within 2 ps at SS and FF.
 
-The reviewer's monitor (review rows I1 to I6) compared each bank's pick with the rule of release
+The review's monitor (review rows I1 to I6) compared each bank's pick with the rule of release
 1.3 in about 350,000 bank cycles, every release with the entries of its stream and every link tag
 with the table's stream, with no difference, over the twelve bench runs and random seeds 3 to 11.
 Random seeds 12 to 43 pass under the same monitor, and 15 of them reach the wait of an event for
