@@ -1,4 +1,4 @@
-# Clock tree from the north clock pin, SRAM clock pins on the register tree, repair at SS and FF
+# Clock tree of clk, SRAM clock pins on the register tree, repair at SS and FF
 
 # Slow and fast corners
 define_corners slow fast
@@ -51,10 +51,14 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net, $sram_gates of them gate inputs"
 
 # Clock tree
-# The builder's root buffer sits at the north clock pin, and its upper levels are the trunk to
-# the west port registers, the bank columns and the east port registers. The trunk is not
-# built by hand, because the builder does not balance clock gate branches below a hand-built
-# trunk. The skew bound keeps the port registers of both edges close to the mean arrival.
+# The builder puts its root buffer near the middle of the die, so the north clock pin drives a
+# long unbuffered wire to it, and the Liberty views count that wire in the pin load. The root is
+# left there. Moved beside the pin, or fed by a buffer there, it made the mean register arrival
+# later at every corner, with the lighter pin load counted for the SDC's driving cell. The upper
+# levels are the trunk to the west port registers, the bank columns and the east port registers.
+# The trunk is not built by hand, because the builder does not balance clock gate branches below
+# a hand-built trunk. The skew bound keeps the port registers of both edges close to the mean
+# arrival.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW) -no_inverters
@@ -354,7 +358,8 @@ foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
 }
 set arrivals [::clock_arrival::sinks clk]
 set summary [open $::env(STAGE_OUT).clock.rpt w]
-puts $summary "# Register clock arrivals by corner (ps), written by flow/cts.tcl"
+puts $summary "# Register clock arrivals by corner (ps) and the root buffer's offset from the clk pin (um),\
+  written by flow/cts.tcl"
 dict for {corner pins} $arrivals {
   set values [dict values $pins]
   set mean [::clock_arrival::mean $pins]
@@ -373,6 +378,20 @@ dict for {corner pins} $arrivals {
   puts "cts: $line"
   set sram [lmap buffer $sram_buffers {sram_lateness $buffer $corner $mean}]
   set line [format "%s sram_after_mean min %.1f max %.1f" $corner [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram]]
+  puts $summary $line
+  puts "cts: $line"
+}
+
+# Root buffer place
+set clock_pin [$block findBTerm clk]
+set pin_box [$clock_pin getBBox]
+foreach iterm [[$clock_pin getNet] getITerms] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set offset_x [expr {(([$box xMin] + [$box xMax]) - ([$pin_box xMin] + [$pin_box xMax])) / 2.0 / $dbu}]
+  set offset_y [expr {(([$box yMin] + [$box yMax]) - ([$pin_box yMin] + [$pin_box yMax])) / 2.0 / $dbu}]
+  set line [format "root %s %s offset_x %.1f offset_y %.1f distance %.1f" [$inst getName] \
+    [[$inst getMaster] getName] $offset_x $offset_y [expr {abs($offset_x) + abs($offset_y)}]]
   puts $summary $line
   puts "cts: $line"
 }
