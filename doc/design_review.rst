@@ -17,8 +17,12 @@ with no part in it, on the change and the logs of its trial builds. I1 to I6
 come from a reading of the entry table of release 1.4 (one write path an
 entry, release by stream, pick trees, tag stream from the metadata) before its
 RTL was committed, by a reviewer with no part in it, with bench runs under a
-monitor of its own and model runs.
-Every fix below is part of the specification.
+monitor of its own and model runs. J1 to J5 come from the same kind of reading
+of a shared channel for the retirement and release broadcasts, with monitored
+bench runs of the change and of release 1.4. That change was fixed as the rows
+say and then not merged, because it moved the command's draw of mutants to two
+new survivors and the bar fell, for a gain inside the redraw of the netlist
+(run r14). Every fix of the other rows is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
 ``model/`` are the messages model and the pipeline model.
@@ -433,6 +437,50 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
      - Paragraph corrected. The workload is unaffected, since both ports send
        in every cycle
      - specification, Entry table
+   * - J1
+     - medium
+     - With one broadcast channel, a release that waited for a retirement was
+       not kept, and the next cycle's round-robin pick could pass it over
+       again. In test=random seed 1 stream 22 waited twice in a row while
+       streams 6 and 11 went first
+     - The waiting release's stream is registered and goes out in the next
+       cycle ahead of any other. The ordering engine asserts it, and the
+       specification states the bound per stream
+     - review monitor and the scratch monitor of run r14 (no late release in
+       the 12 bench runs). Not merged
+   * - J2
+     - low
+     - The retirement pick of a cycle in which a release waits was dropped,
+       and the next pick could pass the same stream over (test=ordering)
+     - The dropped pick is kept and used in the next cycle. It cannot go
+       stale, since a closed head takes no writes and the fence completion
+       queue only drains in between. The ordering engine asserts that it is
+       still eligible
+     - scratch monitor of run r14 (no late retirement, kept pick reached in
+       test=ordering, limits, window, ahb and random). Not merged
+   * - J3
+     - low
+     - The Model checking section bounded the wait on the channel, not a
+       stream's wait, and named test=workload, which makes no retirement or
+       release, for the held pick
+     - Section rewritten with J1 and J2, naming the runs that reach both cases
+     - the change's specification text in run r14. Not merged
+   * - J4
+     - low
+     - ``model/README.rst`` did not describe the channel, its state counts were
+       stale, and the rule that a waiting release stops the next retirement
+       pick cannot fail with two streams (the run without it explores the same
+       states)
+     - README updated. The constant that switched the rule off is removed,
+       and the gap is stated
+     - ``make model`` on the change, run r14. Not merged
+   * - J5
+     - low
+     - The specification quoted a unit figure from a run that had no record,
+       and the claim that no register changes was not literal: the release
+       flag of the broadcast is new and the release broadcast's seven flops go
+     - Record r14 gives the unit runs and the register changes
+     - run r14. Not merged
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so

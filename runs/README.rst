@@ -22,6 +22,7 @@ r10   recovery trials (L8x)  +18.0        0          +3.0       0          0    
 r11   whole sign-off, OPEN   +18.0        0          +3.0       0          0        64,705    r11_release_1_3
 r12   entry table, layout    +39.2        0          +9.6       0          0        64,705    r12_entry_table
 r13   whole sign-off, OPEN   +39.2        0          +9.6       0          0        64,705    r13_release_1_4
+r14   designs, routed trial  +7.4         0          +8.2       0          0        64,705    r14_ordering_engine
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
@@ -31,7 +32,8 @@ routing stage left -7.2 ps at FF; r08 has the layout of r07 with decap fill, so 
 figures are the same. r09 measures the files of r08 and builds nothing. The r10 row is its
 trial L8x, whose layout r11 built again byte for byte from the release commit. The r12 hold
 figure is the one after the ECO stage, which now gives the input ports 10 ps (routing left +9.4
-ps at FF), and r13 built the layout of r12 again byte for byte. The sign-off figures of each run
+ps at FF), and r13 built the layout of r12 again byte for byte. The r14 row is the routed trial of its design 3,
+which was not merged, with the hold figure after the ECO stage. The sign-off figures of each run
 are in its record.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
