@@ -1202,6 +1202,17 @@ above 50.5 mW and synthesis above 111,000 cells. Most of the remaining cells are
 the scheduler's per-entry compares and its logic, which only a new RTL of the
 entry table would shrink.
 
+Release 1.4 rebuilt the entry table (section Entry table, run r12) and meets the
+power goal, with 121,487 synthesized cells. Release 1.5 measured the ordering
+engine by field (run r14). Its 40 trackers' fields take 17,668 of its 36,507
+cells at unit synthesis, about three cells a bit, and the stamping lanes with
+the shared effective state 10,854. No design of the same state saved more than
+the redraw of the netlist, and one broadcast channel for retirement and release
+saved 1,657 cells in the block but moved the mutant draw below the bar, so the
+RTL of release 1.4 stands. The cell goal needs less state in flops (signature
+bits, fence counts or records), which changes the state table above and with it
+the stamping rules or the ring's traffic.
+
 Floorplan
 ---------
 

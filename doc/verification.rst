@@ -302,6 +302,17 @@ Mutants
   random seeds 12 to 43, of which seed 15 also reaches a wait in the cycle before a release. The
   bench has no run aimed at it, and the specification's limits allow no thirteenth run.
 
+  A change that was tried and not merged (one broadcast channel, run r14) moved the draw and
+  showed two more faults that the bench does not catch, in code that is the same in the released
+  RTL. Inverting tracker 39's effective next-record valid bit lets a retirement at four epochs or
+  more use the next record before the ring read returns, and no run fails, although a monitor
+  shows tracker 39 at four epochs or more in test=limits and random seeds 1 and 2. The stale
+  record must equal the right one wherever it is used, as in the model's counterexample
+  pipeline_ring_no_valid, and we did not trace those runs further. Inverting one ``sig_head``
+  bucket of one tracker's effective view only matters for a same-sector pair in that bucket of
+  that tracker, which no run makes. Both are weaknesses of the bench, listed here, and a directed
+  test of each needs a change of the locked bench.
+
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,
   while the RTL retires and stamps the same stream in one cycle, retirement first. That case is
