@@ -142,7 +142,7 @@ The top's tree must treat the block as a sink with the insertion delay below,
 and the Liberty view carries the delay in its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. The plan puts the port registers within
 30 ps of their mean arrival at every corner, and the sign-off command's clocks
-check (bar 50 ps) passed in run r13 with the figures below. The insertion delay
+check (bar 50 ps) passed in run r15 with the figures below. The insertion delay
 at SS is 18.8 ps shorter than in release 1.3 and 12.6 ps longer than in release
 1.2, whose tree had 42 clock gates against 1,375 now.
 
@@ -159,23 +159,30 @@ at SS is 18.8 ps shorter than in release 1.3 and 12.6 ps longer than in release
        ``max_clock_tree_path`` 333.8 ps rising, 336.5 ps falling, at the
        smallest transition)
      - 8.5 ps, 0 of 1,402 port registers over 30 ps
-     - run r13, clocks check; Liberty view of the slow corner
+     - run r15, clocks check; Liberty view of the slow corner
    * - TT
      - 246.8 ps
      - 10.3 ps
-     - run r13, clocks check
+     - run r15, clocks check
    * - FF
      - 197.9 ps (Liberty 161.9 ps and 201.5 ps rising, 211.1 ps falling)
      - 10.9 ps
-     - run r13, clocks check; Liberty view of the fast corner
+     - run r15, clocks check; Liberty view of the fast corner
 
 Inside the block the register clock pins spread by 30.0 ps and the worst clock
-slew is 30.0 ps at TT (run r13, clocks check). The clock pin loads the top's
-tree with 16.1 fF at SS and 16.5 fF at FF (Liberty views of run r13). In release
-1.3 the tree's root buffer stood beside the pin and the pin loaded 3.5 fF. The
-tree of release 1.4 puts the root buffer near the middle of the die, 99 um south
-of the pin, so that wire now counts in the pin's load and in the insertion delay
-above.
+slew is 30.0 ps at TT (run r15, clocks check). The tree's root buffer
+(``clkbuf_0_clk``, a BUFx16f) stands near the middle of the die, 98.6 um south
+and 4.3 um west of the ``clk`` pin, and the pin drives the wire to it without a
+buffer (the clock tree stage's report gives the offset). That wire is counted in
+the insertion delay above and in the pin's load, which is 16.1 fF at SS and 16.5
+fF at FF (Liberty views of run r15), against 3.5 fF in release 1.3. The root is
+left there on purpose. Three layouts with the root beside the pin, or with a
+BUFx8 or a BUFx16f beside the pin in front of it, brought the pin's load down to
+1.9 to 3.2 fF at SS, but each made the mean register arrival later at every
+corner (by 2.1 to 18.0 ps at SS) even with the lighter load counted for a BUFx4
+driver, because the root or the new buffer then drives the long trunk wire into
+the whole first level (run r15 record). The top's clock buffer should drive
+``clk`` as a load of 16.5 fF.
 
 Reset
 -----
@@ -262,12 +269,12 @@ the figures that rest on them are estimates.
      - source
    * - static IR drop, worst rail
      - 0.89% (6.25 mV) on ``VDD``, 0.61% (4.25 mV) on ``VSS``
-     - run r13, ir check
+     - run r15, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
      - 127.5 mW at TT, of which the macros take 77.6 mW and the clock
        11.3 mW
-     - run r13, power check on ``test=workload``
+     - run r15, power check on ``test=workload``
 
 The sign-off command's power figure counts each macro twice: its typical
 Liberty view on the workload's activity (24.6 mW for the 18 macros in run r13,
