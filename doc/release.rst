@@ -2,7 +2,7 @@
 Termite-WOC release 1.5
 =======================
 
-Release 1.5 is the commit that adds this note, with the sources and layout scripts of commit ac07eec. The
+Release 1.5 is commit e492d17, with the sources and layout scripts of commit ac07eec. The
 clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of ac07eec is run r15
 (``runs/r15_release_1_5``), and the commits after ac07eec add run records, ``runs/signoff.csv``
 and documents only. Every figure below comes from r15 unless it names another run. The run ended
