@@ -596,8 +596,8 @@ and holds its value through idle cycles and write data phases.
        that is not active or whose count is zero, or with a tag stream field of
        40 or more. [1] ``BAD_GRANT``, a grant that does not name a head with an
        ungranted publish, or with a tag stream field of 40 or more. [2]
-       ``BAD_ATTR``, a request with attribute 3. [3] ``CREDIT_OVF``, a credit
-       beyond the loaded value
+       ``BAD_ATTR``, a request with attribute 3, set at its acceptance at the
+       port. [3] ``CREDIT_OVF``, a credit beyond the loaded value
    * - 0x010
      - ``WRITES_IN``
      - RO
@@ -613,7 +613,7 @@ and holds its value through idle cycles and write data phases.
      - ``FENCES_IN``
      - RO
      - 0
-     - [31:0] fences accepted
+     - [31:0] fences accepted at the west ports
    * - 0x01C
      - ``FENCES_DONE``
      - RO
@@ -640,10 +640,14 @@ and holds its value through idle cycles and write data phases.
      - 0
      - [31:0] cycles with ``gpuN_req_ready`` low outside reset
 
-The counters are 32 bits wide, wrap and count up to two events a cycle. Their
-event pulses are registered on the way, so a counter lags its port by a few
-cycles. The testbench compares counters only after the block has been idle for
-at least 10 cycles. ``LINK_CREDITS`` should be written only while no message is
+The counters are 32 bits wide, wrap and count up to two events a cycle.
+``WRITES_OUT`` and ``OWN_REQUESTS`` count a message at its pick, so a read whose
+address phase is two cycles before the message is at the link port already
+includes it. Every other counter includes its event in reads whose address
+phase is at least four cycles after the port shows it, and ``FENCES_DONE`` from
+the first cycle after. For ``WRITES_IN`` and ``FENCES_IN`` that event is the
+request's acceptance at the port. The testbench compares counters only after
+the block has been idle for at least 10 cycles. ``LINK_CREDITS`` should be written only while no message is
 waiting for a credit return.
 
 Bank hash and bucket
