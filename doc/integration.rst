@@ -207,7 +207,8 @@ edge of ``clk`` after ``rst_n`` falls to the third edge after it rises.
 The configuration registers return to their defaults on every reset, so
 software programs ``LINK_CREDITS`` and ``PARK_THRESHOLD`` again when it uses
 other values. ``LINK_CREDITS`` must match the link channel's receive buffers
-and is written only while no message is waiting for a credit return.
+and is written only while the block is idle, with every accepted write sent and
+every fence completed, and every credit back with the block.
 
 Scan and shift mode
 -------------------

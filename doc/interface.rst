@@ -647,8 +647,9 @@ includes it. Every other counter includes its event in reads whose address
 phase is at least four cycles after the port shows it, and ``FENCES_DONE`` from
 the first cycle after. For ``WRITES_IN`` and ``FENCES_IN`` that event is the
 request's acceptance at the port. The testbench compares counters only after
-the block has been idle for at least 10 cycles. ``LINK_CREDITS`` should be written only while no message is
-waiting for a credit return.
+the block has been idle for at least 10 cycles. ``LINK_CREDITS`` should be
+written only while the block is idle, with every accepted write sent and every
+fence completed, and every credit back with the block.
 
 Bank hash and bucket
 --------------------
