@@ -298,9 +298,8 @@ the block's ordering guarantees hold only while they are kept.
 
 * A GO is sent only for a write (opcode 0 or 1) that was sent in an earlier
   cycle, exactly once for each write, with the write's tag.
-* A grant is sent only after an ownership request, or for the head's pending
-  publish, and at most once for each publish. The host never takes a grant
-  back.
+* A grant is sent only after the publish's ownership request, and once. The
+  host never takes a grant back.
 * Ownership requests get no GO.
 * Credits are returned one per message received, of any opcode, and never more
   than were taken.

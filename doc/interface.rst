@@ -451,9 +451,10 @@ their values while it is low.
 
 Every write and publish write is sent exactly once. Every publish has at most
 one ownership request, sent with the publish's tag, line and sector when its
-epoch is the head. It has none when the publish was released (after an early
-grant) before the request was picked. The cycle in which an uncontended write
-is sent is derived in the specification's section Latency budget.
+epoch is the head. It has none only when a grant outside the host contract
+released the publish before the request was picked. The cycle in which an
+uncontended write is sent is derived in the specification's section Latency
+budget.
 
 GO and grant messages
 ~~~~~~~~~~~~~~~~~~~~~
@@ -494,8 +495,8 @@ block's guarantees hold only while they are kept.
 
 * A GO is sent only for a write (opcode 0 or 1) that was sent in an earlier
   cycle, exactly once for each write, with the write's tag.
-* A grant is sent only after an ownership request, or for the head's pending
-  publish, and at most once for each publish. The host never takes a grant back.
+* A grant is sent only after the publish's ownership request, and once. The
+  host never takes a grant back.
 * Ownership requests get no GO.
 * No epoch has more than 1,023 writes waiting for GO.
 * Credits are returned one per message received, of any opcode, and never more
@@ -749,8 +750,8 @@ Where requests meet
    * - two grants for one head in one cycle
      - ``host0`` is accepted, ``host1`` is dropped and sets ``BAD_GRANT``
    * - a grant for the head's publish before its ownership request was sent
-     - accepted. The request is not sent if the publish is released before the
-       request is picked, and is sent otherwise. The host must not grant again
+     - outside the host contract, but accepted. The request is not sent if the
+       publish is released before the request is picked, and is sent otherwise
    * - a GO or grant whose tag has a stream field of 40 or more
      - dropped, sets ``BAD_GO`` or ``BAD_GRANT``
    * - a fence merged into a parked tail

@@ -322,11 +322,11 @@ the head is not yet granted. The ordering engine releases the publish when the
 head is granted and ``go0`` is 1, which means only the publish itself is
 unobserved. Releases are issued one per cycle, round-robin over the streams. The
 release moves the entry from PUBOWN or PUBGRANT to PUBREADY, and its pick sends
-the publish write (opcode 1). The host may grant the head's pending publish
-before its ownership request is sent. If the release then reaches the PUBOWN
-entry before its pick, the entry goes straight to PUBREADY and the publish
-leaves without an ownership request. If the pick comes first, the request is
-still sent.
+the publish write (opcode 1). A grant of the head's pending publish before its
+ownership request is sent breaks the host contract, but the block takes it. If
+the release then reaches the PUBOWN entry before its pick, the entry goes
+straight to PUBREADY and the publish leaves without an ownership request. If
+the pick comes first, the request is still sent.
 
 The request is still early, because the grant normally arrives while the head's
 other writes drain. We do not request in the second epoch. If two blocks publish
