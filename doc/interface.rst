@@ -520,7 +520,7 @@ below can come one later.
      - behaviour
    * - ``gpuN_req_ready``
      - low in every cycle of the reset, from the third edge after the fall. It
-       can be high in the first cycle out of reset
+       is high in the first cycle out of reset
    * - ``linkN_valid``, ``fenceN_valid``
      - low from the fourth edge after the fall until traffic after the reset
        produces them
