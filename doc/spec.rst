@@ -946,10 +946,11 @@ There is one clock domain and one reset, so a reset of the domain is a reset of
 the whole block. ``rst_n`` is asynchronous at the pin and low active. It passes
 two synchronizer flops (``woc_reset_sync``) and one more register in each unit.
 ASAP7's scan flops have no asynchronous reset, so the assertion is synchronized
-too. All control state resets synchronously. Data registers have no reset, but
-their valid bits do, so no pipeline has to be flushed. Every clock gate's
-enable includes the reset, so gated state takes it too. SRAM contents are not
-reset and are never read before they are written.
+too. All control state resets synchronously. After reset every tracker is
+empty, with n = 1 and head slot 0. Data registers have no reset, but their
+valid bits do, so no pipeline has to be flushed. Every clock gate's enable
+includes the reset, so gated state takes it too. SRAM contents are not reset
+and are never read before they are written.
 
 Counted in rising edges of ``clk``, the block is in reset from the third edge
 after ``rst_n`` falls to the third edge after it rises. Those are the cycles in
