@@ -757,6 +757,10 @@ Where requests meet
    * - a fence merged into a parked tail
      - completes with that tail, so it also waits for writes that joined the
        tail after it
+   * - a fence of a stream with a parked tail in which its ID's fence count is
+       255
+     - closes that tail and is merged into a new one, so it is not held. It is
+       held only when the stream already has eight epochs
    * - two requests of one stream on the two ports in one cycle
      - port 0 first in program order
    * - two writes taken together by the ingress that hash to one bank

@@ -26,11 +26,11 @@ first and port 0 before port 1 within a cycle. For every stream:
 * A fence completes only when its epoch has retired, so every write of its
   stream before it has been globally observed.
 * Relaxed writes of one epoch may leave in any order.
-* Two writes of the stream to one sector in different epochs are observed in
-  program order. A publish always starts a new epoch, and a fence does so
+* Two writes of the stream to one sector are observed in program order when a
+  publish or a closing fence lies between them. A fence closes its epoch
   unless it joins a parked tail (see `Fences`_).
 * Nothing is dropped or duplicated, and one stream's fence never stalls another
-  stream.
+  stream, unless the fence would need a ninth epoch (see `Back-pressure`_).
 
 In these rules a stream is one tracker of the ordering engine. IDs 40 to 63
 share the tracker of the ID 40 below them (see `Stream IDs`_), so the two IDs of
@@ -121,8 +121,8 @@ The ordering engine keeps this state for each tracker:
    * - tail record
      - only while the tail is parked (n of 3 or more): write count, fence count
    * - signatures
-     - ``sig_head`` (buckets of unobserved writes at position 0) and
-       ``sig_rest`` (buckets of writes at positions 1 and up), 16 bits each
+     - ``sig_old`` and ``sig_group``, 16 bits each, the old depth (0 to 7) and
+       the early flag (see `Same-sector signatures`_)
    * - upper fence counts
      - trackers 0 to 23 only: a second fence count in the head, second, next
        and tail records, for the ID 40 above the tracker
@@ -136,10 +136,9 @@ Stamping
 Every accepted request is stamped by the ordering engine, in cycle 3 when
 nothing waits ahead of it. Two lanes are stamped a cycle in program order, and
 lane 1 sees the effect of lane 0 on the same stream. A write is "hit" when the
-bucket of its sector address is set in ``sig_head`` (when n is 2) or in
-``sig_head | sig_rest`` (when n is 3 or more). The second test also covers
-earlier writes of the write's own parked tail, which costs only waiting. The
-scheduler entry states are explained under `Entry states and wake-up`_.
+bucket of its sector address is set in ``sig_old``, which stands for the
+stream's writes before its last ordering point (see `Same-sector
+signatures`_). The scheduler entry states are explained under `Entry states and wake-up`_.
 
 .. list-table::
    :header-rows: 1
@@ -183,15 +182,24 @@ scheduler entry states are explained under `Entry states and wake-up`_.
      - tail fence count + 1, the tail closes (n + 1)
      - no entry
    * - fence
-     - n of 3 or more
+     - n of 3 or more, count below 255
      - joins the parked tail (fence count + 1), which stays open
      - no entry
+   * - fence
+     - n from 3 to 7, count at 255
+     - the tail closes without it (n + 1), and the fence is the first request
+       of the new parked tail (fence count 1)
+     - no entry
+   * - fence
+     - n = 8, count at 255
+     - held, because it needs a ninth epoch
+     -
 
-Every write sets its bucket in ``sig_head`` when it joins position 0 and in
-``sig_rest`` otherwise. A publish counts like a write and sets its bucket, but
-it is never charged early. When a publish closes a tail at position 3 or more,
-the closed record goes to its ring macro's write queue. A tail closed at
-position 2 goes straight into the next record.
+In the fence rows, the count is the fence's own ID's count in the parked tail.
+A publish counts like a write, but it is never charged early. When a publish or
+a full fence count closes a tail at position 3 or more, the closed record goes
+to its ring macro's write queue. A tail closed at position 2 goes straight into
+the next record.
 
 A write or publish that joins the head (n = 1) or the second (n = 2) is held
 while that epoch's GO counter is full (see `GO counter limit`_). A relaxed write
@@ -208,8 +216,10 @@ Early charging
 ~~~~~~~~~~~~~~
 
 A relaxed write that would park is charged to the second active epoch when its
-bank's parked flag is set or when the stream already has eight epochs. It is
-eligible at once. The flag is set while the bank's waiting entries (PARKED,
+bank's parked flag is set or when the stream already has eight epochs, unless
+it is hit. It is eligible at once. Only writes before the stream's last
+ordering point can hit, so a stream that writes spread sectors behind merged
+fences keeps charging early however many writes its tail takes. The flag is set while the bank's waiting entries (PARKED,
 HOLDHEAD or PUBWAIT) number at least ``PARK_THRESHOLD`` (48 of 64 after reset).
 The scheduler registers the count by quarters before it compares, so the flag
 lags the entry table by two cycles, and the table lags stamping by two more. A
@@ -281,32 +291,71 @@ Same-sector signatures
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A write to a sector that an older, still unobserved write of its stream also
-targets must not overtake it. Take a stream that writes data D, then publishes
-flag F = 1, then writes F = 2 to the same sector. F = 2 is in the epoch after
-the publish. If that epoch is active, F = 2 could leave while F = 1 still waits
-for D's GO and the grant, and the flag would end at 1.
+targets must not overtake it when a publish or a closing fence lies between
+them. Take a stream that writes data D, then publishes flag F = 1, then writes
+F = 2 to the same sector. F = 2 is in the epoch after the publish. If that epoch
+is active, F = 2 could leave while F = 1 still waits for D's GO and the grant,
+and the flag would end at 1.
 
-The signatures catch this. F = 1 set its bucket in the signatures, so F = 2 is
-hit, gets the state HOLDHEAD and waits until its own epoch is the head. By then
-every older epoch has retired, so F = 1 has been observed. A hit write is never
-charged early. Buckets are a 4-bit hash of the sector address, so unrelated
-sectors sometimes share a bucket, which costs only waiting.
+We call a publish, or a fence stamped at n of 1 or 2, an ordering point, and
+the requests between two ordering points an order group. A merged fence is no
+ordering point, and neither is a tail that closes on activation or at a full
+fence count. Writes of one group may be observed in any order, even when the
+engine has put them into different epochs. Each tracker keeps this state for
+the rule:
 
-The signatures order the engine's epochs, and a fence that joins a parked tail
-starts no epoch. Two writes to one sector with only such a fence between them
-are in one epoch and may be observed in either order. For example, stream 0
-sends P(B), F, W1(A), F, W2(A). The first fence closes position 1, W1 parks in
-the tail, the second fence joins that tail, and W2 joins it as HOLDHEAD. When
-P's epoch retires, W1 becomes READY but need not be picked. When the fence's
-epoch retires, W2 becomes READY as well and can be observed first. A publish
-always closes its epoch, so the order is kept across a publish. We accept this
-because holding the port at such a fence would let one stream's fence stall
-another.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-``sig_head`` is cleared when ``go0`` is zero after the cycle, and ``sig_rest`` is
-cleared when ``go1`` is zero after the cycle and n is 2 or less. On retirement
-``sig_head`` takes ``sig_rest``, and ``sig_rest`` is kept (cleared when the new
-n is 1).
+   * - field
+     - contents
+   * - ``sig_group``
+     - buckets of the writes and publishes since the last ordering point
+   * - ``sig_old``
+     - buckets of the writes and publishes before it that may still be
+       unobserved
+   * - old depth
+     - the epochs from the head up to the one that the last ordering point
+       closed, 0 to 7
+   * - early flag
+     - a write of the group has been charged early into one of those epochs
+
+Buckets are a 4-bit hash of the sector address. Every write and publish sets
+its bucket in ``sig_group``. At an ordering point ``sig_old`` takes
+``sig_old | sig_group`` (a publish adds its own bucket), ``sig_group`` and the
+early flag are cleared, and the old depth becomes the stream's n before the
+request. Each retirement lowers the old depth by one. An early charge sets the
+flag while the old depth is 2 or more, because position 1 is then one of the
+old epochs.
+
+Every write before the last ordering point is counted in one of the old
+epochs, since an early charge moves a write to position 1 and never to a later
+epoch than its own. So the signatures are cleared as follows:
+
+* ``sig_old`` when a retirement takes the old depth to 0, and when the old
+  depth is 1 and ``go0`` is zero after the cycle with no increment pending,
+* ``sig_group`` when n is 2 or less after the cycle and ``go1`` is zero with
+  no increment pending, and either ``go0`` is zero too or the old depth is 1
+  with the early flag clear.
+
+F = 1 set its bucket in ``sig_group``, and the publish moved it to ``sig_old``,
+so F = 2 is hit, gets the state HOLDHEAD and waits until its own epoch is the
+head. By then every older epoch has retired, so F = 1 has been observed. A write
+that is not hit has no unobserved write of its sector before the last ordering
+point, and none can come later, so it may be READY or PARKED or be charged
+early. A hit write is never charged early. Unrelated sectors sometimes share a
+bucket, which costs only waiting. Writes of one group never hit each other, so
+a group can take any number of writes to spread sectors without filling the
+buckets that later writes of the group are tested against.
+
+For example, stream 0 sends P(B), F, W1(A), F, W2(A), with A and B in different
+buckets. The first fence closes position 1 and is an ordering point, W1 parks in
+the tail, the second fence joins that tail, and W2 parks beside W1. When P's
+epoch retires, the tail becomes the second and closes, and W1 and W2 are both
+READY, so W2 can be observed first. A publish always closes its epoch, so the
+order is kept across a publish. We accept this because holding the port at such
+a fence would let one stream's fence stall another.
 
 Publishes and ownership
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,11 +391,14 @@ Fences
 ~~~~~~
 
 A fence on a stream with one or two epochs closes the tail. A fence that arrives
-while the tail is parked joins that tail instead and leaves it open, so fences
-alone never fill the ring. When a parked tail that holds fences becomes the
+while the tail is parked joins that tail instead and leaves it open. Only when
+its own ID's count in the tail already stands at 255 does it close that tail,
+without joining it, and become the first request of the next parked tail. A
+stream therefore needs 255 fences of one ID for each epoch to fill the ring with
+fences alone, and only then is such a fence held. When a parked tail that holds fences becomes the
 second epoch, it closes on activation. A merged fence therefore also waits for
 the writes that joined its tail after it, which is later than needed and never
-earlier. It also starts no epoch, so it does not order same-sector writes (see
+earlier. It is no ordering point, so it does not order same-sector writes (see
 `Same-sector signatures`_).
 
 Retirement and fence completion
@@ -873,7 +925,8 @@ fit. These are the only causes that hold a request:
 #. a write whose bank has no free entry,
 #. a publish that needs a ninth epoch,
 #. a publish whose closed record finds no room in its ring macro's write queue,
-#. a fence that would take its own ID's fence count in a parked tail past 255,
+#. a fence that would take its own ID's fence count in a parked tail past 255
+   while its stream has eight epochs,
 #. a write or publish that joins an epoch whose GO counter stood at 1,018 or
    more in the cycle before (see `GO counter limit`_),
 #. the joint queue, in which a held request on either port holds the later
