@@ -58,8 +58,10 @@ module woc_order
     logic [8:2] epochs;
     logic [2:0] head_slot;
     logic [2:0] tail_slot;
-    logic [BUCKETS-1:0] sig_head;
-    logic [BUCKETS-1:0] sig_rest;
+    logic [7:1] old_epochs;
+    logic [BUCKETS-1:0] sig_old;
+    logic [BUCKETS-1:0] sig_group;
+    logic group_early;
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
     logic [FCOUNT_W-1:0] tail_upper_fences;
@@ -85,8 +87,10 @@ module woc_order
     logic next_valid;
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
-    logic [BUCKETS-1:0] sig_head;
-    logic [BUCKETS-1:0] sig_rest;
+    logic [7:1] old_epochs;
+    logic [BUCKETS-1:0] sig_old;
+    logic [BUCKETS-1:0] sig_group;
+    logic group_early;
   } stream_state_t;
 
   // fence counts of the upper ID, one per record
@@ -102,8 +106,7 @@ module woc_order
   typedef struct packed {
     stream_view_t base;
     logic [2:0] tail_slot_up;
-    logic in_head;
-    logic in_rest;
+    logic hit;
     logic [WCOUNT_W-1:0] tail_writes_up;
     logic [FCOUNT_W-1:0] tail_fences_up;
     logic tail_fences_full;
@@ -114,7 +117,8 @@ module woc_order
     logic is_fence;
     logic join_head;
     logic join_second;
-    logic set_rest;
+    logic order_point;
+    logic fence_close;
     logic join_tail;
     logic fence_tail;
     logic close;
@@ -130,6 +134,7 @@ module woc_order
     logic [WCOUNT_W-1:0] record_writes;
     logic [FCOUNT_W-1:0] record_fences;
     logic [FCOUNT_W-1:0] record_upper_fences;
+    logic record_publish;
   } lane_result_t;
 
   // bit k is set when any bit below k is set; log depth
@@ -174,6 +179,7 @@ module woc_order
     logic four_up;
     logic eight;
     logic charge_early;
+    logic fence_close;
     logic [BUCKETS-1:0] bucket_bit;
 
     is_fence = kind == KIND_FENCE;
@@ -187,23 +193,26 @@ module woc_order
     eight = view.base.epochs[8];
     bucket_bit = BUCKETS'(1) << bucket;
 
-    // an early charge to a full second parks instead
-    charge_early = is_write && three_up && (parked || eight) && !view.in_head && !view.in_rest && !view.base.second_full;
+    // An early charge to a full second parks instead. A fence whose count is full in the parked
+    // tail closes that tail and opens the next one, so only a ninth epoch holds it.
+    charge_early = is_write && three_up && (parked || eight) && !view.hit && !view.base.second_full;
+    fence_close = is_fence && three_up && view.tail_fences_full;
 
     result.is_fence = is_fence;
     result.join_head = !is_fence && one;
     result.join_second = (!is_fence && two) || charge_early;
-    result.set_rest = !is_fence && !one;
     result.join_tail = is_write && three_up && !charge_early;
-    result.fence_tail = is_fence && three_up;
-    result.close = (is_publish && !eight) || (is_fence && !three_up);
-    result.load_next = is_publish && three;
-    result.push_ring = is_publish && four_up && !eight;
+    result.fence_tail = is_fence && three_up && !view.tail_fences_full;
+    result.fence_close = fence_close;
+    result.order_point = (is_publish && !eight) || (is_fence && !three_up);
+    result.close = result.order_point || (fence_close && !eight);
+    result.load_next = (is_publish || fence_close) && three;
+    result.push_ring = (is_publish || fence_close) && four_up && !eight;
     result.head_fence = is_fence && one;
     result.head_publish = is_publish && one;
     result.second_fence = is_fence && two;
     result.second_publish = is_publish && two;
-    result.hold = (is_publish && eight) || (result.push_ring && !ring_room) || (result.fence_tail && view.tail_fences_full)
+    result.hold = ((is_publish || fence_close) && eight) || (result.push_ring && !ring_room)
                 || (result.join_head && view.base.head_full) || (!is_fence && two && view.base.second_full);
 
     // slot and scheduler state
@@ -213,9 +222,9 @@ module woc_order
     end else if (one || charge_early) begin
       result.state = ST_READY;
     end else if (two) begin
-      result.state = view.in_head ? ST_HOLDHEAD : ST_READY;
+      result.state = view.hit ? ST_HOLDHEAD : ST_READY;
     end else begin
-      result.state = (view.in_head || view.in_rest) ? ST_HOLDHEAD : ST_PARKED;
+      result.state = view.hit ? ST_HOLDHEAD : ST_PARKED;
     end
 
     // stream after the request
@@ -236,17 +245,33 @@ module woc_order
     if (result.fence_tail && upper) begin
       result.after.tail_upper_fences = view.tail_fences_up;
     end
-    if (result.join_head) begin
-      result.after.sig_head = view.base.sig_head | bucket_bit;
+    if (fence_close && !upper) begin
+      result.after.tail_fences = 8'd1;
     end
-    if (result.set_rest) begin
-      result.after.sig_rest = view.base.sig_rest | bucket_bit;
+    if (fence_close && upper) begin
+      result.after.tail_upper_fences = 8'd1;
     end
 
-    // record of the tail that a publish closes at position 2 or beyond
-    result.record_writes = view.tail_writes_up;
+    // An ordering point moves the group's buckets to the old signature, which then covers the
+    // epochs up to the one just closed.
+    if (!is_fence) begin
+      result.after.sig_group = view.base.sig_group | bucket_bit;
+    end
+    if (charge_early && view.base.old_epochs[2]) begin
+      result.after.group_early = 1'b1;
+    end
+    if (result.order_point) begin
+      result.after.sig_old = view.base.sig_old | view.base.sig_group | (is_publish ? bucket_bit : '0);
+      result.after.sig_group = '0;
+      result.after.group_early = 1'b0;
+      result.after.old_epochs = {view.base.epochs[7:2], 1'b1};
+    end
+
+    // record of the tail that a publish or a full fence count closes at position 2 or beyond
+    result.record_writes = is_publish ? view.tail_writes_up : view.base.tail_writes;
     result.record_fences = view.base.tail_fences;
     result.record_upper_fences = view.base.tail_upper_fences;
+    result.record_publish = is_publish;
     return result;
   endfunction
 
@@ -372,8 +397,10 @@ module woc_order
       view_eff[s].epochs = stream_q[s].epochs;
       view_eff[s].head_slot = stream_q[s].head_slot;
       view_eff[s].tail_slot = stream_q[s].tail_slot;
-      view_eff[s].sig_head = stream_q[s].sig_head;
-      view_eff[s].sig_rest = stream_q[s].sig_rest;
+      view_eff[s].old_epochs = stream_q[s].old_epochs;
+      view_eff[s].sig_old = stream_q[s].sig_old;
+      view_eff[s].sig_group = stream_q[s].sig_group;
+      view_eff[s].group_early = stream_q[s].group_early;
       view_eff[s].tail_writes = stream_q[s].tail_writes;
       view_eff[s].tail_fences = stream_q[s].tail_fences;
       view_eff[s].tail_upper_fences = upper_q[s].tail_fences;
@@ -390,7 +417,10 @@ module woc_order
       if (retire_select_q[s]) begin
         // shift: second to head, next or parked tail to second
         view_eff[s].head_slot = stream_q[s].head_slot + 3'd1;
-        view_eff[s].sig_head = stream_q[s].sig_rest;
+        view_eff[s].old_epochs = {1'b0, stream_q[s].old_epochs[7:2]};
+        if (!stream_q[s].old_epochs[2]) begin
+          view_eff[s].sig_old = '0;
+        end
         view_eff[s].head_full = go_second_full_q[s];
         view_eff[s].second_full = 1'b0;
         head_fences_eff[s] = stream_q[s].second_fences;
@@ -414,9 +444,6 @@ module woc_order
           view_eff[s].tail_writes = '0;
           view_eff[s].tail_fences = '0;
           view_eff[s].tail_upper_fences = '0;
-        end
-        if (!stream_q[s].epochs[3]) begin
-          view_eff[s].sig_rest = '0;
         end
         // a parked tail with fences closes as it becomes the second
         if (activate_closes[s]) begin
@@ -486,8 +513,7 @@ module woc_order
     // lane 0
     lane_view[0].base = lane_read[0];
     lane_view[0].tail_slot_up = read_slot_up[0];
-    lane_view[0].in_head = lane_read[0].sig_head[queue_entry_q[0].bucket];
-    lane_view[0].in_rest = lane_read[0].sig_rest[queue_entry_q[0].bucket];
+    lane_view[0].hit = lane_read[0].sig_old[queue_entry_q[0].bucket];
     lane_view[0].tail_writes_up = read_writes_up[0];
     lane_view[0].tail_fences_up = read_fences_up[0];
     lane_view[0].tail_fences_full = &read_fences[0];
@@ -501,7 +527,7 @@ module woc_order
       if (lane_result[0].close) begin
         lane_view[1].tail_slot_up = read_slot_up2;
         lane_view[1].tail_writes_up = 10'd1;
-        lane_view[1].tail_fences_up = 8'd1;
+        lane_view[1].tail_fences_up = (lane_result[0].fence_close && same_count) ? 8'd2 : 8'd1;
         lane_view[1].tail_fences_full = 1'b0;
       end else begin
         lane_view[1].tail_slot_up = read_slot_up[1];
@@ -516,8 +542,9 @@ module woc_order
       lane_view[1].tail_fences_up = read_fences_up[1];
       lane_view[1].tail_fences_full = &read_fences[1];
     end
-    lane_view[1].in_head = lane_read[1].sig_head[queue_entry_q[1].bucket] || (same_stream && lane_result[0].join_head && (queue_entry_q[0].bucket == queue_entry_q[1].bucket));
-    lane_view[1].in_rest = lane_read[1].sig_rest[queue_entry_q[1].bucket] || (same_stream && lane_result[0].set_rest && (queue_entry_q[0].bucket == queue_entry_q[1].bucket));
+    lane_view[1].hit = lane_read[1].sig_old[queue_entry_q[1].bucket]
+                    || (same_stream && lane_result[0].order_point && (lane_read[1].sig_group[queue_entry_q[1].bucket]
+                        || (!lane_result[0].is_fence && (queue_entry_q[0].bucket == queue_entry_q[1].bucket))));
     if (lane_result[0].push_ring && (queue_entry_q[0].stream[0] == queue_entry_q[1].stream[0])) begin
       ring_room_lane[1] = ring_room_two[queue_entry_q[1].stream[0]];
     end else begin
@@ -969,7 +996,7 @@ module woc_order
     ring_read_address = {retire_stream_q[5:1], retire_head_slot + 3'd3};
     for (int i = 0; i < 2; i++) begin
       lane_ring_address[i] = {queue_entry_q[i].stream[5:1], lane_view[i].base.tail_slot};
-      lane_ring_record[i] = {lane_result[i].record_upper_fences, 1'b1, lane_result[i].record_fences, lane_result[i].record_writes};
+      lane_ring_record[i] = {lane_result[i].record_upper_fences, lane_result[i].record_publish, lane_result[i].record_fences, lane_result[i].record_writes};
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -1098,7 +1125,9 @@ module woc_order
   logic [STREAMS-1:0] head_new_inc;
   logic [STREAMS-1:0] second_new_inc;
   logic [STREAMS-1:0] clear_head;
-  logic [STREAMS-1:0] clear_rest;
+  logic [STREAMS-1:0] clear_second;
+  logic [STREAMS-1:0] clear_group;
+  logic [STREAMS-1:0] clear_old;
   logic [RECORD_W-1:0] stream_return_record [STREAMS];
 
   always_comb begin
@@ -1138,13 +1167,22 @@ module woc_order
         stream_next[s].go_second = second_sum[s];
       end
 
-      // signatures are cleared once their positions hold no unobserved write
+      // Signatures are cleared once the writes they stand for are observed. The group's writes
+      // are all in the second when the head is the only older epoch and none was charged early
+      // into it.
       head_new_inc[s] = (lane_target[0][s] && lane_join_head[0]) || (lane_target[1][s] && lane_join_head[1]);
       second_new_inc[s] = (lane_target[0][s] && lane_join_second[0]) || (lane_target[1][s] && lane_join_second[1]);
       clear_head[s] = (retire_select_q[s] ? second_sum_zero[s] : head_sum_zero[s]) && !head_new_inc[s];
-      clear_rest[s] = (retire_select_q[s] ? (new_second_writes[s] == '0) : second_sum_zero[s]) && !second_new_inc[s] && !lane_after[s].epochs[3];
-      stream_next[s].sig_head = clear_head[s] ? '0 : lane_after[s].sig_head;
-      stream_next[s].sig_rest = clear_rest[s] ? '0 : lane_after[s].sig_rest;
+      clear_second[s] = (retire_select_q[s] ? (new_second_writes[s] == '0) : second_sum_zero[s]) && !second_new_inc[s];
+      // The group terms come from the state before stamping: a stamp that changes them is an
+      // ordering point, which empties the group anyway, and n below 3 rises only at one.
+      clear_group[s] = clear_second[s] && !view_eff[s].epochs[3]
+                    && (clear_head[s] || (view_eff[s].old_epochs[1] && !view_eff[s].old_epochs[2] && !view_eff[s].group_early));
+      clear_old[s] = clear_head[s] && !lane_after[s].old_epochs[2];
+      stream_next[s].old_epochs = lane_after[s].old_epochs;
+      stream_next[s].sig_old = clear_old[s] ? '0 : lane_after[s].sig_old;
+      stream_next[s].sig_group = clear_group[s] ? '0 : lane_after[s].sig_group;
+      stream_next[s].group_early = !clear_group[s] && lane_after[s].group_early;
 
       // head and second records
       if ((lane_target[0][s] && lane_head_fence[0]) || (lane_target[1][s] && lane_head_fence[1])) begin
