@@ -377,7 +377,7 @@ module woc_ingress
     assign write_lane[lane].data = out_data_q[lane];
   end
 
-  // event pulses
+  // event pulses, counted at acceptance so that a request waiting in the queue is included
   logic [1:0] writes_in_q;
   logic [1:0] fences_in_q;
   logic       hold_cycle_q;
@@ -390,10 +390,10 @@ module woc_ingress
       hold_cycle_q <= 1'b0;
       bad_attr_q <= 1'b0;
     end else begin
-      writes_in_q <= {go[1] && needs_entry[1], go[0] && needs_entry[0]};
-      fences_in_q <= {go[1] && !needs_entry[1], go[0] && !needs_entry[0]};
+      writes_in_q <= {port_valid[1] && (port_request[1].kind != KIND_FENCE), port_valid[0] && (port_request[0].kind != KIND_FENCE)};
+      fences_in_q <= {port_valid[1] && (port_request[1].kind == KIND_FENCE), port_valid[0] && (port_request[0].kind == KIND_FENCE)};
       hold_cycle_q <= !ready_q;
-      bad_attr_q <= (go[0] && candidate[0].bad_attr) || (go[1] && candidate[1].bad_attr);
+      bad_attr_q <= (port_valid[0] && port_request[0].bad_attr) || (port_valid[1] && port_request[1].bad_attr);
     end
   end
 
