@@ -1127,6 +1127,7 @@ module woc_order
   logic [STREAMS-1:0] clear_head;
   logic [STREAMS-1:0] clear_second;
   logic [STREAMS-1:0] clear_group;
+  logic [STREAMS-1:0] group_new;
   logic [STREAMS-1:0] clear_old;
   logic [RECORD_W-1:0] stream_return_record [STREAMS];
 
@@ -1174,9 +1175,11 @@ module woc_order
       second_new_inc[s] = (lane_target[0][s] && lane_join_second[0]) || (lane_target[1][s] && lane_join_second[1]);
       clear_head[s] = (retire_select_q[s] ? second_sum_zero[s] : head_sum_zero[s]) && !head_new_inc[s];
       clear_second[s] = (retire_select_q[s] ? (new_second_writes[s] == '0) : second_sum_zero[s]) && !second_new_inc[s];
-      // The group terms come from the state before stamping: a stamp that changes them is an
-      // ordering point, which empties the group anyway, and n below 3 rises only at one.
-      clear_group[s] = clear_second[s] && !view_eff[s].epochs[3]
+      // The group terms come from the state before stamping, which keeps them off the lane 1
+      // decision. A stamp that changes them is an ordering point, and only a write stamped
+      // behind it in the same cycle can then add to the group, so any stamped write blocks.
+      group_new[s] = (lane_target[0][s] && stamp[0] && !lane_result[0].is_fence) || (lane_target[1][s] && stamp[1] && !lane_result[1].is_fence);
+      clear_group[s] = clear_second[s] && !view_eff[s].epochs[3] && !group_new[s]
                     && (clear_head[s] || (view_eff[s].old_epochs[1] && !view_eff[s].old_epochs[2] && !view_eff[s].group_early));
       clear_old[s] = clear_head[s] && !lane_after[s].old_epochs[2];
       stream_next[s].old_epochs = lane_after[s].old_epochs;
