@@ -315,12 +315,11 @@ writes a cycle on one stream, the counter fills after about 500 cycles without
 a GO.
 
 ``gpuN_req_ready`` falls only for these causes and during reset. A write whose
-bank has no free entry, a publish that needs a ninth epoch, a publish whose
-closed record finds no room in its ring macro's write queue, a fence that would
-take its own ID's fence count in a parked tail past 255 while its stream has
-eight epochs, and the write above
-all hold the request, and
-the joint queue holds the later requests of both ports behind it. The fabric
+bank has no free entry, a publish that needs a ninth epoch, a publish or a
+fence at a full count whose closed record finds no room in its ring macro's
+write queue, a fence that would take its own ID's fence count in a parked tail
+past 255 while its stream has eight epochs, and the write above all hold the
+request, and the joint queue holds the later requests of both ports behind it. The fabric
 needs no request to be held while ready is low.
 
 Stream IDs

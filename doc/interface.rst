@@ -759,8 +759,9 @@ Where requests meet
        tail after it
    * - a fence of a stream with a parked tail in which its ID's fence count is
        255
-     - closes that tail and is merged into a new one, so it is not held. It is
-       held only when the stream already has eight epochs
+     - closes that tail and is merged into a new one. It is held only while
+       the closed record waits for room in its ring macro's write queue, and
+       when the stream already has eight epochs
    * - two requests of one stream on the two ports in one cycle
      - port 0 first in program order
    * - two writes taken together by the ingress that hash to one bank

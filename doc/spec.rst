@@ -27,10 +27,12 @@ first and port 0 before port 1 within a cycle. For every stream:
   stream before it has been globally observed.
 * Relaxed writes of one epoch may leave in any order.
 * Two writes of the stream to one sector are observed in program order when a
-  publish or a closing fence lies between them. A fence closes its epoch
-  unless it joins a parked tail (see `Fences`_).
+  publish, or a fence stamped while the stream has one or two epochs, lies
+  between them (see `Same-sector signatures`_).
 * Nothing is dropped or duplicated, and one stream's fence never stalls another
-  stream, unless the fence would need a ninth epoch (see `Back-pressure`_).
+  stream, except while a tail that the fence closes waits for room in its ring
+  macro's write queue, or when the fence would need a ninth epoch (see
+  `Back-pressure`_).
 
 In these rules a stream is one tracker of the ordering engine. IDs 40 to 63
 share the tracker of the ID 40 below them (see `Stream IDs`_), so the two IDs of
@@ -138,7 +140,8 @@ nothing waits ahead of it. Two lanes are stamped a cycle in program order, and
 lane 1 sees the effect of lane 0 on the same stream. A write is "hit" when the
 bucket of its sector address is set in ``sig_old``, which stands for the
 stream's writes before its last ordering point (see `Same-sector
-signatures`_). The scheduler entry states are explained under `Entry states and wake-up`_.
+signatures`_). The scheduler entry states are explained under `Entry states
+and wake-up`_.
 
 .. list-table::
    :header-rows: 1
@@ -216,10 +219,13 @@ Early charging
 ~~~~~~~~~~~~~~
 
 A relaxed write that would park is charged to the second active epoch when its
-bank's parked flag is set or when the stream already has eight epochs, unless
-it is hit. It is eligible at once. Only writes before the stream's last
-ordering point can hit, so a stream that writes spread sectors behind merged
-fences keeps charging early however many writes its tail takes. The flag is set while the bank's waiting entries (PARKED,
+bank's parked flag is set or when the stream already has eight epochs, unless it
+is hit. It is eligible at once. Only writes before the stream's last ordering
+point can hit, so a stream that writes spread sectors behind merged fences
+charges early however many writes its tail takes, once the epochs up to its last
+ordering point have retired. Until then every bucket that those epochs set stays
+set, and a stream whose publishes keep coming while it has three or more epochs
+keeps them set. The flag is set while the bank's waiting entries (PARKED,
 HOLDHEAD or PUBWAIT) number at least ``PARK_THRESHOLD`` (48 of 64 after reset).
 The scheduler registers the count by quarters before it compares, so the flag
 lags the entry table by two cycles, and the table lags stamping by two more. A
@@ -237,8 +243,8 @@ slot of position 1 and can be picked at once. The publish that closed
 position 1 now also waits for this write's GO before its epoch retires, which is
 more ordering than needed and never less.
 
-When ``go1`` is full, a write that would be charged early parks in the tail
-(PARKED, or HOLDHEAD if hit) and is not held. Its tail count stays at 512 or
+When ``go1`` is full, a write that would be charged early parks in the tail as
+PARKED and is not held. Its tail count stays at 512 or
 less because every parked write holds an entry.
 
 GO counter limit
@@ -291,11 +297,11 @@ Same-sector signatures
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A write to a sector that an older, still unobserved write of its stream also
-targets must not overtake it when a publish or a closing fence lies between
-them. Take a stream that writes data D, then publishes flag F = 1, then writes
-F = 2 to the same sector. F = 2 is in the epoch after the publish. If that epoch
-is active, F = 2 could leave while F = 1 still waits for D's GO and the grant,
-and the flag would end at 1.
+targets must not overtake it when a publish or a fence that closed an epoch lies
+between them. Take a stream that writes data D, then publishes flag F = 1, then
+writes F = 2 to the same sector. F = 2 is in the epoch after the publish. If
+that epoch is active, F = 2 could leave while F = 1 still waits for D's GO and
+the grant, and the flag would end at 1.
 
 We call a publish, or a fence stamped at n of 1 or 2, an ordering point, and
 the requests between two ordering points an order group. A merged fence is no
@@ -311,7 +317,7 @@ the rule:
    * - field
      - contents
    * - ``sig_group``
-     - buckets of the writes and publishes since the last ordering point
+     - buckets of the relaxed writes since the last ordering point
    * - ``sig_old``
      - buckets of the writes and publishes before it that may still be
        unobserved
@@ -321,9 +327,9 @@ the rule:
    * - early flag
      - a write of the group has been charged early into one of those epochs
 
-Buckets are a 4-bit hash of the sector address. Every write and publish sets
-its bucket in ``sig_group``. At an ordering point ``sig_old`` takes
-``sig_old | sig_group`` (a publish adds its own bucket), ``sig_group`` and the
+Buckets are a 4-bit hash of the sector address. Every relaxed write sets its
+bucket in ``sig_group``. At an ordering point ``sig_old`` takes
+``sig_old | sig_group``, a publish adds its own bucket, ``sig_group`` and the
 early flag are cleared, and the old depth becomes the stream's n before the
 request. Each retirement lowers the old depth by one. An early charge sets the
 flag while the old depth is 2 or more, because position 1 is then one of the
@@ -335,19 +341,18 @@ epoch than its own. So the signatures are cleared as follows:
 
 * ``sig_old`` when a retirement takes the old depth to 0, and when the old
   depth is 1 and ``go0`` is zero after the cycle with no increment pending,
-* ``sig_group`` when n is 2 or less after the cycle and ``go1`` is zero with
-  no increment pending, and either ``go0`` is zero too or the old depth is 1
-  with the early flag clear.
+* ``sig_group`` when n is 2 or less after the cycle, ``go1`` is zero and no
+  write of the stream is pending or stamped in the cycle, and either ``go0``
+  is zero too or the old depth is 1 with the early flag clear.
 
-F = 1 set its bucket in ``sig_group``, and the publish moved it to ``sig_old``,
-so F = 2 is hit, gets the state HOLDHEAD and waits until its own epoch is the
-head. By then every older epoch has retired, so F = 1 has been observed. A write
-that is not hit has no unobserved write of its sector before the last ordering
-point, and none can come later, so it may be READY or PARKED or be charged
-early. A hit write is never charged early. Unrelated sectors sometimes share a
-bucket, which costs only waiting. Writes of one group never hit each other, so
-a group can take any number of writes to spread sectors without filling the
-buckets that later writes of the group are tested against.
+The publish F = 1 put its bucket into ``sig_old``, so F = 2 is hit, gets the
+state HOLDHEAD and waits until its own epoch is the head. By then every older
+epoch has retired, so F = 1 has been observed. A write that is not hit has no
+unobserved write of its sector before the last ordering point, and none can come
+later, so it may be READY or PARKED or be charged early. Unrelated sectors
+sometimes share a bucket, which costs only waiting. Writes of one group never
+hit each other, so a group can take any number of writes to spread sectors
+without filling the buckets that later writes of the group are tested against.
 
 For example, stream 0 sends P(B), F, W1(A), F, W2(A), with A and B in different
 buckets. The first fence closes position 1 and is an ordering point, W1 parks in
@@ -394,9 +399,11 @@ A fence on a stream with one or two epochs closes the tail. A fence that arrives
 while the tail is parked joins that tail instead and leaves it open. Only when
 its own ID's count in the tail already stands at 255 does it close that tail,
 without joining it, and become the first request of the next parked tail. A
-stream therefore needs 255 fences of one ID for each epoch to fill the ring with
-fences alone, and only then is such a fence held. When a parked tail that holds fences becomes the
-second epoch, it closes on activation. A merged fence therefore also waits for
+stream therefore needs about 255 fences of one ID for each epoch to fill the
+ring with fences alone, and only then is such a fence held, apart from the few
+cycles in which a closed record waits for room in the ring's write queue. When
+a parked tail that holds fences becomes the second epoch, it closes on
+activation. A merged fence therefore also waits for
 the writes that joined its tail after it, which is later than needed and never
 earlier. It is no ordering point, so it does not order same-sector writes (see
 `Same-sector signatures`_).
@@ -924,7 +931,8 @@ fit. These are the only causes that hold a request:
 
 #. a write whose bank has no free entry,
 #. a publish that needs a ninth epoch,
-#. a publish whose closed record finds no room in its ring macro's write queue,
+#. a publish, or a fence at a full count, whose closed record finds no room in
+   its ring macro's write queue,
 #. a fence that would take its own ID's fence count in a parked tail past 255
    while its stream has eight epochs,
 #. a write or publish that joins an epoch whose GO counter stood at 1,018 or
