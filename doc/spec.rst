@@ -340,10 +340,13 @@ epochs, since an early charge moves a write to position 1 and never to a later
 epoch than its own. So the signatures are cleared as follows:
 
 * ``sig_old`` when a retirement takes the old depth to 0, and when the old
-  depth is 1 and ``go0`` is zero after the cycle with no increment pending,
-* ``sig_group`` when n is 2 or less after the cycle, ``go1`` is zero and no
-  write of the stream is pending or stamped in the cycle, and either ``go0``
-  is zero too or the old depth is 1 with the early flag clear.
+  depth is 1 or less and ``go0`` is zero after the cycle,
+* ``sig_group`` when n is 2 or less, ``go1`` is zero after the cycle, and
+  either ``go0`` is zero too or the old depth is 1 with the early flag clear.
+
+The last two clears wait for a cycle in which no request of the stream is
+stamped, and they take n, the old depth and the flag as they stand before
+stamping. A clear that a stamp holds back comes in a later cycle.
 
 The publish F = 1 put its bucket into ``sig_old``, so F = 2 is hit, gets the
 state HOLDHEAD and waits until its own epoch is the head. By then every older

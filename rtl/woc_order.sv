@@ -58,7 +58,7 @@ module woc_order
     logic [8:2] epochs;
     logic [2:0] head_slot;
     logic [2:0] tail_slot;
-    logic [7:1] old_epochs;
+    logic [2:0] old_depth;
     logic [BUCKETS-1:0] sig_old;
     logic [BUCKETS-1:0] sig_group;
     logic group_early;
@@ -87,7 +87,7 @@ module woc_order
     logic next_valid;
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
-    logic [7:1] old_epochs;
+    logic [2:0] old_depth;
     logic [BUCKETS-1:0] sig_old;
     logic [BUCKETS-1:0] sig_group;
     logic group_early;
@@ -162,6 +162,11 @@ module woc_order
       stream = stream | (onehot[s] ? 6'(s) : 6'd0);
     end
     return stream;
+  endfunction
+
+  // n of a stream below eight epochs, from its count flags
+  function automatic logic [2:0] depth_of(input logic [8:2] epochs);
+    return {epochs[4], (epochs[2] && !epochs[4]) || epochs[6], !epochs[2] || (epochs[3] && !epochs[4]) || (epochs[5] && !epochs[6]) || epochs[7]};
   endfunction
 
   // stamping rules for one request against one stream
@@ -257,14 +262,14 @@ module woc_order
     if (!is_fence) begin
       result.after.sig_group = view.base.sig_group | bucket_bit;
     end
-    if (charge_early && view.base.old_epochs[2]) begin
+    if (charge_early && (view.base.old_depth[2:1] != 2'd0)) begin
       result.after.group_early = 1'b1;
     end
     if (result.order_point) begin
       result.after.sig_old = view.base.sig_old | view.base.sig_group | (is_publish ? bucket_bit : '0);
       result.after.sig_group = '0;
       result.after.group_early = 1'b0;
-      result.after.old_epochs = {view.base.epochs[7:2], 1'b1};
+      result.after.old_depth = depth_of(view.base.epochs);
     end
 
     // record of the tail that a publish or a full fence count closes at position 2 or beyond
@@ -397,7 +402,7 @@ module woc_order
       view_eff[s].epochs = stream_q[s].epochs;
       view_eff[s].head_slot = stream_q[s].head_slot;
       view_eff[s].tail_slot = stream_q[s].tail_slot;
-      view_eff[s].old_epochs = stream_q[s].old_epochs;
+      view_eff[s].old_depth = stream_q[s].old_depth;
       view_eff[s].sig_old = stream_q[s].sig_old;
       view_eff[s].sig_group = stream_q[s].sig_group;
       view_eff[s].group_early = stream_q[s].group_early;
@@ -417,8 +422,8 @@ module woc_order
       if (retire_select_q[s]) begin
         // shift: second to head, next or parked tail to second
         view_eff[s].head_slot = stream_q[s].head_slot + 3'd1;
-        view_eff[s].old_epochs = {1'b0, stream_q[s].old_epochs[7:2]};
-        if (!stream_q[s].old_epochs[2]) begin
+        view_eff[s].old_depth = stream_q[s].old_depth - {2'b0, stream_q[s].old_depth != 3'd0};
+        if (stream_q[s].old_depth[2:1] == 2'd0) begin
           view_eff[s].sig_old = '0;
         end
         view_eff[s].head_full = go_second_full_q[s];
@@ -1122,12 +1127,10 @@ module woc_order
   logic [WCOUNT_W-1:0] second_sum [STREAMS];
   logic [STREAMS-1:0] head_sum_zero;
   logic [STREAMS-1:0] second_sum_zero;
-  logic [STREAMS-1:0] head_new_inc;
-  logic [STREAMS-1:0] second_new_inc;
-  logic [STREAMS-1:0] clear_head;
-  logic [STREAMS-1:0] clear_second;
+  logic [STREAMS-1:0] stream_stamped;
+  logic [STREAMS-1:0] head_observed;
+  logic [STREAMS-1:0] second_observed;
   logic [STREAMS-1:0] clear_group;
-  logic [STREAMS-1:0] group_new;
   logic [STREAMS-1:0] clear_old;
   logic [RECORD_W-1:0] stream_return_record [STREAMS];
 
@@ -1168,21 +1171,18 @@ module woc_order
         stream_next[s].go_second = second_sum[s];
       end
 
-      // Signatures are cleared once the writes they stand for are observed. The group's writes
+      // Signatures are cleared once the writes they stand for are observed, in a cycle without
+      // a stamp of the stream. That keeps the terms on the state before stamping and off the
+      // lane 1 decision, and a clear missed for a stamp comes a cycle later. The group's writes
       // are all in the second when the head is the only older epoch and none was charged early
       // into it.
-      head_new_inc[s] = (lane_target[0][s] && lane_join_head[0]) || (lane_target[1][s] && lane_join_head[1]);
-      second_new_inc[s] = (lane_target[0][s] && lane_join_second[0]) || (lane_target[1][s] && lane_join_second[1]);
-      clear_head[s] = (retire_select_q[s] ? second_sum_zero[s] : head_sum_zero[s]) && !head_new_inc[s];
-      clear_second[s] = (retire_select_q[s] ? (new_second_writes[s] == '0) : second_sum_zero[s]) && !second_new_inc[s];
-      // The group terms come from the state before stamping, which keeps them off the lane 1
-      // decision. A stamp that changes them is an ordering point, and only a write stamped
-      // behind it in the same cycle can then add to the group, so any stamped write blocks.
-      group_new[s] = (lane_target[0][s] && stamp[0] && !lane_result[0].is_fence) || (lane_target[1][s] && stamp[1] && !lane_result[1].is_fence);
-      clear_group[s] = clear_second[s] && !view_eff[s].epochs[3] && !group_new[s]
-                    && (clear_head[s] || (view_eff[s].old_epochs[1] && !view_eff[s].old_epochs[2] && !view_eff[s].group_early));
-      clear_old[s] = clear_head[s] && !lane_after[s].old_epochs[2];
-      stream_next[s].old_epochs = lane_after[s].old_epochs;
+      stream_stamped[s] = (lane_target[0][s] && stamp[0]) || (lane_target[1][s] && stamp[1]);
+      head_observed[s] = retire_select_q[s] ? second_sum_zero[s] : head_sum_zero[s];
+      second_observed[s] = retire_select_q[s] ? (new_second_writes[s] == '0) : second_sum_zero[s];
+      clear_old[s] = head_observed[s] && (view_eff[s].old_depth[2:1] == 2'd0) && !stream_stamped[s];
+      clear_group[s] = second_observed[s] && !view_eff[s].epochs[3] && !stream_stamped[s]
+                    && (head_observed[s] || ((view_eff[s].old_depth == 3'd1) && !view_eff[s].group_early));
+      stream_next[s].old_depth = lane_after[s].old_depth;
       stream_next[s].sig_old = clear_old[s] ? '0 : lane_after[s].sig_old;
       stream_next[s].sig_group = clear_group[s] ? '0 : lane_after[s].sig_group;
       stream_next[s].group_early = !clear_group[s] && lane_after[s].group_early;
