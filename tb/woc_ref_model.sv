@@ -92,12 +92,9 @@ package woc_ref_pkg;
     // fences
     bit must_close;
 
-    // closing requests (publishes and fences that must close) accepted before this one
+    // ordering points (publishes and fences that must close) accepted before this one, which
+    // numbers the request's order group
     longint separators_before;
-
-    // slot that a same-sector departure fixed for this write, or -1
-    int required_slot;
-    int unsigned required_by;
 
     function new();
       departed = 0;
@@ -105,8 +102,6 @@ package woc_ref_pkg;
       granted = 0;
       own_seen = 0;
       must_close = 0;
-      required_slot = -1;
-      required_by = 0;
       slot = -1;
       group = -1;
     endfunction
@@ -168,7 +163,8 @@ package woc_ref_pkg;
 
   // The model sees only the ports, so it cannot know when a fence merged into a parked tail or a
   // write was charged early. It accepts every order that some legal choice explains, and it learns
-  // the choices from the tags: two writes that carry one slot while both wait for GO are in one epoch.
+  // the epochs from the tags: two writes that carry one slot while both wait for GO are in one epoch.
+  // Same-sector order is judged by order group alone, which the tags need not show.
   class woc_ref_model;
     woc_stream_state streams[STREAM_COUNT];
     woc_request by_id[int unsigned];
@@ -242,7 +238,8 @@ package woc_ref_pkg;
 
       if (request.kind == REQUEST_FENCE) begin
         // A fence can join a parked tail only when two older closed epochs are still live. Every
-        // closing request that is not known to have retired counts as live, so the bound is safe.
+        // closed epoch holds a publish or a fence that is not known to have retired, so counting
+        // those is a safe bound, and a fence below it is an ordering point.
         request.must_close = (state.live_publish_indices.size() + state.open_fences.size()) <= 1;
         if (request.must_close) state.separators++;
         state.open_fences.push_back(request);
@@ -329,11 +326,6 @@ package woc_ref_pkg;
       request.slot = slot;
       writes_out++;
 
-      if (request.required_slot >= 0 && request.required_slot != slot) begin
-        fail($sformatf("%s: write id %0d of the same sector left earlier in slot %0d, so this write had to be in the same epoch",
-                       where, request.required_by, request.required_slot));
-      end
-
       // join the epoch group of its slot
       if (state.slot_live[slot] == 0) begin
         state.slot_group[slot] = state.next_group;
@@ -414,8 +406,9 @@ package woc_ref_pkg;
       end
     endfunction
 
-    // Writes to one sector keep their order across epochs. A later write leaves only after the host
-    // observed the earlier one, unless both are in the same epoch.
+    // Writes to one sector keep their order across an ordering point. A later write leaves only
+    // after the host observed the earlier one, unless both are in one order group, which may be
+    // observed in either order even when the engine put its writes into different epochs.
     function void check_same_sector(woc_request later, string where);
       longint unsigned key = sector_key(later.stream, later.line, later.sector);
       woc_request same_sector[$];
@@ -425,18 +418,8 @@ package woc_ref_pkg;
         woc_request earlier = same_sector[position];
         if (earlier.index >= later.index || earlier.observed) continue;
         if (later.separators_before != earlier.separators_before) begin
-          fail($sformatf("%s left before the host observed %s, from an earlier epoch of the same sector", where,
+          fail($sformatf("%s left before the host observed %s, from an earlier order group of the same sector", where,
                          earlier.describe()));
-        end else if (earlier.departed) begin
-          if (earlier.slot != later.slot) begin
-            fail($sformatf("%s (slot %0d) left before the host observed %s in slot %0d, an older epoch", where,
-                           later.slot, earlier.describe(), earlier.slot));
-          end
-        end else if (earlier.required_slot >= 0 && earlier.required_slot != later.slot) begin
-          fail($sformatf("%s: same-sector writes ahead of %s left in two slots", where, earlier.describe()));
-        end else begin
-          earlier.required_slot = later.slot;
-          earlier.required_by = later.id;
         end
       end
     endfunction
