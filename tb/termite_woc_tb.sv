@@ -1413,9 +1413,10 @@ module termite_woc_tb;
   endtask
 
   // A write whose earlier same-sector write was already observed is not held. In the first case
-  // the head's signature clears when its count reaches zero, before a publish closes the head. In
-  // the second, the second epoch's signature clears when its count reaches zero with two epochs,
-  // so a later write to that sector parks instead of waiting for the head.
+  // the signatures clear when the head's count reaches zero, before a publish closes the head. In
+  // the second, behind a publish that closed the head, the group's signature clears when the
+  // second epoch's count reaches zero with nothing charged early, so the bucket is gone before a
+  // fence closes that epoch, and a later write to the sector parks instead of waiting for the head.
   task automatic signature_clearing();
     logic [1:0] sector;
     logic [1:0] publish_sector;
@@ -1832,10 +1833,9 @@ module termite_woc_tb;
 
   // Eight fresh streams each get a parked tail (two closed epochs with their GOs held), and then
   // tail writes to a bank of their own, one every eight cycles. The first writes share a bucket and
-  // park (the later ones are held for the head, which counts as parked too) until the bank reaches
-  // the threshold. Three more, of fresh buckets, are charged early to the second epoch and leave
-  // while the GOs are still held. The setup writes go to the partner bank, whose buckets have the
-  // other parity, so they never hit the tail's buckets.
+  // park until the bank reaches the threshold. Three more, of fresh buckets, are charged early to
+  // the second epoch and leave while the GOs are still held. The setup writes go to the partner
+  // bank, whose buckets have the other parity, so they never hit the tail's buckets.
   task automatic early_charge_case(int threshold);
     logic [40:0] tail_line[8][16];
     logic [1:0] tail_sector[8][16];
