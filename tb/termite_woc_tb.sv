@@ -320,6 +320,14 @@ module termite_woc_tb;
   longint watch_own[int];
   longint last_go_tick[64];
   longint fence_done_tick[64];
+  longint fence_done_count[64];
+
+  // writes accepted and not yet sent, by hashed bank
+  int bank_unsent[8];
+
+  // every request of one stream ID, kept for the checks of a phase
+  int watch_stream;
+  woc_request watched[$];
 
   assign scan_en = 1'b0;
   assign scan_in = '0;
@@ -375,7 +383,10 @@ module termite_woc_tb;
       stream_max_latency[stream] = 0;
       last_go_tick[stream] = -1;
       fence_done_tick[stream] = -1;
+      fence_done_count[stream] = 0;
     end
+    for (int bank = 0; bank < 8; bank++) bank_unsent[bank] = 0;
+    watch_stream = -1;
     pool_size = 16;
     hot_line = '0;
     next_id = 1;
@@ -434,6 +445,8 @@ module termite_woc_tb;
     host_pending.delete();
     host_inject.delete();
     host_pair.delete();
+    for (int bank = 0; bank < 8; bank++) bank_unsent[bank] = 0;
+    watched.delete();
     expected_status = 4'b0000;
     status_open = 4'b0000;
     expected_link_credits = LINK_CREDITS_RESET;
@@ -489,6 +502,7 @@ module termite_woc_tb;
       if (valid[lane] === 1'b1) begin
         model.fence_done(lane, int'(stream[lane]));
         fence_done_tick[stream[lane]] = tick;
+        fence_done_count[stream[lane]]++;
         last_progress = tick;
       end else if (valid[lane] !== 1'b0) begin
         model.fail($sformatf("fence%0d_valid is unknown", lane));
@@ -552,6 +566,7 @@ module termite_woc_tb;
           longint latency = tick - request.accept_cycle;
           departed_total++;
           stream_departed[request.stream]++;
+          bank_unsent[bank_of(request.line, request.sector)]--;
           if (latency > stream_max_latency[request.stream]) stream_max_latency[request.stream] = latency;
           if (watch_depart.exists(request.id)) watch_depart[request.id] = tick;
           schedule_host(request, 0, tag[channel]);
@@ -769,6 +784,8 @@ module termite_woc_tb;
     handle = model.accept(port, request.attr, request.stream, request.line, request.sector, request.mask, request.id, tick);
     accepted_total++;
     stream_accepted[request.stream]++;
+    if (request.attr != 2'd2) bank_unsent[bank_of(request.line, request.sector)]++;
+    if (request.stream == watch_stream) watched.push_back(handle);
     last_progress = tick;
     if (request.attr == 2'd3) expected_status |= STATUS_BAD_ATTR;
     if (watch_accept.exists(request.id)) watch_accept[request.id] = tick;
@@ -1891,6 +1908,181 @@ module termite_woc_tb;
     drain(2000, "early charging");
   endtask
 
+  // GOs of one tracker still held or not yet due are sent soon
+  function automatic void release_tracker_gos(int tracker);
+    foreach (host_pending[position]) begin
+      if (!host_pending[position].grant && host_pending[position].request.tracker == tracker) begin
+        host_pending[position].released = 1;
+        host_pending[position].due = tick + random_range(1, 20);
+      end
+    end
+  endfunction
+
+  // A stream closes two epochs with fences and then writes spread sectors behind them, one request
+  // a cycle on port 0, while port 1 sends relaxed writes of other trackers in every cycle. The
+  // stream gets no GO in the window, so its parked writes stay in the banks. Once a bank holds
+  // PARK_THRESHOLD waiting entries, every later write of the stream to that bank whose bucket no
+  // write before the second fence set must be charged early and leave with the slot of position 1.
+  // The stream's own writes behind that fence are one order group and never make a write hit.
+  // With fence_percent above zero the stream mixes fences into its writes, and all but its first
+  // two join the parked tail. The window must end before the stream's first GO, because a
+  // retirement would activate the parked writes.
+  task automatic spread_early_charge(string name, int stream, int fence_percent, int other_first, int other_last,
+                                     int other_go_high, int stream_go_delay, int window);
+    int unsigned first;
+    int unsigned last;
+    int head_slot;
+    int position_one;
+    int fences = 0;
+    longint second_fence = -1;
+    bit hit_bucket[16];
+    int due = 0;
+    int stayed = 0;
+    int wrong_slot = 0;
+    int hits = 0;
+    int later = 0;
+    int charged = 0;
+    int held = 0;
+    int unexplained = 0;
+    int fullest_seen = 0;
+    string first_stayed = "";
+    string first_wrong = "";
+    longint start;
+    longint other_start = 0;
+    longint other_taken = 0;
+    longint go_before = last_go_tick[tracker_of(stream)];
+
+    mix_defaults();
+    set_go_delay(1, other_go_high);
+    credit_low = 1;
+    credit_high = 6;
+    watched.delete();
+    watch_stream = stream;
+    if (stream_go_delay > 0) begin
+      go_low[stream] = stream_go_delay;
+      go_high[stream] = stream_go_delay;
+    end else begin
+      go_hold[stream] = 1;
+    end
+    for (int other = other_first; other <= other_last; other++) other_start += stream_accepted[other];
+
+    first = push_directed(0, 0, 2'd0, stream, random_line(), random32());
+    last = first;
+    if (fence_percent == 0) begin
+      void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+      void'(push_directed(0, 0, 2'd0, stream, random_line(), random32()));
+      last = push_directed(0, 0, 2'd2, stream, '0, 2'd0);
+    end
+    watch_accept[last] = -1;
+    mix_enable[0] = 1;
+    mix_fence_percent[0] = fence_percent;
+    set_streams(0, stream, stream, 1);
+    while (watch_accept[last] < 0) @(bench_tick);
+    mix_enable[1] = 1;
+    set_streams(1, other_first, other_last, 1);
+
+    // A hold is one of the listed causes only while some bank may be full. The bench counts a
+    // bank's entries by the hash, and a write of port 1 that the ingress moves to the partner
+    // bank is counted in the wrong one, so a bank counts as near full from 54 entries.
+    start = tick;
+    for (int cycle = 0; cycle < window; cycle++) begin
+      int fullest = 0;
+      @(bench_tick);
+      foreach (bank_unsent[bank]) if (bank_unsent[bank] > fullest) fullest = bank_unsent[bank];
+      if (fullest > fullest_seen) fullest_seen = fullest;
+      if (!ready_sample[0]) begin
+        held++;
+        if (fullest < 54) unexplained++;
+      end
+    end
+    stop_sources();
+    wait_cycles(40);
+    for (int other = other_first; other <= other_last; other++) other_taken += stream_accepted[other];
+    other_taken -= other_start;
+
+    // writes before the second fence, whose buckets make a later write hit
+    foreach (hit_bucket[bucket]) hit_bucket[bucket] = 0;
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      if (request.kind == REQUEST_FENCE) begin
+        fences++;
+        if (fences == 2) begin
+          second_fence = request.index;
+          break;
+        end
+      end else begin
+        hit_bucket[bucket_of(request.line, request.sector)] = 1;
+      end
+    end
+    if (watched.size() == 0 || !watched[0].departed || second_fence < 0) begin
+      model.fail($sformatf("%s: stream %0d has no head write at the link or no second fence, so the case cannot be judged",
+                           name, stream));
+      head_slot = 0;
+    end else begin
+      head_slot = watched[0].slot;
+    end
+    position_one = (head_slot + 1) % SLOT_COUNT;
+    if (last_go_tick[tracker_of(stream)] != go_before) begin
+      model.fail($sformatf("%s: stream %0d got a GO in cycle %0d, inside the window", name, stream,
+                           last_go_tick[tracker_of(stream)]));
+    end
+
+    // The flag follows the table two cycles late and the table follows stamping by two more, so
+    // only waiting writes accepted eight cycles ahead are counted, and two more are allowed for.
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      int bank;
+      int waiting = 0;
+      if (request.kind == REQUEST_FENCE || request.index <= second_fence) continue;
+      later++;
+      if (request.departed) charged++;
+      if (request.departed && request.slot != position_one) begin
+        wrong_slot++;
+        if (first_wrong == "") first_wrong = $sformatf("id %0d left in slot %0d", request.id, request.slot);
+      end
+      if (hit_bucket[bucket_of(request.line, request.sector)]) begin
+        hits++;
+        continue;
+      end
+      bank = bank_of(request.line, request.sector);
+      for (int earlier = 0; earlier < position; earlier++) begin
+        woc_request other = watched[earlier];
+        if (other.kind == REQUEST_FENCE || other.departed || other.accept_cycle > request.accept_cycle - 8) continue;
+        if (bank_of(other.line, other.sector) == bank) waiting++;
+      end
+      if (waiting < int'(PARK_THRESHOLD_RESET) + 2) continue;
+      due++;
+      if (!request.departed || request.depart_cycle > request.accept_cycle + 40) begin
+        stayed++;
+        if (first_stayed == "") begin
+          first_stayed = $sformatf("first id %0d to bank %0d, accepted in cycle %0d behind %0d waiting writes of the stream",
+                                   request.id, bank, request.accept_cycle, waiting);
+        end
+      end
+    end
+    $display("INFO %s: stream %0d wrote %0d times behind its second fence, %0d left early (slot %0d), %0d hit, %0d due early; other trackers took %0d writes in %0d cycles, ready low %0d cycles, fullest bank %0d entries",
+             name, stream, later, charged, position_one, hits, due, other_taken, window, held, fullest_seen);
+    if (due == 0) model.fail($sformatf("%s: no write of stream %0d reached a bank past the park threshold", name, stream));
+    if (stayed > 0) begin
+      model.fail($sformatf("%s: %0d of %0d writes of stream %0d into banks past the park threshold, with no hit, were not charged early (%s)",
+                           name, stayed, due, stream, first_stayed));
+    end
+    if (wrong_slot > 0) begin
+      model.fail($sformatf("%s: %0d writes of stream %0d left in a slot other than position 1 (%0d) while its GOs were held (%s)",
+                           name, wrong_slot, stream, position_one, first_wrong));
+    end
+    if (unexplained > 0) begin
+      model.fail($sformatf("%s: ready low for %0d of %0d cycles with no bank near full (%0d cycles in all), other trackers took %0d writes",
+                           name, unexplained, window, held, other_taken));
+    end
+
+    watch_stream = -1;
+    go_hold[stream] = 0;
+    set_go_delay(1, other_go_high);
+    release_tracker_gos(tracker_of(stream));
+    drain(4000, name);
+  endtask
+
   task automatic run_fences();
     mix_defaults();
     set_go_delay(300, 300);
@@ -1930,6 +2122,11 @@ module termite_woc_tb;
     fence_beside_relaxed(48);
     fence_beside_relaxed(0);
     ahb_write(REG_PARK_THRESHOLD, PARK_THRESHOLD_RESET);
+
+    // early charging behind two closing fences, with the reset registers: relaxed writes only,
+    // then a mix with fences and a slow GO
+    spread_early_charge("spread sectors", 26, 0, 27, 27, 30, 0, 600);
+    spread_early_charge("spread sectors with fences", 31, 30, 0, 29, 20, 700, 650);
     audit_registers("fences");
   endtask
 
