@@ -2211,6 +2211,126 @@ module termite_woc_tb;
     set_go_delay(10, 40);
   endtask
 
+  // A fence that finds its ID's count at 255 in a parked tail closes that tail and starts the next
+  // one, so below eight epochs it holds nobody. The stream keeps two closed epochs with its GOs
+  // held and takes 300 fences, one a cycle, while port 1 offers a relaxed write of another stream
+  // in every cycle. No listed cause applies (the fences take no entry, and the closed tail is at
+  // position 2, so its record needs no ring queue), so ready must stay high. The GOs then come
+  // back one epoch at a time: the head's completes the first fence alone, and the second's
+  // completes the other 301, those of the full tail and of the one after it.
+  task automatic full_fence_count(int stream, int other);
+    int unsigned head_write;
+    int unsigned second_write;
+    int unsigned first_fence;
+    longint low_start;
+    longint other_start;
+    longint done_start;
+    longint start;
+    int window = 600;
+    mix_defaults();
+    set_go_delay(10, 40);
+    go_hold[stream] = 1;
+    head_write = push_directed(0, 0, 2'd0, stream, random_line(), random32());
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    second_write = push_directed(0, 0, 2'd0, stream, random_line(), random32());
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    for (int fence = 0; fence < 300; fence++) begin
+      int unsigned id = push_directed(0, 0, 2'd2, stream, '0, 2'd0);
+      if (fence == 0) first_fence = id;
+    end
+    watch_accept[first_fence] = -1;
+    watch_depart[head_write] = -1;
+    watch_depart[second_write] = -1;
+    done_start = fence_done_count[stream];
+    while (watch_accept[first_fence] < 0) @(bench_tick);
+
+    mix_enable[1] = 1;
+    set_streams(1, other, other, 1);
+    low_start = ready_low_cycles;
+    other_start = stream_accepted[other];
+    wait_cycles(window);
+    stop_sources();
+    $display("INFO full fence count: ready low for %0d of %0d cycles, stream %0d took %0d writes", ready_low_cycles - low_start,
+             window, other, stream_accepted[other] - other_start);
+    if (ready_low_cycles != low_start || stream_accepted[other] - other_start != window) begin
+      model.fail($sformatf("full fence count: ready low for %0d of %0d cycles while stream %0d took 300 fences in a parked tail, stream %0d took %0d writes",
+                           ready_low_cycles - low_start, window, stream, other, stream_accepted[other] - other_start));
+    end
+    if (fence_done_count[stream] != done_start) begin
+      model.fail($sformatf("full fence count: %0d fences of stream %0d completed with every GO held", fence_done_count[stream] - done_start,
+                           stream));
+    end
+
+    // the GOs of each epoch in turn
+    wait_until_departed(head_write, 100, "full fence count");
+    release_go(head_write);
+    wait_cycles(40);
+    if (fence_done_count[stream] - done_start != 1) begin
+      model.fail($sformatf("full fence count: the head's GO completed %0d fences of stream %0d, expected 1",
+                           fence_done_count[stream] - done_start, stream));
+    end
+    wait_until_departed(second_write, 100, "full fence count");
+    release_go(second_write);
+    start = tick;
+    while (fence_done_count[stream] - done_start < 302 && tick - start < 600) @(bench_tick);
+    wait_cycles(20);
+    if (fence_done_count[stream] - done_start != 302) begin
+      model.fail($sformatf("full fence count: %0d of 302 fences of stream %0d completed after its GOs", fence_done_count[stream] - done_start,
+                           stream));
+    end
+    go_hold[stream] = 0;
+    drain(2000, "full fence count");
+  endtask
+
+  // At eight epochs a fence that finds its ID's count at 255 in the parked tail would need a
+  // ninth epoch, so it is held with every later request of both ports until the head retires.
+  // Seven publishes wait for their grants, and the tail then takes 300 fences, one a cycle.
+  task automatic ninth_epoch_fence(int stream);
+    int unsigned first_fence;
+    int unsigned full_fence;
+    int early_low = 0;
+    int high_cycles = 0;
+    longint fall;
+    longint start;
+    mix_defaults();
+    grant_hold[stream] = 1;
+    for (int epoch = 0; epoch < 7; epoch++) begin
+      void'(push_directed(0, 0, 2'd0, stream, random_line(), random32()));
+      void'(push_directed(0, 0, 2'd1, stream, random_line(), random32()));
+    end
+    void'(push_directed(0, 0, 2'd0, stream, random_line(), random32()));
+    for (int fence = 0; fence < 300; fence++) begin
+      int unsigned id = push_directed(0, (fence == 0) ? 10 : 0, 2'd2, stream, '0, 2'd0);
+      if (fence == 0) first_fence = id;
+      if (fence == 255) full_fence = id;
+    end
+    watch_accept[first_fence] = -1;
+    watch_accept[full_fence] = -1;
+    while (watch_accept[first_fence] < 0) @(bench_tick);
+    while (watch_accept[full_fence] < 0) begin
+      @(bench_tick);
+      if (!ready_sample[0]) early_low++;
+    end
+
+    // the held fence fills the queues within a few cycles, and ready then stays low
+    start = tick;
+    while (ready_sample[0] && tick - start < 20) @(bench_tick);
+    fall = tick - start;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(bench_tick);
+      if (ready_sample[0]) high_cycles++;
+    end
+    $display("INFO ninth epoch fence: ready low for %0d cycles before the 256th fence, fell %0d cycles after it, high for %0d of the next 200 cycles",
+             early_low, fall, high_cycles);
+    if (early_low > 0) model.fail($sformatf("ninth epoch fence: ready low for %0d cycles before the 256th fence of the tail", early_low));
+    if (fall >= 20) model.fail("ninth epoch fence: ready stayed high with a fence that needs a ninth epoch");
+    else if (high_cycles > 0) model.fail($sformatf("ninth epoch fence: ready high for %0d cycles while the head waited for its grant", high_cycles));
+    grant_low = 2;
+    grant_high = 10;
+    grant_hold[stream] = 0;
+    drain(6000, "ninth epoch fence");
+  endtask
+
   task automatic run_limits();
     longint low_start;
     mix_defaults();
@@ -2351,20 +2471,9 @@ module termite_woc_tb;
     wait_cycles(300);
     drain(4000, "hot sector");
 
-    // more than 255 fences into one parked tail while the head waits for its grant
-    mix_defaults();
-    grant_hold[30] = 1;
-    void'(push_directed(0, 0, 2'd0, 30, random_line(), random32()));
-    void'(push_directed(0, 0, 2'd1, 30, random_line(), random32()));
-    void'(push_directed(0, 0, 2'd0, 30, random_line(), random32()));
-    void'(push_directed(0, 0, 2'd1, 30, random_line(), random32()));
-    void'(push_directed(0, 0, 2'd0, 30, random_line(), random32()));
-    for (int fence = 0; fence < 300; fence++) void'(push_directed(fence % 2, (fence < 2) ? 6 : 0, 2'd2, 30, '0, 2'd0));
-    low_start = ready_low_cycles;
-    wait_cycles(400);
-    $display("INFO fence count limit: ready low for %0d cycles", ready_low_cycles - low_start);
-    grant_hold[30] = 0;
-    drain(6000, "fence count limit");
+    // more than 255 fences into one parked tail, below eight epochs and at eight
+    full_fence_count(28, 29);
+    ninth_epoch_fence(30);
     full_bank_both_ports();
     audit_registers("limits");
   endtask
