@@ -2606,6 +2606,81 @@ module termite_woc_tb;
     wait_cycles(8);
   endtask
 
+  // Requests that wait in the joint queue behind a write held for a full bank are counted, and a
+  // reserved attribute among them sets BAD_ATTR, within the counters' lag of acceptance, while the
+  // hold lasts. The link keeps no credits, so the bank stays full.
+  task automatic counters_behind_hold(int bank);
+    int unsigned held;
+    int unsigned reserved;
+    longint start;
+    longint reserved_accept;
+    logic [31:0] value;
+    logic [1:0] sector;
+    logic [40:0] line;
+
+    // writes to one bank, one a cycle, until ready falls, then nothing
+    mix_defaults();
+    configure_credits(0, 0);
+    mix_enable[0] = 1;
+    mix_address[0] = ADDRESS_BANK;
+    mix_bank[0] = bank;
+    set_streams(0, 3, 3, 1);
+    start = tick;
+    while (ready_sample[0] && tick - start < 200) @(bench_tick);
+    mix_enable[0] = 0;
+    source_present[0] = 0;
+    wait_cycles(40);
+    ahb_read(REG_WRITES_IN, value);
+    if (value !== 32'(model.writes_in)) begin
+      model.fail($sformatf("WRITES_IN reads %0d with %0d writes accepted, 40 cycles after the last, while a write is held for bank %0d",
+                           value, model.writes_in, bank));
+    end
+    raise_credits(16, 16);
+    drain(2000, "writes behind a held write");
+
+    // the bank filled exactly, one more write held, then an attribute 3 and fences until ready falls
+    ahb_write(REG_STATUS, {28'd0, STATUS_BAD_ATTR});
+    configure_credits(0, 0);
+    for (int entry = 0; entry < 64; entry++) begin
+      line = line_for_bank(random_line(), random32(), bank, sector);
+      void'(push_directed(0, 0, 2'd0, 3, line, sector));
+    end
+    line = line_for_bank(random_line(), random32(), bank, sector);
+    held = push_directed(0, 0, 2'd0, 3, line, sector);
+    watch_accept[held] = -1;
+    while (watch_accept[held] < 0) @(bench_tick);
+    wait_cycles(4);
+    if (!ready_sample[0]) model.fail("counters behind a hold: ready fell with one write held");
+    reserved = push_directed(1, 0, 2'd3, 4, random_line(), random32());
+    for (int fence = 0; fence < 8; fence++) void'(push_directed(1, 0, 2'd2, 4, '0, 2'd0));
+    watch_accept[reserved] = -1;
+    while (watch_accept[reserved] < 0) @(bench_tick);
+    reserved_accept = tick;
+    start = tick;
+    while (ready_sample[1] && tick - start < 20) @(bench_tick);
+    directed[1].delete();
+    source_present[1] = 0;
+    wait_cycles(33 - int'(tick - reserved_accept));
+    ahb_read(REG_STATUS, value);
+    if (value[2] !== 1'b1) begin
+      model.fail($sformatf("STATUS reads 0x%08h 33 cycles after a request with attribute 3 was taken behind a held write", value));
+    end
+    wait_cycles(8);
+    ahb_read(REG_FENCES_IN, value);
+    if (value !== 32'(model.fences_in)) begin
+      model.fail($sformatf("FENCES_IN reads %0d with %0d fences accepted, 40 cycles after the last, while a write is held", value,
+                           model.fences_in));
+    end
+    ahb_read(REG_WRITES_IN, value);
+    if (value !== 32'(model.writes_in)) begin
+      model.fail($sformatf("WRITES_IN reads %0d with %0d writes accepted, 40 cycles after the last, while a write is held", value,
+                           model.writes_in));
+    end
+    raise_credits(16, 16);
+    drain(2000, "requests behind a held write");
+    ahb_write(REG_STATUS, {28'd0, STATUS_BAD_ATTR});
+  endtask
+
   task automatic run_ahb();
     logic [31:0] value;
     logic [11:0] unmapped[6];
@@ -2805,6 +2880,8 @@ module termite_woc_tb;
     drain(400, "credit probe");
     ahb_write(REG_STATUS, 32'h0000_0008);
     expect_register(REG_STATUS, 32'd0, "CREDIT_OVF cleared");
+
+    counters_behind_hold(5);
 
     // counters after mixed traffic and a stall on zero credits
     traffic_mix(12, 15, 15);
