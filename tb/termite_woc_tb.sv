@@ -2606,9 +2606,24 @@ module termite_woc_tb;
     wait_cycles(8);
   endtask
 
+  // The link keeps every credit, and writes to other banks use them all up, so that a bank filled
+  // afterwards stays full. LINK_CREDITS is left alone, because it may be written only while idle.
+  task automatic use_up_credits();
+    longint start = tick;
+    credit_hold = 1;
+    for (int write = 0; write < credit_limit[0] + credit_limit[1]; write++) begin
+      void'(push_directed(0, 0, 2'd0, 3, random_line(), random32()));
+    end
+    while ((outstanding[0] < credit_limit[0] || outstanding[1] < credit_limit[1]) && tick - start < 200) @(bench_tick);
+    if (outstanding[0] < credit_limit[0] || outstanding[1] < credit_limit[1]) begin
+      model.fail($sformatf("credits in use: %0d and %0d of %0d and %0d after 200 cycles", outstanding[0], outstanding[1],
+                           credit_limit[0], credit_limit[1]));
+    end
+  endtask
+
   // Requests that wait in the joint queue behind a write held for a full bank are counted, and a
   // reserved attribute among them sets BAD_ATTR, within the counters' lag of acceptance, while the
-  // hold lasts. The link keeps no credits, so the bank stays full.
+  // hold lasts.
   task automatic counters_behind_hold(int bank);
     int unsigned held;
     int unsigned reserved;
@@ -2620,7 +2635,8 @@ module termite_woc_tb;
 
     // writes to one bank, one a cycle, until ready falls, then nothing
     mix_defaults();
-    configure_credits(0, 0);
+    drain(2000, "before the counters behind a hold");
+    use_up_credits();
     mix_enable[0] = 1;
     mix_address[0] = ADDRESS_BANK;
     mix_bank[0] = bank;
@@ -2635,12 +2651,12 @@ module termite_woc_tb;
       model.fail($sformatf("WRITES_IN reads %0d with %0d writes accepted, 40 cycles after the last, while a write is held for bank %0d",
                            value, model.writes_in, bank));
     end
-    raise_credits(16, 16);
+    credit_hold = 0;
     drain(2000, "writes behind a held write");
 
     // the bank filled exactly, one more write held, then an attribute 3 and fences until ready falls
     ahb_write(REG_STATUS, {28'd0, STATUS_BAD_ATTR});
-    configure_credits(0, 0);
+    use_up_credits();
     for (int entry = 0; entry < 64; entry++) begin
       line = line_for_bank(random_line(), random32(), bank, sector);
       void'(push_directed(0, 0, 2'd0, 3, line, sector));
@@ -2676,7 +2692,7 @@ module termite_woc_tb;
       model.fail($sformatf("WRITES_IN reads %0d with %0d writes accepted, 40 cycles after the last, while a write is held", value,
                            model.writes_in));
     end
-    raise_credits(16, 16);
+    credit_hold = 0;
     drain(2000, "requests behind a held write");
     ahb_write(REG_STATUS, {28'd0, STATUS_BAD_ATTR});
   endtask
