@@ -9,10 +9,12 @@ is still weak. Figures name the run that made them (see ``runs/``).
 Testbench
 ---------
 
-The bench has twelve runs, together about 13 s of RTL simulation. Its scoreboard checks at the ports
-that nothing is lost or duplicated, the publish and fence rules, same-sector order across epochs,
-credits, reset behaviour and the register file. The reference model in ``tb/woc_ref_model.sv``
-holds the epoch rules, so a legal early departure is told from an illegal one.
+The bench has twelve runs, together about 14 s of RTL simulation. Its scoreboard checks at the ports
+that nothing is lost or duplicated, the publish and fence rules, same-sector order across ordering
+points, credits, reset behaviour and the register file. The reference model in
+``tb/woc_ref_model.sv`` holds the epoch rules, so a legal early departure is told from an illegal
+one. It numbers each stream's order groups by the publishes and the fences that must close, and
+two writes to one sector in one group may be observed in either order, whatever slots they carry.
 
 =================== =========================================================================
 Run                 What it drives
@@ -25,12 +27,15 @@ test=latency        one write hashed to each bank from each port; prints edge la
 test=ordering       publish and fence mixes, slow and reordered GO, early and late grants,
                     cross-port order, same-sector writes across epochs
 test=fences         more fences than the ring holds behind slow GO, a fence-heavy stream beside
-                    a relaxed one, aliased IDs (for example 21 and 61) with fences
+                    a relaxed one, aliased IDs (for example 21 and 61) with fences, early
+                    charging of spread-sector writes behind two closing fences
 test=limits         full banks, zero credits, publishes on same-parity streams every cycle,
-                    ready toggling, a hot line, each bank filled half from each port
+                    ready toggling, a hot line, each bank filled half from each port, 300
+                    fences in one parked tail below eight epochs and at eight
 test=reset          reset in mid-traffic, at the minimum length, repeated, with an access on
                     every port in the first cycle after it
-test=ahb            every register, write-one-to-clear, counters, bus wait states, error bits
+test=ahb            every register, write-one-to-clear, counters, bus wait states, error bits,
+                    counters and ``BAD_ATTR`` for requests waiting behind a held write
 test=window         a write stamped parked in the cycle its epoch is activated, at each offset
 test=random (x2)    random mixes of everything, seeds 1 and 2
 test=go_limit       five epochs filled past the GO counter's limit from both ports, then a
@@ -50,6 +55,33 @@ writes from port 0 and then 32 from port 1, one a cycle, so the partner rule nev
 must stay high for all 64, and a 65th write to the bank, followed by writes to other banks, must
 then bring ready low and keep it low until credits return. A port whose bank hash differed from
 the interface document would leave room in the bank, and ready would stay high.
+
+Two limits phases send 300 fences of one stream, one a cycle, into its parked tail with its GOs or
+grants held. With two closed epochs the 256th fence closes the tail and starts the next one, so
+ready must stay high while port 1 offers a relaxed write of another stream in each of 600 cycles.
+The head's GO must then complete one fence and the second epoch's GO the other 301. Behind seven
+publishes the stream has eight epochs, and the 256th fence must bring ready low within 20 cycles
+and keep it low for 200, until the grants come back, with no low cycle before it.
+
+The fences run ends with two early-charging phases at the reset registers. A stream closes two
+epochs with fences, gets no GO for the whole window and then writes random sectors, one request
+a cycle on port 0, while port 1 sends relaxed writes of other trackers. In the first phase it sends
+only writes for 600 cycles. In the second, 30% of its requests are fences, which join the parked
+tail, its GOs are due 700 cycles after each write, and the window of 650 cycles ends before the
+first of them. Every write of the stream whose bucket no write before the second fence set, and
+whose bank already held at least 50 of its waiting writes eight cycles earlier, must leave within
+40 cycles with the slot of position 1. Ready may be low only while the bench counts at least 54
+unsent writes in some bank, the only listed cause that such traffic can meet.
+
+The ahb run checks the counters while a hold lasts. The link keeps every credit, and one bank is
+filled from port 0 until ready falls, or with exactly 64 writes, one more that is held, and then an
+attribute 3 request and fences on port 1. ``STATUS.BAD_ATTR`` read 33 cycles after that request's
+acceptance, and ``WRITES_IN`` and ``FENCES_IN`` read 40 cycles after the last acceptance, must
+include every accepted request.
+
+The RTL of release 1.5 fails these phases in the fences, limits and ahb runs. No write of either
+stream is charged early, ready is low for 340 of the 600 cycles beside the 300 fences, and the
+counters and ``BAD_ATTR`` miss the requests in the joint queue while the hold lasts.
 
 The workload run keeps every credit in the link for the first 48 cycles of its 500-cycle
 warm-up (``+prefill=N``), so the window starts with a standing backlog in the banks. From then on
@@ -124,6 +156,19 @@ GO counter limit
   (``woc_order: head GO counter wrapped``). Writes of a parked tail at the limit (n of 3 or more,
   hit and not hit) and a write that would be charged early to a full ``go1`` are not driven by
   any run yet, and the run drives no publish at the limit.
+
+Order groups and early charging
+  The early-charging phases of the fences run end before the stream's first GO. A retirement
+  activates the parked writes, and a later ordering point can move a whole group's buckets into
+  ``sig_old``, which the bench does not follow, so a longer form of the second phase (5,000
+  cycles with GOs) is not run. Writes hit by the buckets of the first two groups keep waiting
+  past the threshold, and on the RTL with order-group signatures the fullest bank reached 62
+  unsent writes by the bench's count in the first phase, so a much longer window could fill a
+  bank legitimately. The bench counts a bank's writes by the hash and cannot see the partner
+  rule, which is why a hold is accepted from 54 writes. The reference model counts a fence as an
+  ordering point only when at most one closing request of its stream may still be live. A fence
+  that closed at n = 2 behind more of them is taken as merged, and same-sector order across it
+  is not checked.
 
 Throughput figure
   The output rate is measured over 4,000 cycles after a 500-cycle warm-up whose first 48 cycles
