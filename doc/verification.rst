@@ -162,8 +162,8 @@ Order groups and early charging
   activates the parked writes, and a later ordering point can move a whole group's buckets into
   ``sig_old``, which the bench does not follow, so a longer form of the second phase (5,000
   cycles with GOs) is not run. Writes hit by the buckets of the first two groups keep waiting
-  past the threshold, and on the RTL with order-group signatures the fullest bank reached 62
-  unsent writes by the bench's count in the first phase, so a much longer window could fill a
+  past the threshold, and on the RTL with order-group signatures the fullest bank reached 59 to
+  62 unsent writes by the bench's count in the first phase, so a much longer window could fill a
   bank legitimately. The bench counts a bank's writes by the hash and cannot see the partner
   rule, which is why a hold is accepted from 54 writes. The reference model counts a fence as an
   ordering point only when at most one closing request of its stream may still be live. A fence
