@@ -61,6 +61,18 @@ pipeline_any_order.set := PROGRAM=0 PUBLISHES_0=1
 pipeline_any_order.covers := write charged early|write waits for the head|write stamped parked|fence joins a parked tail|tail with fences closes on activation
 pipeline_any_order.expect := pass
 
+MODEL_RUNS += pipeline_same_sector
+pipeline_same_sector.model := pipeline
+pipeline_same_sector.set := PROGRAM=0 MAX_REQUESTS=6 WRITES_0=2 PUBLISHES_0=1 FENCES_0=3 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0
+pipeline_same_sector.covers := write charged early behind its own order group|write overtakes an older epoch of its order group|write waits for the head|tail with fences closes on activation
+pipeline_same_sector.expect := pass
+
+MODEL_RUNS += pipeline_same_sector_group_lost
+pipeline_same_sector_group_lost.model := pipeline
+pipeline_same_sector_group_lost.set := $(pipeline_same_sector.set) OLD_TAKES_GROUP=false
+pipeline_same_sector_group_lost.covers := none
+pipeline_same_sector_group_lost.expect := invariant "same-sector writes across an ordering point are observed in order" failed
+
 MODEL_RUNS += pipeline_bank_clash
 pipeline_bank_clash.model := pipeline
 pipeline_bank_clash.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=1 FENCES_0=0 WRITES_1=1 PUBLISHES_1=1 FENCES_1=0

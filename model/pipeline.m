@@ -15,6 +15,10 @@ const
   -- wrong broadcast that the release-by-stream check must catch
   RELEASE_SLOT_SHIFT : 0;
 
+  -- signatures: false leaves sig_group out of sig_old at an ordering point, a
+  -- wrong rule that the same-sector check must catch
+  OLD_TAKES_GROUP : true;
+
   -- arrival queue and the level at which order_hold is set
   QUEUE_DEPTH : 6;
   HOLD_AT : 1;
@@ -43,6 +47,7 @@ type
   Lane : 0..1;
   Slot : 0..EPOCHS - 1;
   Depth : 1..EPOCHS;
+  OldDepth : 0..EPOCHS - 1;
   Entry : 0..ENTRIES - 1;
   EntryChoice : 0..ENTRIES;
   Bucket : 0..BUCKETS - 1;
@@ -131,6 +136,7 @@ type
     bucket : array [Index] of Bucket;
     progress : array [Index] of Progress;
     epoch : array [Index] of EpochNumber;
+    point : array [Index] of boolean;
 
     -- ordering engine; the head slot is head_epoch modulo EPOCHS
     head_epoch : EpochNumber;
@@ -146,8 +152,9 @@ type
     next : EpochRecord;
     next_valid : boolean;
     tail : EpochRecord;
-    sig_head : array [Bucket] of boolean;
-    sig_rest : array [Bucket] of boolean;
+    sig_old : array [Bucket] of boolean;
+    sig_group : array [Bucket] of boolean;
+    old_depth : OldDepth;
     eligible : boolean;
   end;
 
@@ -262,6 +269,21 @@ begin
        & r.has_pub = ghost_pub(s, number);
 end;
 
+-- an ordering point of the stream lies between its requests i and j
+function point_between(s : Stream; i : Index; j : Count) : boolean;
+begin
+  for k : Index do
+    if k >= i & k < j then
+      if !isundefined(streams[s].point[k]) then
+        if streams[s].point[k] then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function in_host(s : Stream; i : Index) : boolean;
 begin
   for k : Lane do
@@ -272,6 +294,70 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+function observed_by_host(s : Stream; i : Index) : boolean;
+begin
+  return streams[s].progress[i] = OBSERVED | (streams[s].progress[i] = SENT & in_host(s, i));
+end;
+
+-- A write may reach the link only once every earlier write of its sector
+-- across an ordering point has been observed, because the link and the host
+-- may reorder whatever is in flight. Each bucket stands for one sector.
+function sector_order_kept(s : Stream) : boolean;
+begin
+  alias t : streams[s] do
+    for j : Index do
+      if j < t.offered then
+        if is_write(t.kind[j]) & (t.progress[j] = SENT | t.progress[j] = OBSERVED) then
+          for i : Index do
+            if i < j then
+              if is_write(t.kind[i]) then
+                if t.bucket[i] = t.bucket[j] & point_between(s, i, j) & !observed_by_host(s, i) then
+                  return false;
+                endif;
+              endif;
+            endif;
+          endfor;
+        endif;
+      endif;
+    endfor;
+  endalias;
+  return true;
+end;
+
+-- a write reaches the host ahead of an older write of its sector and order
+-- group that the engine put into an earlier epoch
+function overtakes_in_group(s : Stream; j : Index) : boolean;
+begin
+  alias t : streams[s] do
+    for i : Index do
+      if i < j then
+        if is_write(t.kind[i]) & is_write(t.kind[j]) then
+          if t.bucket[i] = t.bucket[j] & !point_between(s, i, j) & t.epoch[i] < t.epoch[j] & !observed_by_host(s, i) then
+            return true;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endalias;
+  return false;
+end;
+
+function old_writes_within_depth(s : Stream) : boolean;
+begin
+  alias t : streams[s] do
+    for i : Index do
+      if i < t.offered then
+        if is_write(t.kind[i]) & unobserved(t.progress[i]) then
+          if point_between(s, i, t.offered) & t.epoch[i] >= t.head_epoch + t.old_depth then
+            return false;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endalias;
+  return true;
 end;
 
 function event_for(e : Entry) : 0..2;
@@ -373,6 +459,21 @@ begin
   return WRITE;
 end;
 
+-- At an ordering point sig_old takes the order group, and the old depth
+-- becomes the new tail's position, which is n before the request.
+procedure order_point(s : Stream);
+begin
+  alias t : streams[s] do
+    for b : Bucket do
+      if OLD_TAKES_GROUP & t.sig_group[b] then
+        t.sig_old[b] := true;
+      endif;
+      t.sig_group[b] := false;
+    endfor;
+    t.old_depth := t.depth;
+  endalias;
+end;
+
 function finished() : boolean;
 begin
   for s : Stream do
@@ -406,6 +507,7 @@ begin
     undefine t.bucket;
     undefine t.progress;
     undefine t.epoch;
+    undefine t.point;
     t.head_epoch := 0;
     t.depth := 1;
     t.go0 := 0;
@@ -420,9 +522,10 @@ begin
     t.next_valid := false;
     undefine t.tail;
     for b : Bucket do
-      t.sig_head[b] := false;
-      t.sig_rest[b] := false;
+      t.sig_old[b] := false;
+      t.sig_group[b] := false;
     endfor;
+    t.old_depth := 0;
     t.eligible := false;
   endalias;
 end;
@@ -506,6 +609,7 @@ ruleset k : Lane; s : Stream; i : Index do
     & !in_host(s, i)
   ==>
   begin
+    cover "write overtakes an older epoch of its order group" streams[s].progress[i] = SENT & overtakes_in_group(s, i);
     host_in[k].stream := s;
     host_in[k].index := i;
   end;
@@ -545,6 +649,8 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
   var found : boolean;
   var st : EntryState;
   var flag : boolean;
+  var hit : boolean;
+  var ordering : boolean;
   var s : Stream;
   var i : Index;
   var slot : Slot;
@@ -659,31 +765,31 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
         flag := c = 0 ? flag0 : flag1;
         alias t : streams[s] do
           slot := slot_of(t.head_epoch + t.depth - 1);
+          ordering := false;
 
           if t.kind[i] = WRITE then
             alias b : t.bucket[i] do
+              hit := t.sig_old[b];
               if t.depth = 1 then
                 t.go0 := t.go0 + 1;
                 t.epoch[i] := t.head_epoch;
                 st := READY;
-                t.sig_head[b] := true;
               elsif t.depth = 2 then
                 t.go1 := t.go1 + 1;
                 t.epoch[i] := t.head_epoch + 1;
-                st := t.sig_head[b] ? HOLDHEAD : READY;
-                t.sig_rest[b] := true;
-              elsif !(t.sig_head[b] | t.sig_rest[b]) & (flag | t.depth = EPOCHS) then
+                st := hit ? HOLDHEAD : READY;
+              elsif !hit & (flag | t.depth = EPOCHS) then
                 cover "write charged early" true;
+                cover "write charged early behind its own order group" t.sig_group[b];
                 t.go1 := t.go1 + 1;
                 t.epoch[i] := t.head_epoch + 1;
                 st := READY;
-                t.sig_rest[b] := true;
               else
                 t.tail.wcount := t.tail.wcount + 1;
                 t.epoch[i] := t.head_epoch + t.depth - 1;
-                st := (t.sig_head[b] | t.sig_rest[b]) ? HOLDHEAD : PARKED;
-                t.sig_rest[b] := true;
+                st := hit ? HOLDHEAD : PARKED;
               endif;
+              t.sig_group[b] := true;
               cover "write waits for the head" st = HOLDHEAD;
             endalias;
 
@@ -703,24 +809,24 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             else
               t.epoch[i] := t.head_epoch + t.depth - 1;
               closing[s] := true;
+              ordering := true;
+              order_point(s);
+              t.sig_old[t.bucket[i]] := true;
               if t.depth = 1 then
                 t.go0 := t.go0 + 1;
                 t.head_pub := true;
-                t.sig_head[t.bucket[i]] := true;
                 t.second_fences := 0;
                 t.second_pub := false;
                 st := PUBOWN;
               elsif t.depth = 2 then
                 t.go1 := t.go1 + 1;
                 t.second_pub := true;
-                t.sig_rest[t.bucket[i]] := true;
                 st := PUBWAIT;
               elsif t.depth = 3 then
                 t.next.wcount := t.tail.wcount + 1;
                 t.next.fcount := t.tail.fcount;
                 t.next.has_pub := true;
                 t.next_valid := true;
-                t.sig_rest[t.bucket[i]] := true;
                 st := PUBWAIT;
               else
                 new_records[new_record_count].stream := s;
@@ -730,7 +836,6 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
                 new_records[new_record_count].data.fcount := t.tail.fcount;
                 new_records[new_record_count].data.has_pub := true;
                 new_record_count := new_record_count + 1;
-                t.sig_rest[t.bucket[i]] := true;
                 st := PUBWAIT;
               endif;
               t.depth := t.depth + 1;
@@ -742,7 +847,11 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             endif;
 
           else
-            t.epoch[i] := t.head_epoch + t.depth - 1;
+            if t.depth <= 2 then
+              t.epoch[i] := t.head_epoch + t.depth - 1;
+              ordering := true;
+              order_point(s);
+            endif;
             if t.depth = 1 then
               t.head_fences := t.head_fences + 1;
               t.second_fences := 0;
@@ -758,12 +867,14 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
               closing[s] := true;
             else
               cover "fence joins a parked tail" true;
+              t.epoch[i] := t.head_epoch + t.depth - 1;
               t.tail.fcount := t.tail.fcount + 1;
             endif;
           endif;
 
           if !held then
             t.progress[i] := STAMPED;
+            t.point[i] := ordering;
             if t.kind[i] != FENCE then
               new_events[stamped].stream := s;
               new_events[stamped].index := i;
@@ -867,12 +978,14 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
         number := t.head_epoch + 1;
         t.head_epoch := number;
         t.depth := t.depth - 1;
-        for b : Bucket do
-          t.sig_head[b] := t.sig_rest[b];
-          if t.depth = 1 then
-            t.sig_rest[b] := false;
-          endif;
-        endfor;
+        if t.old_depth > 0 then
+          t.old_depth := t.old_depth - 1;
+        endif;
+        if t.old_depth = 0 then
+          for b : Bucket do
+            t.sig_old[b] := false;
+          endfor;
+        endif;
 
         if t.depth = 1 then
           t.go1 := 0;
@@ -1096,15 +1209,16 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
 
     for x : Stream do
       alias t : streams[x] do
-        -- signatures clear once their positions hold no unobserved write
-        if t.go0 = 0 then
+        -- signatures clear once their epochs hold no unobserved write
+        if t.old_depth = 1 & t.go0 = 0 then
           for b : Bucket do
-            t.sig_head[b] := false;
+            t.sig_old[b] := false;
           endfor;
         endif;
-        if t.depth <= 2 & t.go1 = 0 then
+        if t.depth <= 2 & t.go0 = 0 & t.go1 = 0 then
           for b : Bucket do
-            t.sig_rest[b] := false;
+            t.sig_old[b] := false;
+            t.sig_group[b] := false;
           endfor;
         endif;
 
@@ -1133,6 +1247,22 @@ invariant "tail record matches the parked tail"
     streams[s].depth >= 3
     -> (streams[s].tail.wcount = ghost_writes(s, streams[s].head_epoch + streams[s].depth - 1)
         & streams[s].tail.fcount = ghost_fences(s, streams[s].head_epoch + streams[s].depth - 1))
+  endforall;
+
+invariant "old depth stays below the epoch count"
+  forall s : Stream do
+    streams[s].old_depth < streams[s].depth
+    & (streams[s].old_depth = 0 -> forall b : Bucket do !streams[s].sig_old[b] endforall)
+  endforall;
+
+invariant "every write before the last ordering point lies within the old depth"
+  forall s : Stream do
+    old_writes_within_depth(s)
+  endforall;
+
+invariant "same-sector writes across an ordering point are observed in order"
+  forall s : Stream do
+    sector_order_kept(s)
   endforall;
 
 invariant "no entry waits on an epoch that has already moved"
