@@ -73,6 +73,12 @@ pipeline_same_sector_group_lost.set := $(pipeline_same_sector.set) OLD_TAKES_GRO
 pipeline_same_sector_group_lost.covers := none
 pipeline_same_sector_group_lost.expect := invariant "same-sector writes across an ordering point are observed in order" failed
 
+MODEL_RUNS += pipeline_same_sector_full_count
+pipeline_same_sector_full_count.model := pipeline
+pipeline_same_sector_full_count.set := PROGRAM=0 MAX_REQUESTS=6 WRITES_0=2 PUBLISHES_0=0 FENCES_0=4 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 FENCE_MAX=1
+pipeline_same_sector_full_count.covers := full fence count closes the tail into the next record|write overtakes an older epoch of its order group|write charged early behind its own order group
+pipeline_same_sector_full_count.expect := pass
+
 MODEL_RUNS += pipeline_bank_clash
 pipeline_bank_clash.model := pipeline
 pipeline_bank_clash.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=1 FENCES_0=0 WRITES_1=1 PUBLISHES_1=1 FENCES_1=0
@@ -144,6 +150,18 @@ pipeline_ring_queue_no_hold.model := pipeline
 pipeline_ring_queue_no_hold.set := PROGRAM=2 ENTRIES=4 WQ_DEPTH=1 RING_QUEUE_HOLD=false
 pipeline_ring_queue_no_hold.covers := none
 pipeline_ring_queue_no_hold.expect := ring record lost
+
+MODEL_RUNS += pipeline_fence_full
+pipeline_fence_full.model := pipeline
+pipeline_fence_full.set := PROGRAM=5 MAX_REQUESTS=8 FENCE_MAX=1
+pipeline_fence_full.covers := full fence count closes the tail into the next record|full fence count closes the tail into the ring|fence with a full count held in the last epoch
+pipeline_fence_full.expect := pass
+
+MODEL_RUNS += pipeline_fence_full_queue_hold
+pipeline_fence_full_queue_hold.model := pipeline
+pipeline_fence_full_queue_hold.set := PROGRAM=6 MAX_REQUESTS=6 FENCE_MAX=1 WQ_DEPTH=1
+pipeline_fence_full_queue_hold.covers := fence held by a full ring write queue|publish held by a full ring write queue
+pipeline_fence_full_queue_hold.expect := pass
 
 MODEL_RUNS += pipeline_arrival_queue
 pipeline_arrival_queue.model := pipeline

@@ -30,6 +30,9 @@ const
   BUCKETS : 1;
   WQ_DEPTH : 2;
   MAX_REQUESTS : 4;
+  -- top of a parked tail's fence count (255 in the RTL); the default is never
+  -- reached
+  FENCE_MAX : MAX_REQUESTS;
 
   -- fabric traffic: a fixed program (see program_kind) or, with PROGRAM 0,
   -- every order of the budgets below
@@ -433,6 +436,8 @@ end;
 --   2  stream 0: F F P P    stream 1: F F P P
 --   3  stream 0: F W F      stream 1: W
 --   4  stream 0: W F F P P P  stream 1: F F F F
+--   5  stream 0: W F F F W F F F  stream 1: W
+--   6  stream 0: W F F F F F  stream 1: F F P P
 function program_length(s : Stream) : Count;
 begin
   switch PROGRAM
@@ -440,6 +445,8 @@ begin
     case 2: return 4;
     case 3: return s = 0 ? 3 : 1;
     case 4: return s = 0 ? 6 : 4;
+    case 5: return s = 0 ? 8 : 1;
+    case 6: return s = 0 ? 6 : 4;
   endswitch;
   return 0;
 end;
@@ -455,6 +462,12 @@ begin
         return FENCE;
       endif;
       return i = 0 ? WRITE : (i < 3 ? FENCE : PUBLISH);
+    case 5: return (s = 1 | i = 0 | i = 4) ? WRITE : FENCE;
+    case 6:
+      if s = 1 then
+        return i < 2 ? FENCE : PUBLISH;
+      endif;
+      return i = 0 ? WRITE : FENCE;
   endswitch;
   return WRITE;
 end;
@@ -767,6 +780,15 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
           slot := slot_of(t.head_epoch + t.depth - 1);
           ordering := false;
 
+          -- ring write queue room, both lanes counted
+          m := macro_of(s);
+          room := WQ_DEPTH - wq_count[m];
+          if new_record_count > 0 & room > 0 then
+            if macro_of(new_records[0].stream) = m then
+              room := room - 1;
+            endif;
+          endif;
+
           if t.kind[i] = WRITE then
             alias b : t.bucket[i] do
               hit := t.sig_old[b];
@@ -794,13 +816,6 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             endalias;
 
           elsif t.kind[i] = PUBLISH then
-            m := macro_of(s);
-            room := WQ_DEPTH - wq_count[m];
-            if new_record_count > 0 & room > 0 then
-              if macro_of(new_records[0].stream) = m then
-                room := room - 1;
-              endif;
-            endif;
             if t.depth = EPOCHS then
               held := true;
             elsif t.depth >= 4 & room = 0 & RING_QUEUE_HOLD then
@@ -865,10 +880,37 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
               t.tail.fcount := 0;
               t.tail.has_pub := false;
               closing[s] := true;
-            else
+            elsif t.tail.fcount < FENCE_MAX then
               cover "fence joins a parked tail" true;
               t.epoch[i] := t.head_epoch + t.depth - 1;
               t.tail.fcount := t.tail.fcount + 1;
+            elsif t.depth = EPOCHS then
+              cover "fence with a full count held in the last epoch" true;
+              held := true;
+            elsif t.depth >= 4 & room = 0 & RING_QUEUE_HOLD then
+              cover "fence held by a full ring write queue" true;
+              held := true;
+            else
+              -- The tail's fence count is full, so the tail closes without the
+              -- fence and the fence is the first request of the next tail.
+              closing[s] := true;
+              if t.depth = 3 then
+                cover "full fence count closes the tail into the next record" true;
+                t.next := t.tail;
+                t.next_valid := true;
+              else
+                cover "full fence count closes the tail into the ring" true;
+                new_records[new_record_count].stream := s;
+                new_records[new_record_count].slot := slot;
+                new_records[new_record_count].epoch := t.head_epoch + t.depth - 1;
+                new_records[new_record_count].data := t.tail;
+                new_record_count := new_record_count + 1;
+              endif;
+              t.depth := t.depth + 1;
+              t.epoch[i] := t.head_epoch + t.depth - 1;
+              t.tail.wcount := 0;
+              t.tail.fcount := 1;
+              t.tail.has_pub := false;
             endif;
           endif;
 
@@ -1221,6 +1263,21 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             t.sig_group[b] := false;
           endfor;
         endif;
+
+        -- Ordering points before the stream's oldest unobserved write no
+        -- longer matter to any check, so they are dropped to avoid splitting
+        -- states.
+        found := false;
+        for k : Index do
+          if k < t.offered then
+            if is_write(t.kind[k]) & unobserved(t.progress[k]) then
+              found := true;
+            endif;
+            if !found then
+              undefine t.point[k];
+            endif;
+          endif;
+        endfor;
 
         -- Eligibility is taken from this cycle's registered values. A stream
         -- that retired this cycle is not eligible in the next one.
