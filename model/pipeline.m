@@ -390,6 +390,59 @@ begin
   return st = READY | st = PUBOWN | st = PUBREADY;
 end;
 
+-- the request that stamping lane c takes first, undefined when there is none
+function lane_request(c : Lane) : Request;
+var r : Request;
+var position : 0..QUEUE_DEPTH + 2;
+begin
+  undefine r;
+  position := 0;
+  for q : QueueIndex do
+    if q < queue_count then
+      if position = c then
+        r := queue[q];
+      endif;
+      position := position + 1;
+    endif;
+  endfor;
+  for k : Lane do
+    if !isundefined(arrival[k].stream) then
+      if position = c then
+        r := arrival[k];
+      endif;
+      position := position + 1;
+    endif;
+  endfor;
+  return r;
+end;
+
+-- The parked flag of a lane matters only to a relaxed write that can be
+-- stamped at n of 3 or more (lane 1 can see n rise by one), and the bank
+-- clash only to two events. Both values give the same edge everywhere else,
+-- so the clock rule offers only one of them there. This saves work in the
+-- liveness proof and leaves the reachable states as they are.
+function flag_matters(c : Lane) : boolean;
+var r : Request;
+begin
+  r := lane_request(c);
+  if isundefined(r.stream) then
+    return false;
+  endif;
+  return streams[r.stream].kind[r.index] = WRITE & streams[r.stream].depth + c >= 3;
+end;
+
+function clash_possible() : boolean;
+var r0 : Request;
+var r1 : Request;
+begin
+  r0 := lane_request(0);
+  r1 := lane_request(1);
+  if isundefined(r0.stream) | isundefined(r1.stream) then
+    return false;
+  endif;
+  return streams[r0.stream].kind[r0.index] != FENCE & streams[r1.stream].kind[r1.index] != FENCE;
+end;
+
 -- retirement broadcast applied to one entry
 function woken(st : EntryState; s : Stream; slot : Slot) : EntryState;
 begin
@@ -634,7 +687,9 @@ endruleset;
 
 ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boolean; clash : boolean do
   rule "clock"
-    (clash -> BANK_CLASH)
+    (clash -> BANK_CLASH & clash_possible())
+    & (flag0 -> flag_matters(0))
+    & (flag1 -> flag_matters(1))
     & (pick0 = ENTRIES -> pick1 = ENTRIES)
     & (pick0 != ENTRIES -> pickable(pick0))
     & (pick1 != ENTRIES -> pick1 > pick0 & pickable(pick1))
