@@ -22,7 +22,11 @@ of a shared channel for the retirement and release broadcasts, with monitored
 bench runs of the change and of release 1.4. That change was fixed as the rows
 say and then not merged, because it moved the command's draw of mutants to two
 new survivors and the bar fell, for a gain inside the redraw of the netlist
-(run r14). Every fix of the other rows is part of the specification.
+(run r14). K1 to K6 come from a reading of the order-group signatures, the
+full fence count and the input counters of release 1.6, specification and RTL,
+by a reviewer with no part in them, with bench runs and a bench of the
+ordering engine alone of the reviewer's own (run r16). Every fix of the other
+rows is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
 ``model/`` are the messages model and the pipeline model.
@@ -481,6 +485,54 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        flag of the broadcast is new and the release broadcast's seven flops go
      - Record r14 gives the unit runs and the register changes
      - run r14. Not merged
+   * - K1
+     - high
+     - A fence at n = 2 on lane 0 and a write on lane 1 of one stream in one
+       cycle. The write parks in the new tail, but the group clear read n
+       before stamping and cleared its bucket, so after a publish a later
+       write to its sector was not hit and could leave first
+     - The signature clears wait for a cycle in which no request of the
+       stream is stamped
+     - test=ordering
+   * - K2
+     - medium
+     - The reference model still failed two writes of one order group that
+       left in different slots, so the bench failed on the change and could
+       not check it
+     - Reference model follows the order groups. Directed case of K1 added
+     - every run
+   * - K3
+     - medium
+     - A fence that closes a tail at a full count pushes its record like a
+       publish and waits for room in the ring's write queue, which no document
+       said
+     - Guarantee, back-pressure cause 3, interface row and integration notes
+       name it
+     - test=limits
+   * - K4
+     - medium
+     - ``sig_old`` keeps every older group's buckets until the old epochs
+       retire, so two large groups behind two ordering points still hit every
+       later write for a while, and a stream whose publishes keep coming at n
+       of 3 or more never empties it. The specification claimed early charging
+       for any number of writes
+     - Early charging states the limit. Two generations of ``sig_old`` were
+       not tried
+     - the specification only
+   * - K5
+     - low
+     - The guarantee's "closing fence" could be read as the fence that closes
+       a tail at a full count
+     - The guarantee names a fence stamped while the stream has one or two
+       epochs
+     - the specification only
+   * - K6
+     - low
+     - A publish's bucket never stays in ``sig_group``, one rule was stated
+       three times, one parked state could not occur, and the clear rule did
+       not count writes stamped in the cycle
+     - Text corrected
+     - the specification only
 
 Two points were noted that are not faults. The two spines take more than half
 of the horizontal tracks on M4 and M6 in the planned 75 um channel, so

@@ -26,9 +26,10 @@ first and port 0 before port 1 within a cycle. For every stream:
 * A fence completes only when its epoch has retired, so every write of its
   stream before it has been globally observed.
 * Relaxed writes of one epoch may leave in any order.
-* Two writes of the stream to one sector are observed in program order when a
-  publish, or a fence stamped while the stream has one or two epochs, lies
-  between them (see `Same-sector signatures`_).
+* Two writes of the stream to one sector are observed in program order when
+  the earlier is a publish, or when a publish or a fence stamped while the
+  stream has one or two epochs lies between them (see `Same-sector
+  signatures`_).
 * Nothing is dropped or duplicated, and one stream's fence never stalls another
   stream, except while a tail that the fence closes waits for room in its ring
   macro's write queue, or when the fence would need a ninth epoch (see
@@ -614,12 +615,13 @@ deadlock. The pipeline model runs stamping, the GO loop, retirement, the ring
 prefetch with its write queue and the scheduler's wake-up cycle by cycle, with
 only the stalls and bypasses stated here (the order hold, the in-flight event
 rule, the next-record valid bit, the write-queue forwarding and the wait of an
-entry event for its bank). The models'
-sizes, what each leaves out, the runs and their counterexamples are given in
-``model/README.rst``. The models settled four rules stated above and under
-`Units`_: the ownership request at the head, free same-sector order across a
-merged fence, the registered retirement eligibility and the depth of the
-arrival queue.
+entry event for its bank). It also keeps the signatures, the old depth and
+the full fence count, and checks same-sector order across ordering points. The
+models' sizes, what each leaves out, the runs and their counterexamples are
+given in ``model/README.rst``. The models settled four rules stated above and
+under `Units`_: the ownership request at the head, free same-sector order
+across a merged fence, the registered retirement eligibility and the depth of
+the arrival queue.
 
 The RTL differs from the models in a few places. These are covered by the bench
 runs and the ordering engine's assertions, not by the models:
@@ -640,7 +642,13 @@ runs and the ordering engine's assertions, not by the models:
   not modelled (test=fences, test=random).
 * The pipeline model's GO counters have no limit, so the GO counter hold and
   the parking of writes that would be charged early to a full ``go1`` are not
-  modelled (test=go_limit).
+  modelled (test=go_limit). They count a stamp at once, so the signature
+  clears' wait for a cycle without a stamp is not modelled either
+  (test=ordering).
+* The pipeline model's fence count tops out at 1 in its full-count runs, not
+  at 255 (test=limits).
+* The messages model keeps the earlier signatures by position, which order
+  more than the order groups do.
 
 Units
 -----

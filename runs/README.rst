@@ -23,6 +23,8 @@ r11   whole sign-off, OPEN   +18.0        0          +3.0       0          0    
 r12   entry table, layout    +39.2        0          +9.6       0          0        64,705    r12_entry_table
 r13   whole sign-off, OPEN   +39.2        0          +9.6       0          0        64,705    r13_release_1_4
 r14   designs, routed trial  +7.4         0          +8.2       0          0        64,705    r14_ordering_engine
+r15   whole sign-off, OPEN   +39.2        0          +9.6       0          0        64,705    r15_release_1_5
+r16   order groups, trials   +10.9        0          -16.2      0          0        64,705    r16_order_groups
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
@@ -33,7 +35,9 @@ figures are the same. r09 measures the files of r08 and builds nothing. The r10 
 trial L8x, whose layout r11 built again byte for byte from the release commit. The r12 hold
 figure is the one after the ECO stage, which now gives the input ports 10 ps (routing left +9.4
 ps at FF), and r13 built the layout of r12 again byte for byte. The r14 row is the routed trial of its design 3,
-which was not merged, with the hold figure after the ECO stage. The sign-off figures of each run
+which was not merged, with the hold figure after the ECO stage. r15 built the layout of r13 again
+byte for byte. The r16 row is its last layout, whose hold figure is the routing stage's (the ECO
+stage then mends the misses). The sign-off figures of each run
 are in its record.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
