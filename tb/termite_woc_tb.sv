@@ -1706,6 +1706,74 @@ module termite_woc_tb;
     end
   endtask
 
+  // A fence that closes the second epoch (lane 0) and a write of its stream (lane 1) are stamped
+  // in one cycle, so the write parks as the first of the new group. A publish closes that tail and
+  // a write to the parked write's sector follows, which must wait for the parked write's GO. With
+  // flag_set every parked flag is set before that write, so a write that missed the hit would be
+  // charged early and leave at once. Without it the head's GO is sent, and two retirements make
+  // the later write's epoch the second while the parked write's GO is still held.
+  task automatic lane_one_beside_fence(int stream, bit flag_set);
+    logic [1:0] sector_a = random32();
+    logic [1:0] sector_b = random32();
+    logic [1:0] sector_c = random32();
+    logic [40:0] line_c = random_line();
+    logic [40:0] line_a;
+    logic [40:0] line_b;
+    int unsigned head;
+    int unsigned fence;
+    int unsigned write;
+    int unsigned publish;
+    int unsigned probe;
+    mix_defaults();
+    set_go_delay(2, 4);
+    grant_low = 2;
+    grant_high = 4;
+    line_a = line_other_bucket(sector_a, line_c, sector_c, line_c, sector_c);
+    line_b = line_other_bucket(sector_b, line_a, sector_a, line_c, sector_c);
+    go_hold[stream] = 1;
+
+    // port 1 waits two cycles, so the second fence and the write are accepted together
+    head = push_directed(0, 0, 2'd0, stream, line_c, sector_c);
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    fence = push_directed(0, 0, 2'd2, stream, '0, 2'd0);
+    write = push_directed(1, 2, 2'd0, stream, line_a, sector_a);
+    publish = push_directed(0, 0, 2'd1, stream, line_b, sector_b);
+    watch_accept[fence] = -1;
+    watch_accept[write] = -1;
+    watch_accept[publish] = -1;
+    watch_depart[head] = -1;
+    watch_depart[write] = -1;
+    while (watch_accept[publish] < 0) @(bench_tick);
+    if (watch_accept[fence] != watch_accept[write]) begin
+      model.fail($sformatf("fence beside a lane 1 write: the fence was accepted in cycle %0d and the write in cycle %0d, so the case was not driven",
+                           watch_accept[fence], watch_accept[write]));
+    end
+    wait_cycles(8);
+    if (flag_set) begin
+      ahb_write(REG_PARK_THRESHOLD, 0);
+      wait_cycles(4);
+    end
+
+    probe = push_directed(0, 0, 2'd0, stream, line_a, sector_a);
+    watch_depart[probe] = -1;
+    if (!flag_set) begin
+      wait_until_departed(head, 100, "fence beside a lane 1 write");
+      release_go(head);
+    end
+    wait_cycles(80);
+    if (watch_depart[probe] >= 0) begin
+      model.fail($sformatf("tracker %0d: a write behind a publish left in cycle %0d, before the GO of the write to its sector stamped beside a fence%s",
+                           stream, watch_depart[probe], flag_set ? " (parked flags set)" : ""));
+    end
+    if (!flag_set && watch_depart[write] < 0) begin
+      model.fail($sformatf("tracker %0d: the write stamped beside a fence did not leave after the head's GO", stream));
+    end
+    if (flag_set) ahb_write(REG_PARK_THRESHOLD, PARK_THRESHOLD_RESET);
+    go_hold[stream] = 0;
+    release_tracker_gos(tracker_of(stream));
+    drain(1000, "fence beside a lane 1 write");
+  endtask
+
   task automatic run_ordering();
     mix_defaults();
     go_reorder = 1;
@@ -1757,6 +1825,8 @@ module termite_woc_tb;
     head_count_edge_every_tracker();
     second_signature_every_tracker();
     lane_one_head_every_tracker();
+    lane_one_beside_fence(11, 1);
+    lane_one_beside_fence(14, 0);
 
     // every bucket in play on two streams, with fast and reordered GOs around many closings
     make_bucket_pool();
