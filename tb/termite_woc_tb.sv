@@ -1774,6 +1774,124 @@ module termite_woc_tb;
     drain(1000, "fence beside a lane 1 write");
   endtask
 
+  // On every tracker a parked tail of exactly 128 writes becomes the second epoch when the head
+  // retires, behind an empty epoch. The writes stay unobserved, so their buckets must outlive that
+  // retirement. After a fence at n of 1 or 2, a write to the sector of one of them must wait for
+  // its GO, which is held until all 128 have left and 40 cycles more. Sixteen writes go to each
+  // bank, far below the park threshold.
+  task automatic tail_of_128_every_tracker();
+    mix_defaults();
+    set_go_delay(2, 6);
+    grant_low = 2;
+    grant_high = 6;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int unsigned head;
+      int unsigned second_fence;
+      int unsigned tail[128];
+      int unsigned probe;
+      int target = int'(random32() % 128);
+      logic [40:0] line[128];
+      logic [1:0] sector[128];
+      longint done_start = fence_done_count[stream];
+      longint start;
+
+      go_hold[stream] = 1;
+      head = push_directed(0, 0, 2'd0, stream, random_line(), random32());
+      void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+      second_fence = push_directed(0, 0, 2'd2, stream, '0, 2'd0);
+      watch_accept[second_fence] = -1;
+      watch_depart[head] = -1;
+      while (watch_accept[second_fence] < 0) @(bench_tick);
+      for (int write = 0; write < 128; write++) begin
+        line[write] = line_for_bank(random_line(), random32(), write % 8, sector[write]);
+        tail[write] = push_directed(write % 2, 0, 2'd0, stream, line[write], sector[write]);
+        watch_depart[tail[write]] = -1;
+      end
+      watch_accept[tail[126]] = -1;
+      watch_accept[tail[127]] = -1;
+      while (watch_accept[tail[126]] < 0 || watch_accept[tail[127]] < 0) @(bench_tick);
+      wait_cycles(8);
+
+      // the head and then the empty epoch retire, and both fences complete
+      wait_until_departed(head, 100, "tail of 128 writes");
+      release_go(head);
+      start = tick;
+      while (fence_done_count[stream] - done_start < 2 && tick - start < 100) @(bench_tick);
+      if (fence_done_count[stream] - done_start != 2) begin
+        model.fail($sformatf("tracker %0d: %0d of 2 fences completed after the head's GO, in front of a tail of 128 writes", stream,
+                             fence_done_count[stream] - done_start));
+      end
+
+      void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+      probe = push_directed(0, 0, 2'd0, stream, line[target], sector[target]);
+      watch_depart[probe] = -1;
+      foreach (tail[write]) wait_until_departed(tail[write], 300, "tail of 128 writes");
+      wait_cycles(40);
+      if (watch_depart[probe] >= 0) begin
+        model.fail($sformatf("tracker %0d: a write behind a fence left before the GO of write %0d of a 128-write epoch, to its sector",
+                             stream, target + 1));
+      end
+      go_hold[stream] = 0;
+      release_tracker_gos(stream);
+    end
+    drain(2000, "tail of 128 writes");
+  endtask
+
+  // With every parked flag set, a write behind a fence at n = 2 is charged early into the second
+  // epoch, which lies before the group's ordering point. When the head retires, that write is in
+  // the new head and its group's buckets must stay until its GO. A fence at n = 2 and a write to its
+  // sector follow on every tracker, and that write must wait for the GO.
+  task automatic early_charge_into_head_every_tracker();
+    int unsigned head[STREAMS];
+    int unsigned early[STREAMS];
+    int unsigned probe[STREAMS];
+    logic [40:0] line[STREAMS];
+    logic [1:0] sector[STREAMS];
+    mix_defaults();
+    set_go_delay(2, 6);
+    grant_low = 2;
+    grant_high = 6;
+    ahb_write(REG_PARK_THRESHOLD, 0);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int port = stream % 2;
+      logic [40:0] head_line = random_line();
+      logic [1:0] head_sector = random32();
+      sector[stream] = random32();
+      line[stream] = line_other_bucket(sector[stream], head_line, head_sector, head_line, head_sector);
+      go_hold[stream] = 1;
+      head[stream] = push_directed(port, 0, 2'd0, stream, head_line, head_sector);
+      void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+      void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+      early[stream] = push_directed(port, 0, 2'd0, stream, line[stream], sector[stream]);
+      watch_depart[head[stream]] = -1;
+      watch_depart[early[stream]] = -1;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_departed(head[stream], 200, "early charge into the head");
+      wait_until_departed(early[stream], 200, "early charge into the head");
+    end
+    for (int stream = 0; stream < STREAMS; stream++) release_go(head[stream]);
+    wait_cycles(60);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      void'(push_directed(stream % 2, 0, 2'd2, stream, '0, 2'd0));
+      probe[stream] = push_directed(stream % 2, 0, 2'd0, stream, line[stream], sector[stream]);
+      watch_depart[probe[stream]] = -1;
+    end
+    wait_cycles(80);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (watch_depart[probe[stream]] >= 0) begin
+        model.fail($sformatf("tracker %0d: a write behind a fence left before the GO of a write to its sector charged early into the head",
+                             stream));
+      end
+    end
+    ahb_write(REG_PARK_THRESHOLD, PARK_THRESHOLD_RESET);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      go_hold[stream] = 0;
+      release_tracker_gos(stream);
+    end
+    drain(2000, "early charge into the head");
+  endtask
+
   task automatic run_ordering();
     mix_defaults();
     go_reorder = 1;
@@ -1827,6 +1945,8 @@ module termite_woc_tb;
     lane_one_head_every_tracker();
     lane_one_beside_fence(11, 1);
     lane_one_beside_fence(14, 0);
+    tail_of_128_every_tracker();
+    early_charge_into_head_every_tracker();
 
     // every bucket in play on two streams, with fast and reordered GOs around many closings
     make_bucket_pool();
