@@ -2401,6 +2401,65 @@ module termite_woc_tb;
     set_go_delay(10, 40);
   endtask
 
+  // Five epochs on every tracker with every GO and grant held: the head, an empty epoch closed by
+  // a fence at n = 2, a publish epoch in the next record, and a publish epoch in the ring with more
+  // writes and a merged fence. The heads' GOs then come back one tracker at a time. The retirement
+  // at five epochs reads the ring, and the empty epoch behind it may retire only once the read has
+  // returned, because the record that it moves into the second differs from the one the engine
+  // already holds. Both fences must complete soon after each GO, and everything must drain once
+  // the grants and GOs come back.
+  task automatic ring_record_every_tracker();
+    int unsigned head[STREAMS];
+    int unsigned last[STREAMS];
+    mix_defaults();
+    set_go_delay(2, 6);
+    grant_low = 2;
+    grant_high = 6;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int port = stream % 2;
+      logic [1:0] attr[10] = '{2'd0, 2'd2, 2'd2, 2'd0, 2'd1, 2'd0, 2'd0, 2'd2, 2'd0, 2'd1};
+      int write = 0;
+      go_hold[stream] = 1;
+      grant_hold[stream] = 1;
+      foreach (attr[index]) begin
+        logic [1:0] sector = '0;
+        logic [40:0] line = '0;
+        if (attr[index] != 2'd2) begin
+          line = line_for_bank(random_line(), random32(), (stream + write) % 8, sector);
+          write++;
+        end
+        last[stream] = push_directed(port, 0, attr[index], stream, line, sector);
+        if (index == 0) head[stream] = last[stream];
+      end
+      watch_depart[head[stream]] = -1;
+      watch_accept[last[stream]] = -1;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      while (watch_accept[last[stream]] < 0) @(bench_tick);
+    end
+    wait_cycles(20);
+
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      longint done_start = fence_done_count[stream];
+      longint start;
+      wait_until_departed(head[stream], 100, "ring record");
+      release_go(head[stream]);
+      start = tick;
+      while (fence_done_count[stream] - done_start < 2 && tick - start < 40) @(bench_tick);
+      wait_cycles(4);
+      if (fence_done_count[stream] - done_start != 2) begin
+        model.fail($sformatf("tracker %0d: %0d of 2 fences completed after the head's GO at five epochs", stream,
+                             fence_done_count[stream] - done_start));
+      end
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      grant_hold[stream] = 0;
+      go_hold[stream] = 0;
+      release_tracker_gos(stream);
+    end
+    drain(4000, "ring record");
+  endtask
+
   // A fence that finds its ID's count at 255 in a parked tail closes that tail and starts the next
   // one, so below eight epochs it holds nobody. The stream keeps two closed epochs with its GOs
   // held and takes 300 fences, one a cycle, while port 1 offers a relaxed write of another stream
@@ -2617,6 +2676,7 @@ module termite_woc_tb;
     drain(6000, "fence counts at each epoch count");
     tail_fences_every_tracker();
     ring_reads_beside_relaxed();
+    ring_record_every_tracker();
 
     // back-pressure toggling: credits come back only in every other cycle, so the banks fill and
     // ready follows the freed entries, while port 1 withdraws its request in half the cycles it waits
