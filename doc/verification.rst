@@ -9,7 +9,7 @@ is still weak. Figures name the run that made them (see ``runs/``).
 Testbench
 ---------
 
-The bench has twelve runs, together about 14 s of RTL simulation. Its scoreboard checks at the ports
+The bench has twelve runs, together about 16 s of RTL simulation. Its scoreboard checks at the ports
 that nothing is lost or duplicated, the publish and fence rules, same-sector order across ordering
 points, credits, reset behaviour and the register file. The reference model in
 ``tb/woc_ref_model.sv`` holds the epoch rules, so a legal early departure is told from an illegal
@@ -25,13 +25,15 @@ test=link_stall     full input, then no credits for 80 cycles; ready must stay h
 test=latency        one write hashed to each bank from each port; prints edge latency, bank
                     spread and a ``LATENCY`` line for each bank
 test=ordering       publish and fence mixes, slow and reordered GO, early and late grants,
-                    cross-port order, same-sector writes across epochs
+                    cross-port order, same-sector writes across epochs, group buckets across
+                    a lane 1 write beside a fence, a 128-write tail and an early charge
 test=fences         more fences than the ring holds behind slow GO, a fence-heavy stream beside
                     a relaxed one, aliased IDs (for example 21 and 61) with fences, early
                     charging of spread-sector writes behind two closing fences
 test=limits         full banks, zero credits, publishes on same-parity streams every cycle,
                     ready toggling, a hot line, each bank filled half from each port, 300
-                    fences in one parked tail below eight epochs and at eight
+                    fences in one parked tail below eight epochs and at eight, retirements
+                    at five epochs on every tracker
 test=reset          reset in mid-traffic, at the minimum length, repeated, with an access on
                     every port in the first cycle after it
 test=ahb            every register, write-one-to-clear, counters, bus wait states, error bits,
@@ -72,6 +74,30 @@ first of them. Every write of the stream whose bucket no write before the second
 whose bank already held at least 50 of its waiting writes eight cycles earlier, must leave within
 40 cycles with the slot of position 1. Ready may be low only while the bench counts at least 54
 unsent writes in some bank, the only listed cause that such traffic can meet.
+
+Three ordering phases follow the group buckets through cases that the clearing rules of the
+specification (Same-sector signatures) must get right. In each, a write to the sector of an
+earlier, unobserved write follows an ordering point and must not leave before that write's GO.
+The reference model checks the order, and the phase also fails if the later write leaves within
+its window.
+
+* A fence at n = 2 on port 0 and a write of the same tracker on port 1 are accepted in one cycle,
+  so they are stamped together and the write parks. A publish and the probe write follow. The
+  case runs once with every parked flag set (``PARK_THRESHOLD`` of 0) before the probe, which
+  would then be charged early, and once at the reset threshold with the head's GO returned, so
+  that two retirements activate the probe's epoch while the parked write's GO is held.
+* On every tracker in turn, a tail of exactly 128 writes, 16 to each bank, parks behind a head
+  write and an empty epoch and becomes the second when the head retires. A fence then closes
+  an epoch and the probe follows.
+* With every parked flag set, a write behind two fences is charged early into the second epoch
+  on every tracker at once. The head's GO then makes that epoch the head, and a fence and the
+  probe follow.
+
+The limits run gives every tracker five epochs with its GOs and grants held: the head, an empty
+epoch closed by a fence, a publish epoch in the next record and a publish epoch in the ring with
+three writes and a merged fence. The heads' GOs then come back one tracker at a time. Each
+retirement at five epochs reads the ring, both fences must complete within 40 cycles of the GO,
+and the whole phase must drain once the grants and GOs are returned.
 
 The ahb run checks the counters while a hold lasts. The link keeps every credit, and one bank is
 filled from port 0 until ready falls, or with exactly 64 writes, one more that is held, and then an
@@ -357,6 +383,32 @@ Mutants
   bucket of one tracker's effective view only matters for a same-sector pair in that bucket of
   that tracker, which no run makes. Both are weaknesses of the bench, listed here, and a directed
   test of each needs a change of the locked bench.
+
+  On the RTL with order-group signatures the draw changed again. Before the phases above it
+  caught 25 of 30 general mutants and 18 of 20 control mutants. With them it catches 27 of 30
+  (90%, bar 85%) and 19 of 20 (95%, bar 70%), with the bench's twelve runs at 16.4 s together.
+
+  ====== ======= ============================================== ==============================
+  Number Draw    Change                                         Caught by
+  ====== ======= ============================================== ==============================
+  23     general tracker 7 takes a new second of 128 writes as  test=ordering, 128-write tail
+                 having none (bit 7 inverted in
+                 ``new_second_writes == 0``)
+  26     general tracker 39's effective next-record valid bit   test=limits, five epochs
+                 inverted
+  100    control tracker 3's early flag stuck at 0              test=ordering, early charge
+  ====== ======= ============================================== ==============================
+
+  Mutant 26 is the fault of the broadcast trial above. The empty epoch then retires before the
+  ring read returns and takes the next record that the engine already moved into the second, so
+  the ring epoch is loaded with the other epoch's counts and the phase does not drain. The
+  survivors are 4 (the register file read gate above), 21 (a constant bit in the ingress's
+  free-entry order, of the class of the old 22), 22 (``waiting_count[6]`` in bank 4, the old 23)
+  and control 103 (the old 101), so the traces above hold for them.
+
+  The phase with the lane 1 write was also run on a copy of the RTL whose group clear is blocked
+  only by writes that join the head or the second, not by writes that join the tail. Both of its
+  cases fail there, and no other phase of the ordering run fails.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,
