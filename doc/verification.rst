@@ -364,9 +364,9 @@ Mutants
   only when no eligible entry lies after the last pick, so the mutant changes a pick only when
   bank 1 has picked entry 63 (or has just left reset) and its eligible entries all lie among 60
   to 62. It then picks an entry that is not eligible, which a test would see at the ports. The
-  bench never reaches that state, since the ingress hands out low entries first. A directed test
-  needs a change of the bench, which is locked, and we list this as a weakness of the bench
-  rather than of the design.
+  bench never reaches that state, since the ingress hands out low entries first. The draw of the
+  order-group RTL below no longer holds this mutant, and the bench has no phase for that state,
+  which we list as a weakness of the bench rather than of the design.
 
   The wait of an entry event for its bank (review row I1) is reached in the bench's ordering run
   (6 times) and random seed 1 (3 times), counted by the review's monitor, and in 15 of the
@@ -381,8 +381,9 @@ Mutants
   record must equal the right one wherever it is used, as in the model's counterexample
   pipeline_ring_no_valid, and we did not trace those runs further. Inverting one ``sig_head``
   bucket of one tracker's effective view only matters for a same-sector pair in that bucket of
-  that tracker, which no run makes. Both are weaknesses of the bench, listed here, and a directed
-  test of each needs a change of the locked bench.
+  that tracker, which no run made. The next-record fault is caught now (mutant 26 below), and
+  ``sig_head`` is gone with the order-group signatures, whose clears the phases below reach on
+  every tracker.
 
   On the RTL with order-group signatures the draw changed again. Before the phases above it
   caught 25 of 30 general mutants and 18 of 20 control mutants. With them it catches 27 of 30
