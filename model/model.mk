@@ -16,6 +16,9 @@ pipeline.deadlock := off
 # pass, or the text of the error that the earlier version of a rule gives.
 # A run that must fail uses one thread, so that the search is breadth first
 # in strict order and always reports the same, shortest trace.
+# A run with liveness set to off leaves the model's liveness property out and
+# checks only the safety properties; the documents name the smaller run that
+# checks liveness in its place.
 
 MODEL_RUNS :=
 
@@ -168,6 +171,13 @@ pipeline_arrival_queue.model := pipeline
 pipeline_arrival_queue.set := PROGRAM=4 MAX_REQUESTS=6
 pipeline_arrival_queue.covers := order_hold set|fence joins a parked tail|tail with fences closes on activation|prefetch read issued
 pipeline_arrival_queue.expect := pass
+pipeline_arrival_queue.liveness := off
+
+MODEL_RUNS += pipeline_arrival_queue_live
+pipeline_arrival_queue_live.model := pipeline
+pipeline_arrival_queue_live.set := PROGRAM=7 MAX_REQUESTS=5
+pipeline_arrival_queue_live.covers := $(pipeline_arrival_queue.covers)
+pipeline_arrival_queue_live.expect := pass
 
 MODEL_RUNS += pipeline_arrival_depth4
 pipeline_arrival_depth4.model := pipeline
@@ -195,6 +205,10 @@ $(MODEL_BUILD)/$(1).log: $(MODEL_DIR)/$($(1).model).m $(MODEL_DIR)/model.mk | $(
 	elif [ "$$$$covers" != all ]; then \
 	  keep=$$$$(printf '%s' "$$$$covers" | sed 's/|/\\|/g'); \
 	  sed -i "/^ *cover \"\($$$$keep\)\"/b; /^ *cover \"/d" $$$$source; \
+	fi; \
+	if [ '$($(1).liveness)' = off ]; then \
+	  grep -q '^liveness "' $$$$source || { echo "model $(1): no liveness property to leave out"; exit 1; }; \
+	  sed -i '/^liveness "/d' $$$$source; \
 	fi
 	$(RUMUR) --quiet --threads $(if $(filter pass,$($(1).expect)),$(MODEL_THREADS),1) --deadlock-detection $($($(1).model).deadlock) \
 	  --pack-state off --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m

@@ -491,6 +491,7 @@ end;
 --   4  stream 0: W F F P P P  stream 1: F F F F
 --   5  stream 0: W F F F W F F F  stream 1: W
 --   6  stream 0: W F F F F F  stream 1: F F P P
+--   7  program 4 without stream 0's last publish: stream 0: W F F P P  stream 1: F F F F
 function program_length(s : Stream) : Count;
 begin
   switch PROGRAM
@@ -500,6 +501,7 @@ begin
     case 4: return s = 0 ? 6 : 4;
     case 5: return s = 0 ? 8 : 1;
     case 6: return s = 0 ? 6 : 4;
+    case 7: return s = 0 ? 5 : 4;
   endswitch;
   return 0;
 end;
@@ -510,7 +512,7 @@ begin
     case 1: return (s = 0 & i < 2) ? FENCE : WRITE;
     case 2: return i < 2 ? FENCE : PUBLISH;
     case 3: return (s = 0 & i != 1) ? FENCE : WRITE;
-    case 4:
+    case 4, 7:
       if s = 1 then
         return FENCE;
       endif;
