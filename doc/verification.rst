@@ -58,10 +58,12 @@ must stay high for all 64, and a 65th write to the bank, followed by writes to o
 then bring ready low and keep it low until credits return. A port whose bank hash differed from
 the interface document would leave room in the bank, and ready would stay high.
 
-Two limits phases send 300 fences of one stream, one a cycle, into its parked tail with its GOs or
-grants held. With two closed epochs the 256th fence closes the tail and starts the next one, so
+Three limits phases send 300 fences of one stream, one a cycle, into its parked tail with its GOs
+or grants held. With two closed epochs the 256th fence closes the tail and starts the next one, so
 ready must stay high while port 1 offers a relaxed write of another stream in each of 600 cycles.
-The head's GO must then complete one fence and the second epoch's GO the other 301. Behind seven
+The head's GO must then complete one fence and the second epoch's GO the other 301. This phase
+runs for ID 28 and again for ID 44, which shares tracker 4 with ID 4 and counts in the tail's
+upper fence count. Behind seven
 publishes the stream has eight epochs, and the 256th fence must bring ready low within 20 cycles
 and keep it low for 200, until the grants come back, with no low cycle before it.
 

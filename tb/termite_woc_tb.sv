@@ -2721,8 +2721,10 @@ module termite_woc_tb;
     wait_cycles(300);
     drain(4000, "hot sector");
 
-    // more than 255 fences into one parked tail, below eight epochs and at eight
+    // more than 255 fences into one parked tail, below eight epochs and at eight, and below
+    // eight for an ID that shares its tracker with the ID 40 below it (the upper fence count)
     full_fence_count(28, 29);
+    full_fence_count(44, 29);
     ninth_epoch_fence(30);
     full_bank_both_ports();
     audit_registers("limits");
