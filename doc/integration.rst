@@ -141,48 +141,48 @@ registers. In scan shift the same pin carries the 100 MHz shift clock with
 The top's tree must treat the block as a sink with the insertion delay below,
 and the Liberty view carries the delay in its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. The plan puts the port registers within
-30 ps of their mean arrival at every corner, and the sign-off command's clocks
-check (bar 50 ps) passed in run r15 with the figures below. The insertion delay
-at SS is 18.8 ps shorter than in release 1.3 and 12.6 ps longer than in release
-1.2, whose tree had 42 clock gates against 1,375 now.
+30 ps of their mean arrival at every corner. The sign-off command's clocks check
+(bar 50 ps) has no result on the current layout, because it waits on the SDC
+audits, which did not end in run r18 (``signoff/pending``). The figures below
+come from the flow's clock report after the tree stage, before routing, and from
+the Liberty views of the routed block, both of run r18. On release 1.5 the
+clocks check passed with the routed port registers 8.5, 10.3 and 10.9 ps from
+the mean at SS, TT and FF (run r15).
 
 .. list-table::
    :header-rows: 1
    :widths: 14 30 28 28
 
    * - corner
-     - insertion delay, ``clk`` pin to the mean register arrival
+     - insertion delay
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 335.0 ps (Liberty ``min_clock_tree_path`` 276.3 ps and
-       ``max_clock_tree_path`` 333.8 ps rising, 336.5 ps falling, at the
-       smallest transition)
-     - 8.5 ps, 0 of 1,402 port registers over 30 ps
-     - run r15, clocks check; Liberty view of the slow corner
-   * - TT
-     - 246.8 ps
-     - 10.3 ps
-     - run r15, clocks check
+     - 339.3 ps mean register arrival after the tree stage; Liberty
+       ``min_clock_tree_path`` 280.3 ps and ``max_clock_tree_path`` 332.9 ps
+       rising, 341.7 ps falling, at the smallest transition
+     - 15.5 ps after the tree stage, 1,389 port registers
+     - run r18, flow's clock report; Liberty view of the slow corner
    * - FF
-     - 197.9 ps (Liberty 161.9 ps and 201.5 ps rising, 211.1 ps falling)
-     - 10.9 ps
-     - run r15, clocks check; Liberty view of the fast corner
+     - 198.3 ps after the tree stage; Liberty 165.0 ps and 195.7 ps rising,
+       203.2 ps falling
+     - 9.2 ps after the tree stage
+     - run r18, flow's clock report; Liberty view of the fast corner
 
-Inside the block the register clock pins spread by 30.0 ps and the worst clock
-slew is 30.0 ps at TT (run r15, clocks check). The tree's root buffer
-(``clkbuf_0_clk``, a BUFx16f) stands near the middle of the die, 98.6 um south
-and 4.3 um west of the ``clk`` pin, and the pin drives the wire to it without a
-buffer (the clock tree stage's report gives the offset). That wire is counted in
-the insertion delay above and in the pin's load, which is 16.1 fF at SS and 16.5
-fF at FF (Liberty views of run r15), against 3.5 fF in release 1.3. The root is
-left there on purpose. Three layouts with the root beside the pin, or with a
-BUFx8 or a BUFx16f beside the pin in front of it, brought the pin's load down to
-1.9 to 3.2 fF at SS, but each made the mean register arrival later at every
-corner (by 2.1 to 18.0 ps at SS) even with the lighter load counted for a BUFx4
-driver, because the root or the new buffer then drives the long trunk wire into
-the whole first level (run r15 record). The top's clock buffer should drive
-``clk`` as a load of 16.5 fF.
+The flow reports no typical corner, and the routed spread of the register clock
+pins and the clock slew come from the clocks check, so neither is given for the
+current layout. The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands near
+the middle of the die, 88.7 um south and 0.2 um east of the ``clk`` pin, and the
+pin drives the wire to it without a buffer (the clock tree stage's report gives
+the offset). That wire is counted in the insertion delay above and in the pin's
+load, which is 14.2 fF at SS and 14.6 fF at FF (Liberty views of run r18),
+against 3.5 fF in release 1.3. The root is left there on purpose. In run r15,
+three layouts with the root beside the pin, or with a BUFx8 or a BUFx16f beside
+the pin in front of it, brought the pin's load down to 1.9 to 3.2 fF at SS, but
+each made the mean register arrival later at every corner (by 2.1 to 18.0 ps at
+SS) even with the lighter load counted for a BUFx4 driver, because the root or
+the new buffer then drives the long trunk wire into the whole first level (run
+r15 record). The top's clock buffer should drive ``clk`` as a load of 14.6 fF.
 
 Reset
 -----
@@ -269,23 +269,23 @@ the figures that rest on them are estimates.
      - value
      - source
    * - static IR drop, worst rail
-     - 0.89% (6.25 mV) on ``VDD``, 0.61% (4.25 mV) on ``VSS``
-     - run r15, ir check
+     - 1.21% (8.45 mV) on ``VDD``, 0.63% (4.40 mV) on ``VSS``
+     - run r18, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - 127.5 mW at TT, of which the macros take 77.6 mW and the clock
-       11.3 mW
-     - run r15, power check on ``test=workload``
+     - 127.5 mW at TT, of which the macros take 77.4 mW
+     - run r18, power check on ``test=workload`` (the figure from the same
+       layout's trial in run r16)
 
 The sign-off command's power figure counts each macro twice: its typical
-Liberty view on the workload's activity (24.6 mW for the 18 macros in run r13,
+Liberty view on the workload's activity (24.4 mW for the 18 macros in run r18,
 with their clocks gated) and, on top of that, the full-activity power of the
 table above (53.0 mW in all), which the specification's limits give the command
 for the IR-drop estimate and which it adds to each instance whether its clock
-runs or not. The 77.6 mW of macro power is the sum of the two, so the power and
+runs or not. The 77.4 mW of macro power is the sum of the two, so the power and
 IR-drop figures are upper estimates. Without the added table the workload draws
-74.5 mW, of which the macros take 24.6 mW and the standard cells 49.9 mW (run
-r13, the command's table of instance powers). Releases 1.2 and 1.3 drew 182.7
+74.5 mW, of which the macros take 24.4 mW and the standard cells 50.0 mW (run
+r18, the command's table of instance powers). Releases 1.2 and 1.3 drew 182.7
 and 129.4 mW by the same count.
 
 Four instances at full rate draw four times the workload figure.

@@ -166,9 +166,11 @@ stop. The reference model also fails any run in which more than 1,023 writes of 
 the link waiting for GO, which is how a wrapped counter shows at the ports of a netlist.
 ``+go_writes=N`` changes the number of writes of a phase (1,040 unless given).
 
-On the RTL with the GO counter hold and the 4-bit backlog level every run passes, coverage is
-100% of 1,179 lines and 380 branches (bars 90%), and the figures are 2.0 sectors a cycle in and
-out, 9 cycles edge to edge and a bank spread of 0. On the RTL before those changes go_limit and
+On the current RTL every run passes, coverage is 100% of lines and branches (bars 90%; the
+sign-off command's coverage check on the bench with the ID 44 phase, run r18 record), and the
+figures are 2.0 sectors a cycle in and out, 9 cycles edge to edge and a bank spread of 0. On
+the RTL with the GO counter hold and the 4-bit backlog level coverage was 100% of 1,179 lines
+and 380 branches. On the RTL before those changes go_limit and
 link_stall fail, as described below.
 
 Known weaknesses
