@@ -27,6 +27,7 @@ r15   whole sign-off, OPEN   +39.2        0          +9.6       0          0    
 r16   order groups, trials   +10.9        0          -16.2      0          0        64,705    r16_order_groups
 r17   whole sign-off, cut    +10.9        0          -16.2      0          0        64,705    r17_release_1_6
 r18   whole sign-off, cut    +10.9        0          -16.2      0          0        64,705    r18_release_1_6
+r19   whole sign-off, OPEN   +10.9        0          -16.2      0          0        64,705    r19_release_1_6
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
@@ -40,9 +41,10 @@ ps at FF), and r13 built the layout of r12 again byte for byte. The r14 row is t
 which was not merged, with the hold figure after the ECO stage. r15 built the layout of r13 again
 byte for byte. The r16 row is its last layout, whose hold figure is the routing stage's (the ECO
 stage then mends the misses). r17 and r18 built the layout of r16 again byte for byte. r17's sign-off had
-not ended when its record was written, and r18's SDC audits run too slowly on this machine to end
-within the run (its record). The sign-off figures of each run
-are in its record.
+not ended when its record was written, and r18's SDC audits ran too slowly on that machine to end
+within the run (its record). r19 built the same layout again (its picture equals r16's byte for
+byte) and ended with its verdict on a faster machine. The sign-off figures of each run are in its
+record.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
-whole run r13 of release 1.4. A run without ``--record`` compares its figures with it.
+whole run r19 of release 1.6. A run without ``--record`` compares its figures with it.
