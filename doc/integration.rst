@@ -141,13 +141,8 @@ registers. In scan shift the same pin carries the 100 MHz shift clock with
 The top's tree must treat the block as a sink with the insertion delay below,
 and the Liberty view carries the delay in its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. The plan puts the port registers within
-30 ps of their mean arrival at every corner. The sign-off command's clocks check
-(bar 50 ps) has no result on the current layout, because it waits on the SDC
-audits, which did not end in run r18 (``signoff/pending``). The figures below
-come from the flow's clock report after the tree stage, before routing, and from
-the Liberty views of the routed block, both of run r18. On release 1.5 the
-clocks check passed with the routed port registers 8.5, 10.3 and 10.9 ps from
-the mean at SS, TT and FF (run r15).
+30 ps of their mean arrival at every corner, and the sign-off command's clocks
+check bars 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -158,24 +153,26 @@ the mean at SS, TT and FF (run r15).
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 339.3 ps mean register arrival after the tree stage; Liberty
-       ``min_clock_tree_path`` 280.3 ps and ``max_clock_tree_path`` 332.9 ps
-       rising, 341.7 ps falling, at the smallest transition
-     - 15.5 ps after the tree stage, 1,389 port registers
-     - run r18, flow's clock report; Liberty view of the slow corner
+     - 333.1 ps mean register arrival; Liberty ``min_clock_tree_path``
+       280.3 ps and ``max_clock_tree_path`` 332.9 ps rising, at the smallest
+       transition
+     - 15.3 ps (``u_ahb.park_q[6]``), 1,402 port registers
+     - run r19, clocks check; Liberty view of the slow corner
+   * - TT
+     - 243.8 ps mean register arrival
+     - 10.9 ps
+     - run r19, clocks check
    * - FF
-     - 198.3 ps after the tree stage; Liberty 165.0 ps and 195.7 ps rising,
-       203.2 ps falling
-     - 9.2 ps after the tree stage
-     - run r18, flow's clock report; Liberty view of the fast corner
+     - 194.3 ps mean register arrival; Liberty 165.0 ps and 195.7 ps rising
+     - 8.7 ps
+     - run r19, clocks check; Liberty view of the fast corner
 
-The flow reports no typical corner, and the routed spread of the register clock
-pins and the clock slew come from the clocks check, so neither is given for the
-current layout. The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands near
+The register clock pins spread by 29.9 ps and the worst clock slew is 34.1 ps
+at TT (run r19, clocks check). The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands near
 the middle of the die, 88.7 um south and 0.2 um east of the ``clk`` pin, and the
 pin drives the wire to it without a buffer (the clock tree stage's report gives
 the offset). That wire is counted in the insertion delay above and in the pin's
-load, which is 14.2 fF at SS and 14.6 fF at FF (Liberty views of run r18),
+load, which is 14.2 fF at SS and 14.6 fF at FF (Liberty views of run r19),
 against 3.5 fF in release 1.3. The root is left there on purpose. In run r15,
 three layouts with the root beside the pin, or with a BUFx8 or a BUFx16f beside
 the pin in front of it, brought the pin's load down to 1.9 to 3.2 fF at SS, but
@@ -270,22 +267,21 @@ the figures that rest on them are estimates.
      - source
    * - static IR drop, worst rail
      - 1.21% (8.45 mV) on ``VDD``, 0.63% (4.40 mV) on ``VSS``
-     - run r18, ir check
+     - run r19, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
      - 127.5 mW at TT, of which the macros take 77.4 mW
-     - run r18, power check on ``test=workload`` (the figure from the same
-       layout's trial in run r16)
+     - run r19, power check on ``test=workload``
 
 The sign-off command's power figure counts each macro twice: its typical
-Liberty view on the workload's activity (24.4 mW for the 18 macros in run r18,
+Liberty view on the workload's activity (24.4 mW for the 18 macros in run r19,
 with their clocks gated) and, on top of that, the full-activity power of the
 table above (53.0 mW in all), which the specification's limits give the command
 for the IR-drop estimate and which it adds to each instance whether its clock
 runs or not. The 77.4 mW of macro power is the sum of the two, so the power and
 IR-drop figures are upper estimates. Without the added table the workload draws
 74.5 mW, of which the macros take 24.4 mW and the standard cells 50.0 mW (run
-r18, the command's table of instance powers). Releases 1.2 and 1.3 drew 182.7
+r19, the command's table of instance powers). Releases 1.2 and 1.3 drew 182.7
 and 129.4 mW by the same count.
 
 Four instances at full rate draw four times the workload figure.

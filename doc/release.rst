@@ -1,11 +1,11 @@
 =======================
-Termite-WOC release 1.5
+Termite-WOC release 1.6
 =======================
 
-Release 1.5 is commit e492d17, with the sources and layout scripts of commit ac07eec. The
-clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of ac07eec is run r15
-(``runs/r15_release_1_5``), and the commits after ac07eec add run records, ``runs/signoff.csv``
-and documents only. Every figure below comes from r15 unless it names another run. The run ended
+Release 1.6 is the commit that adds this note, with the sources and layout scripts of commit
+baad0ab. The clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of baad0ab is run r19
+(``runs/r19_release_1_6``), and the commits after baad0ab add run records, ``runs/signoff.csv``
+and documents only. Every figure below comes from r19 unless it names another run. The run ended
 with the verdict line
 
 ::
@@ -14,67 +14,80 @@ with the verdict line
             frozen, antenna, rebuilt, levels, faults, record
 
 so the block is **not signed off**. The cell goal of the recovery is missed and listed in
-``signoff/pending``, and every other check that applies passed, the power goal among them. Our
-own checks and the comparison of the Liberty views with the routed block, which ``make signoff``
-runs after the command, passed too.
+``signoff/pending``, and every other check that applies passed, the power goal among them.
+Our own checks and the comparison of the Liberty views with the routed block, which ``make
+signoff`` runs after the command, passed too.
 
-Release 1.5 has the RTL and the layout of release 1.4. Its work went into the ordering engine
-(run r14): a census of its per-stream fields and three designs at unit synthesis, of which the
-one that cleared the redraw was reviewed, modelled, routed and checked, and then not merged,
-because it moved the mutant draw below the bar for a gain of 1.4% in the block.
-
-Changes since release 1.4
+Changes since release 1.5
 -------------------------
 
-Release 1.4 was commit e353037, with the sources and layout of commit c0876e1 (run r13). Release
-1.5 keeps the function, limits, outline, latencies and throughput, and the bench and its cases.
+Release 1.5 was commit e492d17, with the sources and layout of commit ac07eec (run r15). Release
+1.6 changes the ordering rules where one stream's fences held every other stream at the ports,
+and the moment at which three input events are counted. The limits, outline, latencies and
+throughput are those of release 1.5.
 
-* The clock tree script says where the root buffer stands (near the middle of the die, 98.6 um
-  south of the ``clk`` pin) and why it stays there, and its clock report gives the root's offset
-  from the pin. Three layouts with the root or a buffer beside the pin made the insertion delay
-  longer at every corner (run r15 record). The layout is that of release 1.4, byte for byte.
-* Run r14 measured the ordering engine and tried three designs (``runs/r14_ordering_engine``).
-  None is merged. The specification's Power and area section, ``signoff/pending`` and
-  ``doc/verification.rst`` say what limits the count and which faults the bench missed under the
-  changed draw. Review rows J1 to J5 are those of the design that was not merged.
-* ``doc/integration.rst`` gives the clock pin's load with its cause.
+* Same-sector order is kept by order group. A write is hit only by the buckets of the writes
+  before its stream's last ordering point (a publish, or a fence stamped at n of 1 or 2), so a
+  stream that writes spread sectors and fences behind a slow GO keeps charging early, and its
+  parked writes no longer fill the banks and hold both ports (specification, Stamping, Early
+  charging and Same-sector signatures).
+* A fence whose own ID's count is full in a parked tail closes that tail into the ring as a
+  publish would. A fence is held only where its stream would need a ninth epoch
+  (specification, Back-pressure and What the block guarantees).
+* ``WRITES_IN``, ``FENCES_IN`` and ``STATUS.BAD_ATTR`` count a request when the port register
+  accepts it, whether or not it then waits in the joint queue (``doc/interface.rst``).
+* The interface states when each counter includes its event, that ``LINK_CREDITS`` is written
+  only while the block is idle, that ready is high in the first cycle out of reset, and that the
+  host grants a publish only after its ownership request.
+* The bench has a phase for each of the three faults, each seen to fail on release 1.5, and
+  phases for the group buckets, five-epoch retirements and the full fence count of an ID that
+  shares its tracker (``doc/verification.rst``). The reference model keeps same-sector order by
+  order group.
+* The pipeline model has the order-group signatures, the full-count close and a same-sector
+  order check; every run ends as expected (``model/README.rst``). Review rows K1 to K6 are
+  answered (``doc/design_review.rst``); K1 was a fault and is mended.
+* The layout is built again with the release 1.5 scripts (run r16); the outline, floorplan,
+  power grid and pins are unchanged.
 
 ===================================== ====================== ======================
-Figure                                Release 1.4 (r13)      Release 1.5 (r15)
+Figure                                Release 1.5 (r15)      Release 1.6 (r19)
 ===================================== ====================== ======================
-Synthesized cells (``synth_cells``)   121,487                121,487
-Best design tried, with the macros    121,505 (entry table)  119,848 (one channel,
-                                                             not merged, run r14)
+Synthesized cells (``synth_cells``)   121,487                123,345
 Power of test=workload at TT          127.46 mW              127.46 mW
-Setup WNS at SS                       +39.2 ps               +39.2 ps
-Hold WNS at SS / TT / FF              +24.8 / +18.4 / +6.9   +24.8 / +18.4 / +6.9
-Port registers from the mean, worst   10.9 ps                10.9 ps
-Static IR drop, VDD / VSS             0.89% / 0.61%          0.89% / 0.61%
+Setup WNS at SS                       +39.2 ps               +28.8 ps
+Hold WNS at SS / TT / FF              +24.8 / +18.4 / +6.9   +21.4 / +12.9 / +4.5
+Port registers from the mean, worst   10.9 ps                15.3 ps (SS)
+Static IR drop, VDD / VSS             0.89% / 0.61%          1.21% / 0.63%
 Liberty arcs over 2 ps                0 of 24                0 of 24
-Sign-off database (final DEF)         230.5 MB               230.5 MB
-Mutants, general / control            26 of 30 / 19 of 20    26 of 30 / 19 of 20
-Whole run after the build             2 h 54 min             2 h 50 min
+Sign-off database (final DEF)         230.5 MB               227.3 MB
+Mutants, general / control            26 of 30 / 19 of 20    27 of 30 / 19 of 20
+Whole run after the build             2 h 50 min             5 h 07 min
 ===================================== ====================== ======================
+
+The whole run took longer on the machine of r19 because the command's SDC audits time the 1,403
+ports one at a time, in two passes of about two hours each (run r19 record).
 
 Closed
 ------
 
-* Function: bench (twelve runs, 15 of 15 items), coverage (100% of lines and branches),
-  gate-level runs on both netlists (24 of 24), equivalence of the RTL with the final netlist,
-  structure, crossings and mutants (26 of 30 general, 19 of 20 control).
+* Function: bench (twelve runs, 15 of 15 items, with the phases for the three faults of release
+  1.5), coverage (100% of lines and branches), gate-level runs on both netlists (24 of 24),
+  equivalence of the RTL with the final netlist, structure, crossings and mutants (27 of 30
+  general, 19 of 20 control).
 * Layout: size, placement, macros, grid, routing, DRC, LVS, parasitics and corners.
 * Timing: slack in both modes at SS, TT and FF, the electrical limits and the SDC audit of both
-  modes.
-* Clock: the port registers lie 8.5 ps from the mean register arrival at SS, 10.3 ps at TT and
-  10.9 ps at FF, against the plan's 30 ps and the command's 50 ps; skew 30.0 ps, slew 30.0 ps.
-  The root buffer's place is decided and documented, with the ``clk`` pin's load of 16.1 fF at
-  SS and 16.5 fF at FF (``doc/integration.rst``).
+  modes (sdc, constrained, exceptions).
+* Clock: the port registers lie 15.3 ps from the mean register arrival at SS, 10.9 ps at TT and
+  8.7 ps at FF, against the plan's 30 ps and the command's 50 ps; skew 29.9 ps, slew 34.1 ps.
+  The ``clk`` pin loads 14.2 fF at SS and 14.6 fF at FF (``doc/integration.rst``).
 * Power goal: 127.46 mW against 128.2 mW.
-* Hand-off views: the 24 compared arcs lie within 2 ps of the routed block at SS and FF.
-* Our own checks on the final netlist: scan flush of the 16 chains (24,347 flops), no unknown
-  control output after reset, SLVT share 11.74%, and the latency table (9 cycles, every bank).
-* The two-state runs from empty that release 1.4 left out (42 lost picks over seeds 1 to 20, as
-  on release 1.2; run r15 record).
+* Hand-off views: the 24 compared arcs lie within 2 ps of the routed block at SS and FF (0.83 ps
+  at worst).
+* Our own checks on the final netlist: scan flush of the 16 chains (24,501 flops), no unknown
+  control output after reset, SLVT share 10.79%, and the latency table (9 cycles, every bank).
+* Design review rows K1 to K6 of the order-group change (``doc/design_review.rst``), and every
+  run of the Murphi models as expected (``make model``, run before r19 on the same model files;
+  ``model/README.rst``).
 
 Open
 ----
@@ -82,42 +95,52 @@ Open
 ================================ ============================================================
 Item                             Figure and cause
 ================================ ============================================================
-Synthesized cells (goal)         121,487 against 111,000, after three designs of the entry
-                                 table (run r12) and three of the ordering engine (run r14).
-                                 The best, one broadcast channel for retirement and release,
-                                 gave 119,848 with the macros (121,505 in release 1.4) and is
-                                 not merged (mutant bar). The per-stream fields take about
-                                 three cells a bit (17,668 cells in the engine) and only less
-                                 state would shrink them, which changes the state table.
-Faults the bench misses          Under the draw of run r14's changed RTL, an inverted
-                                 next-record valid bit of tracker 39 and an inverted signature
-                                 bucket of one tracker survived, in code that is the same in
-                                 this release (``doc/verification.rst``). The bench is locked.
-Bank wait, reach of the bench    The wait of an entry event for its bank is reached by the
-                                 ordering run and random seed 1 only, and never beside a
-                                 release. A directed run needs a change of the locked bench,
-                                 and the limits allow no thirteenth run (row I1).
-Mutant survivor 30               A found flag of bank 1's pick tree held at 1 changes a pick
-                                 only after entry 63 with every eligible entry among 60 to
-                                 62, which the bench never reaches (``doc/verification.rst``).
-Equivalence on random cycles     107 of 77,113 compare points of the rtl check rest on 20,000
-                                 random cycles (72 of 77,050 in release 1.3); the check passes
-                                 with that note.
+Synthesized cells (goal)         123,345 against 111,000 (121,487 in release 1.5, before the
+                                 order-group state added a depth and a flag to each tracker).
+                                 The best design tried, one broadcast channel for retirement
+                                 and release, gave 119,848 with the macros and is not merged
+                                 (mutant bar). Only less per-stream state would shrink the
+                                 rest, which changes the state table.
+Early charging under publishes   ``sig_old`` keeps the buckets of every older order group
+                                 until the epochs up to the last ordering point retire, so a
+                                 stream whose publishes keep coming at three epochs or more
+                                 does not charge early (review row K4).
+Reference model, closing fences  The bench's reference model takes a fence as closing only
+                                 while at most one closing request of its stream may be live,
+                                 so it does not check same-sector order across every closing
+                                 fence (``doc/verification.rst``).
+Bench inputs outside the rules   Several bench phases raise ``LINK_CREDITS`` from zero while
+                                 writes wait, and the ordering run sends grants before the
+                                 ownership request; both lie outside the interface's rules,
+                                 and no phase writes ``LINK_CREDITS`` under load within them.
+Pipeline model, liveness         The full arrival-queue program is checked for safety only;
+                                 its liveness is checked on a program without one publish,
+                                 since the full run went over the 300 s limit
+                                 (``model/README.rst``).
+Bank wait, reach of the bench    The wait of an entry event for its bank is reached by two
+                                 bench runs only, and the limits allow no thirteenth run
+                                 (row I1).
+Mutant survivors                 4, 21, 22 (general) and 103 (control), traced in
+                                 ``doc/verification.rst``; survivor 4 only costs power and
+                                 cannot be caught at the ports.
+Equivalence on random cycles     100 of 77,575 compare points of the rtl check rest on 20,000
+                                 random cycles; the check passes with that note.
 Throughput from empty            Out is 2.0 with a standing backlog. From empty, seeds 1 to 20
                                  lose 49 picks in 4,000 cycles (worst 1.9988) in ``make
-                                 throughput-seeds``, as on releases 1.2 and 1.3, and 42 picks
-                                 (worst 1.9980 at seed 4, 4 seeds clean) in the two-state
-                                 simulator that the sign-off command uses (run r15 record).
-Reset input in the views         The slow Liberty model gives ``rst_n`` a setup arc of about
-                                 -253 ps, written from its maximum delay of 1,000 ps, which
-                                 ignores clock latency. ``rst_n`` is asynchronous and is
-                                 synchronized in the block, so the top should bound its wire
-                                 by a maximum delay and not time it against that arc. It is
-                                 not one of the compared ports and was not compared.
+                                 throughput-seeds``, and 42 (worst 1.9980 at seed 4) in the
+                                 command's two-state simulator, as on releases 1.3 to 1.5
+                                 (run r18 record).
+GO counter limit                 The limit holds every later request of both ports, and the
+                                 pipeline model was not run with a counter limit.
+Reset input in the views         The slow Liberty model gives ``rst_n`` a setup arc written
+                                 from its maximum delay; ``rst_n`` is synchronized in the
+                                 block, so the top should bound its wire by a maximum delay.
+                                 It is not one of the compared ports and was not compared.
 Power estimate                   The command adds the limits' full-activity SRAM power (53.0
                                  mW) to every macro whether its clock runs or not, so the
-                                 macro figure is an upper estimate. Decap leakage is in no
-                                 figure, because the kit gives decap cells no Liberty view.
+                                 macro figure (77.4 mW) is an upper estimate. Decap leakage is
+                                 in no figure, because the kit gives decap cells no Liberty
+                                 view.
 ================================ ============================================================
 
 Not run
@@ -125,8 +148,6 @@ Not run
 
 ``--release`` was not run, since the cell goal is open and nothing may be open there. The
 hand-off views are built by ``make views`` and not committed, so the command's ``rebuilt`` check
-has nothing to compare. The Murphi pipeline model has no GO counter limit and no banks; it lets
-the younger of any two events wait instead. The models were not rerun for this release, whose
-RTL is that of release 1.4 (run r12 ran them; run r14 ran them on the design that was not
-merged). The clocks check of the three layouts with the root buffer beside the pin was not run;
-they were timed by extraction and the flow's own reports only.
+has nothing to compare. The Murphi models were not run again in r19; they ran on the same model
+files before it. The throughput runs from empty were run on the RTL of this release before r19
+(run r18 record) and not again.
