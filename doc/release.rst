@@ -2,8 +2,8 @@
 Termite-WOC release 1.6
 =======================
 
-Release 1.6 is the commit that adds this note, with the sources and layout scripts of commit
-baad0ab. The clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of baad0ab is run r19
+Release 1.6 is commit 858b4c3, with the sources and layout scripts of commit baad0ab. The
+clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of baad0ab is run r19
 (``runs/r19_release_1_6``), and the commits after baad0ab add run records, ``runs/signoff.csv``
 and documents only. Every figure below comes from r19 unless it names another run. The run ended
 with the verdict line
