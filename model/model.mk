@@ -67,20 +67,32 @@ pipeline_any_order.expect := pass
 MODEL_RUNS += pipeline_same_sector
 pipeline_same_sector.model := pipeline
 pipeline_same_sector.set := PROGRAM=0 MAX_REQUESTS=6 WRITES_0=2 PUBLISHES_0=1 FENCES_0=3 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0
-pipeline_same_sector.covers := write charged early behind its own order group|write overtakes an older epoch of its order group|write waits for the head|tail with fences closes on activation
+pipeline_same_sector.covers := hit write charged to the second behind its publish|write charged early behind its own order group|write overtakes an older epoch of its order group|write waits for the head|tail with fences closes on activation
 pipeline_same_sector.expect := pass
 
 MODEL_RUNS += pipeline_same_sector_group_lost
 pipeline_same_sector_group_lost.model := pipeline
-pipeline_same_sector_group_lost.set := $(pipeline_same_sector.set) OLD_TAKES_GROUP=false
+pipeline_same_sector_group_lost.set := $(pipeline_same_sector.set) BUCKETS=2 OLD_TAKES_GROUP=false
 pipeline_same_sector_group_lost.covers := none
-pipeline_same_sector_group_lost.expect := invariant "same-sector writes across an ordering point are observed in order" failed
+pipeline_same_sector_group_lost.expect := invariant "same-sector writes across a publish are observed in order" failed
+
+MODEL_RUNS += pipeline_publish_bucket_lost
+pipeline_publish_bucket_lost.model := pipeline
+pipeline_publish_bucket_lost.set := $(pipeline_same_sector.set) OLD_TAKES_PUBLISH=false
+pipeline_publish_bucket_lost.covers := none
+pipeline_publish_bucket_lost.expect := invariant "same-sector writes across a publish are observed in order" failed
 
 MODEL_RUNS += pipeline_same_sector_full_count
 pipeline_same_sector_full_count.model := pipeline
 pipeline_same_sector_full_count.set := PROGRAM=0 MAX_REQUESTS=6 WRITES_0=2 PUBLISHES_0=0 FENCES_0=4 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 FENCE_MAX=1
 pipeline_same_sector_full_count.covers := full fence count closes the tail into the next record|write overtakes an older epoch of its order group|write charged early behind its own order group
 pipeline_same_sector_full_count.expect := pass
+
+MODEL_RUNS += pipeline_fence_order_point
+pipeline_fence_order_point.model := pipeline
+pipeline_fence_order_point.set := $(pipeline_same_sector_full_count.set) FENCE_ORDER_POINT=true
+pipeline_fence_order_point.covers := none
+pipeline_fence_order_point.expect := hit write with no unretired publish before it
 
 MODEL_RUNS += pipeline_bank_clash
 pipeline_bank_clash.model := pipeline

@@ -15,9 +15,17 @@ const
   -- wrong broadcast that the release-by-stream check must catch
   RELEASE_SLOT_SHIFT : 0;
 
-  -- signatures: false leaves sig_group out of sig_old at an ordering point, a
-  -- wrong rule that the same-sector check must catch
+  -- signatures: false leaves sig_group or the publish's own bucket out of
+  -- sig_old at an ordering point, wrong rules that the same-sector check must
+  -- catch
   OLD_TAKES_GROUP : true;
+  OLD_TAKES_PUBLISH : true;
+  -- true makes a fence stamped at n of 1 or 2 an ordering point, the rule of
+  -- release 1.6
+  FENCE_ORDER_POINT : false;
+  -- true charges every write to the second while the last publish's epoch is
+  -- the head (old depth 1), a hit one as HOLDHEAD
+  CHARGE_BEHIND_PUBLISH : true;
 
   -- arrival queue and the level at which order_hold is set
   QUEUE_DEPTH : 6;
@@ -139,7 +147,6 @@ type
     bucket : array [Index] of Bucket;
     progress : array [Index] of Progress;
     epoch : array [Index] of EpochNumber;
-    point : array [Index] of boolean;
 
     -- ordering engine; the head slot is head_epoch modulo EPOCHS
     head_epoch : EpochNumber;
@@ -272,13 +279,33 @@ begin
        & r.has_pub = ghost_pub(s, number);
 end;
 
--- an ordering point of the stream lies between its requests i and j
-function point_between(s : Stream; i : Index; j : Count) : boolean;
+function is_stamped(p : Progress) : boolean;
+begin
+  return p != OFFERED & p != IN_PIPE;
+end;
+
+-- A stamped publish of the stream lies between its requests i and j. Only
+-- publishes order same-sector writes, and a publish counts as the last request
+-- of its order group, so i itself may be the publish.
+function publish_between(s : Stream; i : Index; j : Count) : boolean;
 begin
   for k : Index do
     if k >= i & k < j then
-      if !isundefined(streams[s].point[k]) then
-        if streams[s].point[k] then
+      if streams[s].kind[k] = PUBLISH & is_stamped(streams[s].progress[k]) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- a publish before request j whose epoch has not retired
+function publish_unretired(s : Stream; j : Index) : boolean;
+begin
+  for k : Index do
+    if k < j then
+      if streams[s].kind[k] = PUBLISH & is_stamped(streams[s].progress[k]) then
+        if streams[s].epoch[k] >= streams[s].head_epoch then
           return true;
         endif;
       endif;
@@ -305,8 +332,8 @@ begin
 end;
 
 -- A write may reach the link only once every earlier write of its sector
--- across an ordering point has been observed, because the link and the host
--- may reorder whatever is in flight. Each bucket stands for one sector.
+-- across a publish has been observed, because the link and the host may
+-- reorder whatever is in flight. Each bucket stands for one sector.
 function sector_order_kept(s : Stream) : boolean;
 begin
   alias t : streams[s] do
@@ -316,7 +343,7 @@ begin
           for i : Index do
             if i < j then
               if is_write(t.kind[i]) then
-                if t.bucket[i] = t.bucket[j] & point_between(s, i, j) & !observed_by_host(s, i) then
+                if t.bucket[i] = t.bucket[j] & publish_between(s, i, j) & !observed_by_host(s, i) then
                   return false;
                 endif;
               endif;
@@ -337,7 +364,7 @@ begin
     for i : Index do
       if i < j then
         if is_write(t.kind[i]) & is_write(t.kind[j]) then
-          if t.bucket[i] = t.bucket[j] & !point_between(s, i, j) & t.epoch[i] < t.epoch[j] & !observed_by_host(s, i) then
+          if t.bucket[i] = t.bucket[j] & !publish_between(s, i, j) & t.epoch[i] < t.epoch[j] & !observed_by_host(s, i) then
             return true;
           endif;
         endif;
@@ -353,7 +380,7 @@ begin
     for i : Index do
       if i < t.offered then
         if is_write(t.kind[i]) & unobserved(t.progress[i]) then
-          if point_between(s, i, t.offered) & t.epoch[i] >= t.head_epoch + t.old_depth then
+          if publish_between(s, i, t.offered) & t.epoch[i] >= t.head_epoch + t.old_depth then
             return false;
           endif;
         endif;
@@ -575,7 +602,6 @@ begin
     undefine t.bucket;
     undefine t.progress;
     undefine t.epoch;
-    undefine t.point;
     t.head_epoch := 0;
     t.depth := 1;
     t.go0 := 0;
@@ -720,7 +746,6 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
   var st : EntryState;
   var flag : boolean;
   var hit : boolean;
-  var ordering : boolean;
   var s : Stream;
   var i : Index;
   var slot : Slot;
@@ -835,7 +860,6 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
         flag := c = 0 ? flag0 : flag1;
         alias t : streams[s] do
           slot := slot_of(t.head_epoch + t.depth - 1);
-          ordering := false;
 
           -- ring write queue room, both lanes counted
           m := macro_of(s);
@@ -849,11 +873,18 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
           if t.kind[i] = WRITE then
             alias b : t.bucket[i] do
               hit := t.sig_old[b];
+              assert !hit | publish_unretired(s, i) "hit write with no unretired publish before it";
               if t.depth = 1 then
                 t.go0 := t.go0 + 1;
                 t.epoch[i] := t.head_epoch;
                 st := READY;
               elsif t.depth = 2 then
+                t.go1 := t.go1 + 1;
+                t.epoch[i] := t.head_epoch + 1;
+                st := hit ? HOLDHEAD : READY;
+              elsif CHARGE_BEHIND_PUBLISH & t.old_depth = 1 then
+                cover "write charged to the second behind its publish" true;
+                cover "hit write charged to the second behind its publish" hit;
                 t.go1 := t.go1 + 1;
                 t.epoch[i] := t.head_epoch + 1;
                 st := hit ? HOLDHEAD : READY;
@@ -881,9 +912,10 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             else
               t.epoch[i] := t.head_epoch + t.depth - 1;
               closing[s] := true;
-              ordering := true;
               order_point(s);
-              t.sig_old[t.bucket[i]] := true;
+              if OLD_TAKES_PUBLISH then
+                t.sig_old[t.bucket[i]] := true;
+              endif;
               if t.depth = 1 then
                 t.go0 := t.go0 + 1;
                 t.head_pub := true;
@@ -921,8 +953,9 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
           else
             if t.depth <= 2 then
               t.epoch[i] := t.head_epoch + t.depth - 1;
-              ordering := true;
-              order_point(s);
+              if FENCE_ORDER_POINT then
+                order_point(s);
+              endif;
             endif;
             if t.depth = 1 then
               t.head_fences := t.head_fences + 1;
@@ -973,7 +1006,6 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
 
           if !held then
             t.progress[i] := STAMPED;
-            t.point[i] := ordering;
             if t.kind[i] != FENCE then
               new_events[stamped].stream := s;
               new_events[stamped].index := i;
@@ -1321,21 +1353,6 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
           endfor;
         endif;
 
-        -- Ordering points before the stream's oldest unobserved write no
-        -- longer matter to any check, so they are dropped to avoid splitting
-        -- states.
-        found := false;
-        for k : Index do
-          if k < t.offered then
-            if is_write(t.kind[k]) & unobserved(t.progress[k]) then
-              found := true;
-            endif;
-            if !found then
-              undefine t.point[k];
-            endif;
-          endif;
-        endfor;
-
         -- Eligibility is taken from this cycle's registered values. A stream
         -- that retired this cycle is not eligible in the next one.
         t.eligible := start[x].depth >= 2
@@ -1369,12 +1386,12 @@ invariant "old depth stays below the epoch count"
     & (streams[s].old_depth = 0 -> forall b : Bucket do !streams[s].sig_old[b] endforall)
   endforall;
 
-invariant "every write before the last ordering point lies within the old depth"
+invariant "every write before the last publish lies within the old depth"
   forall s : Stream do
     old_writes_within_depth(s)
   endforall;
 
-invariant "same-sector writes across an ordering point are observed in order"
+invariant "same-sector writes across a publish are observed in order"
   forall s : Stream do
     sector_order_kept(s)
   endforall;
