@@ -25,8 +25,12 @@ new survivors and the bar fell, for a gain inside the redraw of the netlist
 (run r14). K1 to K6 come from a reading of the order-group signatures, the
 full fence count and the input counters of release 1.6, specification and RTL,
 by a reviewer with no part in them, with bench runs and a bench of the
-ordering engine alone of the reviewer's own (run r16). Every fix of the other
-rows is part of the specification.
+ordering engine alone of the reviewer's own (run r16). L1 to L6 come from a
+reading of the fence rule of release 1.7, under which only a publish orders
+same-sector writes, by a reviewer with no part in it, on the requirements, the
+specification and the interface alone, with a rough cycle model of the
+reviewer's own for the hold figures. Every fix of the other rows is part of the
+specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
 ``model/`` are the messages model and the pipeline model.
@@ -532,6 +536,60 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        three times, one parked state could not occur, and the clear rule did
        not count writes stamped in the cycle
      - Text corrected
+     - the specification only
+   * - L1
+     - high
+     - W(bucket 0), W(bucket 3), a publish P to bucket 3's sector and a fence,
+       then writes to random sectors in 70% of the cycles on port 0, with GO
+       and grant 700 cycles late and port 1 busy. The fence makes n = 3, so
+       writes that are not hit park up to the bank threshold while hit writes
+       keep joining the tail as HOLDHEAD. An even bank fills before P's epoch
+       retires and both ports are held for 138 to 544 cycles over four seeds
+       of the reviewer's model (514 of 2,500 cycles in the bench on the engine
+       with the fence rule alone), and for none without the fence
+     - While the old depth is 1, every relaxed write is charged to the
+       second, a hit one as HOLDHEAD, so it waits for exactly the publish's
+       epoch and nothing parks behind the fence
+     - test=fences
+   * - L2
+     - medium
+     - Eight writes, a fence, one write and a fence, then a write every cycle
+       on port 0 with GO 700. About 384 writes park until the bank flags set,
+       and when the tail becomes the second they are loaded into ``go1`` on
+       top of the stream's new writes, so ``go1`` reaches 1,018 and the ports
+       are held for about 70 cycles (81 of 2,000 in the bench on the engine
+       with the fence rule alone), and for none without the fences
+     - A parked tail takes at most 64 writes before later ones are charged
+       early. The guarantee names the GO counter limit, which slow GOs reach
+       with or without fences
+     - test=fences
+   * - L3
+     - low
+     - ``PARK_THRESHOLD`` above about 56 lets a bank fill before its flag is
+       set, and a fencing stream with slow GOs then holds both ports
+     - The register's row in the interface states the bound
+     - the interface only
+   * - L4
+     - low
+     - The ``sig_group`` clear could be read as taking n and the old depth
+       before the cycle's retirement, which would clear a bucket while its
+       write is still unobserved in the new head
+     - Text says that they are taken after the cycle's retirement, as the
+       engine does
+     - test=ordering
+   * - L5
+     - low
+     - Early charging said that writes before the last publish can hit, and
+       the example of Same-sector signatures said that no write waits for an
+       epoch that a fence closed, which L1 showed false
+     - Text corrected
+     - the specification only
+   * - L6
+     - low
+     - Two fences and then six publishes with slow GOs: the fences take two
+       of the eight epochs, so the sixth publish needs a ninth and holds both
+       ports, which the guarantee's exceptions did not name
+     - The guarantee names a later publish that needs a ninth epoch
      - the specification only
 
 Two points were noted that are not faults. The two spines take more than half

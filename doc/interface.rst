@@ -478,10 +478,8 @@ For one stream, in program order:
   it (see `Where requests meet`_).
 * Of two writes to one sector with a publish between them, the later appears
   on a link channel only after the earlier one's GO has arrived. A fence between
-  them keeps this order only when it closed an epoch, which the fabric cannot
-  see. The fabric must treat the order across a fence as free unless it waits
-  for the fence's completion before it sends the later write (see `Where
-  requests meet`_).
+  them does not keep this order. The fabric that needs it waits for the fence's
+  completion before it sends the later write (see `Where requests meet`_).
 * Relaxed writes of one epoch appear in any order.
 
 Streams are independent of each other, except that two IDs that share a
@@ -588,7 +586,8 @@ and holds its value through idle cycles and write data phases.
      - [6:0] waiting entries (PARKED, HOLDHEAD or PUBWAIT) at which a bank's
        parked flag is set. 0 sets every flag, and values above 64 set none. The
        flag follows the count two cycles late, so a bank can pass the value by
-       a few writes
+       a few writes. Above 56 a bank can fill before its flag is set, and a
+       fencing stream with slow GOs can then hold both ports
    * - 0x00C
      - ``STATUS``
      - W1C
@@ -724,8 +723,7 @@ Where requests meet
      - observed in program order, the later leaves after the earlier's GO
    * - two writes of one stream to one sector with fences but no publish
        between them
-     - order free. The order is kept when one of the fences closed an epoch,
-       and not when every one of them joined a parked tail
+     - order free, whether or not a fence closed an epoch
    * - writes of IDs on different trackers to one sector
      - order free
    * - requests of two IDs that share a tracker

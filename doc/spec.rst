@@ -27,13 +27,13 @@ first and port 0 before port 1 within a cycle. For every stream:
   stream before it has been globally observed.
 * Relaxed writes of one epoch may leave in any order.
 * Two writes of the stream to one sector are observed in program order when
-  the earlier is a publish, or when a publish or a fence stamped while the
-  stream has one or two epochs lies between them (see `Same-sector
-  signatures`_).
+  the earlier is a publish or when a publish lies between them (see
+  `Same-sector signatures`_). A fence alone does not order them.
 * Nothing is dropped or duplicated, and one stream's fence never stalls another
   stream, except while a tail that the fence closes waits for room in its ring
-  macro's write queue, or when the fence would need a ninth epoch (see
-  `Back-pressure`_).
+  macro's write queue, when the fence or a later publish of its stream would
+  need a ninth epoch, or when a GO counter of its stream reaches its limit (see
+  `Back-pressure`_ and `GO counter limit`_).
 
 In these rules a stream is one tracker of the ordering engine. IDs 40 to 63
 share the tracker of the ID 40 below them (see `Stream IDs`_), so the two IDs of
@@ -140,9 +140,8 @@ Every accepted request is stamped by the ordering engine, in cycle 3 when
 nothing waits ahead of it. Two lanes are stamped a cycle in program order, and
 lane 1 sees the effect of lane 0 on the same stream. A write is "hit" when the
 bucket of its sector address is set in ``sig_old``, which stands for the
-stream's writes before its last ordering point (see `Same-sector
-signatures`_). The scheduler entry states are explained under `Entry states
-and wake-up`_.
+stream's writes before its last publish (see `Same-sector signatures`_). The
+scheduler entry states are explained under `Entry states and wake-up`_.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +160,11 @@ and wake-up`_.
      - joins the second, ``go1`` + 1
      - HOLDHEAD if hit, else READY
    * - relaxed
-     - n of 3 or more, bank parked flag set or n = 8, not hit, and ``go1``
-       not full
+     - n of 3 or more, ``go1`` not full, and either the old depth is 1, or
+       the write is not hit and the bank parked flag is set, n = 8 or the
+       tail write count is 64 or more
      - charged early to the second, ``go1`` + 1, tag slot of the second
-     - READY
+     - HOLDHEAD if hit, else READY
    * - relaxed
      - n of 3 or more, otherwise
      - joins the parked tail, write count + 1
@@ -220,13 +220,25 @@ Early charging
 ~~~~~~~~~~~~~~
 
 A relaxed write that would park is charged to the second active epoch when its
-bank's parked flag is set or when the stream already has eight epochs, unless it
-is hit. It is eligible at once. Only writes before the stream's last ordering
-point can hit, so a stream that writes spread sectors behind merged fences
-charges early however many writes its tail takes, once the epochs up to its last
-ordering point have retired. Until then every bucket that those epochs set stays
-set, and a stream whose publishes keep coming while it has three or more epochs
-keeps them set. The flag is set while the bank's waiting entries (PARKED,
+bank's parked flag is set, when the stream already has eight epochs or when its
+parked tail already counts 64 writes, unless it is hit. It is eligible at once.
+Only a write after a publish can be hit, by the bucket of a write before that
+publish, so fences alone never keep a write from being charged early, however
+many of them the stream sends and however slow its GOs are.
+
+While the old depth is 1, the last publish's epoch is the head, and every
+relaxed write of the stream is charged to the second, whatever its bank's flag.
+A hit write gets HOLDHEAD there and leaves as soon as the publish's epoch
+retires. No write then parks behind a fence that came after the publish. When
+the publish was stamped at n of 2 or more, the buckets of the writes before it
+stay set until the epochs up to the publish's own have retired, and a stream
+whose publishes keep coming while it has three or more epochs keeps them set.
+
+The cap of 64 parked writes keeps a stream's parked backlog small. A parked tail
+that becomes the second loads its write count into ``go1``, so a large backlog
+would bring a stream with slow GOs closer to the GO counter limit.
+
+The flag is set while the bank's waiting entries (PARKED,
 HOLDHEAD or PUBWAIT) number at least ``PARK_THRESHOLD`` (48 of 64 after reset).
 The scheduler registers the count by quarters before it compares, so the flag
 lags the entry table by two cycles, and the table lags stamping by two more. A
@@ -273,6 +285,12 @@ holds an entry. GO decrements are left out of the flag, which keeps the host
 decode off the stamp path and costs at most two cycles of extra hold after the
 GO that brings the counter below the limit.
 
+A stream whose writes outrun its GOs by 1,018 reaches the limit and holds both
+ports whether or not it fences. A parked tail adds its write count to ``go1``
+when it becomes the second, so fences bring the limit closer. The cap of 64
+parked writes keeps that count small, apart from hit writes and writes that
+found ``go1`` full, which park past it (see `Early charging`_).
+
 The flags share their group's clock gate. The group enable is set in every
 cycle with a stamp or a pending increment of the stream, so a flag is stale
 only over cycles in which its counter cannot rise, and at most four increments
@@ -298,18 +316,19 @@ Same-sector signatures
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A write to a sector that an older, still unobserved write of its stream also
-targets must not overtake it when a publish or a fence that closed an epoch lies
-between them. Take a stream that writes data D, then publishes flag F = 1, then
-writes F = 2 to the same sector. F = 2 is in the epoch after the publish. If
-that epoch is active, F = 2 could leave while F = 1 still waits for D's GO and
-the grant, and the flag would end at 1.
+targets must not overtake it when a publish lies between them. Take a stream
+that writes data D, then publishes flag F = 1, then writes F = 2 to the same
+sector. F = 2 is in the epoch after the publish. If that epoch is active, F = 2
+could leave while F = 1 still waits for D's GO and the grant, and the flag would
+end at 1.
 
-We call a publish, or a fence stamped at n of 1 or 2, an ordering point, and
-the requests between two ordering points an order group. A merged fence is no
-ordering point, and neither is a tail that closes on activation or at a full
-fence count. Writes of one group may be observed in any order, even when the
-engine has put them into different epochs. Each tracker keeps this state for
-the rule:
+We call a publish an ordering point, and the requests between two ordering
+points an order group. A fence is no ordering point, even when it closes an
+epoch. The fabric gets order across a fence only by waiting for the fence's
+completion before it sends the later write, and by then every write before the
+fence has been observed. Writes of one group may be observed in any order, even
+when the engine has put them into different epochs. Each tracker keeps this
+state for the rule:
 
 .. list-table::
    :header-rows: 1
@@ -329,12 +348,11 @@ the rule:
      - a write of the group has been charged early into one of those epochs
 
 Buckets are a 4-bit hash of the sector address. Every relaxed write sets its
-bucket in ``sig_group``. At an ordering point ``sig_old`` takes
-``sig_old | sig_group``, a publish adds its own bucket, ``sig_group`` and the
-early flag are cleared, and the old depth becomes the stream's n before the
-request. Each retirement lowers the old depth by one. An early charge sets the
-flag while the old depth is 2 or more, because position 1 is then one of the
-old epochs.
+bucket in ``sig_group``. At a publish ``sig_old`` takes ``sig_old |
+sig_group`` and the publish's own bucket, ``sig_group`` and the early flag are
+cleared, and the old depth becomes the stream's n before the publish. Each
+retirement lowers the old depth by one. An early charge sets the flag while the
+old depth is 2 or more, because position 1 is then one of the old epochs.
 
 Every write before the last ordering point is counted in one of the old
 epochs, since an early charge moves a write to position 1 and never to a later
@@ -346,8 +364,9 @@ epoch than its own. So the signatures are cleared as follows:
   either ``go0`` is zero too or the old depth is 1 with the early flag clear.
 
 The last two clears wait for a cycle in which no request of the stream is
-stamped, and they take n, the old depth and the flag as they stand before
-stamping. A clear that a stamp holds back comes in a later cycle.
+stamped, and they take n, the old depth and the flag as they stand after that
+cycle's retirement and before stamping. A clear that a stamp holds back comes
+in a later cycle.
 
 The publish F = 1 put its bucket into ``sig_old``, so F = 2 is hit, gets the
 state HOLDHEAD and waits until its own epoch is the head. By then every older
@@ -358,13 +377,18 @@ sometimes share a bucket, which costs only waiting. Writes of one group never
 hit each other, so a group can take any number of writes to spread sectors
 without filling the buckets that later writes of the group are tested against.
 
-For example, stream 0 sends P(B), F, W1(A), F, W2(A), with A and B in different
-buckets. The first fence closes position 1 and is an ordering point, W1 parks in
-the tail, the second fence joins that tail, and W2 parks beside W1. When P's
-epoch retires, the tail becomes the second and closes, and W1 and W2 are both
-READY, so W2 can be observed first. A publish always closes its epoch, so the
-order is kept across a publish. We accept this because holding the port at such
-a fence would let one stream's fence stall another.
+For example, stream 0 has n = 1 and sends W1(A), F, W2(A), with a slow GO.
+The fence closes the head, and W2 joins the second as READY, so W2 can be
+observed before W1. If a fence made later writes wait for the GOs before it,
+one stream that fences behind a slow GO would fill the banks with waiting
+writes and hold every other stream at the ports.
+
+A hit write waits for the epochs up to the publish's own and for no later one.
+A publish stamped at n = 1 leaves the old depth at 1, and hit writes go to the
+second, which is the epoch right after the publish's even when a fence closed
+it. A publish stamped at n of 2 or more opens the tail right after its own
+epoch, and later fences join that tail until it becomes the second. Only a tail
+closed at a full fence count can put an epoch between them.
 
 Publishes and ownership
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,10 +431,9 @@ stream therefore needs about 255 fences of one ID for each epoch to fill the
 ring with fences alone, and only then is such a fence held, apart from the few
 cycles in which a closed record waits for room in the ring's write queue. When
 a parked tail that holds fences becomes the second epoch, it closes on
-activation. A merged fence therefore also waits for
-the writes that joined its tail after it, which is later than needed and never
-earlier. It is no ordering point, so it does not order same-sector writes (see
-`Same-sector signatures`_).
+activation. A merged fence therefore also waits for the writes that joined its
+tail after it, which is later than needed and never earlier. Like every fence,
+it does not order same-sector writes (see `Same-sector signatures`_).
 
 Retirement and fence completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,7 +643,7 @@ the full fence count, and checks same-sector order across ordering points. The
 models' sizes, what each leaves out, the runs and their counterexamples are
 given in ``model/README.rst``. The models settled four rules stated above and
 under `Units`_: the ownership request at the head, free same-sector order
-across a merged fence, the registered retirement eligibility and the depth of
+across a fence, the registered retirement eligibility and the depth of
 the arrival queue.
 
 The RTL differs from the models in a few places. These are covered by the bench
