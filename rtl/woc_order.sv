@@ -184,6 +184,8 @@ module woc_order
     logic four_up;
     logic eight;
     logic charge_early;
+    logic old_head_only;
+    logic tail_long;
     logic fence_close;
     logic [BUCKETS-1:0] bucket_bit;
 
@@ -198,9 +200,14 @@ module woc_order
     eight = view.base.epochs[8];
     bucket_bit = BUCKETS'(1) << bucket;
 
-    // An early charge to a full second parks instead. A fence whose count is full in the parked
-    // tail closes that tail and opens the next one, so only a ninth epoch holds it.
-    charge_early = is_write && three_up && (parked || eight) && !view.hit && !view.base.second_full;
+    // An early charge to a full second parks instead. While the last publish's epoch is the
+    // head, every write goes to the second, a hit one as HOLDHEAD, so no write parks behind a
+    // fence for that publish. A fence whose count is full in the parked tail closes that tail and
+    // opens the next one, so only a ninth epoch holds it.
+    old_head_only = view.base.old_depth == 3'd1;
+    tail_long = view.base.tail_writes[WCOUNT_W-1:6] != '0;
+    charge_early = is_write && three_up && !view.base.second_full
+                && (old_head_only || ((parked || eight || tail_long) && !view.hit));
     fence_close = is_fence && three_up && view.tail_fences_full;
 
     result.is_fence = is_fence;
@@ -209,8 +216,8 @@ module woc_order
     result.join_tail = is_write && three_up && !charge_early;
     result.fence_tail = is_fence && three_up && !view.tail_fences_full;
     result.fence_close = fence_close;
-    result.order_point = (is_publish && !eight) || (is_fence && !three_up);
-    result.close = result.order_point || (fence_close && !eight);
+    result.order_point = is_publish && !eight;
+    result.close = result.order_point || (is_fence && !three_up) || (fence_close && !eight);
     result.load_next = (is_publish || fence_close) && three;
     result.push_ring = (is_publish || fence_close) && four_up && !eight;
     result.head_fence = is_fence && one;
@@ -224,9 +231,9 @@ module woc_order
     result.slot = charge_early ? view.base.head_slot + 3'd1 : view.base.tail_slot;
     if (is_publish) begin
       result.state = one ? ST_PUBOWN : ST_PUBWAIT;
-    end else if (one || charge_early) begin
+    end else if (one) begin
       result.state = ST_READY;
-    end else if (two) begin
+    end else if (two || charge_early) begin
       result.state = view.hit ? ST_HOLDHEAD : ST_READY;
     end else begin
       result.state = view.hit ? ST_HOLDHEAD : ST_PARKED;
@@ -549,7 +556,7 @@ module woc_order
     end
     lane_view[1].hit = lane_read[1].sig_old[queue_entry_q[1].bucket]
                     || (same_stream && lane_result[0].order_point && (lane_read[1].sig_group[queue_entry_q[1].bucket]
-                        || (!lane_result[0].is_fence && (queue_entry_q[0].bucket == queue_entry_q[1].bucket))));
+                        || (queue_entry_q[0].bucket == queue_entry_q[1].bucket)));
     if (lane_result[0].push_ring && (queue_entry_q[0].stream[0] == queue_entry_q[1].stream[0])) begin
       ring_room_lane[1] = ring_room_two[queue_entry_q[1].stream[0]];
     end else begin
