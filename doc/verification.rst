@@ -10,11 +10,11 @@ Testbench
 ---------
 
 The bench has twelve runs, together about 16 s of RTL simulation. Its scoreboard checks at the ports
-that nothing is lost or duplicated, the publish and fence rules, same-sector order across ordering
-points, credits, reset behaviour and the register file. The reference model in
+that nothing is lost or duplicated, the publish and fence rules, same-sector order across
+publishes, credits, reset behaviour and the register file. The reference model in
 ``tb/woc_ref_model.sv`` holds the epoch rules, so a legal early departure is told from an illegal
-one. It numbers each stream's order groups by the publishes and the fences that must close, and
-two writes to one sector in one group may be observed in either order, whatever slots they carry.
+one. It numbers each stream's order groups by its publishes alone, so two writes to one sector
+with only fences between them may be observed in either order, whatever slots they carry.
 
 =================== =========================================================================
 Run                 What it drives
@@ -26,10 +26,14 @@ test=latency        one write hashed to each bank from each port; prints edge la
                     spread and a ``LATENCY`` line for each bank
 test=ordering       publish and fence mixes, slow and reordered GO, early and late grants,
                     cross-port order, same-sector writes across epochs, group buckets across
-                    a lane 1 write beside a fence, a 128-write tail and an early charge
+                    a lane 1 write beside a fence, a 128-write tail, an early charge, a
+                    publish stamped as the head's count reaches zero and a group clear
+                    across a retirement
 test=fences         more fences than the ring holds behind slow GO, a fence-heavy stream beside
                     a relaxed one, aliased IDs (for example 21 and 61) with fences, early
-                    charging of spread-sector writes behind two closing fences
+                    charging of spread-sector writes behind two closing fences, two closing
+                    fences behind a 700-cycle GO beside every other tracker (at 70% and at
+                    full rate), and a publish and a fence behind a 700-cycle GO and grant
 test=limits         full banks, zero credits, publishes on same-parity streams every cycle,
                     ready toggling, a hot line, each bank filled half from each port, 300
                     fences in one parked tail below eight epochs and at eight, retirements
@@ -67,19 +71,80 @@ upper fence count. Behind seven
 publishes the stream has eight epochs, and the 256th fence must bring ready low within 20 cycles
 and keep it low for 200, until the grants come back, with no low cycle before it.
 
-The fences run ends with two early-charging phases at the reset registers. A stream closes two
-epochs with fences, gets no GO for the whole window and then writes random sectors, one request
-a cycle on port 0, while port 1 sends relaxed writes of other trackers. In the first phase it sends
-only writes for 600 cycles. In the second, 30% of its requests are fences, which join the parked
-tail, its GOs are due 700 cycles after each write, and the window of 650 cycles ends before the
-first of them. Every write of the stream whose bucket no write before the second fence set, and
-whose bank already held at least 50 of its waiting writes eight cycles earlier, must leave within
-40 cycles with the slot of position 1. Ready may be low only while the bench counts at least 54
-unsent writes in some bank, the only listed cause that such traffic can meet.
+The fences run has two early-charging phases at the reset registers. A stream closes two epochs
+with fences, gets no GO for the whole window and then writes random sectors, one request a cycle on
+port 0, while port 1 sends relaxed writes of other trackers. In the first phase it sends only
+writes for 600 cycles. In the second, 30% of its requests are fences, which join the parked tail,
+its GOs are due 700 cycles after each write, and the window of 650 cycles ends before the first of
+them. The stream sends no publish, so none of its writes is hit, and the parked tail must stop at
+exactly 64 writes. Every write of the stream whose bank already held at least 48 of its waiting
+writes eight cycles earlier, or that follows the tail's 64th parked write, must leave within 40
+cycles with the slot of position 1. No retirement falls in the window, so the bench takes the
+writes still unsent at its end as the parked ones. The stream's writes all come from port 0, which
+keeps its hashed bank, so the bench's count of them is exact. Ready may be low only while the bench
+counts at least 54 unsent writes in some bank, the only listed cause that such traffic can meet. In
+the four-state simulator the two phases park 64 writes and charge 536 of 600 and 389 of 453 early,
+and the fullest bank holds 20 and 19 unsent writes (21 and 19 in sign-off's two-state simulator),
+so the tail's cap comes first in every bank. On the RTL without the cap the tail takes 384 and 385
+writes, and both phases fail.
+
+Two phases of the fences run let a slow GO run its course. A stream drawn from trackers 0 to 39
+sends, one request a cycle on port 0, eight relaxed writes to buckets 0 to 7, a fence, a write
+to bucket 8 and a second fence, so it has three epochs. It then sends a relaxed write to a
+random sector in about 70% of the cycles for 6,000 cycles, and in the second phase in every
+cycle for 2,000. From the first cycle port 1 sends a relaxed write of one of the other 39
+trackers in every cycle. The stream's GOs come 700 cycles after each write leaves and those of
+the others 1 to 20 cycles after, and every credit comes back 1 to 6 cycles after its message.
+The sources then stop and the block drains. No later write of the stream is hit, so its parked
+tail stops at 64 writes and the rest are charged early, and the ports must not be held in any
+cycle (ready low while a port offers a request). The phase prints the held cycles, the stream's
+writes that left with the slot of the write between the fences (charged early) and those that
+waited more than 600 cycles. At full rate the stream keeps about 700 writes in flight, so a
+second epoch that took a parked tail of 384 writes would reach the GO counter's limit of 1,018.
+
+The third slow phase drives a publish. The stream writes to a sector of bucket 0 and to a
+sector S of bucket 3, publishes to S and fences, so it has three epochs with an old depth of 1.
+Its GOs and the grant come 700 cycles after their message, and port 0 then sends its relaxed
+writes to random sectors in about 70% of the cycles, with a write to S every 250 cycles, for
+2,500 cycles. Port 1, the other GOs and the credits are as above. Every write of the stream is
+charged early into the second, the hit writes of buckets 0 and 3 as HOLDHEAD, until the
+publish's epoch retires in about cycle 1,425 of the window. The ports must never be held, and
+every write to S must leave after the publish's GO, which the phase checks besides the reference
+model.
+
+=========================== =========== ========================== ====== ====== ======= =========
+Phase                       RTL         simulator                  stream held   charged waited
+                                                                          cycles early   over 600
+=========================== =========== ========================== ====== ====== ======= =========
+two fences, 70%             release 1.6 four-state                 16     324    54      391
+two fences, 70%             fence rule  four-state                 33     0      102     125
+two fences, 70%             current     four-state                 39     0      430     64
+two fences, 70%             current     sign-off's two-state       38     0      430     64
+two fences, full rate       fence rule  four-state                 35     81     320     241
+two fences, full rate       current     four-state                 7      0      645     64
+two fences, full rate       current     sign-off's two-state       26     0      643     64
+publish and fence           fence rule  four-state                 20     514
+publish and fence           current     four-state                 33     0
+publish and fence           current     sign-off's two-state       7      0
+=========================== =========== ========================== ====== ====== ======= =========
+
+The fence rule is the RTL in which only a publish orders same-sector writes, without early
+charging at an old depth of 1 and without the cap of 64. There the second epoch of the full-rate
+phase takes a parked tail of about 384 writes and should reach the GO counter's limit, and the
+hit writes of the publish phase park behind the fence until they fill the banks. The bench does
+not print which cause held the ports. On the current RTL the
+publish phase charges 1,459 of its 1,519 other writes within 40 cycles. The stream is drawn from
+the bench's random sequence, which the earlier phases advance differently on each design. With
+the 70% phase alone, seeds 1 to 4 held the ports for 269 to 408 cycles on release 1.6 and seeds 1
+to 8 held them in none on the fence rule.
+
+A copy of the current RTL that stamps a hit write charged early as READY fails the publish phase
+in the reference model, with writes to S that leave before the publish's GO, and in the phase's
+own check once the bench's error limit is lifted.
 
 Three ordering phases follow the group buckets through cases that the clearing rules of the
 specification (Same-sector signatures) must get right. In each, a write to the sector of an
-earlier, unobserved write follows an ordering point and must not leave before that write's GO.
+earlier, unobserved write follows a publish and must not leave before that write's GO.
 The reference model checks the order, and the phase also fails if the later write leaves within
 its window.
 
@@ -88,12 +153,24 @@ its window.
   case runs once with every parked flag set (``PARK_THRESHOLD`` of 0) before the probe, which
   would then be charged early, and once at the reset threshold with the head's GO returned, so
   that two retirements activate the probe's epoch while the parked write's GO is held.
-* On every tracker in turn, a tail of exactly 128 writes, 16 to each bank, parks behind a head
-  write and an empty epoch and becomes the second when the head retires. A fence then closes
-  an epoch and the probe follows.
-* With every parked flag set, a write behind two fences is charged early into the second epoch
-  on every tracker at once. The head's GO then makes that epoch the head, and a fence and the
-  probe follow.
+* On every tracker in turn, a tail of exactly 128 writes, 16 to each bank, parks and becomes the
+  second when the head retires. Only hit writes park past 64, so 16 head writes take every bucket
+  and a publish at n = 2 closes the second epoch, which leaves the old depth at 2. Once the head
+  and the publish's epoch have retired, a publish closes the head and the probe follows. A copy
+  of the RTL that reads a new second of 128 writes on tracker 7 as empty fails the probe.
+* With every parked flag set, a write behind two publishes is charged early into the second
+  epoch on every tracker at once. The GOs of the head's write and publish then make that epoch
+  the head, and a publish and the probe follow.
+
+Two more ordering cases follow the clears themselves. In the first, a publish is stamped on a
+tracker whose head write gets its GO from one cycle before the publish's acceptance to six
+cycles after it, or on a tracker with an empty head, and a write to the publish's sector follows
+with the grant held. That write must not leave within 40 cycles. A copy of the RTL whose
+``sig_old`` clear does not wait for a cycle without a stamp fails the empty head and the GOs up
+to one cycle after acceptance. In the second, data, a publish at n = 1 and a write W to sector A
+are sent, the head retires in a cycle without a stamp, and a publish to another line and a
+second write to A follow. The second write must wait for W's GO. A copy whose group clear takes
+n, the old depth and the early flag from before the retirement fails it.
 
 The limits run gives every tracker five epochs with its GOs and grants held: the head, an empty
 epoch closed by a fence, a publish epoch in the next record and a publish epoch in the ring with
@@ -188,17 +265,14 @@ GO counter limit
   any run yet, and the run drives no publish at the limit.
 
 Order groups and early charging
-  The early-charging phases of the fences run end before the stream's first GO. A retirement
-  activates the parked writes, and a later ordering point can move a whole group's buckets into
-  ``sig_old``, which the bench does not follow, so a longer form of the second phase (5,000
-  cycles with GOs) is not run. Writes hit by the buckets of the first two groups keep waiting
-  past the threshold, and on the RTL with order-group signatures the fullest bank reached 59 to
-  62 unsent writes by the bench's count in the first phase, so a much longer window could fill a
-  bank legitimately. The bench counts a bank's writes by the hash and cannot see the partner
-  rule, which is why a hold is accepted from 54 writes. The reference model counts a fence as an
-  ordering point only when at most one closing request of its stream may still be live. A fence
-  that closed at n = 2 behind more of them is taken as merged, and same-sector order across it
-  is not checked.
+  The two early-charging phases of the fences run end before the stream's first GO, because a
+  retirement activates the parked writes and the bench does not follow which of them are charged
+  early after it. The cap of 64 parked writes comes before any bank's flag in those phases, so
+  their check of the flag at the reset threshold of 48 is never due. The flag is checked at
+  thresholds of 10, 5 and 0. The three phases behind a 700-cycle GO run through the retirements,
+  but they judge the held cycles and, in the publish phase, the writes to one sector. A write that
+  is charged early when it should park, or parks when it should be charged early, shows there
+  only if it fills a bank or the GO counter.
 
 Throughput figure
   The output rate is measured over 4,000 cycles after a 500-cycle warm-up whose first 48 cycles
@@ -414,6 +488,22 @@ Mutants
   The phase with the lane 1 write was also run on a copy of the RTL whose group clear is blocked
   only by writes that join the head or the second, not by writes that join the tail. Both of its
   cases fail there, and no other phase of the ordering run fails.
+
+  On the RTL with early charging at an old depth of 1 and the cap of 64 parked writes, the draw
+  catches 27 of 30 general mutants (90%, bar 85%) and 18 of 20 control mutants (90%, bar 70%),
+  with the bench's twelve runs at 16.2 s together. The survivors are 4, 21, 22 and control 103,
+  which are those traced above, and control 95. Mutant 20 (``!stream_stamped[s]`` stuck at 1 in
+  the ``sig_old`` clear, ``woc_order.sv`` line 1189) is caught. The command credits random seed 2,
+  and the ordering case of a publish stamped as the head's count reaches zero fails a copy of the
+  RTL with that change on every tracker.
+
+  Survivor 95 of that draw inverts the term ``head_observed[s] || (old depth 1 and early flag
+  clear)`` of the group clear (line 1190) on tracker 17 alone. The group clear then misses the
+  clears that the specification asks for and adds one wherever the head is unobserved at an old
+  depth other than 1, so a second write to sector A behind a publish can overtake the first. The
+  group clear case of the ordering run drives exactly that, and it now runs on every tracker
+  (34,671 cycles for the ordering run against 30,314 with tracker 12 alone). It fails a copy of
+  the RTL with the change on tracker 17 in the four-state simulator and passes on the current RTL.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,

@@ -1433,7 +1433,8 @@ module termite_woc_tb;
   // the signatures clear when the head's count reaches zero, before a publish closes the head. In
   // the second, behind a publish that closed the head, the group's signature clears when the
   // second epoch's count reaches zero with nothing charged early, so the bucket is gone before a
-  // fence closes that epoch, and a later write to the sector parks instead of waiting for the head.
+  // second publish closes that epoch, and a later write to the sector parks instead of waiting for
+  // the head.
   task automatic signature_clearing();
     logic [1:0] sector;
     logic [1:0] publish_sector;
@@ -1473,7 +1474,7 @@ module termite_woc_tb;
     held = push_directed(0, 0, 2'd0, 25, other_line, other_sector);
     watch_depart[held] = -1;
     wait_until_departed(held, 60, "second signature");
-    void'(push_directed(0, 0, 2'd2, 25, '0, 2'd0));
+    void'(push_directed(0, 0, 2'd1, 25, publish_line, publish_sector));
     probe = push_directed(0, 0, 2'd0, 25, line, sector);
     watch_depart[probe] = -1;
     wait_cycles(20);
@@ -1499,7 +1500,7 @@ module termite_woc_tb;
         watch_depart[first] = -1;
         wait_until_departed(first, 60, "held signature");
         wait_cycles(30);
-        void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+        void'(push_directed(0, 0, 2'd1, stream, random_line(), random32()));
       end else begin
         held = push_directed(0, 0, 2'd0, stream, other_line, other_sector);
         void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
@@ -1509,11 +1510,11 @@ module termite_woc_tb;
         void'(push_directed(0, 0, 2'd1, stream, random_line(), random32()));
         watch_depart[held] = -1;
         watch_depart[first] = -1;
+        foreach (release_first[index]) watch_depart[release_first[index]] = -1;
         wait_until_departed(held, 60, "held signature");
         release_go(held);
         wait_until_departed(first, 60, "held signature");
         foreach (release_first[index]) begin
-          watch_depart[release_first[index]] = -1;
           wait_until_departed(release_first[index], 60, "held signature");
           release_go(release_first[index]);
         end
@@ -1523,6 +1524,120 @@ module termite_woc_tb;
       go_hold[stream] = 0;
       drain(400, "held signature");
     end
+  endtask
+
+  // A publish stamped in the cycle in which the head's count falls to zero, or into an empty head,
+  // must keep its bucket in sig_old, because the clear of that cycle waits for a cycle without a
+  // stamp. The head write's GO is sent from one cycle before the publish's acceptance to six after
+  // it, on a tracker each, and on one more tracker the head is empty. A write to the publish's
+  // sector follows at once and must wait for the publish's GO, which waits for a held grant.
+  task automatic publish_in_clear_cycle();
+    logic [1:0] sector;
+    logic [1:0] head_sector;
+    logic [40:0] line;
+    logic [40:0] head_line;
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 2;
+    for (int offset = -2; offset <= 6; offset++) begin
+      int stream = offset + 2;
+      int unsigned head = 0;
+      int unsigned publish;
+      int unsigned probe;
+      line = line_for_bank_bucket(bank_of_parity(1'b1), 13, sector);
+      head_line = line_for_bank_bucket(bank_of_parity(1'b0), 5, head_sector);
+      go_hold[stream] = 1;
+      grant_hold[stream] = 1;
+      if (offset >= -1) begin
+        head = push_directed(0, 0, 2'd0, stream, head_line, head_sector);
+        watch_depart[head] = -1;
+        wait_until_departed(head, 60, "publish in a clear cycle");
+        wait_cycles(4);
+      end
+      publish = push_directed(0, 0, 2'd1, stream, line, sector);
+      probe = push_directed(0, 0, 2'd0, stream, line, sector);
+      watch_accept[publish] = -1;
+      watch_depart[publish] = -1;
+      watch_depart[probe] = -1;
+      if (offset == -1) begin
+        host_item item = take_host_item(head, 0);
+        if (item != null) begin
+          host_inject.push_back({1'b0, item.tag});
+          model.observe(item.request);
+        end
+      end
+      while (watch_accept[publish] < 0) @(bench_tick);
+      if (offset >= 0) begin
+        host_item item;
+        wait_cycles(offset);
+        item = take_host_item(head, 0);
+        if (item != null) begin
+          host_inject.push_back({1'b0, item.tag});
+          model.observe(item.request);
+        end
+      end
+      wait_cycles(40);
+      if (watch_depart[probe] >= 0) begin
+        model.fail($sformatf("publish in a clear cycle: tracker %0d, head GO at offset %0d: a write to the publish's sector left in cycle %0d, before the publish",
+                             stream, offset, watch_depart[probe]));
+      end
+      grant_hold[stream] = 0;
+      wait_until_departed(publish, 60, "publish in a clear cycle");
+      go_hold[stream] = 0;
+      release_tracker_gos(stream);
+      drain(400, "publish in a clear cycle");
+    end
+  endtask
+
+  // The group clear takes n, the old depth and the early flag after the cycle's retirement. Behind
+  // data D and a publish at n = 1, a write W to sector A joins the second. When the head retires,
+  // W is in the new head with its GO held and the old depth falls to 0, so A must stay in
+  // sig_group. A publish to another line and a second write to A follow, and the second write must
+  // wait for W's GO.
+  task automatic group_clear_after_retirement(int stream);
+    logic [1:0] sector;
+    logic [1:0] data_sector;
+    logic [1:0] publish_sector;
+    logic [1:0] second_publish_sector;
+    logic [40:0] line = line_for_bank_bucket(bank_of_parity(1'b0), 6, sector);
+    logic [40:0] data_line = line_for_bank_bucket(bank_of_parity(1'b1), 1, data_sector);
+    logic [40:0] publish_line = line_for_bank_bucket(bank_of_parity(1'b0), 9, publish_sector);
+    logic [40:0] second_publish_line = line_for_bank_bucket(bank_of_parity(1'b0), 12, second_publish_sector);
+    int unsigned data;
+    int unsigned publish;
+    int unsigned write;
+    int unsigned probe;
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 2;
+    go_hold[stream] = 1;
+
+    data = push_directed(0, 0, 2'd0, stream, data_line, data_sector);
+    publish = push_directed(0, 0, 2'd1, stream, publish_line, publish_sector);
+    write = push_directed(0, 0, 2'd0, stream, line, sector);
+    watch_depart[data] = -1;
+    watch_depart[publish] = -1;
+    watch_depart[write] = -1;
+    wait_until_departed(write, 60, "group clear after a retirement");
+    wait_until_departed(data, 60, "group clear after a retirement");
+    release_go(data);
+    wait_until_departed(publish, 60, "group clear after a retirement");
+    release_go(publish);
+    wait_cycles(20);
+
+    void'(push_directed(0, 0, 2'd1, stream, second_publish_line, second_publish_sector));
+    probe = push_directed(0, 0, 2'd0, stream, line, sector);
+    watch_depart[probe] = -1;
+    wait_cycles(40);
+    if (watch_depart[probe] >= 0) begin
+      model.fail($sformatf("group clear after a retirement: a write to sector A left in cycle %0d, before the GO of the write to A in the head",
+                           watch_depart[probe]));
+    end
+    go_hold[stream] = 0;
+    release_tracker_gos(stream);
+    drain(400, "group clear after a retirement");
   endtask
 
   // releases a held publish and its GO, then sends a write to the held write's sector, which must
@@ -1707,11 +1822,12 @@ module termite_woc_tb;
   endtask
 
   // A fence that closes the second epoch (lane 0) and a write of its stream (lane 1) are stamped
-  // in one cycle, so the write parks as the first of the new group. A publish closes that tail and
-  // a write to the parked write's sector follows, which must wait for the parked write's GO. With
-  // flag_set every parked flag is set before that write, so a write that missed the hit would be
-  // charged early and leave at once. Without it the head's GO is sent, and two retirements make
-  // the later write's epoch the second while the parked write's GO is still held.
+  // in one cycle, so the write parks and its bucket joins the group of the head's write. A publish
+  // closes that tail and a write to the parked write's sector follows, which must wait for the
+  // parked write's GO. With flag_set every parked flag is set before that write, so a write that
+  // missed the hit would be charged early and leave at once. Without it the head's GO is sent, and
+  // two retirements make the later write's epoch the second while the parked write's GO is still
+  // held.
   task automatic lane_one_beside_fence(int stream, bit flag_set);
     logic [1:0] sector_a = random32();
     logic [1:0] sector_b = random32();
@@ -1775,18 +1891,19 @@ module termite_woc_tb;
   endtask
 
   // On every tracker a parked tail of exactly 128 writes becomes the second epoch when the head
-  // retires, behind an empty epoch. The writes stay unobserved, so their buckets must outlive that
-  // retirement. After a fence at n of 1 or 2, a write to the sector of one of them must wait for
-  // its GO, which is held until all 128 have left and 40 cycles more. Sixteen writes go to each
-  // bank, far below the park threshold.
+  // retires. Only hit writes park past 64, so the head's 16 writes take every bucket and a publish
+  // at n = 2 closes the second, which leaves the old depth at 2 and every later write hit. The
+  // writes stay unobserved, so their buckets must outlive the retirements. After a publish at
+  // n = 1, a write to the sector of one of them must wait for its GO, which is held until all 128
+  // have left and 40 cycles more. Sixteen writes go to each bank.
   task automatic tail_of_128_every_tracker();
     mix_defaults();
     set_go_delay(2, 6);
     grant_low = 2;
     grant_high = 6;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      int unsigned head;
-      int unsigned second_fence;
+      int unsigned head[16];
+      int unsigned publish;
       int unsigned tail[128];
       int unsigned probe;
       int target = int'(random32() % 128);
@@ -1796,12 +1913,17 @@ module termite_woc_tb;
       longint start;
 
       go_hold[stream] = 1;
-      head = push_directed(0, 0, 2'd0, stream, random_line(), random32());
+      for (int bucket = 0; bucket < 16; bucket++) begin
+        logic [1:0] head_sector;
+        logic [40:0] head_line = line_for_bank_bucket(bank_of_parity(^4'(bucket)), bucket, head_sector);
+        head[bucket] = push_directed(0, 0, 2'd0, stream, head_line, head_sector);
+        watch_depart[head[bucket]] = -1;
+      end
       void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
-      second_fence = push_directed(0, 0, 2'd2, stream, '0, 2'd0);
-      watch_accept[second_fence] = -1;
-      watch_depart[head] = -1;
-      while (watch_accept[second_fence] < 0) @(bench_tick);
+      publish = push_directed(0, 0, 2'd1, stream, random_line(), random32());
+      watch_accept[publish] = -1;
+      watch_depart[publish] = -1;
+      while (watch_accept[publish] < 0) @(bench_tick);
       for (int write = 0; write < 128; write++) begin
         line[write] = line_for_bank(random_line(), random32(), write % 8, sector[write]);
         tail[write] = push_directed(write % 2, 0, 2'd0, stream, line[write], sector[write]);
@@ -1812,23 +1934,27 @@ module termite_woc_tb;
       while (watch_accept[tail[126]] < 0 || watch_accept[tail[127]] < 0) @(bench_tick);
       wait_cycles(8);
 
-      // the head and then the empty epoch retire, and both fences complete
-      wait_until_departed(head, 100, "tail of 128 writes");
-      release_go(head);
+      // the head retires and its fence completes, then the publish's epoch retires
+      foreach (head[write]) begin
+        wait_until_departed(head[write], 100, "tail of 128 writes");
+        release_go(head[write]);
+      end
       start = tick;
-      while (fence_done_count[stream] - done_start < 2 && tick - start < 100) @(bench_tick);
-      if (fence_done_count[stream] - done_start != 2) begin
-        model.fail($sformatf("tracker %0d: %0d of 2 fences completed after the head's GO, in front of a tail of 128 writes", stream,
+      while (fence_done_count[stream] == done_start && tick - start < 100) @(bench_tick);
+      if (fence_done_count[stream] - done_start != 1) begin
+        model.fail($sformatf("tracker %0d: %0d of 1 fence completed after the head's GOs, in front of a tail of 128 writes", stream,
                              fence_done_count[stream] - done_start));
       end
+      wait_until_departed(publish, 100, "tail of 128 writes");
+      release_go(publish);
 
-      void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+      void'(push_directed(0, 0, 2'd1, stream, random_line(), random32()));
       probe = push_directed(0, 0, 2'd0, stream, line[target], sector[target]);
       watch_depart[probe] = -1;
       foreach (tail[write]) wait_until_departed(tail[write], 300, "tail of 128 writes");
       wait_cycles(40);
       if (watch_depart[probe] >= 0) begin
-        model.fail($sformatf("tracker %0d: a write behind a fence left before the GO of write %0d of a 128-write epoch, to its sector",
+        model.fail($sformatf("tracker %0d: a write behind a publish left before the GO of write %0d of a 128-write epoch, to its sector",
                              stream, target + 1));
       end
       go_hold[stream] = 0;
@@ -1837,12 +1963,13 @@ module termite_woc_tb;
     drain(2000, "tail of 128 writes");
   endtask
 
-  // With every parked flag set, a write behind a fence at n = 2 is charged early into the second
+  // With every parked flag set, a write behind two publishes is charged early into the second
   // epoch, which lies before the group's ordering point. When the head retires, that write is in
-  // the new head and its group's buckets must stay until its GO. A fence at n = 2 and a write to its
-  // sector follow on every tracker, and that write must wait for the GO.
+  // the new head and its group's buckets must stay until its GO. A publish at n = 2 and a write to
+  // its sector follow on every tracker, and that write must wait for the GO.
   task automatic early_charge_into_head_every_tracker();
     int unsigned head[STREAMS];
+    int unsigned first_publish[STREAMS];
     int unsigned early[STREAMS];
     int unsigned probe[STREAMS];
     logic [40:0] line[STREAMS];
@@ -1856,31 +1983,40 @@ module termite_woc_tb;
       int port = stream % 2;
       logic [40:0] head_line = random_line();
       logic [1:0] head_sector = random32();
+      logic [40:0] flag_line = random_line();
+      logic [1:0] flag_sector = random32();
       sector[stream] = random32();
-      line[stream] = line_other_bucket(sector[stream], head_line, head_sector, head_line, head_sector);
+      line[stream] = line_other_bucket(sector[stream], head_line, head_sector, flag_line, flag_sector);
       go_hold[stream] = 1;
       head[stream] = push_directed(port, 0, 2'd0, stream, head_line, head_sector);
-      void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
-      void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+      first_publish[stream] = push_directed(port, 0, 2'd1, stream, flag_line, flag_sector);
+      void'(push_directed(port, 0, 2'd1, stream, flag_line, flag_sector));
       early[stream] = push_directed(port, 0, 2'd0, stream, line[stream], sector[stream]);
       watch_depart[head[stream]] = -1;
+      watch_depart[first_publish[stream]] = -1;
       watch_depart[early[stream]] = -1;
     end
     for (int stream = 0; stream < STREAMS; stream++) begin
       wait_until_departed(head[stream], 200, "early charge into the head");
       wait_until_departed(early[stream], 200, "early charge into the head");
     end
+
+    // the head's write and then its publish are observed, and the head retires
     for (int stream = 0; stream < STREAMS; stream++) release_go(head[stream]);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_departed(first_publish[stream], 200, "early charge into the head");
+      release_go(first_publish[stream]);
+    end
     wait_cycles(60);
     for (int stream = 0; stream < STREAMS; stream++) begin
-      void'(push_directed(stream % 2, 0, 2'd2, stream, '0, 2'd0));
+      void'(push_directed(stream % 2, 0, 2'd1, stream, random_line(), random32()));
       probe[stream] = push_directed(stream % 2, 0, 2'd0, stream, line[stream], sector[stream]);
       watch_depart[probe[stream]] = -1;
     end
     wait_cycles(80);
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (watch_depart[probe[stream]] >= 0) begin
-        model.fail($sformatf("tracker %0d: a write behind a fence left before the GO of a write to its sector charged early into the head",
+        model.fail($sformatf("tracker %0d: a write behind a publish left before the GO of a write to its sector charged early into the head",
                              stream));
       end
     end
@@ -1939,6 +2075,8 @@ module termite_woc_tb;
     full_bank_fence(3, 12, 12);
     full_bank_fence(6, 13, 14);
     signature_clearing();
+    publish_in_clear_cycle();
+    for (int stream = 0; stream < STREAMS; stream++) group_clear_after_retirement(stream);
     head_signature_every_tracker();
     head_count_edge_every_tracker();
     second_signature_every_tracker();
@@ -2111,9 +2249,9 @@ module termite_woc_tb;
   // A stream closes two epochs with fences and then writes spread sectors behind them, one request
   // a cycle on port 0, while port 1 sends relaxed writes of other trackers in every cycle. The
   // stream gets no GO in the window, so its parked writes stay in the banks. Once a bank holds
-  // PARK_THRESHOLD waiting entries, every later write of the stream to that bank whose bucket no
-  // write before the second fence set must be charged early and leave with the slot of position 1.
-  // The stream's own writes behind that fence are one order group and never make a write hit.
+  // PARK_THRESHOLD waiting entries, or the parked tail counts 64 writes, every later write of the
+  // stream to that bank must be charged early and leave with the slot of position 1. The stream
+  // sends no publish, so none of its writes is hit.
   // With fence_percent above zero the stream mixes fences into its writes, and all but its first
   // two join the parked tail. The window must end before the stream's first GO, because a
   // retirement would activate the parked writes.
@@ -2125,16 +2263,15 @@ module termite_woc_tb;
     int position_one;
     int fences = 0;
     longint second_fence = -1;
-    bit hit_bucket[16];
     int due = 0;
     int stayed = 0;
     int wrong_slot = 0;
-    int hits = 0;
     int later = 0;
     int charged = 0;
     int held = 0;
     int unexplained = 0;
     int fullest_seen = 0;
+    int parked = 0;
     string first_stayed = "";
     string first_wrong = "";
     longint start;
@@ -2190,18 +2327,12 @@ module termite_woc_tb;
     for (int other = other_first; other <= other_last; other++) other_taken += stream_accepted[other];
     other_taken -= other_start;
 
-    // writes before the second fence, whose buckets make a later write hit
-    foreach (hit_bucket[bucket]) hit_bucket[bucket] = 0;
+    // the second fence, which closes the second epoch
     foreach (watched[position]) begin
-      woc_request request = watched[position];
-      if (request.kind == REQUEST_FENCE) begin
-        fences++;
-        if (fences == 2) begin
-          second_fence = request.index;
-          break;
-        end
-      end else begin
-        hit_bucket[bucket_of(request.line, request.sector)] = 1;
+      if (watched[position].kind == REQUEST_FENCE) fences++;
+      if (fences == 2) begin
+        second_fence = watched[position].index;
+        break;
       end
     end
     if (watched.size() == 0 || !watched[0].departed || second_fence < 0) begin
@@ -2218,7 +2349,9 @@ module termite_woc_tb;
     end
 
     // The flag follows the table two cycles late and the table follows stamping by two more, so
-    // only waiting writes accepted eight cycles ahead are counted, and two more are allowed for.
+    // only waiting writes accepted eight cycles ahead are counted. The stream's writes come from
+    // port 0 alone and keep their hashed bank, so the count is exact. No retirement falls in the
+    // window, so the writes that are still unsent are those of the parked tail.
     foreach (watched[position]) begin
       woc_request request = watched[position];
       int bank;
@@ -2230,31 +2363,29 @@ module termite_woc_tb;
         wrong_slot++;
         if (first_wrong == "") first_wrong = $sformatf("id %0d left in slot %0d", request.id, request.slot);
       end
-      if (hit_bucket[bucket_of(request.line, request.sector)]) begin
-        hits++;
-        continue;
-      end
       bank = bank_of(request.line, request.sector);
       for (int earlier = 0; earlier < position; earlier++) begin
         woc_request other = watched[earlier];
         if (other.kind == REQUEST_FENCE || other.departed || other.accept_cycle > request.accept_cycle - 8) continue;
         if (bank_of(other.line, other.sector) == bank) waiting++;
       end
-      if (waiting < int'(PARK_THRESHOLD_RESET) + 2) continue;
+      if (!request.departed) parked++;
+      if (waiting < int'(PARK_THRESHOLD_RESET) && parked - !request.departed < 64) continue;
       due++;
       if (!request.departed || request.depart_cycle > request.accept_cycle + 40) begin
         stayed++;
         if (first_stayed == "") begin
-          first_stayed = $sformatf("first id %0d to bank %0d, accepted in cycle %0d behind %0d waiting writes of the stream",
-                                   request.id, bank, request.accept_cycle, waiting);
+          first_stayed = $sformatf("first id %0d to bank %0d, accepted in cycle %0d behind %0d waiting writes of the stream in the bank and %0d in the tail",
+                                   request.id, bank, request.accept_cycle, waiting, parked - !request.departed);
         end
       end
     end
-    $display("INFO %s: stream %0d wrote %0d times behind its second fence, %0d left early (slot %0d), %0d hit, %0d due early; other trackers took %0d writes in %0d cycles, ready low %0d cycles, fullest bank %0d entries",
-             name, stream, later, charged, position_one, hits, due, other_taken, window, held, fullest_seen);
-    if (due == 0) model.fail($sformatf("%s: no write of stream %0d reached a bank past the park threshold", name, stream));
+    $display("INFO %s: stream %0d wrote %0d times behind its second fence, %0d left early (slot %0d), %0d due early, %0d parked; other trackers took %0d writes in %0d cycles, ready low %0d cycles, fullest bank %0d entries",
+             name, stream, later, charged, position_one, due, parked, other_taken, window, held, fullest_seen);
+    if (due == 0) model.fail($sformatf("%s: no write of stream %0d reached a bank past the park threshold or a tail of 64", name, stream));
+    if (parked != 64) model.fail($sformatf("%s: stream %0d parked %0d writes behind its fences, not 64", name, stream, parked));
     if (stayed > 0) begin
-      model.fail($sformatf("%s: %0d of %0d writes of stream %0d into banks past the park threshold, with no hit, were not charged early (%s)",
+      model.fail($sformatf("%s: %0d of %0d writes of stream %0d into banks past the park threshold were not charged early (%s)",
                            name, stayed, due, stream, first_stayed));
     end
     if (wrong_slot > 0) begin
@@ -2271,6 +2402,169 @@ module termite_woc_tb;
     set_go_delay(1, other_go_high);
     release_tracker_gos(tracker_of(stream));
     drain(4000, name);
+  endtask
+
+  // Two fences of one stream close its first two epochs behind a slow GO, and the stream then
+  // writes random sectors on port 0 (in about 70% of the cycles with a gap percent of 43, in every
+  // cycle with 0), while port 1 writes other trackers in every cycle. The first nine writes take
+  // buckets 0 to 8 on either side of the first fence. A fence orders no same-sector writes, so no
+  // later write of the stream is hit, and its parked tail stops at 64 writes while the rest are
+  // charged early. The ports must then never be held, as with the same traffic without the fences.
+  task automatic fences_behind_slow_go(int window, int gap_percent);
+    int stream = random_range(0, STREAMS - 1);
+    int unsigned second_write;
+    int second_slot = -1;
+    int held = 0;
+    int charged = 0;
+    int waited = 0;
+    int writes = 0;
+
+    mix_defaults();
+    set_go_delay(1, 20);
+    go_low[stream] = 700;
+    go_high[stream] = 700;
+    credit_low = 1;
+    credit_high = 6;
+
+    // buckets 0 to 7, a fence, bucket 8, a fence
+    for (int bucket = 0; bucket < 9; bucket++) begin
+      logic [1:0] sector;
+      logic [40:0] line = line_for_bank_bucket(bank_of_parity(^4'(bucket)), bucket, sector);
+      if (bucket == 8) void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+      second_write = push_directed(0, 0, 2'd0, stream, line, sector);
+    end
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+
+    // Random writes follow on port 0, and port 1 sends the other trackers from the same cycle. A
+    // one-cycle gap after 43% of the requests makes port 0 offer one in 70% of the cycles.
+    mix_enable[0] = 1;
+    mix_gap_percent[0] = gap_percent;
+    mix_gap_max[0] = 1;
+    set_streams(0, stream, stream, 1);
+    mix_enable[1] = 1;
+    for (int other = 0; other < STREAMS; other++) if (other != stream) stream_list[1].push_back(other);
+    watched.delete();
+    watch_stream = stream;
+
+    for (int cycle = 0; cycle < window; cycle++) begin
+      @(bench_tick);
+      if ((gpu0_req_valid || gpu1_req_valid) && !ready_sample[0]) held++;
+    end
+    stop_sources();
+    drain(4000, "fences behind a slow GO");
+    watch_stream = -1;
+
+    // Writes charged early carry the slot of position 1, which the write between the fences holds.
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      if (request.id == second_write) second_slot = request.slot;
+    end
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      if (request.kind == REQUEST_FENCE || !request.departed || position <= 10) continue;
+      writes++;
+      if (request.slot == second_slot) charged++;
+      if (request.depart_cycle - request.accept_cycle > 600) waited++;
+    end
+    $display("INFO fences behind a slow GO: stream %0d wrote %0d times behind its two fences (gap percent %0d), %0d charged early, %0d waited over 600 cycles; ports held %0d of %0d cycles",
+             stream, writes, gap_percent, charged, waited, held, window);
+    if (second_slot < 0) model.fail($sformatf("fences behind a slow GO: the write of stream %0d between its fences never left", stream));
+    if (held > 0) begin
+      model.fail($sformatf("fences behind a slow GO: ports held for %0d of %0d cycles behind two fences of stream %0d", held, window,
+                           stream));
+    end
+  endtask
+
+  // A publish at n = 1 behind a slow GO and grant, with a fence after it, leaves the old depth at 1
+  // while the stream has three epochs. Its later writes are then charged early into the second,
+  // those hit by buckets 0 and 3 as HOLDHEAD, and none parks behind the fence. The stream writes
+  // random sectors in about 70% of the cycles on port 0 and now and then the publish's own sector,
+  // port 1 writes other trackers in every cycle, and the ports must never be held. A write to the
+  // publish's sector must leave after the publish's GO.
+  task automatic publish_behind_slow_go(int window);
+    int stream = random_range(0, STREAMS - 1);
+    int unsigned publish;
+    int unsigned same_sector[$];
+    woc_request publish_request;
+    longint publish_go = -1;
+    longint start;
+    logic [1:0] sector;
+    logic [1:0] publish_sector;
+    logic [40:0] line = line_for_bank_bucket(bank_of_parity(1'b0), 0, sector);
+    logic [40:0] publish_line = line_for_bank_bucket(bank_of_parity(1'b0), 3, publish_sector);
+    int held = 0;
+    int writes = 0;
+    int hit = 0;
+    int early = 0;
+
+    mix_defaults();
+    set_go_delay(1, 20);
+    go_low[stream] = 700;
+    go_high[stream] = 700;
+    grant_low = 700;
+    grant_high = 700;
+    credit_low = 1;
+    credit_high = 6;
+    watched.delete();
+    watch_stream = stream;
+
+    // bucket 0, the publish's sector, the publish and a fence
+    void'(push_directed(0, 0, 2'd0, stream, line, sector));
+    void'(push_directed(0, 0, 2'd0, stream, publish_line, publish_sector));
+    publish = push_directed(0, 0, 2'd1, stream, publish_line, publish_sector);
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    same_sector.push_back(push_directed(0, 0, 2'd0, stream, publish_line, publish_sector));
+
+    mix_enable[0] = 1;
+    mix_gap_percent[0] = 43;
+    mix_gap_max[0] = 1;
+    set_streams(0, stream, stream, 1);
+    mix_enable[1] = 1;
+    for (int other = 0; other < STREAMS; other++) if (other != stream) stream_list[1].push_back(other);
+
+    start = tick;
+    for (int cycle = 0; cycle < window; cycle++) begin
+      @(bench_tick);
+      if ((gpu0_req_valid || gpu1_req_valid) && !ready_sample[0]) held++;
+      if (publish_request == null) begin
+        foreach (watched[position]) if (watched[position].id == publish) publish_request = watched[position];
+      end else if (publish_go < 0 && publish_request.observed) begin
+        publish_go = tick;
+      end
+      if (cycle % 250 == 125) same_sector.push_back(push_directed(0, 0, 2'd0, stream, publish_line, publish_sector));
+    end
+    stop_sources();
+    drain(4000, "publish behind a slow GO");
+    watch_stream = -1;
+    grant_low = 2;
+    grant_high = 2;
+
+    // writes behind the fence, by bucket and by how long they waited
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      int bucket;
+      if (request.kind != REQUEST_WRITE || request.index <= publish_request.index) continue;
+      writes++;
+      bucket = bucket_of(request.line, request.sector);
+      if (bucket == 0 || bucket == 3) hit++;
+      else if (request.depart_cycle - request.accept_cycle <= 40) early++;
+    end
+    $display("INFO publish behind a slow GO: stream %0d wrote %0d times behind its publish and fence, %0d in buckets 0 and 3, %0d of the others left within 40 cycles; publish GO in cycle %0d of %0d; ports held %0d of %0d cycles",
+             stream, writes, hit, early, publish_go - start, window, held, window);
+    if (publish_go < 0) model.fail($sformatf("publish behind a slow GO: the publish of stream %0d got no GO in the window", stream));
+    foreach (same_sector[index]) begin
+      foreach (watched[position]) begin
+        if (watched[position].id != same_sector[index]) continue;
+        if (publish_go < 0 || !watched[position].departed || watched[position].depart_cycle <= publish_go) begin
+          model.fail($sformatf("publish behind a slow GO: %s left in cycle %0d, before the GO of the publish to its sector (cycle %0d)",
+                               watched[position].describe(), watched[position].depart_cycle, publish_go));
+        end
+      end
+    end
+    if (held > 0) begin
+      model.fail($sformatf("publish behind a slow GO: ports held for %0d of %0d cycles behind a publish and a fence of stream %0d",
+                           held, window, stream));
+    end
   endtask
 
   task automatic run_fences();
@@ -2317,6 +2611,12 @@ module termite_woc_tb;
     // then a mix with fences and a slow GO
     spread_early_charge("spread sectors", 26, 0, 27, 27, 30, 0, 600);
     spread_early_charge("spread sectors with fences", 31, 30, 0, 29, 20, 700, 650);
+
+    // the ports beside a stream whose first two epochs are closed by fences behind a slow GO, at
+    // 70% and at every cycle, and beside a publish and a fence behind a slow GO and grant
+    fences_behind_slow_go(6000, 43);
+    fences_behind_slow_go(2000, 0);
+    publish_behind_slow_go(2500);
     audit_registers("fences");
   endtask
 
@@ -3250,6 +3550,7 @@ module termite_woc_tb;
         int port = (offset + 8 + variant) % 2;
         int unsigned first;
         int unsigned second;
+        int unsigned closing;
         int unsigned probe;
         logic [40:0] first_line = random_line();
         logic [40:0] shared_line = line_other_bucket(2'd1, first_line, 2'd0, first_line, 2'd0);
@@ -3259,21 +3560,28 @@ module termite_woc_tb;
         first = push_directed(port, 0, 2'd0, stream, first_line, 2'd0);
         void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
         second = push_directed(port, 0, 2'd0, stream, shared_line, 2'd1);
-        void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+        closing = push_directed(port, 0, (variant == 1) ? 2'd1 : 2'd2, stream, (variant == 1) ? probe_line : '0, 2'd0);
         watch_depart[first] = -1;
         watch_depart[second] = -1;
+        watch_depart[closing] = -1;
         wait_until_departed(first, 60, "window setup");
         wait_until_departed(second, 60, "window setup");
         wait_cycles(4);
 
         // Variant 0 parks the probe in the epoch that becomes the second, variant 1 holds a
         // same-sector probe for the head, and variant 2 makes the probe a publish that waits for the head.
+        // In variant 1 a publish closes the second epoch, and its GO activates the probe's epoch.
         if (variant > 0) begin
           release_go(first);
           wait_cycles(20);
         end
+        if (variant == 1) begin
+          release_go(second);
+          wait_until_departed(closing, 60, "window setup");
+          wait_cycles(4);
+        end
         for (int step = -10; step <= 10; step++) begin
-          if (step == 0) release_go((variant == 0) ? first : second);
+          if (step == 0) release_go((variant == 0) ? first : (variant == 1) ? closing : second);
           if (step == offset) begin
             case (variant)
               0: probe = push_directed(1 - port, 0, 2'd0, stream, probe_line, 2'd0);

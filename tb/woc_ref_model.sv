@@ -89,19 +89,14 @@ package woc_ref_pkg;
     bit own_seen;
     int own_slot;
 
-    // fences
-    bit must_close;
-
-    // ordering points (publishes and fences that must close) accepted before this one, which
-    // numbers the request's order group
-    longint separators_before;
+    // publishes of the stream accepted before this one, which number the request's order group
+    longint publishes_before;
 
     function new();
       departed = 0;
       observed = 0;
       granted = 0;
       own_seen = 0;
-      must_close = 0;
       slot = -1;
       group = -1;
     endfunction
@@ -123,9 +118,8 @@ package woc_ref_pkg;
     woc_request open_writes[$];
     woc_request open_fences[$];
     woc_request waiting_publishes[$];
-    longint live_publish_indices[$];
     longint last_publish_index;
-    longint separators;
+    longint publishes;
 
     // epoch groups by slot, of writes at the link that are not yet observed
     int slot_live[SLOT_COUNT];
@@ -142,7 +136,7 @@ package woc_ref_pkg;
       head_publish = null;
       next_index = 0;
       last_publish_index = -1;
-      separators = 0;
+      publishes = 0;
       next_group = 1;
       for (int slot = 0; slot < SLOT_COUNT; slot++) begin
         slot_live[slot] = 0;
@@ -234,14 +228,9 @@ package woc_ref_pkg;
         2'd2: request.kind = REQUEST_FENCE;
         default: request.kind = REQUEST_WRITE;
       endcase
-      request.separators_before = state.separators;
+      request.publishes_before = state.publishes;
 
       if (request.kind == REQUEST_FENCE) begin
-        // A fence can join a parked tail only when two older closed epochs are still live. Every
-        // closed epoch holds a publish or a fence that is not known to have retired, so counting
-        // those is a safe bound, and a fence below it is an ordering point.
-        request.must_close = (state.live_publish_indices.size() + state.open_fences.size()) <= 1;
-        if (request.must_close) state.separators++;
         state.open_fences.push_back(request);
         fences_in++;
         return request;
@@ -255,18 +244,10 @@ package woc_ref_pkg;
       if (request.kind == REQUEST_PUBLISH) begin
         request.previous_publish_index = state.last_publish_index;
         state.last_publish_index = request.index;
-        state.live_publish_indices.push_back(request.index);
         state.waiting_publishes.push_back(request);
-        state.separators++;
+        state.publishes++;
       end
       return request;
-    endfunction
-
-    // Publishes below this index are known to have retired their epochs.
-    function void publishes_retired_below(woc_stream_state state, longint index);
-      while (state.live_publish_indices.size() > 0 && state.live_publish_indices[0] < index) begin
-        void'(state.live_publish_indices.pop_front());
-      end
     endfunction
 
     // At most two epochs of a stream are active, with consecutive slots.
@@ -377,7 +358,6 @@ package woc_ref_pkg;
         end
         state.known_head = publish.slot;
         state.head_publish = publish;
-        publishes_retired_below(state, publish.index);
       end
       for (int slot = 0; slot < SLOT_COUNT; slot++) begin
         int others = state.slot_live[slot] - ((slot == publish.slot) ? 1 : 0);
@@ -406,9 +386,10 @@ package woc_ref_pkg;
       end
     endfunction
 
-    // Writes to one sector keep their order across an ordering point. A later write leaves only
-    // after the host observed the earlier one, unless both are in one order group, which may be
-    // observed in either order even when the engine put its writes into different epochs.
+    // Writes to one sector keep their order across a publish. A later write leaves only after the
+    // host observed the earlier one when the earlier one is a publish or a publish lies between
+    // them. Fences do not order them, so the writes of one order group may be observed in either
+    // order even when the engine put them into different epochs.
     function void check_same_sector(woc_request later, string where);
       longint unsigned key = sector_key(later.stream, later.line, later.sector);
       woc_request same_sector[$];
@@ -417,7 +398,7 @@ package woc_ref_pkg;
       foreach (same_sector[position]) begin
         woc_request earlier = same_sector[position];
         if (earlier.index >= later.index || earlier.observed) continue;
-        if (later.separators_before != earlier.separators_before) begin
+        if (later.publishes_before != earlier.publishes_before) begin
           fail($sformatf("%s left before the host observed %s, from an earlier order group of the same sector", where,
                          earlier.describe()));
         end
@@ -461,7 +442,6 @@ package woc_ref_pkg;
       publish.own_slot = slot;
       state.known_head = slot;
       state.head_publish = publish;
-      publishes_retired_below(state, publish.index);
       return publish;
     endfunction
 
@@ -526,7 +506,6 @@ package woc_ref_pkg;
                          lane, fence.describe(), slot));
         end
       end
-      publishes_retired_below(state, fence.index + 1);
     endfunction
 
     // work that the block still owes
