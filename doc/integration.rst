@@ -318,6 +318,12 @@ past 255 while its stream has eight epochs, and the write above all hold the
 request, and the joint queue holds the later requests of both ports behind it. The fabric
 needs no request to be held while ready is low.
 
+A fence keeps no order between two writes of its stream to one sector. Software that needs the
+later write to land last waits for the fence's completion before it sends it, or puts a publish
+between the two, which the block orders. In return a stream's fences never keep its later writes
+waiting in the banks, so one stream behind a slow GO holds the others only through the causes
+above.
+
 Stream IDs
 ----------
 

@@ -1,93 +1,74 @@
 =======================
-Termite-WOC release 1.6
+Termite-WOC release 1.7
 =======================
 
-Release 1.6 is commit 858b4c3, with the sources and layout scripts of commit baad0ab. The
-clean-checkout ``make signoff SIGNOFF_RECORD=--record`` of baad0ab is run r19
-(``runs/r19_release_1_6``), and the commits after baad0ab add run records, ``runs/signoff.csv``
-and documents only. Every figure below comes from r19 unless it names another run. The run ended
-with the verdict line
+Release 1.7 is commit @@REL, with the sources and layout scripts of commit @@SRC. Its layout was
+built once (run r20, ``runs/r20_fence_rule``), and the checks of the sign-off command ran on it in
+runs with ``--only``, each in a folder of its own: the layout and timing checks, the function
+checks with size, power and the goals, and the SDC audits with the clock check. A whole run in one
+command takes about five hours on this machine, most of it in the two SDC audits, so the parts ran
+side by side instead. The command ends a run with ``--only`` with SIGNOFF PARTIAL, or with FAIL
+where a check in it fails, so no single verdict line covers the release, and the block is **not
+signed off**. The SDC audits and the clock check had not ended at this commit, and they are open
+below.
 
-::
-
-    SIGNOFF OPEN termite_woc (not signed off): 26 passed; open: goals; not applicable: lock,
-            frozen, antenna, rebuilt, levels, faults, record
-
-so the block is **not signed off**. The cell goal of the recovery is missed and listed in
-``signoff/pending``, and every other check that applies passed, the power goal among them.
-Our own checks and the comparison of the Liberty views with the routed block, which ``make
-signoff`` runs after the command, passed too.
-
-Changes since release 1.5
+Changes since release 1.6
 -------------------------
 
-Release 1.5 was commit e492d17, with the sources and layout of commit ac07eec (run r15). Release
-1.6 changes the ordering rules where one stream's fences held every other stream at the ports,
-and the moment at which three input events are counted. The limits, outline, latencies and
-throughput are those of release 1.5.
+Release 1.6 was commit 858b4c3, with the sources and layout of commit baad0ab (run r19). Release
+1.7 changes the ordering rules where one stream's fences still held every other stream at the
+ports behind a slow GO. The limits, outline, latencies and throughput are those of release 1.6.
 
-* Same-sector order is kept by order group. A write is hit only by the buckets of the writes
-  before its stream's last ordering point (a publish, or a fence stamped at n of 1 or 2), so a
-  stream that writes spread sectors and fences behind a slow GO keeps charging early, and its
-  parked writes no longer fill the banks and hold both ports (specification, Stamping, Early
-  charging and Same-sector signatures).
-* A fence whose own ID's count is full in a parked tail closes that tail into the ring as a
-  publish would. A fence is held only where its stream would need a ninth epoch
-  (specification, Back-pressure and What the block guarantees).
-* ``WRITES_IN``, ``FENCES_IN`` and ``STATUS.BAD_ATTR`` count a request when the port register
-  accepts it, whether or not it then waits in the joint queue (``doc/interface.rst``).
-* The interface states when each counter includes its event, that ``LINK_CREDITS`` is written
-  only while the block is idle, that ready is high in the first cycle out of reset, and that the
-  host grants a publish only after its ownership request.
-* The bench has a phase for each of the three faults, each seen to fail on release 1.5, and
-  phases for the group buckets, five-epoch retirements and the full fence count of an ID that
-  shares its tracker (``doc/verification.rst``). The reference model keeps same-sector order by
-  order group.
-* The pipeline model has the order-group signatures, the full-count close and a same-sector
-  order check; every run ends as expected (``model/README.rst``). Review rows K1 to K6 are
-  answered (``doc/design_review.rst``); K1 was a fault and is mended.
-* The layout is built again with the release 1.5 scripts (run r16); the outline, floorplan,
-  power grid and pins are unchanged.
+* Only a publish orders same-sector writes. A fence still closes its epoch and completes as
+  before, but it no longer makes later writes of its stream hit, so they never wait in the banks
+  for the GOs before the fence (specification, What the block guarantees and Same-sector
+  signatures; interface, Ordering at the ports and Where requests meet).
+* While the last publish's epoch is the head, every relaxed write of the stream is charged to the
+  second epoch, a hit one as HOLDHEAD, so nothing parks behind a fence that follows a publish.
+* A parked tail takes at most 64 writes before later writes that are not hit are charged early,
+  which keeps the backlog that a tail loads into ``go1`` small (specification, Early charging and
+  GO counter limit).
+* The guarantee names a later publish that needs a ninth epoch and the GO counter limit among
+  its exceptions, and the interface bounds ``PARK_THRESHOLD``.
+* The bench has three phases behind a 700-cycle GO that must see no held cycle, one of which
+  holds the ports for 324 cycles on release 1.6, and two ordering cases of the signature clears.
+  The reference model numbers order groups by publishes alone (``doc/verification.rst``).
+* The pipeline model takes publishes alone as ordering points and charges behind a publish; all
+  29 runs of ``make model`` end as expected (``model/README.rst``). Review rows L1 to L6 are
+  answered (``doc/design_review.rst``).
 
 ===================================== ====================== ======================
-Figure                                Release 1.5 (r15)      Release 1.6 (r19)
+Figure                                Release 1.6 (r19)      Release 1.7 (r20)
 ===================================== ====================== ======================
-Synthesized cells (``synth_cells``)   121,487                123,345
-Power of test=workload at TT          127.46 mW              127.46 mW
-Setup WNS at SS                       +39.2 ps               +28.8 ps
-Hold WNS at SS / TT / FF              +24.8 / +18.4 / +6.9   +21.4 / +12.9 / +4.5
-Port registers from the mean, worst   10.9 ps                15.3 ps (SS)
-Static IR drop, VDD / VSS             0.89% / 0.61%          1.21% / 0.63%
+Synthesized cells (``synth_cells``)   123,345                124,713
+Power of test=workload at TT          127.46 mW              126.82 mW
+Setup WNS at SS                       +28.8 ps               +26.5 ps
+Hold WNS at SS / TT / FF              +21.4 / +12.9 / +4.5   +18.6 / +15.6 / +9.6
+Port registers from the mean, worst   15.3 ps (SS)           not ended
+Static IR drop, VDD / VSS             1.21% / 0.63%          1.14% / 0.69%
 Liberty arcs over 2 ps                0 of 24                0 of 24
-Sign-off database (final DEF)         230.5 MB               227.3 MB
-Mutants, general / control            26 of 30 / 19 of 20    27 of 30 / 19 of 20
-Whole run after the build             2 h 50 min             5 h 07 min
+Mutants, general / control            27 of 30 / 19 of 20    27 of 30 / 19 of 20
+Held cycles, two fences behind a      324                    0
+700-cycle GO (bench)
 ===================================== ====================== ======================
-
-The whole run took longer on the machine of r19 because the command's SDC audits time the 1,403
-ports one at a time, in two passes of about two hours each (run r19 record).
 
 Closed
 ------
 
-* Function: bench (twelve runs, 15 of 15 items, with the phases for the three faults of release
-  1.5), coverage (100% of lines and branches), gate-level runs on both netlists (24 of 24),
+* Function: bench (twelve runs, 15 of 15 items, with the three phases behind a 700-cycle GO),
+  coverage (100% of lines and branches), gate-level runs on both netlists (24 of 24),
   equivalence of the RTL with the final netlist, structure, crossings and mutants (27 of 30
   general, 19 of 20 control).
-* Layout: size, placement, macros, grid, routing, DRC, LVS, parasitics and corners.
-* Timing: slack in both modes at SS, TT and FF, the electrical limits and the SDC audit of both
-  modes (sdc, constrained, exceptions).
-* Clock: the port registers lie 15.3 ps from the mean register arrival at SS, 10.9 ps at TT and
-  8.7 ps at FF, against the plan's 30 ps and the command's 50 ps; skew 29.9 ps, slew 34.1 ps.
-  The ``clk`` pin loads 14.2 fF at SS and 14.6 fF at FF (``doc/integration.rst``).
-* Power goal: 127.46 mW against 128.2 mW.
-* Hand-off views: the 24 compared arcs lie within 2 ps of the routed block at SS and FF (0.83 ps
+* Layout: size, placement, macros, grid, routing, DRC (139 of 693 windows), LVS, parasitics and
+  corners.
+* Timing: slack in both modes at SS, TT and FF, and the electrical limits.
+* Power goal: 126.82 mW against 128.2 mW.
+* Hand-off views: the 24 compared arcs lie within 2 ps of the routed block at SS and FF (0.94 ps
   at worst).
 * Our own checks on the final netlist: scan flush of the 16 chains (24,501 flops), no unknown
-  control output after reset, SLVT share 10.79%, and the latency table (9 cycles, every bank).
-* Design review rows K1 to K6 of the order-group change (``doc/design_review.rst``), and every
-  run of the Murphi models as expected (``make model``, run before r19 on the same model files;
-  ``model/README.rst``).
+  control output after reset, SLVT share 10.28%, and the latency table (9 cycles, every bank).
+* Design review rows L1 to L6 of the fence rule (``doc/design_review.rst``), and every run of the
+  Murphi models as expected (``make model``; ``model/README.rst``).
 
 Open
 ----
@@ -95,59 +76,48 @@ Open
 ================================ ============================================================
 Item                             Figure and cause
 ================================ ============================================================
-Synthesized cells (goal)         123,345 against 111,000 (121,487 in release 1.5, before the
-                                 order-group state added a depth and a flag to each tracker).
-                                 The best design tried, one broadcast channel for retirement
-                                 and release, gave 119,848 with the macros and is not merged
-                                 (mutant bar). Only less per-stream state would shrink the
-                                 rest, which changes the state table.
-Early charging under publishes   ``sig_old`` keeps the buckets of every older order group
-                                 until the epochs up to the last ordering point retire, so a
+Synthesized cells (goal)         124,713 against 111,000 (123,345 in release 1.6). Only less
+                                 per-stream state would shrink the rest, which changes the
+                                 specification's state table (``signoff/pending``).
+SDC audits and clock check       ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` ran
+                                 on the layout in a run of their own, which had not ended at
+                                 this commit (about 4.5 hours). The SDC and the ports are those
+                                 of release 1.6, whose audits passed in run r19.
+Hit writes behind a publish      After a publish stamped at n of 2 or more, a hit write still
+                                 parks in the tail until the publish's epoch retires, and a
                                  stream whose publishes keep coming at three epochs or more
-                                 does not charge early (review row K4).
-Reference model, closing fences  The bench's reference model takes a fence as closing only
-                                 while at most one closing request of its stream may be live,
-                                 so it does not check same-sector order across every closing
-                                 fence (``doc/verification.rst``).
+                                 keeps ``sig_old`` set (review rows L1 and K4). No bench phase
+                                 drives a fence before a publish with a slow GO.
+GO counter limit                 A stream whose GOs lag its writes by about 1,018 holds both
+                                 ports, with or without fences; the pipeline model has no
+                                 counter limit.
 Bench inputs outside the rules   Several bench phases raise ``LINK_CREDITS`` from zero while
                                  writes wait, and the ordering run sends grants before the
-                                 ownership request; both lie outside the interface's rules,
-                                 and no phase writes ``LINK_CREDITS`` under load within them.
-Pipeline model, liveness         The full arrival-queue program is checked for safety only;
-                                 its liveness is checked on a program without one publish,
-                                 since the full run went over the 300 s limit
+                                 ownership request; both lie outside the interface's rules.
+Pipeline model, liveness         The full arrival-queue program is checked for safety only
                                  (``model/README.rst``).
 Bank wait, reach of the bench    The wait of an entry event for its bank is reached by two
                                  bench runs only, and the limits allow no thirteenth run
                                  (row I1).
 Mutant survivors                 4, 21, 22 (general) and 103 (control), traced in
-                                 ``doc/verification.rst``; survivor 4 only costs power and
-                                 cannot be caught at the ports.
-Equivalence on random cycles     100 of 77,575 compare points of the rtl check rest on 20,000
+                                 ``doc/verification.rst``.
+Equivalence on random cycles     108 of 77,575 compare points of the rtl check rest on 20,000
                                  random cycles; the check passes with that note.
 Throughput from empty            Out is 2.0 with a standing backlog. From empty, seeds 1 to 20
-                                 lose 49 picks in 4,000 cycles (worst 1.9988) in ``make
-                                 throughput-seeds``, and 42 (worst 1.9980 at seed 4) in the
-                                 command's two-state simulator, as on releases 1.3 to 1.5
-                                 (run r18 record).
-GO counter limit                 The limit holds every later request of both ports, and the
-                                 pipeline model was not run with a counter limit.
+                                 lost 49 picks in 4,000 cycles (worst 1.9988) on release 1.6,
+                                 and this was not measured again.
 Reset input in the views         The slow Liberty model gives ``rst_n`` a setup arc written
-                                 from its maximum delay; ``rst_n`` is synchronized in the
-                                 block, so the top should bound its wire by a maximum delay.
-                                 It is not one of the compared ports and was not compared.
+                                 from its maximum delay; it was not compared.
 Power estimate                   The command adds the limits' full-activity SRAM power (53.0
                                  mW) to every macro whether its clock runs or not, so the
-                                 macro figure (77.4 mW) is an upper estimate. Decap leakage is
-                                 in no figure, because the kit gives decap cells no Liberty
-                                 view.
+                                 macro figure (77.5 mW) is an upper estimate. Decap leakage is
+                                 in no figure.
 ================================ ============================================================
 
 Not run
 -------
 
-``--release`` was not run, since the cell goal is open and nothing may be open there. The
-hand-off views are built by ``make views`` and not committed, so the command's ``rebuilt`` check
-has nothing to compare. The Murphi models were not run again in r19; they ran on the same model
-files before it. The throughput runs from empty were run on the RTL of this release before r19
-(run r18 record) and not again.
+``make signoff`` as one command, and so ``--record`` and ``--release``: the cell goal is open,
+and ``runs/signoff.csv`` keeps the figures of run r19. The hand-off views are built by ``make
+views`` and not committed, so the command's ``rebuilt`` check has nothing to compare. ``make
+throughput-seeds`` was not run on this RTL.

@@ -489,21 +489,17 @@ Mutants
   only by writes that join the head or the second, not by writes that join the tail. Both of its
   cases fail there, and no other phase of the ordering run fails.
 
-  On the RTL with early charging at an old depth of 1 and the cap of 64 parked writes, the draw
-  catches 27 of 30 general mutants (90%, bar 85%) and 18 of 20 control mutants (90%, bar 70%),
-  with the bench's twelve runs at 16.2 s together. The survivors are 4, 21, 22 and control 103,
-  which are those traced above, and control 95. Mutant 20 (``!stream_stamped[s]`` stuck at 1 in
-  the ``sig_old`` clear, ``woc_order.sv`` line 1189) is caught. The command credits random seed 2,
-  and the ordering case of a publish stamped as the head's count reaches zero fails a copy of the
-  RTL with that change on every tracker.
-
-  Survivor 95 of that draw inverts the term ``head_observed[s] || (old depth 1 and early flag
-  clear)`` of the group clear (line 1190) on tracker 17 alone. The group clear then misses the
-  clears that the specification asks for and adds one wherever the head is unobserved at an old
-  depth other than 1, so a second write to sector A behind a publish can overtake the first. The
-  group clear case of the ordering run drives exactly that, and it now runs on every tracker
-  (34,671 cycles for the ordering run against 30,314 with tracker 12 alone). It fails a copy of
-  the RTL with the change on tracker 17 in the four-state simulator and passes on the current RTL.
+  On the RTL of release 1.7 the draw catches 27 of 30 general mutants (90%, bar 85%) and 19 of
+  20 control mutants (95%, bar 70%) in run r20. The survivors are 4, 21, 22 and control 103,
+  which are those traced above. Mutant 20 (``!stream_stamped[s]`` stuck at 1 in the ``sig_old``
+  clear, ``woc_order.sv`` line 1189) is caught. The command credits random seed 2, and the
+  ordering case of a publish stamped as the head's count reaches zero fails a copy of the RTL
+  with that change on every tracker. Mutant 95 inverts the term ``head_observed[s] || (old depth
+  1 and early flag clear)`` of the group clear (line 1190) on tracker 17 alone. The group clear
+  then misses the clears that the specification asks for and adds one wherever the head is
+  unobserved at an old depth other than 1, so a second write to sector A behind a publish can
+  overtake the first. The group clear case of the ordering run drives exactly that on every
+  tracker, and the command credits test=ordering with it.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,

@@ -28,6 +28,7 @@ r16   order groups, trials   +10.9        0          -16.2      0          0    
 r17   whole sign-off, cut    +10.9        0          -16.2      0          0        64,705    r17_release_1_6
 r18   whole sign-off, cut    +10.9        0          -16.2      0          0        64,705    r18_release_1_6
 r19   whole sign-off, OPEN   +10.9        0          -16.2      0          0        64,705    r19_release_1_6
+r20   fence rule, parts      +26.1        0          -24.6      0          0        64,705    r20_fence_rule
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
@@ -43,7 +44,8 @@ byte for byte. The r16 row is its last layout, whose hold figure is the routing 
 stage then mends the misses). r17 and r18 built the layout of r16 again byte for byte. r17's sign-off had
 not ended when its record was written, and r18's SDC audits ran too slowly on that machine to end
 within the run (its record). r19 built the same layout again (its picture equals r16's byte for
-byte) and ended with its verdict on a faster machine. The sign-off figures of each run are in its
+byte) and ended with its verdict on a faster machine. The r20 row is its layout's routing stage (the ECO stage then
+mends the hold misses), and its sign-off ran in parts with ``--only`` (its record). The sign-off figures of each run are in its
 record.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
