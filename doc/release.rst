@@ -2,9 +2,9 @@
 Termite-WOC release 1.7
 =======================
 
-Release 1.7 is commit @@REL, with the sources and layout scripts of commit @@SRC. Its layout was
-built once (run r20, ``runs/r20_fence_rule``), and the checks of the sign-off command ran on it in
-runs with ``--only``, each in a folder of its own: the layout and timing checks, the function
+Release 1.7 is commit 540f5df, with the sources and layout scripts of commit 16ddc99, and the commits after it change documents only. Its layout
+was built once (run r20, ``runs/r20_fence_rule``), and the checks of the sign-off command ran on it
+in runs with ``--only``, each in a folder of its own: the layout and timing checks, the function
 checks with size, power and the goals, and the SDC audits with the clock check. A whole run in one
 command takes about five hours on this machine, most of it in the two SDC audits, so the parts ran
 side by side instead. The command ends a run with ``--only`` with SIGNOFF PARTIAL, or with FAIL
