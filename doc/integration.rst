@@ -153,9 +153,9 @@ check bars 50 ps.
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 333.1 ps mean register arrival; Liberty ``min_clock_tree_path``
-       280.3 ps and ``max_clock_tree_path`` 332.9 ps rising, at the smallest
-       transition
+     - 333.1 ps mean register arrival (run r19); Liberty
+       ``min_clock_tree_path`` 267.8 ps and ``max_clock_tree_path`` 322.3 ps
+       rising, at the smallest transition (run r20)
      - 15.3 ps (``u_ahb.park_q[6]``), 1,402 port registers
      - run r19, clocks check; Liberty view of the slow corner
    * - TT
@@ -163,23 +163,24 @@ check bars 50 ps.
      - 10.9 ps
      - run r19, clocks check
    * - FF
-     - 194.3 ps mean register arrival; Liberty 165.0 ps and 195.7 ps rising
+     - 194.3 ps mean register arrival (run r19); Liberty 155.4 ps and 192.9 ps
+       rising (run r20)
      - 8.7 ps
      - run r19, clocks check; Liberty view of the fast corner
 
 The register clock pins spread by 29.9 ps and the worst clock slew is 34.1 ps
 at TT (run r19, clocks check). The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands near
-the middle of the die, 88.7 um south and 0.2 um east of the ``clk`` pin, and the
+the middle of the die, 98.1 um south and 2.4 um east of the ``clk`` pin, and the
 pin drives the wire to it without a buffer (the clock tree stage's report gives
 the offset). That wire is counted in the insertion delay above and in the pin's
-load, which is 14.2 fF at SS and 14.6 fF at FF (Liberty views of run r19),
+load, which is 15.3 fF at SS and 15.8 fF at FF (Liberty views of run r20),
 against 3.5 fF in release 1.3. The root is left there on purpose. In run r15,
 three layouts with the root beside the pin, or with a BUFx8 or a BUFx16f beside
 the pin in front of it, brought the pin's load down to 1.9 to 3.2 fF at SS, but
 each made the mean register arrival later at every corner (by 2.1 to 18.0 ps at
 SS) even with the lighter load counted for a BUFx4 driver, because the root or
 the new buffer then drives the long trunk wire into the whole first level (run
-r15 record). The top's clock buffer should drive ``clk`` as a load of 14.6 fF.
+r15 record). The top's clock buffer should drive ``clk`` as a load of 15.8 fF.
 
 Reset
 -----
@@ -266,22 +267,22 @@ the figures that rest on them are estimates.
      - value
      - source
    * - static IR drop, worst rail
-     - 1.21% (8.45 mV) on ``VDD``, 0.63% (4.40 mV) on ``VSS``
-     - run r19, ir check
+     - 1.14% (7.95 mV) on ``VDD``, 0.69% (4.84 mV) on ``VSS``
+     - run r20, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - 127.5 mW at TT, of which the macros take 77.4 mW
-     - run r19, power check on ``test=workload``
+     - 126.8 mW at TT, of which the macros take 77.5 mW
+     - run r20, power check on ``test=workload``
 
 The sign-off command's power figure counts each macro twice: its typical
-Liberty view on the workload's activity (24.4 mW for the 18 macros in run r19,
+Liberty view on the workload's activity (24.5 mW for the 18 macros in run r20,
 with their clocks gated) and, on top of that, the full-activity power of the
 table above (53.0 mW in all), which the specification's limits give the command
 for the IR-drop estimate and which it adds to each instance whether its clock
-runs or not. The 77.4 mW of macro power is the sum of the two, so the power and
+runs or not. The 77.5 mW of macro power is the sum of the two, so the power and
 IR-drop figures are upper estimates. Without the added table the workload draws
-74.5 mW, of which the macros take 24.4 mW and the standard cells 50.0 mW (run
-r19, the command's table of instance powers). Releases 1.2 and 1.3 drew 182.7
+73.8 mW, of which the macros take 24.5 mW and the standard cells 49.3 mW (run
+r20, the power check's figures). Releases 1.2 and 1.3 drew 182.7
 and 129.4 mW by the same count.
 
 Four instances at full rate draw four times the workload figure.
