@@ -104,8 +104,8 @@ Mutant survivors                 4, 21, 22 (general) and 103 (control), traced i
 Equivalence on random cycles     108 of 77,575 compare points of the rtl check rest on 20,000
                                  random cycles; the check passes with that note.
 Throughput from empty            Out is 2.0 with a standing backlog. From empty, seeds 1 to 20
-                                 lost 49 picks in 4,000 cycles (worst 1.9988) on release 1.6,
-                                 and this was not measured again.
+                                 lose 49 picks in 4,000 cycles (worst 1.9988) in ``make
+                                 throughput-seeds``, as on release 1.6.
 Reset input in the views         The slow Liberty model gives ``rst_n`` a setup arc written
                                  from its maximum delay; it was not compared.
 Power estimate                   The command adds the limits' full-activity SRAM power (53.0
@@ -119,5 +119,4 @@ Not run
 
 ``make signoff`` as one command, and so ``--record`` and ``--release``: the cell goal is open,
 and ``runs/signoff.csv`` keeps the figures of run r19. The hand-off views are built by ``make
-views`` and not committed, so the command's ``rebuilt`` check has nothing to compare. ``make
-throughput-seeds`` was not run on this RTL.
+views`` and not committed, so the command's ``rebuilt`` check has nothing to compare.
