@@ -153,23 +153,23 @@ check bars 50 ps.
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 333.1 ps mean register arrival (run r19); Liberty
+     - 327.3 ps mean register arrival; Liberty
        ``min_clock_tree_path`` 267.8 ps and ``max_clock_tree_path`` 322.3 ps
-       rising, at the smallest transition (run r20)
-     - 15.3 ps (``u_ahb.park_q[6]``), 1,402 port registers
-     - run r19, clocks check; Liberty view of the slow corner
+       rising, at the smallest transition
+     - 18.3 ps (``u_ahb.phase_index_q[1]``), 1,405 port registers
+     - run r20, clocks check; Liberty view of the slow corner
    * - TT
-     - 243.8 ps mean register arrival
-     - 10.9 ps
-     - run r19, clocks check
+     - 239.7 ps mean register arrival
+     - 14.4 ps
+     - run r20, clocks check
    * - FF
-     - 194.3 ps mean register arrival (run r19); Liberty 155.4 ps and 192.9 ps
-       rising (run r20)
-     - 8.7 ps
-     - run r19, clocks check; Liberty view of the fast corner
+     - 191.2 ps mean register arrival; Liberty 155.4 ps and 192.9 ps
+       rising
+     - 11.6 ps
+     - run r20, clocks check; Liberty view of the fast corner
 
-The register clock pins spread by 29.9 ps and the worst clock slew is 34.1 ps
-at TT (run r19, clocks check). The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands near
+The register clock pins spread by 30.5 ps and the worst clock slew is 30.3 ps
+at TT (run r20, clocks check). The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands near
 the middle of the die, 98.1 um south and 2.4 um east of the ``clk`` pin, and the
 pin drives the wire to it without a buffer (the clock tree stage's report gives
 the offset). That wire is counted in the insertion delay above and in the pin's

@@ -2,15 +2,15 @@
 Termite-WOC release 1.7
 =======================
 
-Release 1.7 is commit 540f5df, with the sources and layout scripts of commit 16ddc99, and the commits after it change documents only. Its layout
-was built once (run r20, ``runs/r20_fence_rule``), and the checks of the sign-off command ran on it
-in runs with ``--only``, each in a folder of its own: the layout and timing checks, the function
-checks with size, power and the goals, and the SDC audits with the clock check. A whole run in one
-command takes about five hours on this machine, most of it in the two SDC audits, so the parts ran
-side by side instead. The command ends a run with ``--only`` with SIGNOFF PARTIAL, or with FAIL
-where a check in it fails, so no single verdict line covers the release, and the block is **not
-signed off**. The SDC audits and the clock check had not ended at this commit, and they are open
-below.
+Release 1.7 is commit 540f5df, with the sources and layout scripts of commit 16ddc99, and the
+commits after it change documents only. Its layout was built once (run r20,
+``runs/r20_fence_rule``), and the checks of the sign-off command ran on it in runs with ``--only``,
+each in a folder of its own: the layout and timing checks, the function checks with size, power and
+the goals, and the SDC audits with the clock check. A whole run in one command takes about five
+hours on this machine, most of it in the two SDC audits, so the parts ran side by side instead. The
+command ends a run with ``--only`` with SIGNOFF PARTIAL, or with FAIL where a check in it fails, so
+no single verdict line covers the release, and the block is **not signed off**. The SDC audits and
+the clock check passed in their own run, which ended at 10:45.
 
 Changes since release 1.6
 -------------------------
@@ -44,7 +44,7 @@ Synthesized cells (``synth_cells``)   123,345                124,713
 Power of test=workload at TT          127.46 mW              126.82 mW
 Setup WNS at SS                       +28.8 ps               +26.5 ps
 Hold WNS at SS / TT / FF              +21.4 / +12.9 / +4.5   +18.6 / +15.6 / +9.6
-Port registers from the mean, worst   15.3 ps (SS)           not ended
+Port registers from the mean, worst   15.3 ps (SS)           18.3 ps (SS)
 Static IR drop, VDD / VSS             1.21% / 0.63%          1.14% / 0.69%
 Liberty arcs over 2 ps                0 of 24                0 of 24
 Mutants, general / control            27 of 30 / 19 of 20    27 of 30 / 19 of 20
@@ -61,7 +61,11 @@ Closed
   general, 19 of 20 control).
 * Layout: size, placement, macros, grid, routing, DRC (139 of 693 windows), LVS, parasitics and
   corners.
-* Timing: slack in both modes at SS, TT and FF, and the electrical limits.
+* Timing: slack in both modes at SS, TT and FF, the electrical limits and the SDC audit of both
+  modes (sdc, constrained, exceptions).
+* Clock: the port registers lie 18.3 ps from the mean register arrival at SS, 14.4 ps at TT and
+  11.6 ps at FF, against the plan's 30 ps and the command's 50 ps; skew 30.5 ps, slew 30.3 ps.
+  The ``clk`` pin loads 15.3 fF at SS and 15.8 fF at FF (``doc/integration.rst``).
 * Power goal: 126.82 mW against 128.2 mW.
 * Hand-off views: the 24 compared arcs lie within 2 ps of the routed block at SS and FF (0.94 ps
   at worst).
@@ -79,10 +83,6 @@ Item                             Figure and cause
 Synthesized cells (goal)         124,713 against 111,000 (123,345 in release 1.6). Only less
                                  per-stream state would shrink the rest, which changes the
                                  specification's state table (``signoff/pending``).
-SDC audits and clock check       ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` ran
-                                 on the layout in a run of their own, which had not ended at
-                                 this commit (about 4.5 hours). The SDC and the ports are those
-                                 of release 1.6, whose audits passed in run r19.
 Hit writes behind a publish      After a publish stamped at n of 2 or more, a hit write still
                                  parks in the tail until the publish's epoch retires, and a
                                  stream whose publishes keep coming at three epochs or more

@@ -177,9 +177,21 @@ die area. The fifth run measured the bench, placement, size and power again and 
             power_mw=126.82
     SIGNOFF PARTIAL termite_woc (not signed off): 4 passed; open: goals; not run: ...
 
-The first run, the SDC audits and the clock check, began at 06:13 and had not ended when this
-record was written. Its timer sessions finished the first of their two passes over the 1,403
-ports at about 08:48.
+The first run, the SDC audits and the clock check, began at 06:13 and ended at 10:45. Its timer
+sessions finished the first of their two passes over the 1,403 ports at about 08:48::
+
+    PASS  exceptions   3 of 3 items passed, 16303 s
+    PASS  constrained  19 of 19 items passed, 16304 s
+            note: timed by set_max_delay alone, with no port budget: rst_n
+    PASS  clocks       10 of 10 items passed, 16304 s
+    PASS  sdc          22 of 22 items passed, 16306 s
+    figures: timed_endpoints=1.0776e+05 exceptions=4 excepted_endpoints=4 max_delays_ns=1
+    SIGNOFF PARTIAL termite_woc (not signed off): 4 passed; not run: ...
+
+The port registers lie 18.3 ps from the mean register arrival at SS (``u_ahb.phase_index_q[1]`` at
+worst, of 1,405 port registers), 14.4 ps at TT and 11.6 ps at FF, against the plan's 30 ps and the
+command's 50 ps. The mean arrival is 327.3, 239.7 and 191.2 ps at SS, TT and FF, the register clock
+pins spread by 30.5 ps and the worst clock slew is 30.3 ps at TT.
 
 The mutant draw caught 27 of 30 general and 19 of 20 control mutants. The survivors are 4, 21,
 22 and 103, as in run r19. A first run of the bench change left two more: mutant 20 (the
