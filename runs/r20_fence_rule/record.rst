@@ -74,7 +74,7 @@ publish and fence, 70%                   514            0
 ============================ =========== ============== ==========
 
 "Fence rule alone" is the RTL with the first change and without the two stamping rules above.
-Four changed checks follow rules that the change altered: the 128-write tail now parks hit
+The changed checks follow rules that the change altered: the 128-write tail now parks hit
 writes behind a publish, the spread-sector phases expect the tail to stop at 64, the early charge
 into the head and the window case close their epochs with publishes. Each still fails the copy
 of the RTL that it was written against (``doc/verification.rst``).
@@ -103,9 +103,10 @@ finish`` drew ``layout.png`` and ``routed.png``; the floorplan, macros and pins 
 Sign-off
 --------
 
-Every check of the sign-off command ran on the one layout of this run, in runs with ``--only``
-in folders of their own, from the working tree of the release's sources (the final DEF, GDS and
-netlists were compared by checksum before each run). They ran beside each other, and the memory of
+Every check of the sign-off command that judged something in run r19 ran on the one layout of
+this run, in runs with ``--only`` in folders of their own, from the working tree of the release's
+sources. Checksums of the synthesized and final netlists, the final DEF and the GDS, taken after
+the build, still matched after the pictures and before the last two runs. They ran beside each other, and the memory of
 the machine was the limit::
 
     signoff run signoff/termite_woc.toml --only sdc,constrained,exceptions,clocks -j 4 --out .../audit
