@@ -103,12 +103,12 @@ finish`` drew ``layout.png`` and ``routed.png``; the floorplan, macros and pins 
 Sign-off
 --------
 
-Every check of the sign-off command that judged something in run r19 ran on the one layout of
-this run, in runs with ``--only`` in folders of their own, from the working tree of the release's
+Every check of the sign-off command that judged something in run r19 ran on the one layout of this
+run, in runs with ``--only`` in folders of their own, from the working tree of the release's
 sources. Checksums of the synthesized and final netlists, the final DEF and the GDS, taken after
-the build, still matched after the pictures (07:14) and at 08:39, and nothing was built in that
-folder after it. They ran beside each other, and the memory of
-the machine was the limit::
+the build, still matched after the pictures (07:14) and at 08:39, and no stage of the flow ran
+again after the build. The runs went beside each other, and the memory of the machine was the
+limit::
 
     signoff run signoff/termite_woc.toml --only sdc,constrained,exceptions,clocks -j 4 --out .../audit
     signoff run signoff/termite_woc.toml --only size,placement,structure,equiv,crossings,grid,lvs,
