@@ -29,8 +29,10 @@ ordering engine alone of the reviewer's own (run r16). L1 to L6 come from a
 reading of the fence rule of release 1.7, under which only a publish orders
 same-sector writes, by a reviewer with no part in it, on the requirements, the
 specification and the interface alone, with a rough cycle model of the
-reviewer's own for the hold figures. Every fix of the other rows is part of the
-specification.
+reviewer's own for the hold figures. N1 to N4 come from the same kind of
+reading of the third GO counter of release 1.8 (``go2``), before its bench
+change, with the same kind of cycle model. Every fix of the other rows is part
+of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
 ``model/`` are the messages model and the pipeline model.
@@ -590,6 +592,45 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        of the eight epochs, so the sixth publish needs a ninth and holds both
        ports, which the guarantee's exceptions did not name
      - The guarantee names a later publish that needs a ninth epoch
+     - the specification only
+   * - N1
+     - high
+     - Eight writes to bucket 0, a fence, a publish P1 to bucket 1, eight
+       writes to bucket 2 and a publish P2 to bucket 1, then writes to random
+       sectors in 70% of the cycles with GO 700 cycles late and port 1 busy.
+       P1 is stamped at n = 2 and hands ``go2`` to the next epoch, which P2
+       closes, so every later write parks. ``go2`` was freed when P1's epoch
+       became the head but never reached the tail, whose writes stayed PARKED
+       until P1's epoch retired: 758 to 782 held cycles over four seeds of
+       the reviewer's model, none without the fence, 37 to 158 on release 1.7
+     - The retirement that frees ``go2`` hands it to the open tail while the
+       old depth stays 2 or more, with the tail's write count, and its
+       broadcast names the tail's slot as the second, so the tail's PARKED
+       entries wake. The model then gives 42 to 52 held cycles, which the
+       guarantee's exception for a busy ``go2`` names
+     - test=fences
+   * - N2
+     - low
+     - The text freed ``go2`` only in the cycle after the retirement, so a
+       publish stamped in the retirement's cycle would leave its later writes
+       parked
+     - ``go2`` is free for the requests stamped in that cycle, as the engine
+       does
+     - test=window
+   * - N3
+     - low
+     - The guarantee did not name a fence at a full count that closes go2's
+       epoch, Early charging did not say how long the writes behind a busy
+       ``go2`` wait, and the GO counter limit did not count writes that park
+       at an old depth of 2 or more past the cap of 64
+     - Text corrected
+     - the specification only
+   * - N4
+     - low
+     - The change adds 15 bits a tracker (``go2``, its slot, valid bit and
+       full flag) and removes the early flag, 560 flops for 40 trackers,
+       against a cell goal that is already missed
+     - The cost is stated under Power and area and measured by unit synthesis
      - the specification only
 
 Two points were noted that are not faults. The two spines take more than half

@@ -593,8 +593,8 @@ and holds its value through idle cycles and write data phases.
      - W1C
      - 0x00000000
      - sticky, a 1 written clears the bit. [0] ``BAD_GO``, a GO for an epoch
-       that is not active or whose count is zero, or with a tag stream field of
-       40 or more. [1] ``BAD_GRANT``, a grant that does not name a head with an
+       that has no GO counter or whose count is zero, or with a tag stream field
+       of 40 or more. [1] ``BAD_GRANT``, a grant that does not name a head with an
        ungranted publish, or with a tag stream field of 40 or more. [2]
        ``BAD_ATTR``, a request with attribute 3, set at its acceptance at the
        port. [3] ``CREDIT_OVF``, a credit beyond the loaded value
@@ -735,6 +735,15 @@ Where requests meet
        the publish's sector leaves after the publish's GO. A later write to
        another sector of the line is order free and can leave before the
        publish or its grant
+   * - relaxed writes of a stream after a publish that has unretired epochs
+       ahead of it, for example because fences came before it
+     - a write whose bucket no write before the publish has set can leave at
+       once, before the publish's grant and before the writes ahead of the
+       fences are observed. A write whose bucket is set leaves after the
+       publish's GO. The writes wait in their banks for the epochs ahead of the
+       publish only while an earlier publish of the stream, also stamped behind
+       unretired epochs, has not yet reached the head, or after a fence at a
+       full count closed the epoch that follows the publish
    * - two GO messages for one counter in one cycle
      - both count, ``host0`` first. With one count left, ``host1`` is dropped
        and sets ``BAD_GO``
