@@ -94,6 +94,30 @@ pipeline_fence_order_point.set := $(pipeline_same_sector_full_count.set) FENCE_O
 pipeline_fence_order_point.covers := none
 pipeline_fence_order_point.expect := hit write with no unretired publish before it
 
+MODEL_RUNS += pipeline_after_publish
+pipeline_after_publish.model := pipeline
+pipeline_after_publish.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=2 FENCES_0=1 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 BUCKETS=2
+pipeline_after_publish.covers := write counted in go2|hit write counted in go2|publish counted in go2|go2 moves into go1|tail opened by a publish without go2|write parked behind a publish|go2 moves on to the parked tail|go2 takes parked writes|parked event meets the broadcast that gives go2 its tail
+pipeline_after_publish.expect := pass
+
+MODEL_RUNS += pipeline_charge_before_publish
+pipeline_charge_before_publish.model := pipeline
+pipeline_charge_before_publish.set := $(pipeline_after_publish.set) AFTER_COUNTER=false
+pipeline_charge_before_publish.covers := none
+pipeline_charge_before_publish.expect := invariant "no write after a publish is counted in an epoch up to that publish" failed
+
+MODEL_RUNS += pipeline_go2_left_idle
+pipeline_go2_left_idle.model := pipeline
+pipeline_go2_left_idle.set := $(pipeline_after_publish.set) AFTER_REATTACH=false
+pipeline_go2_left_idle.covers := none
+pipeline_go2_left_idle.expect := invariant "go2 is in use while the old depth is 2 or more" failed
+
+MODEL_RUNS += pipeline_after_publish_writes
+pipeline_after_publish_writes.model := pipeline
+pipeline_after_publish_writes.set := PROGRAM=0 WRITES_0=2 PUBLISHES_0=2 FENCES_0=0 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 BUCKETS=2
+pipeline_after_publish_writes.covers := write counted in go2|hit write counted in go2|go2 moves into go1|write waits for the head
+pipeline_after_publish_writes.expect := pass
+
 MODEL_RUNS += pipeline_bank_clash
 pipeline_bank_clash.model := pipeline
 pipeline_bank_clash.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=1 FENCES_0=0 WRITES_1=1 PUBLISHES_1=1 FENCES_1=0
@@ -152,7 +176,7 @@ MODEL_RUNS += pipeline_ring_no_valid
 pipeline_ring_no_valid.model := pipeline
 pipeline_ring_no_valid.set := PROGRAM=2 ENTRIES=4 PREFETCH_VALID=false
 pipeline_ring_no_valid.covers := none
-pipeline_ring_no_valid.expect := prefetch landed after its epoch moved
+pipeline_ring_no_valid.expect := prefetched record does not match the epoch it stands for
 
 MODEL_RUNS += pipeline_ring_queue_hold
 pipeline_ring_queue_hold.model := pipeline

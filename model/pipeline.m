@@ -26,6 +26,12 @@ const
   -- true charges every write to the second while the last publish's epoch is
   -- the head (old depth 1), a hit one as HOLDHEAD
   CHARGE_BEHIND_PUBLISH : true;
+  -- false stamps as release 1.7: no go2, and a write that is not hit may be
+  -- charged early to the second at any old depth
+  AFTER_COUNTER : true;
+  -- false frees go2 whenever its epoch becomes the second, the first version
+  -- of go2, so a parked tail behind a later publish never takes it
+  AFTER_REATTACH : true;
 
   -- arrival queue and the level at which order_hold is set
   QUEUE_DEPTH : 6;
@@ -101,6 +107,7 @@ type
     stream : Stream;
     head : Slot;
     second_valid : boolean;
+    second : Slot;
   end;
 
   ReleaseBroadcast : record
@@ -153,6 +160,9 @@ type
     depth : Depth;
     go0 : Count;
     go1 : Count;
+    go2 : Count;
+    go2_valid : boolean;
+    go2_slot : Slot;
     head_fences : Count;
     head_pub : boolean;
     granted : boolean;
@@ -272,9 +282,41 @@ begin
   return false;
 end;
 
+-- go2 counts the writes of this parked epoch, and its record counts none
+function in_go2(s : Stream; number : EpochNumber) : boolean;
+begin
+  return streams[s].go2_valid & streams[s].go2_slot = slot_of(number);
+end;
+
+function go2_position(s : Stream) : Slot;
+begin
+  return (streams[s].go2_slot + EPOCHS - head_slot(s)) % EPOCHS;
+end;
+
+-- go2 lies no later than the epoch after the last publish, or beyond it only
+-- past tails that a full fence count closed
+function go2_placed(s : Stream) : boolean;
+begin
+  alias t : streams[s] do
+    for p : Slot do
+      if p >= t.old_depth & p < go2_position(s) then
+        if ghost_fences(s, t.head_epoch + p) != FENCE_MAX | ghost_pub(s, t.head_epoch + p) then
+          return false;
+        endif;
+      endif;
+    endfor;
+  endalias;
+  return true;
+end;
+
+function record_writes(s : Stream; number : EpochNumber) : Count;
+begin
+  return in_go2(s, number) ? 0 : ghost_writes(s, number);
+end;
+
 function record_matches(s : Stream; number : EpochNumber; r : EpochRecord) : boolean;
 begin
-  return r.wcount = ghost_writes(s, number)
+  return r.wcount = record_writes(s, number)
        & r.fcount = ghost_fences(s, number)
        & r.has_pub = ghost_pub(s, number);
 end;
@@ -390,6 +432,28 @@ begin
   return true;
 end;
 
+-- a relaxed write is never counted in the epoch of an earlier publish or
+-- in one before it
+function writes_behind_publishes(s : Stream) : boolean;
+begin
+  alias t : streams[s] do
+    for j : Index do
+      if j < t.offered then
+        if t.kind[j] = WRITE & is_stamped(t.progress[j]) then
+          for k : Index do
+            if k < j then
+              if t.kind[k] = PUBLISH & t.epoch[j] <= t.epoch[k] then
+                return false;
+              endif;
+            endif;
+          endfor;
+        endif;
+      endif;
+    endfor;
+  endalias;
+  return true;
+end;
+
 function event_for(e : Entry) : 0..2;
 begin
   for k : Lane do
@@ -444,7 +508,8 @@ begin
 end;
 
 -- The parked flag of a lane matters only to a relaxed write that can be
--- stamped at n of 3 or more (lane 1 can see n rise by one), and the bank
+-- stamped at n of 3 or more (lane 1 can see n rise by one), with go2 only at
+-- an old depth of 0 (lane 0 can raise it but never lower it), and the bank
 -- clash only to two events. Both values give the same edge everywhere else,
 -- so the clock rule offers only one of them there. This saves work in the
 -- liveness proof and leaves the reachable states as they are.
@@ -455,7 +520,8 @@ begin
   if isundefined(r.stream) then
     return false;
   endif;
-  return streams[r.stream].kind[r.index] = WRITE & streams[r.stream].depth + c >= 3;
+  return streams[r.stream].kind[r.index] = WRITE & streams[r.stream].depth + c >= 3
+         & (AFTER_COUNTER -> streams[r.stream].old_depth = 0);
 end;
 
 function clash_possible() : boolean;
@@ -479,7 +545,7 @@ begin
   if retire_bcast.stream != s then
     return st;
   endif;
-  if st = PARKED & (slot = retire_bcast.head | (retire_bcast.second_valid & slot = slot_of(retire_bcast.head + 1))) then
+  if st = PARKED & (slot = retire_bcast.head | (retire_bcast.second_valid & slot = retire_bcast.second)) then
     return READY;
   endif;
   if st = HOLDHEAD & slot = retire_bcast.head then
@@ -606,6 +672,9 @@ begin
     t.depth := 1;
     t.go0 := 0;
     t.go1 := 0;
+    t.go2 := 0;
+    t.go2_valid := false;
+    undefine t.go2_slot;
     t.head_fences := 0;
     t.head_pub := false;
     t.granted := false;
@@ -746,6 +815,7 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
   var st : EntryState;
   var flag : boolean;
   var hit : boolean;
+  var counted : boolean;
   var s : Stream;
   var i : Index;
   var slot : Slot;
@@ -811,6 +881,11 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             table[e].stream := v.stream;
             table[e].index := v.index;
             table[e].slot := v.slot;
+            if !isundefined(retire_bcast.stream) then
+              if retire_bcast.stream = v.stream & retire_bcast.second != slot_of(retire_bcast.head + 1) then
+                cover "parked event meets the broadcast that gives go2 its tail" st = PARKED & v.slot = retire_bcast.second;
+              endif;
+            endif;
             if SAME_CYCLE_WAKE then
               table[e].state := released_state(woken(st, v.stream, v.slot), v.stream, v.slot);
             else
@@ -882,19 +957,26 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
                 t.go1 := t.go1 + 1;
                 t.epoch[i] := t.head_epoch + 1;
                 st := hit ? HOLDHEAD : READY;
+              elsif AFTER_COUNTER & t.go2_valid & t.go2_slot = slot then
+                cover "write counted in go2" true;
+                cover "hit write counted in go2" hit;
+                t.go2 := t.go2 + 1;
+                t.epoch[i] := t.head_epoch + t.depth - 1;
+                st := hit ? HOLDHEAD : READY;
               elsif CHARGE_BEHIND_PUBLISH & t.old_depth = 1 then
                 cover "write charged to the second behind its publish" true;
                 cover "hit write charged to the second behind its publish" hit;
                 t.go1 := t.go1 + 1;
                 t.epoch[i] := t.head_epoch + 1;
                 st := hit ? HOLDHEAD : READY;
-              elsif !hit & (flag | t.depth = EPOCHS) then
+              elsif !hit & (flag | t.depth = EPOCHS) & (AFTER_COUNTER -> t.old_depth = 0) then
                 cover "write charged early" true;
                 cover "write charged early behind its own order group" t.sig_group[b];
                 t.go1 := t.go1 + 1;
                 t.epoch[i] := t.head_epoch + 1;
                 st := READY;
               else
+                cover "write parked behind a publish" !hit & t.old_depth >= 2;
                 t.tail.wcount := t.tail.wcount + 1;
                 t.epoch[i] := t.head_epoch + t.depth - 1;
                 st := hit ? HOLDHEAD : PARKED;
@@ -916,6 +998,7 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
               if OLD_TAKES_PUBLISH then
                 t.sig_old[t.bucket[i]] := true;
               endif;
+              counted := AFTER_COUNTER & t.go2_valid & t.go2_slot = slot;
               if t.depth = 1 then
                 t.go0 := t.go0 + 1;
                 t.head_pub := true;
@@ -927,7 +1010,7 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
                 t.second_pub := true;
                 st := PUBWAIT;
               elsif t.depth = 3 then
-                t.next.wcount := t.tail.wcount + 1;
+                t.next.wcount := counted ? t.tail.wcount : t.tail.wcount + 1;
                 t.next.fcount := t.tail.fcount;
                 t.next.has_pub := true;
                 t.next_valid := true;
@@ -936,17 +1019,31 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
                 new_records[new_record_count].stream := s;
                 new_records[new_record_count].slot := slot;
                 new_records[new_record_count].epoch := t.head_epoch + t.depth - 1;
-                new_records[new_record_count].data.wcount := t.tail.wcount + 1;
+                new_records[new_record_count].data.wcount := counted ? t.tail.wcount : t.tail.wcount + 1;
                 new_records[new_record_count].data.fcount := t.tail.fcount;
                 new_records[new_record_count].data.has_pub := true;
                 new_record_count := new_record_count + 1;
                 st := PUBWAIT;
+              endif;
+              if counted then
+                cover "publish counted in go2" true;
+                t.go2 := t.go2 + 1;
               endif;
               t.depth := t.depth + 1;
               if t.depth >= 3 then
                 t.tail.wcount := 0;
                 t.tail.fcount := 0;
                 t.tail.has_pub := false;
+              endif;
+
+              -- go2 attach
+              if AFTER_COUNTER & t.depth >= 3 then
+                cover "tail opened by a publish without go2" t.go2_valid;
+                if !t.go2_valid then
+                  t.go2_valid := true;
+                  t.go2_slot := slot_of(t.head_epoch + t.depth - 1);
+                  t.go2 := 0;
+                endif;
               endif;
             endif;
 
@@ -1048,8 +1145,11 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             elsif start[s].depth >= 2 & slot = slot_of(t.head_epoch + 1) then
               assert t.go1 > 0 "GO for the second epoch with a zero count";
               t.go1 := t.go1 - 1;
+            elsif t.go2_valid & slot = t.go2_slot then
+              assert t.go2 > 0 "GO for go2 with a zero count";
+              t.go2 := t.go2 - 1;
             else
-              error "GO for an epoch that is not active";
+              error "GO for an epoch without a GO counter";
             endif;
             t.progress[i] := OBSERVED;
           else
@@ -1159,6 +1259,30 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
         new_retire.stream := s;
         new_retire.head := slot_of(number);
         new_retire.second_valid := t.depth >= 2;
+        new_retire.second := slot_of(number + 1);
+
+        -- go2 activation
+        if t.go2_valid & t.depth >= 2 then
+          if t.go2_slot = slot_of(number + 1) then
+            cover "go2 moves into go1" true;
+            t.go1 := t.go2;
+            if AFTER_REATTACH & t.old_depth >= 2 then
+              -- A later publish's tail is parked, so go2 takes it with its
+              -- parked writes. The broadcast names the tail in place of the
+              -- new second, which was go2's epoch and holds no parked write.
+              cover "go2 moves on to the parked tail" true;
+              cover "go2 takes parked writes" t.tail.wcount > 0;
+              t.go2 := t.tail.wcount;
+              t.go2_slot := slot_of(number + t.depth - 1);
+              t.tail.wcount := 0;
+              new_retire.second := t.go2_slot;
+            else
+              t.go2 := 0;
+              t.go2_valid := false;
+              undefine t.go2_slot;
+            endif;
+          endif;
+        endif;
       endalias;
     endif;
 
@@ -1346,9 +1470,8 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             t.sig_old[b] := false;
           endfor;
         endif;
-        if t.depth <= 2 & t.go0 = 0 & t.go1 = 0 then
+        if t.depth <= 2 & t.go1 = 0 & (t.go0 = 0 | (AFTER_COUNTER & t.old_depth = 1)) then
           for b : Bucket do
-            t.sig_old[b] := false;
             t.sig_group[b] := false;
           endfor;
         endif;
@@ -1371,12 +1494,17 @@ invariant "GO counters match the writes in flight"
   forall s : Stream do
     streams[s].go0 = ghost_writes(s, streams[s].head_epoch)
     & (streams[s].depth >= 2 -> streams[s].go1 = ghost_writes(s, streams[s].head_epoch + 1))
+    & (streams[s].go2_valid
+       -> (go2_position(s) >= 2 & go2_position(s) < streams[s].depth
+           & go2_placed(s)
+           & streams[s].go2 = ghost_writes(s, streams[s].head_epoch + go2_position(s))))
+    & (!streams[s].go2_valid -> streams[s].go2 = 0)
   endforall;
 
 invariant "tail record matches the parked tail"
   forall s : Stream do
     streams[s].depth >= 3
-    -> (streams[s].tail.wcount = ghost_writes(s, streams[s].head_epoch + streams[s].depth - 1)
+    -> (streams[s].tail.wcount = record_writes(s, streams[s].head_epoch + streams[s].depth - 1)
         & streams[s].tail.fcount = ghost_fences(s, streams[s].head_epoch + streams[s].depth - 1))
   endforall;
 
@@ -1391,6 +1519,16 @@ invariant "every write before the last publish lies within the old depth"
     old_writes_within_depth(s)
   endforall;
 
+invariant "go2 is in use while the old depth is 2 or more"
+  forall s : Stream do
+    AFTER_COUNTER & !FENCE_ORDER_POINT & streams[s].old_depth >= 2 -> streams[s].go2_valid
+  endforall;
+
+invariant "no write after a publish is counted in an epoch up to that publish"
+  forall s : Stream do
+    writes_behind_publishes(s)
+  endforall;
+
 invariant "same-sector writes across a publish are observed in order"
   forall s : Stream do
     sector_order_kept(s)
@@ -1401,7 +1539,8 @@ invariant "no entry waits on an epoch that has already moved"
     !isundefined(table[x].state)
     -> ((table[x].state = PARKED
          & (table[x].slot = head_slot(table[x].stream)
-            | (streams[table[x].stream].depth >= 2 & table[x].slot = slot_of(streams[table[x].stream].head_epoch + 1))))
+            | (streams[table[x].stream].depth >= 2 & table[x].slot = slot_of(streams[table[x].stream].head_epoch + 1))
+            | (streams[table[x].stream].go2_valid & table[x].slot = streams[table[x].stream].go2_slot)))
         | ((table[x].state = HOLDHEAD | table[x].state = PUBWAIT) & table[x].slot = head_slot(table[x].stream))
         -> (!isundefined(retire_bcast.stream) & retire_bcast.stream = table[x].stream))
   endforall;
