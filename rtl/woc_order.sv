@@ -1,10 +1,11 @@
 // Ordering engine: epoch stamping, GO counting, retirement, publish release and fence completion.
-// Requests wait in an in-order queue and are stamped two a cycle against per-stream records in
-// flops; closed epochs at position 3 and beyond are kept in two ring macros (even and odd streams).
-// The retiring stream is picked a cycle ahead, so a request stamped in the cycle its stream retires
-// sees the stream as it stands after the retirement. Below 64 trackers an ID s >= STREAMS is
-// ordered on tracker s - STREAMS, and every record keeps a second fence count for that upper ID,
-// so its fences still complete under their own ID.
+// Requests are stamped two a cycle against per-stream records in flops, and closed epochs at
+// position 3 and beyond are kept in two ring macros (even and odd streams). GO counters cover the
+// head and second epochs, and a third one (go2) counts a parked epoch after a publish so that its
+// writes can leave at once. The retiring stream is picked a cycle ahead, so a request stamped in
+// the cycle its stream retires sees the stream as it stands after the retirement. Below 64
+// trackers an ID s >= STREAMS is ordered on tracker s - STREAMS, and every record keeps a second
+// fence count for that upper ID.
 module woc_order
   import woc_pkg::*;
 (
@@ -61,12 +62,15 @@ module woc_order
     logic [2:0] old_depth;
     logic [BUCKETS-1:0] sig_old;
     logic [BUCKETS-1:0] sig_group;
-    logic group_early;
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
     logic [FCOUNT_W-1:0] tail_upper_fences;
+    logic after_valid;
+    logic [2:0] after_slot;
+    logic tail_after;
     logic head_full;
     logic second_full;
+    logic after_full;
   } stream_view_t;
 
   typedef struct packed {
@@ -75,6 +79,9 @@ module woc_order
     logic [8:2] epochs;
     logic [WCOUNT_W-1:0] go_head;
     logic [WCOUNT_W-1:0] go_second;
+    logic [WCOUNT_W-1:0] go_after;
+    logic [2:0] after_slot;
+    logic after_valid;
     logic [FCOUNT_W-1:0] head_fences;
     logic head_publish;
     logic head_granted;
@@ -90,7 +97,6 @@ module woc_order
     logic [2:0] old_depth;
     logic [BUCKETS-1:0] sig_old;
     logic [BUCKETS-1:0] sig_group;
-    logic group_early;
   } stream_state_t;
 
   // fence counts of the upper ID, one per record
@@ -117,6 +123,7 @@ module woc_order
     logic is_fence;
     logic join_head;
     logic join_second;
+    logic join_after;
     logic order_point;
     logic fence_close;
     logic join_tail;
@@ -184,7 +191,10 @@ module woc_order
     logic four_up;
     logic eight;
     logic charge_early;
+    logic into_after;
+    logic attach;
     logic old_head_only;
+    logic old_none;
     logic tail_long;
     logic fence_close;
     logic [BUCKETS-1:0] bucket_bit;
@@ -200,20 +210,24 @@ module woc_order
     eight = view.base.epochs[8];
     bucket_bit = BUCKETS'(1) << bucket;
 
-    // An early charge to a full second parks instead. While the last publish's epoch is the
-    // head, every write goes to the second, a hit one as HOLDHEAD, so no write parks behind a
-    // fence for that publish. A fence whose count is full in the parked tail closes that tail and
-    // opens the next one, so only a ninth epoch holds it.
+    // Writes into the tail that go2 counts are eligible at once. Early charging never reaches an
+    // epoch at or before the last publish's, so it stops while the old depth is 2 or more, and
+    // such writes park. An early charge to a full second parks too. A fence whose count is full
+    // in the parked tail closes that tail and opens the next one, so only a ninth epoch holds it.
+    into_after = !is_fence && three_up && view.base.tail_after;
+    attach = is_publish && !one && !eight && !view.base.after_valid;
     old_head_only = view.base.old_depth == 3'd1;
+    old_none = view.base.old_depth == 3'd0;
     tail_long = view.base.tail_writes[WCOUNT_W-1:6] != '0;
-    charge_early = is_write && three_up && !view.base.second_full
-                && (old_head_only || ((parked || eight || tail_long) && !view.hit));
+    charge_early = is_write && three_up && !view.base.tail_after && !view.base.second_full
+                && (old_head_only || (old_none && (parked || eight || tail_long) && !view.hit));
     fence_close = is_fence && three_up && view.tail_fences_full;
 
     result.is_fence = is_fence;
     result.join_head = !is_fence && one;
     result.join_second = (!is_fence && two) || charge_early;
-    result.join_tail = is_write && three_up && !charge_early;
+    result.join_after = into_after;
+    result.join_tail = is_write && three_up && !charge_early && !into_after;
     result.fence_tail = is_fence && three_up && !view.tail_fences_full;
     result.fence_close = fence_close;
     result.order_point = is_publish && !eight;
@@ -225,7 +239,8 @@ module woc_order
     result.second_fence = is_fence && two;
     result.second_publish = is_publish && two;
     result.hold = ((is_publish || fence_close) && eight) || (result.push_ring && !ring_room)
-                || (result.join_head && view.base.head_full) || (!is_fence && two && view.base.second_full);
+                || (result.join_head && view.base.head_full) || (!is_fence && two && view.base.second_full)
+                || (into_after && view.base.after_full);
 
     // slot and scheduler state
     result.slot = charge_early ? view.base.head_slot + 3'd1 : view.base.tail_slot;
@@ -233,7 +248,7 @@ module woc_order
       result.state = one ? ST_PUBOWN : ST_PUBWAIT;
     end else if (one) begin
       result.state = ST_READY;
-    end else if (two || charge_early) begin
+    end else if (two || charge_early || into_after) begin
       result.state = view.hit ? ST_HOLDHEAD : ST_READY;
     end else begin
       result.state = view.hit ? ST_HOLDHEAD : ST_PARKED;
@@ -247,6 +262,11 @@ module woc_order
       result.after.tail_writes = '0;
       result.after.tail_fences = '0;
       result.after.tail_upper_fences = '0;
+      result.after.tail_after = attach;
+    end
+    if (attach) begin
+      result.after.after_valid = 1'b1;
+      result.after.after_slot = view.tail_slot_up;
     end
     if (result.join_tail) begin
       result.after.tail_writes = view.tail_writes_up;
@@ -269,18 +289,15 @@ module woc_order
     if (!is_fence) begin
       result.after.sig_group = view.base.sig_group | bucket_bit;
     end
-    if (charge_early && (view.base.old_depth[2:1] != 2'd0)) begin
-      result.after.group_early = 1'b1;
-    end
     if (result.order_point) begin
       result.after.sig_old = view.base.sig_old | view.base.sig_group | (is_publish ? bucket_bit : '0);
       result.after.sig_group = '0;
-      result.after.group_early = 1'b0;
       result.after.old_depth = depth_of(view.base.epochs);
     end
 
-    // record of the tail that a publish or a full fence count closes at position 2 or beyond
-    result.record_writes = is_publish ? view.tail_writes_up : view.base.tail_writes;
+    // Record of the tail that a publish or a full fence count closes at position 2 or beyond.
+    // The epoch that go2 counts keeps a write count of zero.
+    result.record_writes = (is_publish && !into_after) ? view.tail_writes_up : view.base.tail_writes;
     result.record_fences = view.base.tail_fences;
     result.record_upper_fences = view.base.tail_upper_fences;
     result.record_publish = is_publish;
@@ -326,11 +343,14 @@ module woc_order
   // GO counters at GO_FULL or above in the cycle before, after that cycle's retirement
   logic go_head_full_q [STREAMS];
   logic go_second_full_q [STREAMS];
+  logic go_after_full_q [STREAMS];
 
   // GO counter increments of the last stamp, applied one cycle late
   logic pending_valid_q [2];
   logic [5:0] pending_stream_q [2];
   logic pending_head_q [2];
+  logic pending_second_q [2];
+  logic pending_after_q [2];
 
   // retirement picked one cycle ahead, with the completion-queue entries it will push
   logic retire_valid_q;
@@ -367,17 +387,20 @@ module woc_order
 
   logic [8:2] retire_epochs;
   logic [2:0] retire_head_slot;
+  logic [2:0] retire_tail_slot;
   logic [FCOUNT_W-1:0] retire_head_fences;
   logic [FCOUNT_W-1:0] retire_head_upper_fences;
 
   always_comb begin
     retire_epochs = '0;
     retire_head_slot = '0;
+    retire_tail_slot = '0;
     retire_head_fences = '0;
     retire_head_upper_fences = '0;
     for (int s = 0; s < STREAMS; s++) begin
       retire_epochs = retire_epochs | (retire_select_q[s] ? stream_q[s].epochs : 7'd0);
       retire_head_slot = retire_head_slot | (retire_select_q[s] ? stream_q[s].head_slot : 3'd0);
+      retire_tail_slot = retire_tail_slot | (retire_select_q[s] ? stream_q[s].tail_slot : 3'd0);
       retire_head_fences = retire_head_fences | (retire_select_q[s] ? stream_q[s].head_fences : 8'd0);
       retire_head_upper_fences = retire_head_upper_fences | (retire_select_q[s] ? upper_q[s].head_fences : 8'd0);
     end
@@ -385,6 +408,10 @@ module woc_order
 
   // effective state: every stream after this cycle's retirement, before stamping
   stream_view_t view_eff [STREAMS];
+  logic [STREAMS-1:0] after_third;
+  logic [STREAMS-1:0] after_promote;
+  logic [STREAMS-1:0] after_reattach;
+  logic [STREAMS-1:0] tail_writes_full;
   logic [STREAMS-1:0] activate_closes;
   logic [FCOUNT_W-1:0] head_fences_eff [STREAMS];
   logic [FCOUNT_W-1:0] head_upper_fences_eff [STREAMS];
@@ -397,6 +424,13 @@ module woc_order
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
+      // go2's epoch at position 2 becomes the second with this cycle's retirement
+      after_third[s] = stream_q[s].after_valid && (stream_q[s].after_slot == stream_q[s].head_slot + 3'd2);
+      after_promote[s] = retire_select_q[s] && after_third[s];
+      // A later publish keeps the old depth at 2 or more after the promotion. go2 then moves to the
+      // open tail at once and takes its parked writes, which this retirement's broadcast wakes.
+      after_reattach[s] = after_promote[s] && (stream_q[s].old_depth >= 3'd3);
+      tail_writes_full[s] = stream_q[s].tail_writes >= WCOUNT_W'(GO_FULL);
       activate_closes[s] = stream_q[s].epochs[3] && !stream_q[s].epochs[4] && ((stream_q[s].tail_fences != '0) || (upper_q[s].tail_fences != '0));
       if (stream_q[s].epochs[4]) begin
         new_second_writes[s] = stream_q[s].next_writes;
@@ -412,12 +446,15 @@ module woc_order
       view_eff[s].old_depth = stream_q[s].old_depth;
       view_eff[s].sig_old = stream_q[s].sig_old;
       view_eff[s].sig_group = stream_q[s].sig_group;
-      view_eff[s].group_early = stream_q[s].group_early;
       view_eff[s].tail_writes = stream_q[s].tail_writes;
       view_eff[s].tail_fences = stream_q[s].tail_fences;
       view_eff[s].tail_upper_fences = upper_q[s].tail_fences;
+      view_eff[s].after_valid = stream_q[s].after_valid;
+      view_eff[s].after_slot = stream_q[s].after_slot;
+      view_eff[s].tail_after = stream_q[s].after_valid && (stream_q[s].after_slot == stream_q[s].tail_slot);
       view_eff[s].head_full = go_head_full_q[s];
       view_eff[s].second_full = go_second_full_q[s];
+      view_eff[s].after_full = go_after_full_q[s];
       head_fences_eff[s] = stream_q[s].head_fences;
       head_upper_fences_eff[s] = upper_q[s].head_fences;
       head_publish_eff[s] = stream_q[s].head_publish;
@@ -434,7 +471,17 @@ module woc_order
           view_eff[s].sig_old = '0;
         end
         view_eff[s].head_full = go_second_full_q[s];
-        view_eff[s].second_full = 1'b0;
+        view_eff[s].second_full = after_third[s] && go_after_full_q[s];
+        if (after_reattach[s]) begin
+          view_eff[s].after_slot = stream_q[s].tail_slot;
+          view_eff[s].tail_after = 1'b1;
+          view_eff[s].after_full = tail_writes_full[s];
+          view_eff[s].tail_writes = '0;
+        end else if (after_third[s]) begin
+          view_eff[s].after_valid = 1'b0;
+          view_eff[s].tail_after = 1'b0;
+          view_eff[s].after_full = 1'b0;
+        end
         head_fences_eff[s] = stream_q[s].second_fences;
         head_upper_fences_eff[s] = upper_q[s].second_fences;
         head_publish_eff[s] = stream_q[s].second_publish;
@@ -586,6 +633,7 @@ module woc_order
   // lane actions, qualified by the stamp
   logic lane_join_head [2];
   logic lane_join_second [2];
+  logic lane_join_after [2];
   logic lane_load_next [2];
   logic lane_push_ring [2];
   logic lane_head_fence [2];
@@ -599,6 +647,7 @@ module woc_order
     for (int i = 0; i < 2; i++) begin
       lane_join_head[i] = stamp[i] && lane_result[i].join_head;
       lane_join_second[i] = stamp[i] && lane_result[i].join_second;
+      lane_join_after[i] = stamp[i] && lane_result[i].join_after;
       lane_load_next[i] = stamp[i] && lane_result[i].load_next;
       lane_push_ring[i] = stamp[i] && lane_result[i].push_ring;
       lane_head_fence[i] = stamp[i] && lane_result[i].head_fence && !queue_entry_q[i].upper;
@@ -632,10 +681,12 @@ module woc_order
       if (rst_q) begin
         pending_valid_q[i] <= 1'b0;
       end else begin
-        pending_valid_q[i] <= lane_join_head[i] || lane_join_second[i];
+        pending_valid_q[i] <= lane_join_head[i] || lane_join_second[i] || lane_join_after[i];
       end
       pending_stream_q[i] <= queue_entry_q[i].stream;
       pending_head_q[i] <= lane_result[i].join_head;
+      pending_second_q[i] <= lane_result[i].join_second;
+      pending_after_q[i] <= lane_result[i].join_after;
     end
   end
 
@@ -734,16 +785,21 @@ module woc_order
   logic [STREAMS-1:0] host_onehot [2];
   logic [STREAMS-1:0] at_head [2];
   logic [STREAMS-1:0] at_second [2];
+  logic [STREAMS-1:0] at_after [2];
   logic [STREAMS-1:0] go_head_accept [2];
   logic [STREAMS-1:0] go_second_accept [2];
+  logic [STREAMS-1:0] go_after_accept [2];
   logic [STREAMS-1:0] grant_accept [2];
   logic [STREAMS-1:0] pending_onehot [2];
   logic [1:0] pending_head_count [STREAMS];
   logic [1:0] pending_second_count [STREAMS];
+  logic [1:0] pending_after_count [STREAMS];
   logic [STREAMS-1:0] head_nonzero;
   logic [STREAMS-1:0] head_two;
   logic [STREAMS-1:0] second_nonzero;
   logic [STREAMS-1:0] second_two;
+  logic [STREAMS-1:0] after_nonzero;
+  logic [STREAMS-1:0] after_two;
   logic go_ok [2];
   logic grant_ok [2];
 
@@ -761,17 +817,21 @@ module woc_order
 
     for (int s = 0; s < STREAMS; s++) begin
       pending_head_count[s] = {1'b0, pending_onehot[0][s] && pending_head_q[0]} + {1'b0, pending_onehot[1][s] && pending_head_q[1]};
-      pending_second_count[s] = {1'b0, pending_onehot[0][s] && !pending_head_q[0]} + {1'b0, pending_onehot[1][s] && !pending_head_q[1]};
+      pending_second_count[s] = {1'b0, pending_onehot[0][s] && pending_second_q[0]} + {1'b0, pending_onehot[1][s] && pending_second_q[1]};
+      pending_after_count[s] = {1'b0, pending_onehot[0][s] && pending_after_q[0]} + {1'b0, pending_onehot[1][s] && pending_after_q[1]};
 
       // counts checked include the increments still pending
       head_nonzero[s] = (stream_q[s].go_head != '0) || (pending_head_count[s] != 2'd0);
       head_two[s] = (stream_q[s].go_head > 10'd1) || ((stream_q[s].go_head == 10'd1) && (pending_head_count[s] != 2'd0)) || (pending_head_count[s] == 2'd2);
       second_nonzero[s] = (stream_q[s].go_second != '0) || (pending_second_count[s] != 2'd0);
       second_two[s] = (stream_q[s].go_second > 10'd1) || ((stream_q[s].go_second == 10'd1) && (pending_second_count[s] != 2'd0)) || (pending_second_count[s] == 2'd2);
+      after_nonzero[s] = (stream_q[s].go_after != '0) || (pending_after_count[s] != 2'd0);
+      after_two[s] = (stream_q[s].go_after > 10'd1) || ((stream_q[s].go_after == 10'd1) && (pending_after_count[s] != 2'd0)) || (pending_after_count[s] == 2'd2);
 
       for (int m = 0; m < 2; m++) begin
         at_head[m][s] = host_onehot[m][s] && (stream_q[s].head_slot == host_epoch[m]);
         at_second[m][s] = host_onehot[m][s] && (stream_q[s].head_slot == host_epoch_before[m]) && stream_q[s].epochs[2];
+        at_after[m][s] = host_onehot[m][s] && (stream_q[s].after_slot == host_epoch[m]) && stream_q[s].after_valid;
       end
 
       // host 1 is applied after host 0
@@ -779,12 +839,14 @@ module woc_order
       go_second_accept[0][s] = host_go[0] && at_second[0][s] && second_nonzero[s];
       go_head_accept[1][s] = host_go[1] && at_head[1][s] && (go_head_accept[0][s] ? head_two[s] : head_nonzero[s]);
       go_second_accept[1][s] = host_go[1] && at_second[1][s] && (go_second_accept[0][s] ? second_two[s] : second_nonzero[s]);
+      go_after_accept[0][s] = host_go[0] && at_after[0][s] && after_nonzero[s];
+      go_after_accept[1][s] = host_go[1] && at_after[1][s] && (go_after_accept[0][s] ? after_two[s] : after_nonzero[s]);
       grant_accept[0][s] = host_grant[0] && at_head[0][s] && stream_q[s].head_publish && !stream_q[s].head_granted;
       grant_accept[1][s] = host_grant[1] && at_head[1][s] && stream_q[s].head_publish && !stream_q[s].head_granted && !grant_accept[0][s];
     end
 
     for (int m = 0; m < 2; m++) begin
-      go_ok[m] = |(go_head_accept[m] | go_second_accept[m]);
+      go_ok[m] = |(go_head_accept[m] | go_second_accept[m] | go_after_accept[m]);
       grant_ok[m] = |grant_accept[m];
     end
   end
@@ -972,7 +1034,8 @@ module woc_order
     retire_stream_q <= encode_stream(retire_pick);
   end
 
-  // retire broadcast
+  // Retire broadcast. When go2 moves on to the open tail, the tail's slot goes out as the second
+  // slot, so its parked writes wake. The new second was go2's epoch and holds no parked writes.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       retire_bcast.valid <= 1'b0;
@@ -982,7 +1045,7 @@ module woc_order
     retire_bcast.stream <= retire_stream_q;
     retire_bcast.head_slot <= retire_head_slot + 3'd1;
     retire_bcast.second_valid <= retire_epochs[3];
-    retire_bcast.second_slot <= retire_head_slot + 3'd2;
+    retire_bcast.second_slot <= (after_reattach != '0) ? retire_tail_slot : retire_head_slot + 3'd2;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1128,12 +1191,16 @@ module woc_order
   stream_view_t lane_after [STREAMS];
   logic [1:0] go_head_dec [STREAMS];
   logic [1:0] go_second_dec [STREAMS];
+  logic [1:0] go_after_dec [STREAMS];
   logic [2:0] head_delta [STREAMS];
   logic [2:0] second_delta [STREAMS];
+  logic [2:0] after_delta [STREAMS];
   logic [WCOUNT_W-1:0] head_sum [STREAMS];
   logic [WCOUNT_W-1:0] second_sum [STREAMS];
+  logic [WCOUNT_W-1:0] after_sum [STREAMS];
   logic [STREAMS-1:0] head_sum_zero;
   logic [STREAMS-1:0] second_sum_zero;
+  logic [STREAMS-1:0] after_sum_zero;
   logic [STREAMS-1:0] stream_stamped;
   logic [STREAMS-1:0] head_observed;
   logic [STREAMS-1:0] second_observed;
@@ -1158,41 +1225,57 @@ module woc_order
       stream_next[s].tail_writes = lane_after[s].tail_writes;
       stream_next[s].tail_fences = lane_after[s].tail_fences;
       upper_next[s].tail_fences = lane_after[s].tail_upper_fences;
+      stream_next[s].after_valid = lane_after[s].after_valid;
+      stream_next[s].after_slot = lane_after[s].after_slot;
 
       // GO counters: pending increments and accepted GOs; a retirement moves the second down.
       // Long path: pending decode, delta and the 10-bit add (about 20 gate levels).
       go_head_dec[s] = {1'b0, go_head_accept[0][s]} + {1'b0, go_head_accept[1][s]};
       go_second_dec[s] = {1'b0, go_second_accept[0][s]} + {1'b0, go_second_accept[1][s]};
+      go_after_dec[s] = {1'b0, go_after_accept[0][s]} + {1'b0, go_after_accept[1][s]};
       head_delta[s] = {1'b0, pending_head_count[s]} - {1'b0, go_head_dec[s]};
       second_delta[s] = {1'b0, pending_second_count[s]} - {1'b0, go_second_dec[s]};
+      after_delta[s] = {1'b0, pending_after_count[s]} - {1'b0, go_after_dec[s]};
       head_sum[s] = stream_q[s].go_head + {{(WCOUNT_W - 3){head_delta[s][2]}}, head_delta[s]};
       second_sum[s] = stream_q[s].go_second + {{(WCOUNT_W - 3){second_delta[s][2]}}, second_delta[s]};
+      after_sum[s] = stream_q[s].go_after + {{(WCOUNT_W - 3){after_delta[s][2]}}, after_delta[s]};
       // zero after the sum, found from the counter and the delta without waiting for the adder
       head_sum_zero[s] = ((stream_q[s].go_head == 10'd0) && (head_delta[s] == 3'd0)) || ((stream_q[s].go_head == 10'd1) && (head_delta[s] == 3'b111)) || ((stream_q[s].go_head == 10'd2) && (head_delta[s] == 3'b110));
       second_sum_zero[s] = ((stream_q[s].go_second == 10'd0) && (second_delta[s] == 3'd0)) || ((stream_q[s].go_second == 10'd1) && (second_delta[s] == 3'b111)) || ((stream_q[s].go_second == 10'd2) && (second_delta[s] == 3'b110));
+      after_sum_zero[s] = ((stream_q[s].go_after == 10'd0) && (after_delta[s] == 3'd0)) || ((stream_q[s].go_after == 10'd1) && (after_delta[s] == 3'b111)) || ((stream_q[s].go_after == 10'd2) && (after_delta[s] == 3'b110));
       if (retire_select_q[s]) begin
         stream_next[s].go_head = second_sum[s];
-        stream_next[s].go_second = new_second_writes[s];
       end else begin
         stream_next[s].go_head = head_sum[s];
-        stream_next[s].go_second = second_sum[s];
       end
+
+      // The loads are one AND-OR level with selects from registers, so go2's sum passes the same
+      // depth as the second's own sum.
+      stream_next[s].go_second = ({WCOUNT_W{!retire_select_q[s]}} & second_sum[s])
+                               | ({WCOUNT_W{retire_select_q[s] && !after_third[s]}} & new_second_writes[s])
+                               | ({WCOUNT_W{after_promote[s]}} & after_sum[s]);
+      stream_next[s].go_after = ({WCOUNT_W{!after_promote[s]}} & after_sum[s])
+                              | ({WCOUNT_W{after_reattach[s]}} & stream_q[s].tail_writes);
 
       // Signatures are cleared once the writes they stand for are observed, in a cycle without
       // a stamp of the stream. That keeps the terms on the state before stamping and off the
       // lane 1 decision, and a clear missed for a stamp comes a cycle later. The group's writes
-      // are all in the second when the head is the only older epoch and none was charged early
-      // into it.
+      // are all in the second when the head is the only older epoch.
       stream_stamped[s] = (lane_target[0][s] && stamp[0]) || (lane_target[1][s] && stamp[1]);
       head_observed[s] = retire_select_q[s] ? second_sum_zero[s] : head_sum_zero[s];
-      second_observed[s] = retire_select_q[s] ? (new_second_writes[s] == '0) : second_sum_zero[s];
+      if (after_promote[s]) begin
+        second_observed[s] = after_sum_zero[s];
+      end else if (retire_select_q[s]) begin
+        second_observed[s] = new_second_writes[s] == '0;
+      end else begin
+        second_observed[s] = second_sum_zero[s];
+      end
       clear_old[s] = head_observed[s] && (view_eff[s].old_depth[2:1] == 2'd0) && !stream_stamped[s];
       clear_group[s] = second_observed[s] && !view_eff[s].epochs[3] && !stream_stamped[s]
-                    && (head_observed[s] || ((view_eff[s].old_depth == 3'd1) && !view_eff[s].group_early));
+                    && (head_observed[s] || (view_eff[s].old_depth == 3'd1));
       stream_next[s].old_depth = lane_after[s].old_depth;
       stream_next[s].sig_old = clear_old[s] ? '0 : lane_after[s].sig_old;
       stream_next[s].sig_group = clear_group[s] ? '0 : lane_after[s].sig_group;
-      stream_next[s].group_early = !clear_group[s] && lane_after[s].group_early;
 
       // head and second records
       if ((lane_target[0][s] && lane_head_fence[0]) || (lane_target[1][s] && lane_head_fence[1])) begin
@@ -1284,19 +1367,31 @@ module woc_order
     // increments in flight, which is inside the margin of six.
     logic head_full_q;
     logic second_full_q;
+    logic after_full_q;
 
     always_ff @(posedge group_clk[s / GROUP_SIZE]) begin
       if (rst_q) begin
         head_full_q <= 1'b0;
         second_full_q <= 1'b0;
+        after_full_q <= 1'b0;
       end else begin
         head_full_q <= (retire_select_q[s] ? state_q.go_second : state_q.go_head) >= WCOUNT_W'(GO_FULL);
-        second_full_q <= !retire_select_q[s] && (state_q.go_second >= WCOUNT_W'(GO_FULL));
+        if (retire_select_q[s]) begin
+          second_full_q <= after_third[s] && (state_q.go_after >= WCOUNT_W'(GO_FULL));
+        end else begin
+          second_full_q <= state_q.go_second >= WCOUNT_W'(GO_FULL);
+        end
+        if (after_reattach[s]) begin
+          after_full_q <= tail_writes_full[s];
+        end else begin
+          after_full_q <= !after_promote[s] && (state_q.go_after >= WCOUNT_W'(GO_FULL));
+        end
       end
     end
 
     assign go_head_full_q[s] = head_full_q;
     assign go_second_full_q[s] = second_full_q;
+    assign go_after_full_q[s] = after_full_q;
 
     // Only trackers below 64 - STREAMS have an upper ID. The others get no registers for its
     // counts, because synthesis keeps constant registers.
@@ -1366,6 +1461,14 @@ module woc_order
     shadow_expect_q[1] <= shadow_expect_q[0];
   end
 
+  logic [2:0] after_position [STREAMS];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      after_position[s] = stream_q[s].after_slot - stream_q[s].head_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checks_on && !rst_q) begin
       // younger event waiting for its bank
@@ -1381,6 +1484,8 @@ module woc_order
       assert (!(((pop_count == 2'd0) && merged_valid[QUEUE_DEPTH]) || ((pop_count != 2'd2) && merged_valid[QUEUE_DEPTH+1])))
         else $error("woc_order: arrival queue overflow");
       if (retire_valid_q) begin
+        assert ((after_reattach == '0) || (retire_epochs[4] && (after_reattach == retire_select_q)))
+          else $error("woc_order: go2 moved to a tail that is not parked");
         assert (retire_select_q == decode_stream(retire_stream_q))
           else $error("woc_order: retire select and stream disagree");
         assert (stream_q[retire_stream_q].epochs[2] && (stream_q[retire_stream_q].go_head == '0) && (pending_head_count[retire_stream_q] == 2'd0))
@@ -1399,6 +1504,32 @@ module woc_order
           else $error("woc_order: head GO counter wrapped");
         assert (({1'b0, stream_q[s].go_second} + {{(WCOUNT_W - 2){second_delta[s][2]}}, second_delta[s]}) <= 11'h3FF)
           else $error("woc_order: second GO counter wrapped");
+        assert (({1'b0, stream_q[s].go_after} + {{(WCOUNT_W - 2){after_delta[s][2]}}, after_delta[s]}) <= 11'h3FF)
+          else $error("woc_order: go2 counter wrapped");
+        assert (stream_q[s].after_valid || ((stream_q[s].go_after == '0) && (pending_after_count[s] == 2'd0)))
+          else $error("woc_order: go2 counts while free");
+        assert (!stream_q[s].after_valid || (stream_q[s].epochs[3] && (stream_q[s].after_slot != stream_q[s].head_slot)
+                                             && (stream_q[s].after_slot != stream_q[s].head_slot + 3'd1)))
+          else $error("woc_order: go2 on the head or second epoch");
+        // go2's epoch lies from position 2 to the tail. Below an old depth of 2 it is a tail that go2
+        // took with fence-closed epochs between it and the last publish.
+        assert (!stream_q[s].after_valid || stream_q[s].epochs[8] || (after_position[s] < depth_of(stream_q[s].epochs)))
+          else $error("woc_order: go2 beyond the tail");
+        assert (!stream_q[s].after_valid || (stream_q[s].old_depth[2:1] != 2'd0) || (after_position[s] > stream_q[s].old_depth))
+          else $error("woc_order: go2 held on the epoch after a publish at the head");
+        assert (!(stream_q[s].after_valid && stream_q[s].epochs[3] && (stream_q[s].after_slot == stream_q[s].tail_slot))
+                || (stream_q[s].tail_writes == '0))
+          else $error("woc_order: writes counted in go2's tail record");
+        for (int m = 0; m < 2; m++) begin
+          if (go_head_accept[m][s] || go_second_accept[m][s] || go_after_accept[m][s]) begin
+            assert ((host_epoch[m] == stream_q[s].head_slot)
+                    || (stream_q[s].epochs[2] && (host_epoch[m] == stream_q[s].head_slot + 3'd1))
+                    || (stream_q[s].after_valid && (host_epoch[m] == stream_q[s].after_slot)))
+              else $error("woc_order: GO accepted for an epoch without a counter");
+            assert ($onehot({go_head_accept[m][s], go_second_accept[m][s], go_after_accept[m][s]}))
+              else $error("woc_order: GO accepted by two counters");
+          end
+        end
         if (ring_load[s]) begin
           assert (!stream_q[s].next_valid && stream_q[s].epochs[4])
             else $error("woc_order: ring return into a valid next record");
