@@ -9,12 +9,15 @@ is still weak. Figures name the run that made them (see ``runs/``).
 Testbench
 ---------
 
-The bench has twelve runs, together about 16 s of RTL simulation. Its scoreboard checks at the ports
-that nothing is lost or duplicated, the publish and fence rules, same-sector order across
-publishes, credits, reset behaviour and the register file. The reference model in
-``tb/woc_ref_model.sv`` holds the epoch rules, so a legal early departure is told from an illegal
-one. It numbers each stream's order groups by its publishes alone, so two writes to one sector
-with only fences between them may be observed in either order, whatever slots they carry.
+The bench has twelve runs, together about 27 s of RTL simulation in sign-off's simulator, of which
+the go_limit run takes 16 s. Its scoreboard checks at the ports that nothing is lost or duplicated,
+the publish and fence rules, same-sector order across publishes, credits, reset behaviour and the
+register file. The reference model in ``tb/woc_ref_model.sv`` holds the epoch rules, so a legal
+early departure is told from an illegal one. It numbers each stream's order groups by its publishes
+alone, so two writes to one sector with only fences between them may be observed in either order,
+whatever slots they carry. Besides the two active epochs it lets one more slot be at the link, the
+epoch that ``go2`` counts, which it recognizes as the one slot whose writes all follow a publish
+that has not left while every other slot holds only writes before that publish.
 
 =================== =========================================================================
 Run                 What it drives
@@ -26,14 +29,17 @@ test=latency        one write hashed to each bank from each port; prints edge la
                     spread and a ``LATENCY`` line for each bank
 test=ordering       publish and fence mixes, slow and reordered GO, early and late grants,
                     cross-port order, same-sector writes across epochs, group buckets across
-                    a lane 1 write beside a fence, a 128-write tail, an early charge, a
-                    publish stamped as the head's count reaches zero and a group clear
-                    across a retirement
+                    a lane 1 write beside a fence, 128-write epochs behind one and two
+                    publishes, a write counted in ``go2``, a publish stamped as the head's
+                    count reaches zero and a group clear across a retirement
 test=fences         more fences than the ring holds behind slow GO, a fence-heavy stream beside
                     a relaxed one, aliased IDs (for example 21 and 61) with fences, early
                     charging of spread-sector writes behind two closing fences, two closing
                     fences behind a 700-cycle GO beside every other tracker (at 70% and at
-                    full rate), and a publish and a fence behind a 700-cycle GO and grant
+                    full rate), a publish and a fence behind a 700-cycle GO and grant, a
+                    publish behind two fences and a 700-cycle GO against the same traffic
+                    without the fences, and two publishes behind one fence, where the second
+                    finds ``go2`` busy, against the same traffic without the fence
 test=limits         full banks, zero credits, publishes on same-parity streams every cycle,
                     ready toggling, a hot line, each bank filled half from each port, 300
                     fences in one parked tail below eight epochs and at eight, retirements
@@ -42,10 +48,13 @@ test=reset          reset in mid-traffic, at the minimum length, repeated, with 
                     every port in the first cycle after it
 test=ahb            every register, write-one-to-clear, counters, bus wait states, error bits,
                     counters and ``BAD_ATTR`` for requests waiting behind a held write
-test=window         a write stamped parked in the cycle its epoch is activated, at each offset
+test=window         a write stamped parked in the cycle its epoch is activated, at each offset,
+                    and a publish with a write of its stream stamped around the retirement
+                    that frees ``go2``, on every tracker
 test=random (x2)    random mixes of everything, seeds 1 and 2
 test=go_limit       five epochs filled past the GO counter's limit from both ports, then a
-                    fence and the GOs, and a second epoch of 520 writes on every tracker
+                    fence and the GOs, a second epoch of 520 writes on every tracker, and on
+                    every tracker 128 writes parked behind a second epoch at the limit
 =================== =========================================================================
 
 The latency run prints one line per bank, for example
@@ -118,29 +127,152 @@ Phase                       RTL         simulator                  stream held  
 =========================== =========== ========================== ====== ====== ======= =========
 two fences, 70%             release 1.6 four-state                 16     324    54      391
 two fences, 70%             fence rule  four-state                 33     0      102     125
-two fences, 70%             current     four-state                 39     0      430     64
-two fences, 70%             current     sign-off's two-state       38     0      430     64
+two fences, 70%             release 1.7 four-state                 39     0      430     64
+two fences, 70%             release 1.7 sign-off's two-state       38     0      430     64
+two fences, 70%             release 1.8 four-state                 39     0      449     64
+two fences, 70%             release 1.8 sign-off's two-state       39     0      432     64
 two fences, full rate       fence rule  four-state                 35     81     320     241
-two fences, full rate       current     four-state                 7      0      645     64
-two fences, full rate       current     sign-off's two-state       26     0      643     64
+two fences, full rate       release 1.7 four-state                 7      0      645     64
+two fences, full rate       release 1.7 sign-off's two-state       26     0      643     64
+two fences, full rate       release 1.8 four-state                 4      0      642     64
+two fences, full rate       release 1.8 sign-off's two-state       17     0      644     64
 publish and fence           fence rule  four-state                 20     514
-publish and fence           current     four-state                 33     0
-publish and fence           current     sign-off's two-state       7      0
+publish and fence           release 1.7 four-state                 33     0
+publish and fence           release 1.7 sign-off's two-state       7      0
+publish and fence           release 1.8 four-state                 4      0
+publish and fence           release 1.8 sign-off's two-state       19     0
 =========================== =========== ========================== ====== ====== ======= =========
 
 The fence rule is the RTL in which only a publish orders same-sector writes, without early
 charging at an old depth of 1 and without the cap of 64. There the second epoch of the full-rate
 phase takes a parked tail of about 384 writes and should reach the GO counter's limit, and the
 hit writes of the publish phase park behind the fence until they fill the banks. The bench does
-not print which cause held the ports. On the current RTL the
-publish phase charges 1,459 of its 1,519 other writes within 40 cycles. The stream is drawn from
+not print which cause held the ports. On release 1.7 the
+publish phase charges 1,459 of its 1,519 other writes within 40 cycles, and on release 1.8 1,415
+of 1,535. The stream is drawn from
 the bench's random sequence, which the earlier phases advance differently on each design. With
 the 70% phase alone, seeds 1 to 4 held the ports for 269 to 408 cycles on release 1.6 and seeds 1
 to 8 held them in none on the fence rule.
 
-A copy of the current RTL that stamps a hit write charged early as READY fails the publish phase
-in the reference model, with writes to S that leave before the publish's GO, and in the phase's
-own check once the bench's error limit is lifted.
+A copy of the release 1.7 RTL that stamps a hit write charged early as READY fails the publish
+phase in the reference model, with writes to S that leave before the publish's GO, and in the
+phase's own check once the bench's error limit is lifted.
+
+The fourth slow phase puts the publish behind two fences. Port 0 sends, one request a cycle,
+eight relaxed writes of the stream to buckets 0 to 7, a fence, a write to bucket 8, a fence and a
+publish P to a sector S of bucket 9, so P is stamped at n = 3, the old depth becomes 3 and the new
+tail takes ``go2``. From the next cycle port 0 writes random sectors of the stream in about 70% of
+the cycles, with a write to S every 300 requests, and port 1 writes the other 39 trackers in every
+cycle, for 6,000 cycles. The stream's GOs come 700 cycles after each write leaves, the others 1 to
+20 cycles after, grants 1 to 30 cycles after the ownership request and credits 1 to 6 cycles
+after their message, with the reset registers. The phase runs first as a control without the
+fences, with an idle cycle in place of each, so P joins the head and asks for ownership at once.
+The later requests of both runs are drawn in advance from one saved state of the bench's random
+sequence, so the two runs offer the same requests, and the GOs of the stream are brought forward
+after the window so that the drain is short. The phase fails when:
+
+* the fence run holds the ports (ready low while a port offers a request) for more cycles than
+  the control plus the cycles by which its P leaves later,
+* its P leaves more than 53 cycles after the control's,
+* a later write of the stream outside buckets 0 to 9, accepted in the window, waits more than
+  400 cycles from its acceptance to the link in the fence run,
+* a write to S leaves before P's GO in either run.
+
+The 53 cycles are what the fence run adds after the last GO ahead of P, as the specification
+describes it under Retirement and fence completion and Publishes and ownership: two retirements
+two cycles apart (5), the retirement broadcast that makes P PUBOWN (2), the ownership request's
+pick and its path to the pins (6), the host's grant (at most 30 in this phase), the grant's host
+register before the release (2), and 8 cycles for picks that wait behind other entries. A write
+that is eligible at once waits only for picks. When P's epoch retires, the hit writes wake and can
+fill every bank with eligible entries, and a bank then gets about one pick in four cycles, so a
+write behind the other 63 entries of its bank waits about 256 cycles. A parked write waits for
+the 700-cycle GOs of the epochs ahead of P. The limit of 400 cycles lies between the two. Ready
+falls when the joint queue holds more than four requests, so a write accepted up to four cycles
+before a held cycle may wait in the queue for an entry of a full bank. Those writes are left to
+the count of held cycles.
+
+On release 1.8 the fence run holds the ports for exactly as many more cycles than the control as
+its P leaves later, in every seed, because the hold ends when the hit writes wake after P's GO.
+The phase's check of the held cycles therefore has no margin.
+
+======= ====== ====== ================ ================ ============ ==========
+RTL     seed   stream held cycles      P leaves         fence run's  writes over
+                      (control, fence) (control, fence) ownership    400 cycles
+                                                        request
+======= ====== ====== ================ ================ ============ ==========
+1.8     0      2      403, 415         732, 744         732          0
+1.8     1      19     387, 407         729, 749         732          0
+1.8     2      10     378, 399         729, 750         730          0
+1.8     3      38     484, 514         733, 763         733          0
+1.8     4      29     541, 576         728, 763         731          0
+1.7     0      33     436, 1,302       731, 1,660       1,421        22
+1.7     1      12     456, 1,274       729, 1,605       1,440        20
+1.7     2      9      443, 1,316       732, 1,621       1,442        30
+1.7     3      38     484, 1,402       733, 1,656       1,424        23
+1.7     4      25     470, 1,324       728, 1,595       1,437        26
+======= ====== ====== ================ ================ ============ ==========
+
+Cycles count from the first directed request, in the four-state simulator, and the control's
+ownership request leaves in cycle 21 to 27. On release 1.8 the longest wait of a later write
+outside buckets 0 to 9 was 241 to 289 cycles, the same in both runs of each seed. Release 1.7
+fails the phase in every seed, because P leaves 867 to 929 cycles after the control's and 20 to
+30 later writes wait longer than 400 cycles, up to 1,430. Its check of the held cycles passes,
+because P's delay allows for them. In sign-off's two-state simulator release 1.8 draws stream 4
+for seed 0 and holds the ports for 382 and 402 cycles, P leaves in cycles 730 and 750, and no
+write waits over 400 cycles. The check of the held cycles fails on a copy of release 1.8 whose
+writes into go2's epoch park when they are not hit (533 held cycles with the fences against 436
+without, and P 96 cycles later), and a copy whose hit writes into go2's epoch are READY fails the
+check of writes to S and the reference model.
+
+The fifth slow phase sends two publishes behind one fence, so the second finds ``go2`` busy. Port
+0 sends, one request a cycle, eight relaxed writes of the stream to bucket 0, a fence, a publish
+P1 to a sector of bucket 1, eight writes to bucket 2 and a publish P2 to another sector S of
+bucket 1. P1 is stamped at n = 2 and gives ``go2`` to the next epoch, and P2 closes that epoch at
+n = 3 while ``go2`` still counts it, so the later writes park in the new tail. The later traffic,
+the host and the control (an idle cycle in place of the fence, so that P1 joins the head and P2
+gives ``go2`` to the tail at once) are those of the fourth phase, with a window of 1,200 cycles.
+The retirement that makes P1's epoch the head makes go2's epoch the second at an old depth of 2,
+so ``go2`` passes to the open tail and its parked writes wake (specification, Early charging).
+P1's ownership request leaves once its epoch is the head, so it marks that retirement at the
+ports. The phase fails when:
+
+* a later write of the stream outside buckets 0 to 2, accepted in the window, leaves more than
+  300 cycles after P1's ownership request or after its own acceptance, whichever is later, in
+  the fence run,
+* the fence run holds the ports in any cycle more than 300 cycles after P1's ownership request,
+* the control holds the ports for more than 10 cycles,
+* a write to S leaves before P2's GO in either run.
+
+The woken writes number at most 64 in a bank, and a bank gets about one of the two picks a cycle
+in four cycles, so the last of them leaves some 256 cycles after the wake. A write that stays
+parked waits for the 700-cycle GOs of P1's epoch instead. The hit writes that stay in the banks
+(buckets 0 to 2, about 0.13 a cycle) add some 23 entries to a bank in the window, which leaves
+room, so the hold must end with the woken writes. Cycles count from the first directed request.
+
+============== ====== ====== ============== ============== =========== ===========
+RTL            seed   stream held cycles    last held      P1 request  writes over
+                             (control,      cycle, fence   (control,   300 cycles
+                             fence)                        fence)      (longest)
+============== ====== ====== ============== ============== =========== ===========
+1.8            0      7      0, 85          741            20, 819     0 (192)
+1.8            1      24     0, 115         754            19, 817     0 (212)
+1.8            2      24     0, 103         985            22, 731     0 (261)
+1.8            3      20     0, 82          799            20, 732     0 (247)
+1.8            4      35     0, 225         725            19, 758     0 (170)
+1.8 two-state  0      0      0, 163         729            20, 758     0 (214)
+no hand-over   0      7      0, 549         1,200          20, 728     354 (674)
+1.7            0      36     0, 0           none           22, 731     43 (715)
+============== ====== ====== ============== ============== =========== ===========
+
+The rows are from the four-state simulator, except the one from sign-off's two-state simulator,
+which draws stream 0 for seed 0. No hand-over is a copy of release 1.8 in which
+``go2`` never passes to the open tail, so the tail's writes stay parked until P1's epoch retires
+and the ports are held to the end of the window. Release 1.7 charges the later writes early to
+P1's epoch after its cap of 64, so only the writes parked up to the cap wait, and they leave
+when P1's epoch retires, in about cycle 1,425. The phase's own margins are small in seed 2, with
+a hold 254 cycles and a write 261 cycles after P1's request, against 300. The fence run holds the
+ports before the hand-over (82 to 225 cycles in seeds 0 to 4), which the phase allows, because
+the parked tail fills the banks while ``go2`` counts the epoch before it.
 
 Three ordering phases follow the group buckets through cases that the clearing rules of the
 specification (Same-sector signatures) must get right. In each, a write to the sector of an
@@ -153,14 +285,19 @@ its window.
   case runs once with every parked flag set (``PARK_THRESHOLD`` of 0) before the probe, which
   would then be charged early, and once at the reset threshold with the head's GO returned, so
   that two retirements activate the probe's epoch while the parked write's GO is held.
-* On every tracker in turn, a tail of exactly 128 writes, 16 to each bank, parks and becomes the
-  second when the head retires. Only hit writes park past 64, so 16 head writes take every bucket
-  and a publish at n = 2 closes the second epoch, which leaves the old depth at 2. Once the head
-  and the publish's epoch have retired, a publish closes the head and the probe follows. A copy
-  of the RTL that reads a new second of 128 writes on tracker 7 as empty fails the probe.
-* With every parked flag set, a write behind two publishes is charged early into the second
-  epoch on every tracker at once. The GOs of the head's write and publish then make that epoch
-  the head, and a publish and the probe follow.
+* On every tracker in turn, an epoch of exactly 128 writes, 16 to each bank, becomes the second.
+  16 head writes take every bucket and a publish at n = 2 closes the second epoch, which leaves
+  the old depth at 2, so all 128 writes are hit. The case runs twice. Behind one publish the 128
+  writes are counted in ``go2``, and ``go1`` takes that count when the head retires. Behind a
+  second publish, which closes go2's epoch, they park in the tail (only hit writes park past 64),
+  and ``go2`` takes the tail's count when the head retires. Once the publishes' epochs have
+  retired, a publish closes the head and the probe follows.
+* A write behind two publishes on every tracker at once, with every parked flag set. The write
+  joins the epoch after the second publish, is counted in ``go2`` and must leave with that
+  epoch's slot, two after the head write's, and not with the slot of position 1 that an early
+  charge would give it. The GOs of the head's write and publish then make its epoch the second,
+  with the count in ``go1``, and a publish and the probe follow. Release 1.7 charges the write
+  early and fails the slot check on every tracker.
 
 Two more ordering cases follow the clears themselves. In the first, a publish is stamped on a
 tracker whose head write gets its GO from one cycle before the publish's acceptance to six
@@ -187,6 +324,24 @@ include every accepted request.
 The RTL of release 1.5 fails these phases in the fences, limits and ahb runs. No write of either
 stream is charged early, ready is low for 340 of the 600 cycles beside the 300 fences, and the
 counters and ``BAD_ATTR`` miss the requests in the joint queue while the hold lasts.
+
+The window run also stamps a publish P2 in the cycle of the retirement that frees ``go2``, on
+every tracker. The tracker sends a head write, a fence and a publish P1, so P1 is stamped at
+n = 2 and gives ``go2`` to the next epoch. The head write's GO is held, and P2 on port 0 and a
+write W of the same tracker on port 1 are then accepted together, one cycle before the GO reaches
+the pins, in the same cycle and one cycle after. At offset 0 the two are stamped in the cycle of
+the retirement that makes go2's epoch the second at an old depth of 1, so ``go2`` is free for
+them (specification, Early charging). P2 is stamped at n = 2 and gives ``go2`` to its new tail, and
+W joins that tail as READY. W lies outside every bucket that the publishes set and in a bank of
+its own, and nothing else is in flight, so from offset 0 on it must leave 9 cycles after its
+acceptance (specification, Latency budget). At offset -1 P2 joins go2's epoch at n = 3 and W
+parks, and the retirement hands ``go2`` to the open tail and wakes W. W then waits for the GO's
+host register (1 cycle), the count at zero and the retire select (2), the broadcast register (1),
+the wake-up (1) and its path from pick to pins (5), so it must leave within 10 cycles of the GO.
+Both bounds are met exactly. The phase takes about 8,200 cycles. A copy of the RTL whose
+retirement leaves go2's full flag set on tracker 5 holds W for one cycle at offset 0 there, and
+it leaves after 10 cycles. A copy in which ``go2`` never passes to the open tail fails offset -1,
+and release 1.7 fails every offset.
 
 The workload run keeps every credit in the link for the first 48 cycles of its 500-cycle
 warm-up (``+prefill=N``), so the window starts with a standing backlog in the banks. From then on
@@ -231,6 +386,24 @@ epoch's GOs only once the first fence has completed, so the whole count moves fr
 complete the second fence before its last GO, which the reference model and the phase both fail.
 The phase takes about 10,000 cycles.
 
+The last phase of the run parks 128 writes behind a second epoch at the limit on every tracker. The
+tracker sends a head write, a fence, 1,018 writes and a second fence from one port, with its GOs
+held, so ``go1`` stands at the threshold and the old depth is 0. It then sends 128 writes to spread
+sectors, 16 to each bank. The first 64 park by the cap, and the rest park too, because an early
+charge would join the full second (specification, Early charging), so none may leave while the head
+is active. The second epoch's GOs are then returned, and after them the head's GO, which makes the
+parked tail of exactly 128 writes the second while the new head counts none. Those writes are still
+unobserved, so their buckets must stay in ``sig_group`` (specification, Same-sector signatures).
+Once both fences have completed, the tracker sends a publish and a probe to the sector of one of
+the 128 writes. The probe must not leave while that write's GO is held, which the reference model
+and the phase both check. Two trackers fill at a time, one on each port, while the pair before them
+gets its GOs back, and the phase takes about 28,000 cycles. It is the only route that we found to a
+tail record of 128 unobserved writes that becomes the second in a retirement where the group clear
+is otherwise due. A tail behind a fence at a full count also parks, but it holds that fence and
+closes as it becomes the second, so the stream keeps three epochs and the clear is not due. A copy
+of the RTL that reads a new second of 128 writes on tracker 7 as empty fails the phase on tracker
+7, in the reference model and in the phase's own check.
+
 An odd phase starts with one write on port 0 alone, so the counter passes 1,017 at odd values.
 The writes of a second epoch are drawn outside the head write's bucket, so none is held by the
 signature. With both lanes stamping every cycle, the flag that holds a write lags the counter by
@@ -243,12 +416,11 @@ stop. The reference model also fails any run in which more than 1,023 writes of 
 the link waiting for GO, which is how a wrapped counter shows at the ports of a netlist.
 ``+go_writes=N`` changes the number of writes of a phase (1,040 unless given).
 
-On the current RTL every run passes, coverage is 100% of lines and branches (bars 90%; the
-sign-off command's coverage check on the bench with the ID 44 phase, run r18 record), and the
-figures are 2.0 sectors a cycle in and out, 9 cycles edge to edge and a bank spread of 0. On
-the RTL with the GO counter hold and the 4-bit backlog level coverage was 100% of 1,179 lines
-and 380 branches. On the RTL before those changes go_limit and
-link_stall fail, as described below.
+On release 1.8 every run passes in both simulators, the sign-off command's coverage check lists no
+uncovered line or branch (100% of 1,269 lines and 412 branches, bars 90%), and the figures are 2.0
+sectors a cycle in and out, 9 cycles edge to edge and a bank spread of 0. On the RTL with the GO
+counter hold and the 4-bit backlog level coverage was 100% of 1,179 lines and 380 branches. On the
+RTL before those changes go_limit and link_stall fail, as described below.
 
 Known weaknesses
 ----------------
@@ -262,7 +434,8 @@ GO counter limit
   hold the ordering engine's assertion stops the run at the 1,024th write of the first phase
   (``woc_order: head GO counter wrapped``). Writes of a parked tail at the limit (n of 3 or more,
   hit and not hit) and a write that would be charged early to a full ``go1`` are not driven by
-  any run yet, and the run drives no publish at the limit.
+  any run yet, and the run drives no publish at the limit. No run brings ``go2`` to its limit
+  either, so the hold of a write into go2's epoch and the flag's move into ``go1`` are untested.
 
 Order groups and early charging
   The two early-charging phases of the fences run end before the stream's first GO, because a
@@ -273,6 +446,27 @@ Order groups and early charging
   but they judge the held cycles and, in the publish phase, the writes to one sector. A write that
   is charged early when it should park, or parks when it should be charged early, shows there
   only if it fills a bank or the GO counter.
+
+  The phase with a publish behind two fences checks one stream and one shape, P at n = 3, with
+  ``go2`` free. Writes after a publish park when ``go2`` still counts an older epoch or a fence at
+  a full count has closed go2's epoch. The fifth slow phase drives the first case with writes that
+  are not hit, for one shape (P1 at n = 2, P2 at n = 3), and the ordering run's 128-write epochs
+  behind two publishes drive it with hit writes. No directed phase drives the second. The fourth
+  phase's limit of 400 cycles and the fifth phase's limits of 300 cycles rest on the bank's share
+  of the picks and are not bounds that the specification guarantees. Seed 2 comes within 39 cycles
+  of a limit of the fifth phase, and the fourth phase's check of the held cycles has no margin (see
+  above). The reference model recognizes go2's epoch only by its program order against a publish
+  that has not left, not by the n at which that publish was stamped, so a parked write that leaves
+  early behind a publish stamped at the head can pass it while no write of the second epoch is at
+  the link.
+
+  A wrong zero test of a new second's count shows only when a record of that size is loaded from
+  the tail while its writes are still the stream's order group. The go_limit run's last phase does
+  that with 128 writes at an old depth of 0 on every tracker, and no phase aims at other counts.
+
+  The window run's check of a publish in the retirement that frees ``go2`` asks for the exact
+  latency of 9 cycles from offset 0 on, so any change of one cycle on W's path fails it, whatever
+  its cause.
 
 Throughput figure
   The output rate is measured over 4,000 cycles after a 500-cycle warm-up whose first 48 cycles
@@ -500,6 +694,40 @@ Mutants
   unobserved at an old depth other than 1, so a second write to sector A behind a publish can
   overtake the first. The group clear case of the ordering run drives exactly that on every
   tracker, and the command credits test=ordering with it.
+
+  On the RTL of release 1.8, in which ``go2`` passes to the open tail when its epoch becomes the
+  second, the draw catches 26 of 30 general mutants (87%, bar 85%) and 19 of 20 control mutants
+  (95%, bar 70%). The command set aside 11 draws by its rule and redrew them. Survivors 4, 22, 23
+  and control 104 are of the kinds traced above. Three mutants are new to this draw:
+
+  ====== ======= ============================================== ==============================
+  Number Draw    Change                                         Verdict
+  ====== ======= ============================================== ==============================
+  19     general tracker 34's ``tail_writes_full`` stuck at 0   survives; the flag compares a
+                                                                tail count with 1,018, and a
+                                                                parked tail holds at most 512
+                                                                writes
+  24     general a new second of exactly 128 writes taken as    caught by test=go_limit, 128
+                 having none (bit 7 inverted in                 writes behind a second epoch
+                 ``new_second_writes == 0``), on tracker 32     at the limit
+  100    control tracker 5's ``go2`` full flag left set by the  caught by test=window, a
+                 retirement that frees ``go2`` (a constant      publish in the retirement that
+                 inverted in ``else if (after_third[s])`` of    frees ``go2``
+                 the effective view)
+  ====== ======= ============================================== ==============================
+
+  The command names mutant 24 by bit 77 of the flattened ``new_second_writes``, which counts the
+  trackers from 39 down, so the fault sits in tracker 32. It clears the group signature in the
+  retirement that makes a tail of 128 parked writes the second while the new head counts none.
+  A tail behind a fence at a full count does not reach it, because that tail closes as it becomes
+  the second and the stream keeps three epochs. The go_limit phase parks the tail behind a second
+  epoch at the limit instead, and its probe leaves before the GO of the write whose sector it
+  shares, which the reference model and the phase both report. Mutant 100 sets go2's full flag in
+  the effective view only in the cycle of a retirement that frees ``go2`` without a hand-over. A
+  publish stamped in that cycle still gives ``go2`` to its new tail, but a write of the same
+  stream on lane 1 in that cycle is held for a cycle, so at offset 0 the window phase sees it leave
+  10 cycles after its acceptance instead of 9. No other request reads the flag in that cycle.
+  We read mutant 19 as unreachable from the ports.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,

@@ -1890,20 +1890,22 @@ module termite_woc_tb;
     drain(1000, "fence beside a lane 1 write");
   endtask
 
-  // On every tracker a parked tail of exactly 128 writes becomes the second epoch when the head
-  // retires. Only hit writes park past 64, so the head's 16 writes take every bucket and a publish
-  // at n = 2 closes the second, which leaves the old depth at 2 and every later write hit. The
-  // writes stay unobserved, so their buckets must outlive the retirements. After a publish at
-  // n = 1, a write to the sector of one of them must wait for its GO, which is held until all 128
-  // have left and 40 cycles more. Sixteen writes go to each bank.
-  task automatic tail_of_128_every_tracker();
+  // On every tracker an epoch of exactly 128 writes becomes the second. The head's 16 writes take
+  // every bucket and a publish at n = 2 closes the second, so every later write is hit. Behind one
+  // publish the 128 writes are counted in go2, which go1 takes when the head retires. With two,
+  // the second publish closes go2's epoch, the 128 writes park in the tail (only hit writes park
+  // past 64), and go2 takes the tail's count when the head retires. The writes stay unobserved,
+  // so their buckets must outlive the retirements. After a publish at n = 1, a write to the
+  // sector of one of them must wait for its GO, which is held until all 128 have left and 40
+  // cycles more. Sixteen writes go to each bank.
+  task automatic tail_of_128_every_tracker(int publishes);
     mix_defaults();
     set_go_delay(2, 6);
     grant_low = 2;
     grant_high = 6;
     for (int stream = 0; stream < STREAMS; stream++) begin
       int unsigned head[16];
-      int unsigned publish;
+      int unsigned publish[2];
       int unsigned tail[128];
       int unsigned probe;
       int target = int'(random32() % 128);
@@ -1920,10 +1922,12 @@ module termite_woc_tb;
         watch_depart[head[bucket]] = -1;
       end
       void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
-      publish = push_directed(0, 0, 2'd1, stream, random_line(), random32());
-      watch_accept[publish] = -1;
-      watch_depart[publish] = -1;
-      while (watch_accept[publish] < 0) @(bench_tick);
+      for (int index = 0; index < publishes; index++) begin
+        publish[index] = push_directed(0, 0, 2'd1, stream, random_line(), random32());
+        watch_depart[publish[index]] = -1;
+      end
+      watch_accept[publish[publishes - 1]] = -1;
+      while (watch_accept[publish[publishes - 1]] < 0) @(bench_tick);
       for (int write = 0; write < 128; write++) begin
         line[write] = line_for_bank(random_line(), random32(), write % 8, sector[write]);
         tail[write] = push_directed(write % 2, 0, 2'd0, stream, line[write], sector[write]);
@@ -1934,7 +1938,7 @@ module termite_woc_tb;
       while (watch_accept[tail[126]] < 0 || watch_accept[tail[127]] < 0) @(bench_tick);
       wait_cycles(8);
 
-      // the head retires and its fence completes, then the publish's epoch retires
+      // the head retires and its fence completes, then the publishes' epochs retire
       foreach (head[write]) begin
         wait_until_departed(head[write], 100, "tail of 128 writes");
         release_go(head[write]);
@@ -1945,8 +1949,10 @@ module termite_woc_tb;
         model.fail($sformatf("tracker %0d: %0d of 1 fence completed after the head's GOs, in front of a tail of 128 writes", stream,
                              fence_done_count[stream] - done_start));
       end
-      wait_until_departed(publish, 100, "tail of 128 writes");
-      release_go(publish);
+      for (int index = 0; index < publishes; index++) begin
+        wait_until_departed(publish[index], 100, "tail of 128 writes");
+        release_go(publish[index]);
+      end
 
       void'(push_directed(0, 0, 2'd1, stream, random_line(), random32()));
       probe = push_directed(0, 0, 2'd0, stream, line[target], sector[target]);
@@ -1954,8 +1960,8 @@ module termite_woc_tb;
       foreach (tail[write]) wait_until_departed(tail[write], 300, "tail of 128 writes");
       wait_cycles(40);
       if (watch_depart[probe] >= 0) begin
-        model.fail($sformatf("tracker %0d: a write behind a publish left before the GO of write %0d of a 128-write epoch, to its sector",
-                             stream, target + 1));
+        model.fail($sformatf("tracker %0d: a write behind a publish left before the GO of write %0d of a 128-write epoch behind %0d publishes, to its sector",
+                             stream, target + 1, publishes));
       end
       go_hold[stream] = 0;
       release_tracker_gos(stream);
@@ -1963,11 +1969,12 @@ module termite_woc_tb;
     drain(2000, "tail of 128 writes");
   endtask
 
-  // With every parked flag set, a write behind two publishes is charged early into the second
-  // epoch, which lies before the group's ordering point. When the head retires, that write is in
-  // the new head and its group's buckets must stay until its GO. A publish at n = 2 and a write to
-  // its sector follow on every tracker, and that write must wait for the GO.
-  task automatic early_charge_into_head_every_tracker();
+  // A write behind two publishes joins the epoch after the second one, which go2 counts, and
+  // leaves at once with that epoch's slot, two after the head's. Every parked flag is set, so a
+  // write charged early would carry the slot of position 1 instead. When the head retires, go1
+  // takes go2's count, and the write's bucket must stay in the group until its GO. A publish at
+  // n = 2 and a write to its sector follow on every tracker, and that write must wait for the GO.
+  task automatic third_counter_every_tracker();
     int unsigned head[STREAMS];
     int unsigned first_publish[STREAMS];
     int unsigned early[STREAMS];
@@ -1997,14 +2004,22 @@ module termite_woc_tb;
       watch_depart[early[stream]] = -1;
     end
     for (int stream = 0; stream < STREAMS; stream++) begin
-      wait_until_departed(head[stream], 200, "early charge into the head");
-      wait_until_departed(early[stream], 200, "early charge into the head");
+      int head_slot;
+      int slot;
+      wait_until_departed(head[stream], 200, "write counted in go2");
+      wait_until_departed(early[stream], 200, "write counted in go2");
+      head_slot = model.by_id.exists(head[stream]) ? model.by_id[head[stream]].slot : -1;
+      slot = model.by_id.exists(early[stream]) ? model.by_id[early[stream]].slot : -1;
+      if (head_slot < 0 || slot != (head_slot + 2) % SLOT_COUNT) begin
+        model.fail($sformatf("tracker %0d: a write behind two publishes left in slot %0d, the head's write in slot %0d", stream, slot,
+                             head_slot));
+      end
     end
 
     // the head's write and then its publish are observed, and the head retires
     for (int stream = 0; stream < STREAMS; stream++) release_go(head[stream]);
     for (int stream = 0; stream < STREAMS; stream++) begin
-      wait_until_departed(first_publish[stream], 200, "early charge into the head");
+      wait_until_departed(first_publish[stream], 200, "write counted in go2");
       release_go(first_publish[stream]);
     end
     wait_cycles(60);
@@ -2016,7 +2031,7 @@ module termite_woc_tb;
     wait_cycles(80);
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (watch_depart[probe[stream]] >= 0) begin
-        model.fail($sformatf("tracker %0d: a write behind a publish left before the GO of a write to its sector charged early into the head",
+        model.fail($sformatf("tracker %0d: a write behind a publish left before the GO of a write to its sector counted in go2",
                              stream));
       end
     end
@@ -2025,7 +2040,7 @@ module termite_woc_tb;
       go_hold[stream] = 0;
       release_tracker_gos(stream);
     end
-    drain(2000, "early charge into the head");
+    drain(2000, "write counted in go2");
   endtask
 
   task automatic run_ordering();
@@ -2083,8 +2098,9 @@ module termite_woc_tb;
     lane_one_head_every_tracker();
     lane_one_beside_fence(11, 1);
     lane_one_beside_fence(14, 0);
-    tail_of_128_every_tracker();
-    early_charge_into_head_every_tracker();
+    tail_of_128_every_tracker(1);
+    tail_of_128_every_tracker(2);
+    third_counter_every_tracker();
 
     // every bucket in play on two streams, with fast and reordered GOs around many closings
     make_bucket_pool();
@@ -2567,6 +2583,391 @@ module termite_woc_tb;
     end
   endtask
 
+  // figures of one run of the publish behind two fences
+  typedef struct {
+    int held;
+    longint own;
+    longint depart;
+    longint go;
+    int writes;
+    int queued;
+    int slow;
+    longint longest;
+    int same_sector;
+    int same_sector_early;
+    string first_slow;
+  } publish_run_t;
+
+  // One run of a publish behind a slow GO, with or without two fences ahead of it. Port 0 sends
+  // eight writes to buckets 0 to 7, a write to bucket 8 and the publish to bucket 9, with a fence
+  // ahead of each of the last two or an idle cycle in its place, so every request is accepted in
+  // the same cycle in both runs. The later traffic of both ports is drawn in advance from
+  // traffic_state, so the two runs offer the same requests and differ only by what the fences do.
+  task automatic publish_fence_run(int stream, bit fences, logic [40:0] line[10], logic [1:0] sector[10],
+                                   longint unsigned traffic_state, int window, int depart_limit,
+                                   output publish_run_t result);
+    int unsigned publish;
+    int unsigned same_sector[$];
+    woc_request publish_request;
+    longint start;
+    longint cycles = 12;
+    bit ready_low[longint];
+
+    result = '{held: 0, own: -1, depart: -1, go: -1, writes: 0, queued: 0, slow: 0, longest: 0, same_sector: 0,
+               same_sector_early: 0, first_slow: ""};
+    mix_defaults();
+    set_go_delay(1, 20);
+    go_low[stream] = 700;
+    go_high[stream] = 700;
+    grant_low = 1;
+    grant_high = 30;
+    credit_low = 1;
+    credit_high = 6;
+    watched.delete();
+    watch_stream = stream;
+
+    // directed requests of cycles 0 to 11
+    for (int bucket = 0; bucket < 8; bucket++) void'(push_directed(0, 0, 2'd0, stream, line[bucket], sector[bucket]));
+    if (fences) void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    void'(push_directed(0, !fences, 2'd0, stream, line[8], sector[8]));
+    if (fences) void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    publish = push_directed(0, !fences, 2'd1, stream, line[9], sector[9]);
+    watch_own[int'(publish)] = -1;
+    watch_depart[publish] = -1;
+
+    // Port 0 writes the stream at random in about 70% of the cycles (a one-cycle gap after 43% of
+    // its requests) and the publish's sector every 300 requests, port 1 writes the other trackers
+    // in every cycle.
+    random_state = traffic_state;
+    for (int request = 0; cycles < window; request++) begin
+      int gap = chance(43);
+      if (request % 300 == 0) begin
+        same_sector.push_back(push_directed(0, gap, 2'd0, stream, line[9], sector[9]));
+      end else begin
+        void'(push_directed(0, gap, 2'd0, stream, random_line(), random32()));
+      end
+      cycles += 1 + gap;
+    end
+    for (int cycle = 0; cycle < window; cycle++) begin
+      int other = random_range(0, STREAMS - 2);
+      void'(push_directed(1, 0, 2'd0, (other >= stream) ? other + 1 : other, random_line(), random32()));
+    end
+
+    start = tick;
+    for (int cycle = 0; cycle < window; cycle++) begin
+      @(bench_tick);
+      if ((gpu0_req_valid || gpu1_req_valid) && !ready_sample[0]) result.held++;
+      if (!ready_sample[0]) ready_low[tick] = 1;
+      if (publish_request == null) begin
+        foreach (watched[position]) if (watched[position].id == publish) publish_request = watched[position];
+      end else if (result.go < 0 && publish_request.observed) begin
+        result.go = tick - start;
+      end
+    end
+    for (int port = 0; port < 2; port++) directed[port].delete();
+
+    // The stream's GOs are no longer needed late, so the drain takes a few cycles instead of 700.
+    set_go_delay(1, 20);
+    release_tracker_gos(stream);
+    drain(2000, fences ? "publish behind two fences" : "publish behind two fences, control");
+    watch_stream = -1;
+    grant_low = 2;
+    grant_high = 2;
+    if (watch_own[int'(publish)] >= 0) result.own = watch_own[int'(publish)] - start;
+    if (watch_depart[publish] >= 0) result.depart = watch_depart[publish] - start;
+    if (publish_request == null) return;
+
+    // Later writes outside the publish's old buckets, and those to its own sector. Ready falls
+    // when the joint queue holds more than four requests, so a write accepted up to four cycles
+    // before a held cycle may still wait in the queue for an entry of a full bank. Such writes are
+    // left to the count of held cycles.
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      longint waited;
+      bit queued = 0;
+      if (request.kind != REQUEST_WRITE || request.index <= publish_request.index) continue;
+      if (request.line == line[9] && request.sector == sector[9]) begin
+        result.same_sector++;
+        if (result.go < 0 || !request.departed || request.depart_cycle <= result.go + start) result.same_sector_early++;
+        continue;
+      end
+      if (bucket_of(request.line, request.sector) <= 9 || request.accept_cycle >= start + window) continue;
+      for (longint cycle = request.accept_cycle + 1; cycle <= request.accept_cycle + 4; cycle++) begin
+        if (ready_low.exists(cycle)) queued = 1;
+      end
+      if (queued) begin
+        result.queued++;
+        continue;
+      end
+      result.writes++;
+      waited = request.departed ? request.depart_cycle - request.accept_cycle : tick - request.accept_cycle;
+      if (waited > result.longest) result.longest = waited;
+      if (waited > depart_limit) begin
+        result.slow++;
+        if (result.first_slow == "") result.first_slow = $sformatf("first id %0d, accepted in cycle %0d, waited %0d cycles", request.id,
+                                                                 request.accept_cycle - start, waited);
+      end
+    end
+  endtask
+
+  // A publish stamped at n = 3 behind two fences and a slow GO, against the same traffic without
+  // the fences. The publish's ownership request waits until its epoch is the head, and that is
+  // the only cost the fences may have: the writes after the publish that it does not hit must
+  // leave at once, as in the control, and the ports may be held for no more cycles than in the
+  // control plus the publish's extra delay.
+  task automatic publish_behind_fences(int window);
+    int stream = random_range(0, STREAMS - 1);
+    logic [40:0] line[10];
+    logic [1:0] sector[10];
+    longint unsigned traffic_state;
+    publish_run_t control;
+    publish_run_t fenced;
+    longint later;
+
+    // A write that is eligible at once waits only for picks. When the publish's epoch retires,
+    // the hit writes wake and can fill every bank with eligible entries. A bank then gets about one
+    // of the two picks a cycle in four cycles, so a write behind the other 63 entries of its bank
+    // waits about 256 cycles. A write that parks waits for the 700-cycle GOs of the epochs ahead of
+    // it. The limit lies between the two.
+    int depart_limit = 400;
+
+    // After the last GO ahead of the publish, the fence case adds to the control's path:
+    //   two retirements, two cycles apart, registered one cycle after the count falls     5
+    //   the retirement broadcast that turns PUBWAIT into PUBOWN                           2
+    //   the ownership request's pick and its path to the east pins                        6
+    //   the host's grant                                                                 30
+    //   the grant's host register ahead of the release                                    2
+    // and picks in both runs may wait for up to 8 entries ahead of them in a busy bank.
+    int extra_limit = 5 + 2 + 6 + 30 + 2 + 8;
+
+    for (int bucket = 0; bucket < 10; bucket++) begin
+      line[bucket] = line_for_bank_bucket(bank_of_parity(^4'(bucket)), bucket, sector[bucket]);
+    end
+    traffic_state = random_state;
+    publish_fence_run(stream, 0, line, sector, traffic_state, window, depart_limit, control);
+    publish_fence_run(stream, 1, line, sector, traffic_state, window, depart_limit, fenced);
+    later = fenced.depart - control.depart;
+
+    $display("INFO publish behind two fences: stream %0d, control held %0d of %0d cycles, ownership request %0d, publish left %0d, GO %0d, %0d later writes outside its buckets (longest %0d cycles, %0d more beside a hold); with fences held %0d, ownership request %0d, publish left %0d, GO %0d, %0d later writes outside its buckets (longest %0d cycles, %0d over %0d, %0d more beside a hold)",
+             stream, control.held, window, control.own, control.depart, control.go, control.writes, control.longest, control.queued,
+             fenced.held, fenced.own, fenced.depart, fenced.go, fenced.writes, fenced.longest, fenced.slow, depart_limit, fenced.queued);
+    if (control.depart < 0 || fenced.depart < 0 || control.go < 0 || fenced.go < 0) begin
+      model.fail($sformatf("publish behind two fences: stream %0d's publish left in cycle %0d and %0d and got its GO in cycle %0d and %0d (control, fences), so the case cannot be judged",
+                           stream, control.depart, fenced.depart, control.go, fenced.go));
+      return;
+    end
+    if (fenced.held > control.held + ((later > 0) ? later : 0)) begin
+      model.fail($sformatf("publish behind two fences: ports held for %0d cycles with the fences and %0d without, more than the %0d cycles by which the publish left later",
+                           fenced.held, control.held, later));
+    end
+    if (later > extra_limit) begin
+      model.fail($sformatf("publish behind two fences: the publish left in cycle %0d with the fences and %0d without, %0d cycles later (limit %0d)",
+                           fenced.depart, control.depart, later, extra_limit));
+    end
+    if (fenced.slow > 0) begin
+      model.fail($sformatf("publish behind two fences: %0d of %0d later writes of stream %0d outside buckets 0 to 9 waited more than %0d cycles (%s)",
+                           fenced.slow, fenced.writes, stream, depart_limit, fenced.first_slow));
+    end
+    if (control.same_sector_early > 0 || fenced.same_sector_early > 0) begin
+      model.fail($sformatf("publish behind two fences: %0d and %0d of %0d writes to the publish's sector left before its GO (control, fences)",
+                           control.same_sector_early, fenced.same_sector_early, fenced.same_sector));
+    end
+  endtask
+
+  // figures of one run of two publishes behind a fence
+  typedef struct {
+    int held;
+    int held_late;
+    longint last_held;
+    longint own;
+    int writes;
+    int slow;
+    longint longest;
+    int same_sector;
+    int same_sector_early;
+    string first_slow;
+  } publish_pair_t;
+
+  // One run of two publishes to bucket 1 behind a slow GO: eight writes to bucket 0, a fence (an
+  // idle cycle in the control), P1, eight writes to bucket 2 and P2 from port 0, one a cycle, then
+  // the later traffic drawn from traffic_state as in publish_fence_run.
+  task automatic publish_pair_run(int stream, bit fence, logic [40:0] line[2], logic [1:0] sector[2],
+                                  longint unsigned traffic_state, int window, int depart_limit, int held_limit,
+                                  output publish_pair_t result);
+    int unsigned first_publish;
+    int unsigned second_publish;
+    woc_request second_request;
+    longint start;
+    longint cycles = 19;
+    longint mark;
+    longint second_go = -1;
+    bit held_at[longint];
+
+    result = '{held: 0, held_late: 0, last_held: -1, own: -1, writes: 0, slow: 0, longest: 0, same_sector: 0,
+               same_sector_early: 0, first_slow: ""};
+    mix_defaults();
+    set_go_delay(1, 20);
+    go_low[stream] = 700;
+    go_high[stream] = 700;
+    grant_low = 1;
+    grant_high = 30;
+    credit_low = 1;
+    credit_high = 6;
+    watched.delete();
+    watch_stream = stream;
+
+    // directed requests of cycles 0 to 18
+    for (int write = 0; write < 8; write++) begin
+      logic [1:0] write_sector;
+      logic [40:0] write_line;
+      write_line = line_for_bank_bucket(bank_of_parity(1'b0), 0, write_sector);
+      void'(push_directed(0, 0, 2'd0, stream, write_line, write_sector));
+    end
+    if (fence) void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    first_publish = push_directed(0, !fence, 2'd1, stream, line[0], sector[0]);
+    for (int write = 0; write < 8; write++) begin
+      logic [1:0] write_sector;
+      logic [40:0] write_line;
+      write_line = line_for_bank_bucket(bank_of_parity(1'b1), 2, write_sector);
+      void'(push_directed(0, 0, 2'd0, stream, write_line, write_sector));
+    end
+    second_publish = push_directed(0, 0, 2'd1, stream, line[1], sector[1]);
+    watch_own[int'(first_publish)] = -1;
+
+    // later traffic, with a write to P2's sector every 300 requests
+    random_state = traffic_state;
+    for (int request = 0; cycles < window; request++) begin
+      int gap = chance(43);
+      if (request % 300 == 0) begin
+        void'(push_directed(0, gap, 2'd0, stream, line[1], sector[1]));
+      end else begin
+        void'(push_directed(0, gap, 2'd0, stream, random_line(), random32()));
+      end
+      cycles += 1 + gap;
+    end
+    for (int cycle = 0; cycle < window; cycle++) begin
+      int other = random_range(0, STREAMS - 2);
+      void'(push_directed(1, 0, 2'd0, (other >= stream) ? other + 1 : other, random_line(), random32()));
+    end
+
+    start = tick;
+    for (int cycle = 0; cycle < window; cycle++) begin
+      @(bench_tick);
+      if ((gpu0_req_valid || gpu1_req_valid) && !ready_sample[0]) begin
+        result.held++;
+        result.last_held = tick - start;
+        held_at[tick] = 1;
+      end
+      if (second_request == null) begin
+        foreach (watched[position]) if (watched[position].id == second_publish) second_request = watched[position];
+
+        // P2's GO may come in the drain
+        if (second_request != null) begin
+          fork
+            while (!second_request.observed && tick < start + 4 * window) @(bench_tick);
+            second_go = tick;
+          join_none
+        end
+      end
+    end
+    for (int port = 0; port < 2; port++) directed[port].delete();
+
+    set_go_delay(1, 20);
+    release_tracker_gos(stream);
+    drain(2000, fence ? "two publishes behind a fence" : "two publishes behind a fence, control");
+    watch_stream = -1;
+    grant_low = 2;
+    grant_high = 2;
+    if (watch_own[int'(first_publish)] >= 0) result.own = watch_own[int'(first_publish)] - start;
+    if (second_request == null || result.own < 0) return;
+
+    // P1's ownership request marks the cycle in which its epoch became the head
+    mark = result.own + start;
+    foreach (held_at[cycle]) begin
+      if (cycle > mark + held_limit) result.held_late++;
+    end
+
+    // later writes that no publish hits, and those to P2's sector
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      longint waited;
+      if (request.kind != REQUEST_WRITE || request.index <= second_request.index) continue;
+      if (request.line == line[1] && request.sector == sector[1]) begin
+        result.same_sector++;
+        if (!second_request.observed || !request.departed || request.depart_cycle <= second_go) result.same_sector_early++;
+        continue;
+      end
+      if (bucket_of(request.line, request.sector) <= 2 || request.accept_cycle >= start + window) continue;
+      result.writes++;
+      waited = (request.departed ? request.depart_cycle : tick) - ((request.accept_cycle > mark) ? request.accept_cycle : mark);
+      if (waited > result.longest) result.longest = waited;
+      if (waited > depart_limit) begin
+        result.slow++;
+        if (result.first_slow == "") result.first_slow = $sformatf("first id %0d, accepted in cycle %0d, left in cycle %0d", request.id,
+                                                                 request.accept_cycle - start,
+                                                                 request.departed ? request.depart_cycle - start : -1);
+      end
+    end
+  endtask
+
+  // Two publishes behind a fence and a slow GO, against the same traffic without the fence. P1 is
+  // stamped at n = 2 and gives go2 to the next epoch, and P2 closes that epoch while go2 still
+  // counts it, so the later writes park. The retirement that makes P1's epoch the head makes go2's
+  // epoch the second at an old depth of 2, and go2 then takes the tail and wakes its writes. The
+  // fence may cost no more than that wait. The later writes outside buckets 0 to 2 must leave
+  // within depart_limit of P1's ownership request or of their acceptance, the ports must be free
+  // from held_limit after that request, and no write to P2's sector may pass P2.
+  task automatic publish_pair_behind_fence(int window);
+    int stream = random_range(0, STREAMS - 1);
+    logic [40:0] line[2];
+    logic [1:0] sector[2];
+    longint unsigned traffic_state;
+    publish_pair_t control;
+    publish_pair_t fenced;
+
+    // The tail's parked writes wake together, at most 64 in a bank, and a bank gets one of the
+    // two picks a cycle in about four cycles, so the last of them leaves some 256 cycles after
+    // the wake. A write that stays parked waits for the 700-cycle GOs of P1's epoch instead.
+    int depart_limit = 300;
+
+    // Every bank is rid of its woken writes within those 256 cycles. The hit writes that stay
+    // (buckets 0 to 2, about 0.13 a cycle) add some 23 entries a bank in the window, which leaves
+    // the banks room, so no hold is due later.
+    int held_limit = 300;
+
+    // In the control P1 joins the head and every later write that is not hit counts in go2.
+    int control_limit = 10;
+
+    foreach (line[publish]) line[publish] = line_for_bank_bucket(bank_of_parity(1'b1), 1, sector[publish]);
+    traffic_state = random_state;
+    publish_pair_run(stream, 0, line, sector, traffic_state, window, depart_limit, held_limit, control);
+    publish_pair_run(stream, 1, line, sector, traffic_state, window, depart_limit, held_limit, fenced);
+
+    $display("INFO two publishes behind a fence: stream %0d, control held %0d of %0d cycles, P1 ownership request %0d, %0d later writes outside buckets 0 to 2 (longest %0d cycles); with the fence held %0d (last %0d, %0d later than %0d after P1's request), P1 ownership request %0d, %0d later writes outside buckets 0 to 2 (longest %0d cycles from the request or acceptance, %0d over %0d), %0d writes to P2's sector",
+             stream, control.held, window, control.own, control.writes, control.longest, fenced.held, fenced.last_held,
+             fenced.held_late, held_limit, fenced.own, fenced.writes, fenced.longest, fenced.slow, depart_limit, fenced.same_sector);
+    if (control.own < 0 || fenced.own < 0) begin
+      model.fail($sformatf("two publishes behind a fence: stream %0d's P1 asked for ownership in cycle %0d and %0d (control, fence), so the case cannot be judged",
+                           stream, control.own, fenced.own));
+      return;
+    end
+    if (control.held > control_limit) begin
+      model.fail($sformatf("two publishes behind a fence: the control held the ports for %0d cycles (limit %0d)", control.held, control_limit));
+    end
+    if (fenced.held_late > 0) begin
+      model.fail($sformatf("two publishes behind a fence: ready low in %0d cycles more than %0d cycles after P1's ownership request in cycle %0d",
+                           fenced.held_late, held_limit, fenced.own));
+    end
+    if (fenced.slow > 0) begin
+      model.fail($sformatf("two publishes behind a fence: %0d of %0d later writes of stream %0d outside buckets 0 to 2 left more than %0d cycles after P1's ownership request or their acceptance (%s)",
+                           fenced.slow, fenced.writes, stream, depart_limit, fenced.first_slow));
+    end
+    if (control.same_sector_early > 0 || fenced.same_sector_early > 0) begin
+      model.fail($sformatf("two publishes behind a fence: %0d and %0d of %0d writes to P2's sector left before its GO (control, fence)",
+                           control.same_sector_early, fenced.same_sector_early, fenced.same_sector));
+    end
+  endtask
+
   task automatic run_fences();
     mix_defaults();
     set_go_delay(300, 300);
@@ -2613,10 +3014,13 @@ module termite_woc_tb;
     spread_early_charge("spread sectors with fences", 31, 30, 0, 29, 20, 700, 650);
 
     // the ports beside a stream whose first two epochs are closed by fences behind a slow GO, at
-    // 70% and at every cycle, and beside a publish and a fence behind a slow GO and grant
+    // 70% and at every cycle, beside a publish and a fence behind a slow GO and grant, and beside
+    // publishes behind fences
     fences_behind_slow_go(6000, 43);
     fences_behind_slow_go(2000, 0);
     publish_behind_slow_go(2500);
+    publish_behind_fences(6000);
+    publish_pair_behind_fence(1200);
     audit_registers("fences");
   endtask
 
@@ -3539,6 +3943,84 @@ module termite_woc_tb;
     drain(2000, "GO in the stamping cycle");
   endtask
 
+  // P2 and a write W of one stream are accepted together around the retirement that makes go2's
+  // epoch the second at an old depth of 1. From offset 0 on they are stamped in that retirement's
+  // cycle or later, P2 at n = 2, so P2 gives the freed go2 to its new tail and W joins it as READY.
+  // Its bank and the link are otherwise idle, so W must leave 9 cycles after acceptance, as in the
+  // latency budget. At offset -1 P2 is stamped at n = 3 into go2's epoch and W parks until the
+  // retirement hands go2 to the tail. W then waits for the GO's host register (1 cycle), the
+  // count at zero and the retire select (2), the broadcast (1) and the wake-up (1), and for its
+  // path from pick to pins (5), so it must leave within 10 cycles of the head's GO.
+  task automatic publish_in_promotion(int stream, int offset);
+    int unsigned head;
+    int unsigned write;
+    logic [40:0] head_line = random_line();
+    logic [1:0] head_sector = random32();
+    logic [1:0] first_sector = random32();
+    logic [40:0] first_line = line_other_bucket(first_sector, head_line, head_sector, head_line, head_sector);
+    logic [1:0] second_sector;
+    logic [40:0] second_line;
+    logic [1:0] write_sector;
+    logic [40:0] write_line;
+    longint go_cycle;
+
+    // W in a bucket that no publish hits and in a bank of its own
+    do begin
+      second_sector = random32();
+      second_line = line_other_bucket(second_sector, head_line, head_sector, first_line, first_sector);
+    end while (bank_of(second_line, second_sector) == bank_of(first_line, first_sector));
+    do begin
+      write_sector = random32();
+      write_line = line_other_bucket(write_sector, head_line, head_sector, first_line, first_sector);
+    end while (bucket_of(write_line, write_sector) == bucket_of(second_line, second_sector)
+               || bank_of(write_line, write_sector) == bank_of(second_line, second_sector)
+               || bank_of(write_line, write_sector) == bank_of(first_line, first_sector));
+
+    go_hold[stream] = 1;
+    head = push_directed(0, 0, 2'd0, stream, head_line, head_sector);
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    void'(push_directed(0, 0, 2'd1, stream, first_line, first_sector));
+    watch_depart[head] = -1;
+    wait_until_departed(head, 40, "publish in a promotion");
+    wait_cycles(4);
+
+    for (int step = -3; step <= 3; step++) begin
+      if (step == 0) release_go(head);
+      if (step == offset) begin
+        void'(push_directed(0, 0, 2'd1, stream, second_line, second_sector));
+        write = push_directed(1, 0, 2'd0, stream, write_line, write_sector);
+        watch_accept[write] = -1;
+        watch_depart[write] = -1;
+      end
+      wait_cycles(1);
+    end
+    wait_until_departed(write, 30, $sformatf("publish in a promotion, tracker %0d offset %0d", stream, offset));
+    go_cycle = last_go_tick[tracker_of(stream)];
+    if (watch_depart[write] >= 0 && watch_accept[write] >= go_cycle && watch_depart[write] - watch_accept[write] != 9) begin
+      model.fail($sformatf("publish in a promotion, tracker %0d: a write accepted with P2 in cycle %0d, at or after the head's GO, left %0d cycles later instead of 9",
+                           stream, watch_accept[write], watch_depart[write] - watch_accept[write]));
+    end
+    if (watch_depart[write] > go_cycle + 10 && watch_accept[write] < go_cycle) begin
+      model.fail($sformatf("publish in a promotion, tracker %0d: a write accepted with P2 in cycle %0d, before the head's GO in cycle %0d, left in cycle %0d",
+                           stream, watch_accept[write], go_cycle, watch_depart[write]));
+    end
+    go_hold[stream] = 0;
+    release_tracker_gos(stream);
+  endtask
+
+  task automatic publish_in_promotion_every_tracker();
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 2;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        publish_in_promotion(stream, offset);
+        drain(200, "publish in a promotion");
+      end
+    end
+  endtask
+
   task automatic run_window();
     int stream = 0;
     mix_defaults();
@@ -3606,6 +4088,7 @@ module termite_woc_tb;
         drain(600, "window");
       end
     end
+    publish_in_promotion_every_tracker();
     stamp_cycle_go();
     audit_registers("window");
   endtask
@@ -3811,6 +4294,127 @@ module termite_woc_tb;
     end
   endtask
 
+  // A second epoch at the GO counter's limit, closed by a fence, makes the writes behind it park
+  // past the cap of 64, because an early charge would join the full second. Once the second's GOs
+  // are back, the head's GO makes that tail of exactly 128 writes the second while the new head
+  // counts none. The 128 writes are still unobserved, so their buckets must stay in the group, and
+  // a write behind a later publish to the sector of one of them must wait for its GO. Each tracker
+  // sends from one port only, so its requests are stamped in program order.
+  typedef struct {
+    int unsigned head;
+    int unsigned second[GO_HOLD_COUNT];
+    int unsigned tail[128];
+    logic [40:0] line[128];
+    logic [1:0] sector[128];
+    longint done_start;
+  } full_second_t;
+
+  full_second_t full_second[STREAMS];
+
+  function automatic void full_second_fill(int stream);
+    int port = stream % 2;
+    full_second[stream].done_start = fence_done_count[stream];
+    go_hold[stream] = 1;
+    full_second[stream].head = push_directed(port, 0, 2'd0, stream, random_line(), random32());
+    void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+    foreach (full_second[stream].second[write]) begin
+      full_second[stream].second[write] = push_directed(port, 0, 2'd0, stream, random_line(), random32());
+      watch_depart[full_second[stream].second[write]] = -1;
+    end
+    void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+    foreach (full_second[stream].tail[write]) begin
+      logic [1:0] sector;
+      full_second[stream].line[write] = line_for_bank(random_line(), random32(), write % 8, sector);
+      full_second[stream].sector[write] = sector;
+      full_second[stream].tail[write] = push_directed(port, 0, 2'd0, stream, full_second[stream].line[write], full_second[stream].sector[write]);
+      watch_depart[full_second[stream].tail[write]] = -1;
+      watch_accept[full_second[stream].tail[write]] = -1;
+    end
+  endfunction
+
+  // no tail write may leave before the head's GO, and the second's GOs come back first
+  task automatic full_second_release(int stream);
+    foreach (full_second[stream].tail[write]) begin
+      if (watch_depart[full_second[stream].tail[write]] >= 0) begin
+        model.fail($sformatf("full second, tracker %0d: write %0d behind a second epoch at the GO limit left while the head was active",
+                             stream, write + 1));
+        break;
+      end
+    end
+    foreach (full_second[stream].second[write]) begin
+      wait_until_departed(full_second[stream].second[write], 100, $sformatf("full second, tracker %0d", stream));
+      release_go(full_second[stream].second[write]);
+    end
+  endtask
+
+  // the head's GO once the second's are out, then a publish and the probe
+  task automatic full_second_finish(int stream, int unsigned next_last);
+    int target = int'(random32() % 128);
+    int unsigned probe;
+    logic [40:0] publish_line;
+    logic [1:0] publish_sector = random32();
+    longint start;
+
+    // The host sends two messages a cycle, so the queue is read only every 16 cycles.
+    start = tick;
+    while (tick - start < 2 * GO_HOLD_COUNT) begin
+      bit pending = 0;
+      foreach (host_pending[position]) if (host_pending[position].request.tracker == stream && host_pending[position].released) pending = 1;
+      if (!pending) break;
+      wait_cycles(16);
+    end
+    release_go(full_second[stream].head);
+    start = tick;
+    while (fence_done_count[stream] - full_second[stream].done_start < 2 && tick - start < 200) @(bench_tick);
+    if (fence_done_count[stream] - full_second[stream].done_start != 2) begin
+      model.fail($sformatf("full second, tracker %0d: %0d of 2 fences completed after the GOs ahead of the tail", stream,
+                           fence_done_count[stream] - full_second[stream].done_start));
+    end
+
+    // The probe is judged once the next fill has been accepted, so that it does not wait behind
+    // a bank full of that fill's writes.
+    do publish_line = random_line(); while (bucket_of(publish_line, publish_sector) == bucket_of(full_second[stream].line[target], full_second[stream].sector[target]));
+    void'(push_directed(stream % 2, 0, 2'd1, stream, publish_line, publish_sector));
+    probe = push_directed(stream % 2, 0, 2'd0, stream, full_second[stream].line[target], full_second[stream].sector[target]);
+    watch_accept[probe] = -1;
+    watch_depart[probe] = -1;
+    while (watch_accept[probe] < 0 || (next_last != 0 && watch_accept[next_last] < 0)) @(bench_tick);
+    foreach (full_second[stream].tail[write]) wait_until_departed(full_second[stream].tail[write], 400, $sformatf("full second, tracker %0d", stream));
+    wait_cycles(60);
+    if (watch_depart[probe] >= 0) begin
+      model.fail($sformatf("full second, tracker %0d: a write behind a publish left before the GO of write %0d of a 128-write tail, to its sector",
+                           stream, target + 1));
+    end
+    go_hold[stream] = 0;
+    release_tracker_gos(stream);
+  endtask
+
+  // Two trackers fill at a time, one on each port, while the pair before them gets its GOs back.
+  task automatic full_second_every_tracker();
+    mix_defaults();
+    set_go_delay(1, 4);
+    grant_low = 2;
+    grant_high = 6;
+    for (int pair = 0; pair <= STREAMS / 2; pair++) begin
+      if (pair < STREAMS / 2) begin
+        for (int port = 0; port < 2; port++) full_second_fill(2 * pair + port);
+      end
+      if (pair > 0) begin
+        for (int port = 0; port < 2; port++) full_second_release(2 * (pair - 1) + port);
+        for (int port = 0; port < 2; port++) begin
+          full_second_finish(2 * (pair - 1) + port, (pair < STREAMS / 2) ? full_second[2 * pair + port].tail[127] : 0);
+        end
+      end
+      if (pair < STREAMS / 2) begin
+        for (int port = 0; port < 2; port++) begin
+          while (watch_accept[full_second[2 * pair + port].tail[127]] < 0) @(bench_tick);
+        end
+        wait_cycles(8);
+      end
+    end
+    drain(4000, "full second on every tracker");
+  endtask
+
   // Each phase fills one epoch past the counter's limit and then returns the GOs.
   task automatic run_go_limit();
     int writes = 1040;
@@ -3821,6 +4425,7 @@ module termite_woc_tb;
     go_limit_phase("odd second", 33, 33, 1, 1, 0, writes);
     go_limit_phase("GO at the limit, IDs 5 and 45", 5, 45, 0, 0, 1, writes + 24);
     second_count_every_tracker();
+    full_second_every_tracker();
     audit_registers("go limit");
   endtask
 

@@ -118,6 +118,7 @@ package woc_ref_pkg;
     woc_request open_writes[$];
     woc_request open_fences[$];
     woc_request waiting_publishes[$];
+    woc_request unsent_publishes[$];
     longint last_publish_index;
     longint publishes;
 
@@ -125,6 +126,7 @@ package woc_ref_pkg;
     int slot_live[SLOT_COUNT];
     int slot_group[SLOT_COUNT];
     longint slot_min_index[SLOT_COUNT];
+    longint slot_max_index[SLOT_COUNT];
     int next_group;
 
     // head slot known from a publish between its ownership request and its GO, or -1
@@ -142,6 +144,7 @@ package woc_ref_pkg;
         slot_live[slot] = 0;
         slot_group[slot] = 0;
         slot_min_index[slot] = 0;
+        slot_max_index[slot] = 0;
       end
     endfunction
 
@@ -245,18 +248,45 @@ package woc_ref_pkg;
         request.previous_publish_index = state.last_publish_index;
         state.last_publish_index = request.index;
         state.waiting_publishes.push_back(request);
+        state.unsent_publishes.push_back(request);
         state.publishes++;
       end
       return request;
     endfunction
 
-    // At most two epochs of a stream are active, with consecutive slots.
+    // The epoch right after a publish that was stamped behind an older epoch counts its writes in
+    // a third GO counter while it is parked, so they may leave before the publish. Such an epoch
+    // shows at the link as the one slot whose writes all follow a publish that has not left yet,
+    // while every other slot at the link holds only writes before that publish. Returns the slot,
+    // or -1.
+    function int slot_beyond_publish(woc_stream_state state);
+      foreach (state.unsent_publishes[position]) begin
+        longint index = state.unsent_publishes[position].index;
+        int beyond = -1;
+        bit split = 1;
+        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+          if (state.slot_live[slot] == 0) continue;
+          if (state.slot_min_index[slot] > index) begin
+            if (beyond >= 0) split = 0;
+            beyond = slot;
+          end else if (state.slot_max_index[slot] > index) begin
+            split = 0;
+          end
+        end
+        if (split && beyond >= 0) return beyond;
+      end
+      return -1;
+    endfunction
+
+    // At most two epochs of a stream are active, with consecutive slots, and one more may be at
+    // the link behind a publish that has not left.
     function void check_active_slots(int tracker, string where);
       woc_stream_state state = streams[tracker];
+      int beyond = slot_beyond_publish(state);
       int first = -1;
       int second = -1;
       for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-        if (state.slot_live[slot] > 0) begin
+        if (state.slot_live[slot] > 0 && slot != beyond) begin
           if (first < 0) first = slot;
           else if (second < 0) second = slot;
           else begin
@@ -312,14 +342,25 @@ package woc_ref_pkg;
         state.slot_group[slot] = state.next_group;
         state.next_group++;
         state.slot_min_index[slot] = request.index;
+        state.slot_max_index[slot] = request.index;
       end else if (request.index < state.slot_min_index[slot]) begin
         state.slot_min_index[slot] = request.index;
+      end else if (request.index > state.slot_max_index[slot]) begin
+        state.slot_max_index[slot] = request.index;
       end
       state.slot_live[slot]++;
       request.group = state.slot_group[slot];
       if (state.slot_live[slot] == GO_COUNT_MAX + 1) begin
         fail($sformatf("%s: tracker %0d has %0d writes of slot %0d at the link waiting for GO, more than its GO counter holds",
                        where, request.tracker, state.slot_live[slot], slot));
+      end
+      if (request.kind == REQUEST_PUBLISH) begin
+        foreach (state.unsent_publishes[position]) begin
+          if (state.unsent_publishes[position] == request) begin
+            state.unsent_publishes.delete(position);
+            break;
+          end
+        end
       end
       check_active_slots(request.tracker, where);
 
@@ -334,6 +375,7 @@ package woc_ref_pkg;
 
     function void check_publish(woc_request publish, string where);
       woc_stream_state state = streams[publish.tracker];
+      int beyond = slot_beyond_publish(state);
       if (state.oldest_open_write() < publish.index) begin
         woc_request oldest = state.open_writes[0];
         fail($sformatf("%s: publish left before the host observed %s", where, oldest.describe()));
@@ -366,7 +408,7 @@ package woc_ref_pkg;
           fail($sformatf("%s: publish left while another write of its epoch was not yet observed", where));
         end else if (state.slot_min_index[slot] < publish.index) begin
           fail($sformatf("%s: publish left while an older epoch (slot %0d) still had writes not observed", where, slot));
-        end else if (slot != (publish.slot + 1) % SLOT_COUNT) begin
+        end else if (slot != (publish.slot + 1) % SLOT_COUNT && slot != beyond) begin
           fail($sformatf("%s: publish left from slot %0d while writes of slot %0d are at the link", where,
                          publish.slot, slot));
         end
@@ -374,13 +416,15 @@ package woc_ref_pkg;
     endfunction
 
     // While a publish's epoch is known to be the head, only it and the next epoch may be at the link,
-    // and after the publish left nothing more of its epoch may follow.
+    // besides an epoch behind a younger publish that has not left, and after the publish left
+    // nothing more of its epoch may follow.
     function void check_known_head(woc_stream_state state, woc_request request, string where);
       int head = state.known_head;
       if (request.slot == head && state.head_publish.departed) begin
         fail($sformatf("%s is in the epoch of %s, which already left in cycle %0d", where,
                        state.head_publish.describe(), state.head_publish.depart_cycle));
-      end else if (request.slot != head && request.slot != (head + 1) % SLOT_COUNT) begin
+      end else if (request.slot != head && request.slot != (head + 1) % SLOT_COUNT &&
+                   request.slot != slot_beyond_publish(state)) begin
         fail($sformatf("%s: slot %0d is not active while %s holds the head in slot %0d", where, request.slot,
                        state.head_publish.describe(), head));
       end
@@ -412,6 +456,7 @@ package woc_ref_pkg;
       int slot = int'(tag[2:0]);
       woc_stream_state state = streams[stream];
       woc_request publish;
+      int beyond = slot_beyond_publish(state);
       string where = $sformatf("channel %0d ownership request tag {%0d,%0d} line 0x%011h", channel, stream, slot, line);
 
       own_requests++;
@@ -434,7 +479,7 @@ package woc_ref_pkg;
                        state.open_writes[0].describe()));
       end
       for (int other = 0; other < SLOT_COUNT; other++) begin
-        if (state.slot_live[other] > 0 && other != slot && other != (slot + 1) % SLOT_COUNT) begin
+        if (state.slot_live[other] > 0 && other != slot && other != (slot + 1) % SLOT_COUNT && other != beyond) begin
           fail($sformatf("%s: its epoch is not the head, writes of slot %0d are still at the link", where, other));
         end
       end
