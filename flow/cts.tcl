@@ -70,6 +70,44 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # out.
 buffer_ports -inputs -outputs
 
+# Port nets
+# Timing repair at placement can leave a tight input on several buffers of its own (ahb_hready
+# in one build), which buffer_ports then takes as buffered, and the next repair pulls logic onto
+# the port's net. Such an input gets one buffer in front of them. Each net between a port and its
+# one buffer is then marked do-not-touch, so that repair works behind the buffer.
+proc is_buffer_master {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+set port_buffer BUFx3_ASAP7_75t_SL
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2} continue
+  set loads_buffered 1
+  foreach iterm $iterms {
+    if {![is_buffer_master [[$iterm getInst] getMaster]]} {
+      set loads_buffered 0
+    }
+  }
+  if {!$loads_buffered} continue
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer
+  puts "cts: [$bterm getName] took one buffer ahead of [llength $iterms]"
+}
+
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![is_buffer_master [[[lindex $iterms 0] getInst] getMaster]]} continue
+  $net setDoNotTouch 1
+  incr kept_port_nets
+}
+puts "cts: $kept_port_nets port nets kept to their buffers"
+
 # Ungated leaves of the tree
 # A leaf is a tree net that reaches flop clock pins from the clock port through buffers alone,
 # so a clock gate's branch is never taken. Nets that only feed clock gates arrive early and are
