@@ -271,18 +271,18 @@ the figures that rest on them are estimates.
      - run r20, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - 126.8 mW at TT, of which the macros take 77.5 mW
-     - run r20, power check on ``test=workload``
+     - 128.0 mW at TT, of which the macros take 77.6 mW
+     - run r21, power check on ``test=workload``
 
 The sign-off command's power figure counts each macro twice: its typical
-Liberty view on the workload's activity (24.5 mW for the 18 macros in run r20,
+Liberty view on the workload's activity (24.6 mW for the 18 macros in run r21,
 with their clocks gated) and, on top of that, the full-activity power of the
 table above (53.0 mW in all), which the specification's limits give the command
 for the IR-drop estimate and which it adds to each instance whether its clock
-runs or not. The 77.5 mW of macro power is the sum of the two, so the power and
+runs or not. The 77.6 mW of macro power is the sum of the two, so the power and
 IR-drop figures are upper estimates. Without the added table the workload draws
-73.8 mW, of which the macros take 24.5 mW and the standard cells 49.3 mW (run
-r20, the power check's figures). Releases 1.2 and 1.3 drew 182.7
+75.0 mW, of which the macros take 24.6 mW and the standard cells 50.4 mW (run
+r21, the power check's figures). Releases 1.2 and 1.3 drew 182.7
 and 129.4 mW by the same count.
 
 Four instances at full rate draw four times the workload figure.

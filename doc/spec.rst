@@ -1381,7 +1381,7 @@ the stamping rules or the ring's traffic.
 Release 1.8 adds ``go2`` to every tracker, with its slot, valid bit and full
 flag, and removes the early flag, so each tracker holds 14 more bits and the 40
 trackers 560 more flops. The ordering engine grew from 38,455 to 43,993 cells
-at unit synthesis, and the block from 124,713 to 130,377 synthesized cells (run
+at unit synthesis, and the block from 124,713 to 130,359 synthesized cells (run
 r21). Unit synthesis of one logic in two spellings differed by about 1,300
 cells, so the engine's figure is known to about that much.
 

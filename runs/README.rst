@@ -29,6 +29,7 @@ r17   whole sign-off, cut    +10.9        0          -16.2      0          0    
 r18   whole sign-off, cut    +10.9        0          -16.2      0          0        64,705    r18_release_1_6
 r19   whole sign-off, OPEN   +10.9        0          -16.2      0          0        64,705    r19_release_1_6
 r20   fence rule, parts      +26.1        0          -24.6      0          0        64,705    r20_fence_rule
+r21   third counter, parts   +21.6        0          -23.0      0          0        64,705    r21_third_counter
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
@@ -45,7 +46,9 @@ stage then mends the misses). r17 and r18 built the layout of r16 again byte for
 not ended when its record was written, and r18's SDC audits ran too slowly on that machine to end
 within the run (its record). r19 built the same layout again (its picture equals r16's byte for
 byte) and ended with its verdict on a faster machine. The r20 row is its layout's routing stage (the ECO stage then
-mends the hold misses), and its sign-off ran in parts with ``--only`` (its record). The sign-off figures of each run are in its
+mends the hold misses), and its sign-off ran in parts with ``--only`` (its record). The r21 row is
+likewise its layout's routing stage, built from the clock tree stage after a first build of the
+same RTL (its record). The sign-off figures of each run are in its
 record.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
