@@ -2,10 +2,10 @@
 Termite-WOC release 1.8
 =======================
 
-Release 1.8 is the commit that adds this note, with the sources and layout scripts of commit
-1075ca5. Its layout
-is run r21 (``runs/r21_third_counter``), built again from the clock tree stage after a first
-build whose port buffering failed the electrical check. The checks of the sign-off command ran on
+Release 1.8 is commit e02aa36, with the sources and layout scripts of commit 1075ca5, and the
+commits after it change documents only. Its layout is run r21 (``runs/r21_third_counter``), built
+again from the clock tree stage after a first build whose port buffering failed the electrical
+check. The checks of the sign-off command ran on
 it in runs with ``--only``, each in a folder of its own: the layout and timing checks, the
 function checks with size, power and the goals, and the SDC audits with the clock check. A whole
 run in one command takes about five hours on this machine, most of it in the two SDC audits, so
