@@ -51,10 +51,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net, $sram_gates of them gate inputs"
 
 # Clock tree
-# The builder puts its root buffer near the middle of the die, so the north clock pin drives a
-# long unbuffered wire to it, and the Liberty views count that wire in the pin load. The root is
-# left there. Moved beside the pin, or fed by a buffer there, it made the mean register arrival
-# later at every corner, with the lighter pin load counted for the SDC's driving cell. The upper
+# The builder places its root buffer itself. Up to run r20 it stood near the middle of the die,
+# so the north clock pin drove a long unbuffered wire to it, which the Liberty views count in the
+# pin load, and in run r21 it stood 13 um from the pin. The root is left where the builder puts
+# it. Moved beside the pin by hand in run r15, or fed by a buffer there, it made the mean register
+# arrival later at every corner, with the lighter pin load counted for the SDC's driving cell. The upper
 # levels are the trunk to the west port registers, the bank columns and the east port registers.
 # The trunk is not built by hand, because the builder does not balance clock gate branches below
 # a hand-built trunk. The skew bound keeps the port registers of both edges close to the mean
