@@ -153,34 +153,34 @@ check bars 50 ps.
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - 327.3 ps mean register arrival; Liberty
-       ``min_clock_tree_path`` 267.8 ps and ``max_clock_tree_path`` 322.3 ps
-       rising, at the smallest transition
-     - 18.3 ps (``u_ahb.phase_index_q[1]``), 1,405 port registers
-     - run r20, clocks check; Liberty view of the slow corner
+     - Liberty ``min_clock_tree_path`` 297.5 ps and ``max_clock_tree_path``
+       346.0 ps rising, at the smallest transition
+     - not yet measured
+     - run r21, Liberty view of the slow corner
    * - TT
-     - 239.7 ps mean register arrival
-     - 14.4 ps
-     - run r20, clocks check
+     - not yet measured
+     - not yet measured
+     -
    * - FF
-     - 191.2 ps mean register arrival; Liberty 155.4 ps and 192.9 ps
-       rising
-     - 11.6 ps
-     - run r20, clocks check; Liberty view of the fast corner
+     - Liberty 174.4 ps and 208.4 ps rising
+     - not yet measured
+     - run r21, Liberty view of the fast corner
 
-The register clock pins spread by 30.5 ps and the worst clock slew is 30.3 ps
-at TT (run r20, clocks check). The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands near
-the middle of the die, 98.1 um south and 2.4 um east of the ``clk`` pin, and the
-pin drives the wire to it without a buffer (the clock tree stage's report gives
-the offset). That wire is counted in the insertion delay above and in the pin's
-load, which is 15.3 fF at SS and 15.8 fF at FF (Liberty views of run r20),
-against 3.5 fF in release 1.3. The root is left there on purpose. In run r15,
-three layouts with the root beside the pin, or with a BUFx8 or a BUFx16f beside
-the pin in front of it, brought the pin's load down to 1.9 to 3.2 fF at SS, but
-each made the mean register arrival later at every corner (by 2.1 to 18.0 ps at
-SS) even with the lighter load counted for a BUFx4 driver, because the root or
-the new buffer then drives the long trunk wire into the whole first level (run
-r15 record). The top's clock buffer should drive ``clk`` as a load of 15.8 fF.
+The clocks check of run r21, which measures the port registers, the spread of
+the register clock pins and the clock slew, had not ended when this was
+written. The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands 13.1 um
+from the ``clk`` pin in run r21, 6.8 um west and 6.3 um south of it (the clock
+tree stage's report gives the offset). The tree builder places the root
+itself. Up to run r20 it stood near the middle of the die, about 98 um south of
+the pin, and the pin drove that wire without a buffer, which the pin's load
+counted (15.3 fF at SS and 15.8 fF at FF in run r20). In run r21 the pin loads
+3.9 fF at SS and 4.3 fF at FF (Liberty views). In run r15, three layouts with
+the root moved beside the pin by hand, or with a BUFx8 or a BUFx16f beside the
+pin in front of it, made the mean register arrival later at every corner (by
+2.1 to 18.0 ps at SS), because the root or the new buffer then drives the long
+trunk wire into the whole first level (run r15 record), and r21's insertion
+delay is also longer than r20's (346.0 against 322.3 ps at SS). The top's clock
+buffer should drive ``clk`` as a load of 4.3 fF.
 
 Reset
 -----
