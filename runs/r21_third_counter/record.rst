@@ -154,7 +154,10 @@ took the rest at two jobs. Lines, notes left out but those quoted::
     PASS  rtl          7 of 7 items passed, 3418 s
             note: not a full proof: 109 of 79267 compare points rest on 20000 random cycles
     PASS  routing      6 of 6 items passed, 3816 s
-    (drc still running when this was written)
+    PASS  drc          3 of 3 items passed, 5564 s
+            note: the deck ran on 139 of the die's 693 windows; --seed draws others
+    figures: wire_length_um=1.8158e+06 period_ns=1 setup_slack_ns=0.028383 hold_slack_ns=0.003836
+    SIGNOFF PARTIAL termite_woc (not signed off): 10 passed; not applicable: antenna; not run: ...
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  size         2 of 2 items passed, 52 s
@@ -228,6 +231,7 @@ Hold slack, SS / TT / FF              +18.6 / +15.6 / +9.6   +20.5 / +10.5 / +3.
 power_mw (TT, test=workload)          126.82 mW (macros      127.99 mW (macros 77.62, clock 11.77)
                                       77.50, clock 11.06)
 Static IR drop, VDD / VSS             1.14% / 0.69%          1.09% (7.63 mV) / 0.64% (4.48 mV)
+Wire length                           1,724,800 um           1,815,800 um
 SLVT share                            10.28%                 13.53%
 Scan flops flushed                    24,501                 25,065
 Mutants, general / control            27 of 30, 19 of 20     26 of 30, 19 of 20
@@ -242,5 +246,6 @@ Not run
 ``make signoff`` as one command, and so ``--record``: ``runs/signoff.csv`` keeps the figures of
 run r19. The command's ``record``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` checks
 were left out of the ``--only`` lists; in r19 they had nothing to judge. The SDC audits with the
-clock check (started at 14:43) and the DRC check (started at 16:31) had not ended when this
-record was written, so their lines and the port-register figures are not given here.
+clock check (started at 14:43) had not ended when this record was written, so their lines and
+the port-register figures are not given here. The third run, with the DRC check, ended at
+18:05.
