@@ -110,8 +110,8 @@ The clock tree builder placed its root buffer 13.1 um from the ``clk`` pin this 
 stood about 98 um south of it in runs r15 to r20, so the pin's load in the Liberty views fell from
 15.3 to 3.9 fF at SS and from 15.8 to 4.3 fF at FF, and the insertion delay grew (Liberty
 ``max_clock_tree_path`` 346.0 ps at SS, 322.3 ps in r20). The clock tree stage's comment on the
-root was corrected after the build (commit 469a581); a build from it reruns that stage and
-was not run. ``make finish`` drew ``layout.png`` and ``routed.png``.
+root was corrected after the build (commit 469a581). A build of that commit in a fresh folder
+(18:13 to 18:23) gave the same synthesized netlist, final netlist and final DEF byte for byte. ``make finish`` drew ``layout.png`` and ``routed.png``.
 
 Sign-off
 --------
