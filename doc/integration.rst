@@ -167,8 +167,8 @@ check bars 50 ps.
      - run r21, Liberty view of the fast corner
 
 The clocks check of run r21, which measures the port registers, the spread of
-the register clock pins and the clock slew, had not ended when this was
-written. The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands 13.1 um
+the register clock pins and the clock slew, had not ended when this work
+stopped, so those figures are not given for release 1.8. The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands 13.1 um
 from the ``clk`` pin in run r21, 6.8 um west and 6.3 um south of it (the clock
 tree stage's report gives the offset). The tree builder places the root
 itself. Up to run r20 it stood near the middle of the die, about 98 um south of

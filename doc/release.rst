@@ -11,8 +11,8 @@ function checks with size, power and the goals, and the SDC audits with the cloc
 run in one command takes about five hours on this machine, most of it in the two SDC audits, so
 the parts ran side by side instead. The command ends a run with ``--only`` with SIGNOFF PARTIAL,
 or with FAIL where a check in it fails, so no single verdict line covers the release, and the
-block is **not signed off**. The SDC audits with the clock check had not ended when this was
-written.
+block is **not signed off**. The SDC audits with the clock check had not ended when this work
+stopped.
 
 Changes since release 1.7
 -------------------------
@@ -50,7 +50,7 @@ Synthesized cells (``synth_cells``)   124,713                130,359
 Power of test=workload at TT          126.82 mW              127.99 mW
 Setup WNS at SS                       +26.5 ps               +28.4 ps
 Hold WNS at SS / TT / FF              +18.6 / +15.6 / +9.6   +20.5 / +10.5 / +3.8
-Port registers from the mean, worst   18.3 ps (SS)           not finished
+Port registers from the mean, worst   18.3 ps (SS)           not measured
 Static IR drop, VDD / VSS             1.14% / 0.69%          1.09% / 0.64%
 Liberty arcs over 2 ps                0 of 24                0 of 24
 Mutants, general / control            27 of 30 / 19 of 20    26 of 30 / 19 of 20
@@ -134,4 +134,6 @@ Not run
 and ``runs/signoff.csv`` keeps the figures of run r19. The hand-off views are built by ``make
 views`` and not committed, so the command's ``rebuilt`` check has nothing to compare.
 The SDC audits with the clock check (``sdc``, ``constrained``, ``exceptions``, ``clocks``) of run
-r21 were still running when this was written, so they are not counted as closed here.
+r21 began at 14:43 and had not ended when this work stopped at about 19:30 (the func mode's
+audit at 646 of 1,403 ports on its second pass), so they are open for this release. The
+constraints are those of release 1.7, whose audits passed on its layout (run r20).

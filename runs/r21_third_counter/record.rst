@@ -246,6 +246,8 @@ Not run
 ``make signoff`` as one command, and so ``--record``: ``runs/signoff.csv`` keeps the figures of
 run r19. The command's ``record``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` checks
 were left out of the ``--only`` lists; in r19 they had nothing to judge. The SDC audits with the
-clock check (started at 14:43) had not ended when this record was written, so their lines and
-the port-register figures are not given here. The third run, with the DRC check, ended at
-18:05.
+clock check (started at 14:43) had not ended when this work stopped at about 19:30, so their
+lines and the port-register figures are not given here. Their timer sessions had timed the
+1,403 ports twice in the shift mode and 646 of them on the func mode's second pass. A run of the
+clock check alone, begun at 18:49 once memory was free, times the ports one at a time as well
+and had not ended either. The third run, with the DRC check, ended at 18:05.
