@@ -97,26 +97,44 @@ pipeline_fence_order_point.expect := hit write with no unretired publish before 
 MODEL_RUNS += pipeline_after_publish
 pipeline_after_publish.model := pipeline
 pipeline_after_publish.set := PROGRAM=0 WRITES_0=1 PUBLISHES_0=2 FENCES_0=1 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 BUCKETS=2
-pipeline_after_publish.covers := write counted in go2|hit write counted in go2|publish counted in go2|go2 moves into go1|tail opened by a publish without go2|write parked behind a publish|go2 moves on to the parked tail|go2 takes parked writes|parked event meets the broadcast that gives go2 its tail
+pipeline_after_publish.covers := write counted in a slot counter|hit write counted in a slot counter|publish counted in a slot counter|publish opens a counted tail behind a counted epoch|slot counter moves into go1|slot counter moves into go1 behind a counted epoch
 pipeline_after_publish.expect := pass
+
+MODEL_RUNS += pipeline_go2_busy
+pipeline_go2_busy.model := pipeline
+pipeline_go2_busy.set := $(pipeline_after_publish.set) SLOT_COUNTERS=false
+pipeline_go2_busy.covers := none
+pipeline_go2_busy.expect := invariant "no write after a publish is parked while the old depth is 2 or more" failed
 
 MODEL_RUNS += pipeline_charge_before_publish
 pipeline_charge_before_publish.model := pipeline
-pipeline_charge_before_publish.set := $(pipeline_after_publish.set) AFTER_COUNTER=false
+pipeline_charge_before_publish.set := $(pipeline_after_publish.set) SLOT_COUNTERS=false AFTER_COUNTER=false
 pipeline_charge_before_publish.covers := none
 pipeline_charge_before_publish.expect := invariant "no write after a publish is counted in an epoch up to that publish" failed
 
 MODEL_RUNS += pipeline_go2_left_idle
 pipeline_go2_left_idle.model := pipeline
-pipeline_go2_left_idle.set := $(pipeline_after_publish.set) AFTER_REATTACH=false
+pipeline_go2_left_idle.set := PROGRAM=0 WRITES_0=0 PUBLISHES_0=2 FENCES_0=1 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 SLOT_COUNTERS=false AFTER_REATTACH=false
 pipeline_go2_left_idle.covers := none
 pipeline_go2_left_idle.expect := invariant "go2 is in use while the old depth is 2 or more" failed
 
 MODEL_RUNS += pipeline_after_publish_writes
 pipeline_after_publish_writes.model := pipeline
 pipeline_after_publish_writes.set := PROGRAM=0 WRITES_0=2 PUBLISHES_0=2 FENCES_0=0 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 BUCKETS=2
-pipeline_after_publish_writes.covers := write counted in go2|hit write counted in go2|go2 moves into go1|write waits for the head
+pipeline_after_publish_writes.covers := write counted in a slot counter|hit write counted in a slot counter|slot counter moves into go1|write waits for the head
 pipeline_after_publish_writes.expect := pass
+
+MODEL_RUNS += pipeline_full_count_counted
+pipeline_full_count_counted.model := pipeline
+pipeline_full_count_counted.set := PROGRAM=0 MAX_REQUESTS=5 WRITES_0=1 PUBLISHES_0=1 FENCES_0=3 WRITES_1=0 PUBLISHES_1=0 FENCES_1=0 FENCE_MAX=1 BUCKETS=2
+pipeline_full_count_counted.covers := full fence count opens a counted tail|write counted in a slot counter at an old depth of 0 or 1|slot counter moves into go1 behind a counted epoch|write counted in a slot counter
+pipeline_full_count_counted.expect := pass
+
+MODEL_RUNS += pipeline_full_count_go2
+pipeline_full_count_go2.model := pipeline
+pipeline_full_count_go2.set := $(pipeline_full_count_counted.set) SLOT_COUNTERS=false
+pipeline_full_count_go2.covers := none
+pipeline_full_count_go2.expect := invariant "no write after a publish is parked while the old depth is 2 or more" failed
 
 MODEL_RUNS += pipeline_bank_clash
 pipeline_bank_clash.model := pipeline

@@ -32,6 +32,9 @@ const
   -- false frees go2 whenever its epoch becomes the second, the first version
   -- of go2, so a parked tail behind a later publish never takes it
   AFTER_REATTACH : true;
+  -- false keeps release 1.8's single go2 with its hand-over to the open tail;
+  -- AFTER_COUNTER and AFTER_REATTACH only take effect then
+  SLOT_COUNTERS : true;
 
   -- arrival queue and the level at which order_hold is set
   QUEUE_DEPTH : 6;
@@ -163,6 +166,8 @@ type
     go2 : Count;
     go2_valid : boolean;
     go2_slot : Slot;
+    gs : array [Slot] of Count;
+    counted : array [Slot] of boolean;
     head_fences : Count;
     head_pub : boolean;
     granted : boolean;
@@ -282,15 +287,34 @@ begin
   return false;
 end;
 
--- go2 counts the writes of this parked epoch, and its record counts none
-function in_go2(s : Stream; number : EpochNumber) : boolean;
+-- a GO counter beyond go1 counts the writes of this epoch, and its record
+-- counts none
+function counted_slot(s : Stream; slot : Slot) : boolean;
 begin
-  return streams[s].go2_valid & streams[s].go2_slot = slot_of(number);
+  if SLOT_COUNTERS then
+    return streams[s].counted[slot];
+  endif;
+  return streams[s].go2_valid & streams[s].go2_slot = slot;
+end;
+
+function in_counter(s : Stream; number : EpochNumber) : boolean;
+begin
+  return counted_slot(s, slot_of(number));
+end;
+
+function tail_slot(s : Stream) : Slot;
+begin
+  return slot_of(streams[s].head_epoch + streams[s].depth - 1);
+end;
+
+function position_of(s : Stream; slot : Slot) : Slot;
+begin
+  return (slot + EPOCHS - head_slot(s)) % EPOCHS;
 end;
 
 function go2_position(s : Stream) : Slot;
 begin
-  return (streams[s].go2_slot + EPOCHS - head_slot(s)) % EPOCHS;
+  return position_of(s, streams[s].go2_slot);
 end;
 
 -- go2 lies no later than the epoch after the last publish, or beyond it only
@@ -311,7 +335,7 @@ end;
 
 function record_writes(s : Stream; number : EpochNumber) : Count;
 begin
-  return in_go2(s, number) ? 0 : ghost_writes(s, number);
+  return in_counter(s, number) ? 0 : ghost_writes(s, number);
 end;
 
 function record_matches(s : Stream; number : EpochNumber; r : EpochRecord) : boolean;
@@ -454,6 +478,27 @@ begin
   return true;
 end;
 
+-- a write after the last publish waits in PARKED while the old depth is 2
+-- or more
+function parked_behind_publish(s : Stream) : boolean;
+begin
+  for k : Lane do
+    if !isundefined(events[k].entry) then
+      if events[k].stream = s & events[k].state = PARKED & !publish_between(s, events[k].index, streams[s].offered) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for x : Entry do
+    if !isundefined(table[x].state) then
+      if table[x].stream = s & table[x].state = PARKED & !publish_between(s, table[x].index, streams[s].offered) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function event_for(e : Entry) : 0..2;
 begin
   for k : Lane do
@@ -508,11 +553,13 @@ begin
 end;
 
 -- The parked flag of a lane matters only to a relaxed write that can be
--- stamped at n of 3 or more (lane 1 can see n rise by one), with go2 only at
--- an old depth of 0 (lane 0 can raise it but never lower it), and the bank
--- clash only to two events. Both values give the same edge everywhere else,
--- so the clock rule offers only one of them there. This saves work in the
--- liveness proof and leaves the reachable states as they are.
+-- stamped at n of 3 or more (lane 1 can see n rise by one), with go2 or slot
+-- counters only at an old depth of 0 (lane 0 can raise it but never lower it),
+-- with slot counters also only to an uncounted tail (lane 0 never opens an
+-- uncounted tail behind a counted one), and the bank clash only to two events.
+-- Both values give the same edge everywhere else, so the clock rule offers
+-- only one of them there. This saves work in the liveness proof and leaves
+-- the reachable states as they are.
 function flag_matters(c : Lane) : boolean;
 var r : Request;
 begin
@@ -521,7 +568,8 @@ begin
     return false;
   endif;
   return streams[r.stream].kind[r.index] = WRITE & streams[r.stream].depth + c >= 3
-         & (AFTER_COUNTER -> streams[r.stream].old_depth = 0);
+         & (AFTER_COUNTER -> streams[r.stream].old_depth = 0)
+         & (AFTER_COUNTER & SLOT_COUNTERS -> !streams[r.stream].counted[tail_slot(r.stream)]);
 end;
 
 function clash_possible() : boolean;
@@ -675,6 +723,10 @@ begin
     t.go2 := 0;
     t.go2_valid := false;
     undefine t.go2_slot;
+    for e : Slot do
+      t.gs[e] := 0;
+      t.counted[e] := false;
+    endfor;
     t.head_fences := 0;
     t.head_pub := false;
     t.granted := false;
@@ -957,10 +1009,17 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
                 t.go1 := t.go1 + 1;
                 t.epoch[i] := t.head_epoch + 1;
                 st := hit ? HOLDHEAD : READY;
-              elsif AFTER_COUNTER & t.go2_valid & t.go2_slot = slot then
-                cover "write counted in go2" true;
-                cover "hit write counted in go2" hit;
-                t.go2 := t.go2 + 1;
+              elsif AFTER_COUNTER & counted_slot(s, slot) then
+                if SLOT_COUNTERS then
+                  cover "write counted in a slot counter" true;
+                  cover "hit write counted in a slot counter" hit;
+                  cover "write counted in a slot counter at an old depth of 0 or 1" t.old_depth <= 1;
+                  t.gs[slot] := t.gs[slot] + 1;
+                else
+                  cover "write counted in go2" true;
+                  cover "hit write counted in go2" hit;
+                  t.go2 := t.go2 + 1;
+                endif;
                 t.epoch[i] := t.head_epoch + t.depth - 1;
                 st := hit ? HOLDHEAD : READY;
               elsif CHARGE_BEHIND_PUBLISH & t.old_depth = 1 then
@@ -998,7 +1057,7 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
               if OLD_TAKES_PUBLISH then
                 t.sig_old[t.bucket[i]] := true;
               endif;
-              counted := AFTER_COUNTER & t.go2_valid & t.go2_slot = slot;
+              counted := AFTER_COUNTER & counted_slot(s, slot);
               if t.depth = 1 then
                 t.go0 := t.go0 + 1;
                 t.head_pub := true;
@@ -1025,7 +1084,10 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
                 new_record_count := new_record_count + 1;
                 st := PUBWAIT;
               endif;
-              if counted then
+              if counted & SLOT_COUNTERS then
+                cover "publish counted in a slot counter" true;
+                t.gs[slot] := t.gs[slot] + 1;
+              elsif counted then
                 cover "publish counted in go2" true;
                 t.go2 := t.go2 + 1;
               endif;
@@ -1036,8 +1098,12 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
                 t.tail.has_pub := false;
               endif;
 
-              -- go2 attach
-              if AFTER_COUNTER & t.depth >= 3 then
+              -- counter for the new tail
+              if AFTER_COUNTER & SLOT_COUNTERS & t.depth >= 3 then
+                cover "publish opens a counted tail behind a counted epoch" counted;
+                t.counted[tail_slot(s)] := true;
+                t.gs[tail_slot(s)] := 0;
+              elsif AFTER_COUNTER & t.depth >= 3 then
                 cover "tail opened by a publish without go2" t.go2_valid;
                 if !t.go2_valid then
                   t.go2_valid := true;
@@ -1066,6 +1132,7 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
               t.tail.wcount := 0;
               t.tail.fcount := 0;
               t.tail.has_pub := false;
+              t.counted[tail_slot(s)] := false;
               closing[s] := true;
             elsif t.tail.fcount < FENCE_MAX then
               cover "fence joins a parked tail" true;
@@ -1098,6 +1165,13 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
               t.tail.wcount := 0;
               t.tail.fcount := 1;
               t.tail.has_pub := false;
+
+              -- a counted tail passes its counted bit on to the next
+              if SLOT_COUNTERS then
+                cover "full fence count opens a counted tail" t.counted[slot];
+                t.counted[tail_slot(s)] := t.counted[slot];
+                t.gs[tail_slot(s)] := 0;
+              endif;
             endif;
           endif;
 
@@ -1145,7 +1219,10 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             elsif start[s].depth >= 2 & slot = slot_of(t.head_epoch + 1) then
               assert t.go1 > 0 "GO for the second epoch with a zero count";
               t.go1 := t.go1 - 1;
-            elsif t.go2_valid & slot = t.go2_slot then
+            elsif SLOT_COUNTERS & t.counted[slot] then
+              assert t.gs[slot] > 0 "GO for a slot counter with a zero count";
+              t.gs[slot] := t.gs[slot] - 1;
+            elsif !SLOT_COUNTERS & t.go2_valid & slot = t.go2_slot then
               assert t.go2 > 0 "GO for go2 with a zero count";
               t.go2 := t.go2 - 1;
             else
@@ -1234,6 +1311,7 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
             t.tail.wcount := 0;
             t.tail.fcount := 0;
             t.tail.has_pub := false;
+            t.counted[slot_of(number + 2)] := false;
           endif;
         else
           if PREFETCH_VALID then
@@ -1261,8 +1339,19 @@ ruleset pick0 : EntryChoice; pick1 : EntryChoice; flag0 : boolean; flag1 : boole
         new_retire.second_valid := t.depth >= 2;
         new_retire.second := slot_of(number + 1);
 
+        -- slot counter activation
+        if SLOT_COUNTERS & t.depth >= 2 then
+          if t.counted[slot_of(number + 1)] then
+            cover "slot counter moves into go1" true;
+            cover "slot counter moves into go1 behind a counted epoch" t.counted[slot_of(number + 2)];
+            t.go1 := t.gs[slot_of(number + 1)];
+            t.gs[slot_of(number + 1)] := 0;
+            t.counted[slot_of(number + 1)] := false;
+          endif;
+        endif;
+
         -- go2 activation
-        if t.go2_valid & t.depth >= 2 then
+        if !SLOT_COUNTERS & t.go2_valid & t.depth >= 2 then
           if t.go2_slot = slot_of(number + 1) then
             cover "go2 moves into go1" true;
             t.go1 := t.go2;
@@ -1499,6 +1588,13 @@ invariant "GO counters match the writes in flight"
            & go2_placed(s)
            & streams[s].go2 = ghost_writes(s, streams[s].head_epoch + go2_position(s))))
     & (!streams[s].go2_valid -> streams[s].go2 = 0)
+    & forall e : Slot do
+        streams[s].counted[e]
+        -> streams[s].gs[e] = ghost_writes(s, streams[s].head_epoch + position_of(s, e))
+      endforall
+    & forall e : Slot do
+        !streams[s].counted[e] -> streams[s].gs[e] = 0
+      endforall
   endforall;
 
 invariant "tail record matches the parked tail"
@@ -1521,7 +1617,25 @@ invariant "every write before the last publish lies within the old depth"
 
 invariant "go2 is in use while the old depth is 2 or more"
   forall s : Stream do
-    AFTER_COUNTER & !FENCE_ORDER_POINT & streams[s].old_depth >= 2 -> streams[s].go2_valid
+    AFTER_COUNTER & !SLOT_COUNTERS & !FENCE_ORDER_POINT & streams[s].old_depth >= 2 -> streams[s].go2_valid
+  endforall;
+
+invariant "a counted slot is never the head or the second"
+  forall s : Stream do
+    forall e : Slot do
+      streams[s].counted[e] -> position_of(s, e) >= 2 & position_of(s, e) < streams[s].depth
+    endforall
+  endforall;
+
+invariant "the tail is counted while the old depth is 2 or more"
+  forall s : Stream do
+    AFTER_COUNTER & SLOT_COUNTERS & !FENCE_ORDER_POINT & streams[s].old_depth >= 2
+    -> streams[s].counted[tail_slot(s)]
+  endforall;
+
+invariant "no write after a publish is parked while the old depth is 2 or more"
+  forall s : Stream do
+    AFTER_COUNTER & !FENCE_ORDER_POINT & streams[s].old_depth >= 2 -> !parked_behind_publish(s)
   endforall;
 
 invariant "no write after a publish is counted in an epoch up to that publish"
@@ -1540,7 +1654,7 @@ invariant "no entry waits on an epoch that has already moved"
     -> ((table[x].state = PARKED
          & (table[x].slot = head_slot(table[x].stream)
             | (streams[table[x].stream].depth >= 2 & table[x].slot = slot_of(streams[table[x].stream].head_epoch + 1))
-            | (streams[table[x].stream].go2_valid & table[x].slot = streams[table[x].stream].go2_slot)))
+            | counted_slot(table[x].stream, table[x].slot)))
         | ((table[x].state = HOLDHEAD | table[x].state = PUBWAIT) & table[x].slot = head_slot(table[x].stream))
         -> (!isundefined(retire_bcast.stream) & retire_bcast.stream = table[x].stream))
   endforall;
