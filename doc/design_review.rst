@@ -31,8 +31,11 @@ same-sector writes, by a reviewer with no part in it, on the requirements, the
 specification and the interface alone, with a rough cycle model of the
 reviewer's own for the hold figures. N1 to N4 come from the same kind of
 reading of the third GO counter of release 1.8 (``go2``), before its bench
-change, with the same kind of cycle model. Every fix of the other rows is part
-of the specification.
+change, with the same kind of cycle model. O1 to O5 come from a reading of the
+counted epochs of release 1.9 on the requirements, the specification, the
+interface and the change, with cases worked by hand before the RTL was
+committed. Release 1.9 replaces the hand-over of N1 with a counter for every
+counted epoch. Every fix of the other rows is part of the specification.
 
 Bench runs are named by their ``test=`` argument. The Murphi models in
 ``model/`` are the messages model and the pipeline model.
@@ -631,6 +634,47 @@ Bench runs are named by their ``test=`` argument. The Murphi models in
        full flag) and removes the early flag, 560 flops for 40 trackers,
        against a cell goal that is already missed
      - The cost is stated under Power and area and measured by unit synthesis
+     - the specification only
+   * - O1
+     - medium
+     - The change stated only its flops. A counter, counted bit and full flag
+       for each of the eight slots (3,240 flops) cost about 28,000 cells at
+       unit synthesis of the ordering engine, which would put the block over
+       the bar of 150,000 cells
+     - The counted tail keeps ``go2``, and closed counted epochs keep their
+       counts in five decrement-only counters by position, with no full flag.
+       Unit synthesis gave 58,179 cells against 43,993 for release 1.8. A
+       publish on lane 1 waits a cycle behind a lane 0 request of its stream
+       that opens a counted tail, so one count a cycle moves
+     - unit synthesis, the size check of the release's run
+   * - O2
+     - low
+     - The text did not say that a counter is cleared when its count moves
+       into ``go1``. A stale count in a later counted epoch of the same slot
+       would keep that epoch from retiring
+     - The counter is cleared with its flag and valid bit
+     - the ordering engine's assertions, test=fences
+   * - O3
+     - low
+     - "The full flag moves with it" read as a copy of the flag register. A
+       count of 1,017 with four increments on their way would leave go1's
+       flag clear and let two more writes join, wrapping ``go1``
+     - go1's flag is formed from the count that it takes
+     - test=go_limit
+   * - O4
+     - low
+     - The model section still described ``go2`` with its hand-over and a
+       bench figure for a cycle that no longer exists
+     - Rewritten for the counted epochs
+     - the specification only
+   * - O5
+     - low
+     - Smaller text faults: early charging referred to rules below that stood
+       above, the GO counter limit still let hit writes park past the cap of
+       64, a closed count was said to only fall although increments can
+       still arrive for two cycles, and the unexpected-message rows did not
+       name a counted epoch whose counter is zero
+     - Text corrected
      - the specification only
 
 Two points were noted that are not faults. The two spines take more than half

@@ -740,10 +740,8 @@ Where requests meet
      - a write whose bucket no write before the publish has set can leave at
        once, before the publish's grant and before the writes ahead of the
        fences are observed. A write whose bucket is set leaves after the
-       publish's GO. The writes wait in their banks for the epochs ahead of the
-       publish only while an earlier publish of the stream, also stamped behind
-       unretired epochs, has not yet reached the head, or after a fence at a
-       full count closed the epoch that follows the publish
+       publish's GO. This holds behind any number of publishes and fences at a
+       full count within the stream's eight epochs
    * - two GO messages for one counter in one cycle
      - both count, ``host0`` first. With one count left, ``host1`` is dropped
        and sets ``BAD_GO``
@@ -778,6 +776,11 @@ Where requests meet
      - the younger is stamped one cycle later, with every request behind it.
        Its GO slot and the order of link messages follow the rules above, and
        only its cycle moves (release 1.4)
+   * - a publish stamped together with an older request of its stream that
+       opens a counted epoch (a publish stamped with two to seven epochs, or a
+       fence at a full count that closes a counted epoch)
+     - the younger is stamped one cycle later, with every request behind it,
+       and only its cycle moves
    * - a write and a read of one bank
      - never in one cycle, the scheduler moves the read to another cycle
    * - two picks of one bank

@@ -32,10 +32,8 @@ first and port 0 before port 1 within a cycle. For every stream:
 * Nothing is dropped or duplicated, and one stream's fence never stalls another
   stream, except while a tail that the fence closes waits for room in its ring
   macro's write queue, when the fence or a later publish of its stream would
-  need a ninth epoch, when a GO counter of its stream reaches its limit, while
-  writes after a publish park because ``go2`` still counts the epoch after an
-  earlier publish of the stream, or after a fence at a full count closed that
-  epoch (see `Back-pressure`_, `GO counter limit`_ and `Early charging`_).
+  need a ninth epoch, or when a GO counter of its stream reaches its limit
+  (see `Back-pressure`_ and `GO counter limit`_).
 
 In these rules a stream is one tracker of the ordering engine. IDs 40 to 63
 share the tracker of the ID 40 below them (see `Stream IDs`_), so the two IDs of
@@ -104,12 +102,16 @@ counts its writes that were stamped and are not yet globally observed. Writes
 at positions 2 and up are parked. They stay in their bank, counted in their
 epoch's record, until the epoch becomes active.
 
-The one exception is a parked epoch after a publish that was stamped at n of 2
-or more. Such an epoch gets a third GO counter (``go2``), and its writes are
-counted there and may leave at once. Without it, a write after such a publish
-could only park or be counted in an epoch ahead of the publish, and either way
-it would wait for the epochs that the publish waits for (see `Early
-charging`_).
+The exception is an epoch that follows a publish stamped at n of 2 or more.
+Such an epoch is counted: it has a GO counter of its own, and its writes may
+leave at once. Without it, a write after such a publish could only park or be
+counted in an epoch ahead of the publish, and either way it would wait for the
+epochs that the publish waits for (see `Early charging`_). Counted epochs lie
+at positions 2 and up and run without a gap up to the tail. The counted tail
+is counted in ``go2``. When a publish or a fence at a full count closes it, its
+count moves into the closed counter of its position, one of ``gc2`` to ``gc6``,
+which from then on only falls. When a counted epoch becomes the second,
+``go1`` takes its count.
 
 The ordering engine keeps this state for each tracker:
 
@@ -122,8 +124,11 @@ The ordering engine keeps this state for each tracker:
    * - head slot, epoch count
      - ``h`` (3 bits) and ``n`` (1 to 8)
    * - GO counters
-     - ``go0``, ``go1``, ``go2``, 10 bits each, and go2's slot (3 bits) and
-       valid bit
+     - ``go0``, ``go1`` and ``go2``, 10 bits each, with a full flag each, and
+       go2's slot and valid bit
+   * - closed counters
+     - ``gc2`` to ``gc6``, for positions 2 to 6, 10 bits each, with a valid
+       bit each
    * - head record
      - fence count, has publish, granted, released
    * - second record
@@ -170,11 +175,12 @@ scheduler entry states are explained under `Entry states and wake-up`_.
      - joins the second, ``go1`` + 1
      - HOLDHEAD if hit, else READY
    * - relaxed
-     - n of 3 or more, the tail is go2's epoch
+     - n of 3 or more, the tail is counted
      - joins the tail, ``go2`` + 1, tag slot of the tail
      - HOLDHEAD if hit, else READY
    * - relaxed
-     - n of 3 or more, ``go1`` not full, and either the old depth is 1, or
+     - n of 3 or more, the tail not counted, ``go1`` not full, and either
+       the old depth is 1, or
        the old depth is 0, the write is not hit and the bank parked flag is
        set, n = 8 or the tail write count is 64 or more
      - charged early to the second, ``go1`` + 1, tag slot of the second
@@ -190,7 +196,7 @@ scheduler entry states are explained under `Entry states and wake-up`_.
    * - publish
      - n from 2 to 7
      - joins the tail, sets has publish and closes it (n + 1), and the new
-       tail takes ``go2`` if it is free
+       tail is counted
      - PUBWAIT
    * - publish
      - n = 8
@@ -207,7 +213,8 @@ scheduler entry states are explained under `Entry states and wake-up`_.
    * - fence
      - n from 3 to 7, count at 255
      - the tail closes without it (n + 1), and the fence is the first request
-       of the new parked tail (fence count 1)
+       of the new tail (fence count 1), which is counted if the closed tail
+       was
      - no entry
    * - fence
      - n = 8, count at 255
@@ -216,15 +223,21 @@ scheduler entry states are explained under `Entry states and wake-up`_.
 
 In the fence rows, the count is the fence's own ID's count in the parked tail.
 A publish counts like a write, but it is never charged early. A write or publish
-that joins go2's epoch is counted in ``go2`` and not in the tail's write count,
-so that epoch's record holds no writes. When a publish or
+that joins a counted tail is counted in ``go2`` and not in the tail's write
+count, so a counted epoch's record holds no writes. When a publish or
 a full fence count closes a tail at position 3 or more, the closed record goes
 to its ring macro's write queue. A tail closed at position 2 goes straight into
 the next record.
 
-A write or publish that joins the head (n = 1), the second (n = 2) or go2's
-epoch is held while that epoch's GO counter is full (see `GO counter limit`_). A relaxed write
+A write or publish that joins the head (n = 1), the second (n = 2) or a counted
+tail is held while that epoch's GO counter is full (see `GO counter limit`_). A relaxed write
 that would be charged early to a full ``go1`` joins the parked tail instead.
+
+A publish on lane 1 waits one cycle when lane 0 of the same cycle opens a
+counted tail of its stream, as the younger of two events for one bank does
+(see `Entry table`_), and every later request waits with it. So at most one
+counted tail of a stream closes in a cycle, and one count a cycle moves from
+``go2`` into a closed counter.
 
 A held request holds every later request of both ports, so program order is
 kept across the ports. Stamping sits in the same cycle and place as retirement,
@@ -244,42 +257,42 @@ wherever that orders it behind nothing that comes after it in program order.
 Which way depends on the old depth, that is on where the stream's last
 unretired publish stands.
 
-While the old depth is 0, the stream has no unretired publish. A relaxed write
-that would park is charged to the second active epoch when its bank's parked
-flag is set, when the stream already has eight epochs or when its parked tail
+Counted tails are described below. While the tail is not counted and the old
+depth is 0, the stream has no unretired publish. A relaxed write that would
+park is charged to the second active epoch when its bank's parked flag is set, when the stream already has eight epochs or when its parked tail
 already counts 64 writes, unless it is hit. It is eligible at once. This only
 makes the second epoch retire later, and so delays the fences of the stream
 that follow it, never another stream. The head never takes new writes once it
 is closed, so the head still drains.
 
-While the old depth is 1, the last publish's epoch is the head, and every
-relaxed write of the stream is charged to the second, whatever its bank's flag.
+While the tail is not counted and the old depth is 1, the last publish's epoch
+is the head, and every relaxed write of the stream is charged to the second, whatever its bank's flag.
 A hit write gets HOLDHEAD there and leaves as soon as the publish's epoch
 retires. No write then parks behind a fence that came after the publish.
 
 While the old depth is 2 or more, position 1 lies at or before the epoch that
 the last publish closed. A write charged there would make the publish wait for
 its GO, and with the publish every write that the publish's buckets hit, so no
-write is charged early. The publish gave the new tail the counter ``go2``
-when it was stamped, and every relaxed write that joins that tail is counted
-in ``go2``, carries the tail's slot and is READY, or HOLDHEAD if hit. When the
-tail becomes the second, ``go1`` takes go2's count and ``go2`` is free again.
-The writes after the publish thus leave as they would if the publish had been
-stamped at the head. ``go2`` is free for requests stamped in the cycle of that
-retirement.
+write is charged early. Instead the publish made its new tail a counted epoch
+when it was stamped, and every relaxed write that joins that tail is counted in
+``go2``, carries the tail's slot and is READY, or HOLDHEAD if hit. When the
+tail becomes the second, ``go1`` takes go2's count and ``go2`` is free. The
+writes after the publish thus leave as they would if the publish had been
+stamped at the head.
 
-``go2`` serves one epoch at a time. When a publish is stamped while ``go2``
-still counts the epoch after an earlier publish, the new tail's writes park.
-The retirement that makes go2's epoch the second then hands ``go2`` to the
-open tail if the old depth is still 2 or more after it. ``go2`` takes the
-tail's write count, the tail record's count becomes zero, and the retirement's
-broadcast names the tail's slot in place of the second's, so the tail's PARKED
-entries wake at once (see `Entry states and wake-up`_). The writes after the
-later publish thus wait in their banks only until the earlier publish's epoch
-is the head. A fence at a full count that closes go2's epoch leaves the writes
-of the next tail parked until that tail becomes the second, since the old
-depth is then 1. The buckets of the writes before a publish stamped at n of 2
-or more stay set until the epochs up to the publish's own have retired.
+A later publish, or a fence at a full count, that closes a counted tail makes
+the tail that it opens a counted epoch too. The closed epoch's count moves from
+``go2`` into the closed counter of its position, and ``go2`` starts again at
+zero for the new tail. So while the old depth is 2 or more the tail is always
+counted, whatever mix of publishes and fences came before, and no write of the
+stream parks or is charged early. A stream can have up to six counted epochs,
+at positions 2 to 7. A counted tail at an old depth of 0 or 1 is left only
+behind a counted epoch that a full fence count closed, since the epoch right
+after a publish is already the second once the publish's epoch is the head.
+Such a tail still takes the stream's relaxed writes in ``go2``, ahead of the
+early-charging rules above. The buckets of the writes before a publish
+stamped at n of 2 or more stay set until the epochs up to the publish's own
+have retired.
 
 The cap of 64 parked writes keeps a stream's parked backlog small. A parked tail
 that becomes the second loads its write count into ``go1``, so a large backlog
@@ -301,10 +314,11 @@ completes, which is more ordering than needed and never less.
 In a second example, stream 7 sends eight writes, a fence, a write W, a fence
 and a publish P behind a slow GO. The fences close the head and the second, so
 P closes position 2 and leaves n = 4 with an old depth of 3, and the new tail
-at position 3 takes ``go2``. The later writes of stream 7 that are not hit
-leave at once with the tail's slot. When the head and W's epoch have retired, P
-asks for ownership, and the tail becomes the second with go2's count in
-``go1``. The hit writes wait in the tail as HOLDHEAD until P's epoch retires,
+at position 3 is counted. The later writes of stream 7 that are not hit
+leave at once with the tail's slot. If stream 7 then publishes P2, P2 closes
+that tail, which keeps its count, and the tail after P2 is counted in turn.
+When the head and W's epoch have retired, P asks for ownership, and P's
+successor becomes the second with go2's count in ``go1``. The hit writes wait in the tail as HOLDHEAD until P's epoch retires,
 as they would have behind a publish at the head. Charged to W's epoch instead,
 each later write would have delayed W's retirement, and P with it, by up to one
 GO round trip.
@@ -332,9 +346,11 @@ in cycle t was formed from the counter of t-1, which holds the stamps up to
 t-3. Still missing from it are the stamps of t-2 and t-1 (two each) and lane 0
 of cycle t, so lane 1 can bring the counter to the flag's source plus six. A
 flag source of 1,017 therefore ends at most at 1,023. A retirement in t-1 or t
-only moves these increments from ``go1`` to ``go0`` or from ``go2`` to
-``go1``, and each flag moves with its counter. A ``go1`` loaded from a record
-and a ``go2`` loaded from the tail's record hold at most 512, because every
+only moves these increments from ``go1`` to ``go0`` or from ``go2`` or a
+closed counter to ``go1``, and go1's flag is then formed from the count that it
+takes. Only ``go2`` rises. A closed counter takes go2's count, with the
+increments still on their way, in the cycle after the stamp that closed its
+epoch, and after that it only falls, so it needs no flag. A ``go1`` loaded from a record holds at most 512, because every
 write counted in a parked tail or next record still holds an entry. GO decrements are left out of the flag, which keeps the host
 decode off the stamp path and costs at most two cycles of extra hold after the
 GO that brings the counter below the limit.
@@ -342,9 +358,9 @@ GO that brings the counter below the limit.
 A stream whose writes outrun its GOs by 1,018 reaches the limit and holds both
 ports whether or not it fences. A parked tail adds its write count to ``go1``
 when it becomes the second, so fences bring the limit closer. The cap of 64
-parked writes keeps that count small, apart from hit writes, writes that found
-``go1`` full and writes that park at an old depth of 2 or more, which park past
-it (see `Early charging`_).
+parked writes keeps that count small, apart from writes that found ``go1``
+full, which park past it (see `Early charging`_). A counted epoch holds
+no parked writes, so its count in ``go1`` is the count that it already had.
 
 The flags share their group's clock gate. The group enable is set in every
 cycle with a stamp or a pending increment of the stream, so a flag is stale
@@ -426,8 +442,8 @@ The publish F = 1 put its bucket into ``sig_old``, so F = 2 is hit, gets the
 state HOLDHEAD and waits until its own epoch is the head. By then every older
 epoch has retired, so F = 1 has been observed. A write that is not hit has no
 unobserved write of its sector before the last ordering point, and none can come
-later, so it may be READY or PARKED, be charged early or be counted in
-``go2``. Unrelated sectors
+later, so it may be READY or PARKED, be charged early or be counted in a slot
+counter. Unrelated sectors
 sometimes share a bucket, which costs only waiting. Writes of one group never
 hit each other, so a group can take any number of writes to spread sectors
 without filling the buckets that later writes of the group are tested against.
@@ -512,12 +528,14 @@ because a closed head takes no new writes.
 Retirement advances ``h``, decrements n and moves ``go1`` (with this cycle's
 changes) into ``go0``. The new second's write count is loaded into ``go1``, from
 the next record when n was 4 or more and from the parked tail record when n was
-3. When the new second is go2's epoch, ``go1`` takes ``go2`` with this cycle's
-changes instead. If the old depth is still 2 or more after the retirement,
-``go2`` then takes the open tail, with the tail's write count, and the
-broadcast carries the tail's slot as the second slot. That is safe because
-go2's former epoch holds no PARKED entry. Otherwise ``go2`` is free, also for
-the requests stamped in the same cycle. If the new second is the open tail and holds fences of either ID, it closes.
+3. When the new second is counted, ``go1`` takes its count with this cycle's
+changes instead, from ``gc2``, or from ``go2`` when the new second is the
+counted tail or a closed epoch whose count has not yet left ``go2``. go1's full
+flag is formed from the count that it takes. The counter that gave the count
+is cleared with its flag and valid bit, so a request stamped into that epoch
+in the same cycle counts in ``go1``. The closed counters move down one
+position with the retirement (``gc3`` into ``gc2`` and so on), each with this
+cycle's GOs. If the new second is the open tail and holds fences of either ID, it closes.
 If the new position 2 is closed, a ring read is issued for it, and the next
 record stays invalid until the read returns two cycles later.
 
@@ -548,9 +566,8 @@ and tag slot.
      - eligible, a write (opcode 0)
      - its pick (to FREE)
    * - PARKED
-     - waits until its epoch is active or counted in ``go2``
-     - a retirement that makes its slot the head or the second, or that hands
-       ``go2`` to it
+     - waits until its epoch is active
+     - a retirement that makes its slot the head or the second
    * - HOLDHEAD
      - waits until its epoch is the head
      - a retirement that makes its slot the head
@@ -699,9 +716,10 @@ deadlock. The pipeline model runs stamping, the GO loop, retirement, the ring
 prefetch with its write queue and the scheduler's wake-up cycle by cycle, with
 only the stalls and bypasses stated here (the order hold, the in-flight event
 rule, the next-record valid bit, the write-queue forwarding and the wait of an
-entry event for its bank). It also keeps the signatures, the old depth, ``go2``
-with its move to a later publish's parked tail and the full fence count, and
-checks same-sector order across ordering points. The
+entry event for its bank). It also keeps the signatures, the old depth, the
+counted epochs and the full fence count, and checks same-sector order across
+ordering points and that no write after a publish parks while the old depth
+is 2 or more. The
 models' sizes, what each leaves out, the runs and their counterexamples are
 given in ``model/README.rst``. The models settled four rules stated above and
 under `Units`_: the ownership request at the head, free same-sector order
@@ -731,13 +749,13 @@ runs and the ordering engine's assertions, not by the models:
   clears' wait for a cycle without a stamp is not modelled either
   (test=ordering).
 * The pipeline model's fence count tops out at 1 in its full-count runs, not
-  at 255 (test=limits). No model run closes go2's epoch with a fence at a full
-  count, so ``go2`` moving past such a tail is not modelled.
-* The pipeline model stamps before it retires, so a write stamped in the cycle
-  in which ``go2`` moves to the tail is stamped PARKED and woken by the
-  broadcast, where the RTL counts it in ``go2`` as READY at once. The twelve
-  bench runs reach that cycle 55 times, counted on a copy of the RTL with
-  counters added.
+  at 255 (test=limits).
+* The pipeline model keeps a counter and a counted bit for each of its five
+  slots. The RTL keeps the counted tail's count in ``go2`` and moves it into a
+  closed counter by position when the tail closes, and the closed counters
+  move down one position at each retirement. The counts are the same, and the
+  move and the shift are checked by the ordering engine's assertions and the
+  bench runs (test=fences, test=random).
 * The messages model keeps the earlier signatures by position, which order
   more than the order groups do.
 
@@ -1052,8 +1070,9 @@ Unexpected messages
 
 Every message that a state does not expect is dropped or taken in a defined way
 and sets a sticky bit in ``STATUS``. A GO for tag ``{s, e}`` decrements ``go0``
-when e is the head slot, ``go1`` when e is the next slot and n is 2 or more, and
-``go2`` when e is go2's slot and ``go2`` is in use.
+when e is the head slot, ``go1`` when e is the next slot and n is 2 or more,
+``go2`` when e is go2's slot and ``go2`` is valid, and the closed counter of
+e's position when it is valid.
 Within a cycle ``host1`` is applied after ``host0``.
 
 .. list-table::
@@ -1066,7 +1085,8 @@ Within a cycle ``host1`` is applied after ``host0``.
    * - GO for an epoch that has no GO counter
      - dropped
      - ``BAD_GO``
-   * - GO for an active epoch whose counter is zero (no pending write)
+   * - GO for an active or counted epoch whose counter is zero (no pending
+       write)
      - dropped
      - ``BAD_GO``
    * - two GOs for one counter in one cycle with one count left
@@ -1378,11 +1398,13 @@ RTL of release 1.4 stands. The cell goal needs less state in flops (signature
 bits, fence counts or records), which changes the state table above and with it
 the stamping rules or the ring's traffic.
 
-Release 1.8 adds ``go2`` to every tracker, with its slot, valid bit and full
-flag, and removes the early flag, so each tracker holds 14 more bits and the 40
-trackers 560 more flops. The ordering engine grew from 38,455 to 43,993 cells
-at unit synthesis, and the block from 124,713 to 130,359 synthesized cells (run
-r21). Unit synthesis of one logic in two spellings differed by about 1,300
+Release 1.9 gives every tracker five closed counters beside ``go2``, each with a
+valid bit, so each tracker holds 55 more bits and the 40 trackers 2,200 more
+flops. Release 1.8 had grown the block from 124,713 to 130,359 synthesized
+cells (run r21). A first RTL with a counter, counted bit and full flag for each
+of the eight slots took the ordering engine from 43,993 to 72,242 cells at unit
+synthesis, which would have put the block over the bar of 150,000 cells, so
+the counts of closed epochs are kept by position and only fall. Unit synthesis of one logic in two spellings differed by about 1,300
 cells, so the engine's figure is known to about that much.
 
 Floorplan
