@@ -1,11 +1,12 @@
 // Ordering engine: epoch stamping, GO counting, retirement, publish release and fence completion.
 // Requests are stamped two a cycle against per-stream records in flops, and closed epochs at
 // position 3 and beyond are kept in two ring macros (even and odd streams). GO counters cover the
-// head and second epochs, and a third one (go2) counts a parked epoch after a publish so that its
-// writes can leave at once. The retiring stream is picked a cycle ahead, so a request stamped in
-// the cycle its stream retires sees the stream as it stands after the retirement. Below 64
-// trackers an ID s >= STREAMS is ordered on tracker s - STREAMS, and every record keeps a second
-// fence count for that upper ID.
+// head and second epochs. Epochs at position 2 and up that follow a publish are counted too, so
+// their writes can leave at once: the open tail in an up-down counter, and closed ones in
+// down-only counters by position. The retiring stream is
+// picked a cycle ahead, so a request stamped in the cycle its stream retires sees the stream as
+// it stands after the retirement. Below 64 trackers an ID s >= STREAMS is ordered on tracker
+// s - STREAMS, and every record keeps a second fence count for that upper ID.
 module woc_order
   import woc_pkg::*;
 (
@@ -38,6 +39,8 @@ module woc_order
   localparam int RECORD_W = 1 + 2 * FCOUNT_W + WCOUNT_W;
   // A full flag lags its counter by up to six increments, so it is raised six short of the top.
   localparam int GO_FULL = (1 << WCOUNT_W) - 6;
+  // closed counted epochs sit at positions 2 to 6
+  localparam int CLOSED = 5;
 
   // IDs are six bits, so at most two share a tracker
   if (STREAMS < 32 || STREAMS > 64) begin : g_streams_range
@@ -65,12 +68,10 @@ module woc_order
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
     logic [FCOUNT_W-1:0] tail_upper_fences;
-    logic after_valid;
-    logic [2:0] after_slot;
-    logic tail_after;
+    logic tail_counted;
     logic head_full;
     logic second_full;
-    logic after_full;
+    logic tail_full;
   } stream_view_t;
 
   typedef struct packed {
@@ -79,9 +80,6 @@ module woc_order
     logic [8:2] epochs;
     logic [WCOUNT_W-1:0] go_head;
     logic [WCOUNT_W-1:0] go_second;
-    logic [WCOUNT_W-1:0] go_after;
-    logic [2:0] after_slot;
-    logic after_valid;
     logic [FCOUNT_W-1:0] head_fences;
     logic head_publish;
     logic head_granted;
@@ -94,6 +92,7 @@ module woc_order
     logic next_valid;
     logic [WCOUNT_W-1:0] tail_writes;
     logic [FCOUNT_W-1:0] tail_fences;
+    logic tail_counted;
     logic [2:0] old_depth;
     logic [BUCKETS-1:0] sig_old;
     logic [BUCKETS-1:0] sig_group;
@@ -123,7 +122,8 @@ module woc_order
     logic is_fence;
     logic join_head;
     logic join_second;
-    logic join_after;
+    logic join_counted;
+    logic open_counted;
     logic order_point;
     logic fence_close;
     logic join_tail;
@@ -176,6 +176,22 @@ module woc_order
     return {epochs[4], (epochs[2] && !epochs[4]) || epochs[6], !epochs[2] || (epochs[3] && !epochs[4]) || (epochs[5] && !epochs[6]) || epochs[7]};
   endfunction
 
+  // Count less 0, 1 or 2, for the closed GO counters. Only the two low bits see the step, so
+  // the rest is a plain borrow chain rather than an adder.
+  function automatic logic [WCOUNT_W-1:0] count_less(input logic [WCOUNT_W-1:0] count, input logic [1:0] step);
+    logic [WCOUNT_W-1:0] result;
+    logic borrow;
+    borrow = step[1] || (!count[0] && step[0]);
+    result[0] = count[0] ^ step[0];
+    result[1] = count[1] ^ borrow;
+    borrow = borrow && !count[1];
+    for (int i = 2; i < WCOUNT_W; i++) begin
+      result[i] = count[i] ^ borrow;
+      borrow = borrow && !count[i];
+    end
+    return result;
+  endfunction
+
   // stamping rules for one request against one stream
   function automatic lane_result_t stamp_request(input lane_view_t view, input logic [1:0] kind,
                                                  input logic upper, input logic [3:0] bucket,
@@ -191,8 +207,8 @@ module woc_order
     logic four_up;
     logic eight;
     logic charge_early;
-    logic into_after;
-    logic attach;
+    logic into_counted;
+    logic open_counted;
     logic old_head_only;
     logic old_none;
     logic tail_long;
@@ -210,24 +226,25 @@ module woc_order
     eight = view.base.epochs[8];
     bucket_bit = BUCKETS'(1) << bucket;
 
-    // Writes into the tail that go2 counts are eligible at once. Early charging never reaches an
-    // epoch at or before the last publish's, so it stops while the old depth is 2 or more, and
-    // such writes park. An early charge to a full second parks too. A fence whose count is full
-    // in the parked tail closes that tail and opens the next one, so only a ninth epoch holds it.
-    into_after = !is_fence && three_up && view.base.tail_after;
-    attach = is_publish && !one && !eight && !view.base.after_valid;
+    // Writes into a counted tail are eligible at once, at any old depth. The old depth is never 2
+    // or more with an uncounted tail, so early charging and parking only see depths 0 and 1. An
+    // early charge to a full second parks. A fence whose count is full in the tail closes that
+    // tail and opens the next one, so only a ninth epoch holds it.
+    into_counted = !is_fence && three_up && view.base.tail_counted;
     old_head_only = view.base.old_depth == 3'd1;
     old_none = view.base.old_depth == 3'd0;
     tail_long = view.base.tail_writes[WCOUNT_W-1:6] != '0;
-    charge_early = is_write && three_up && !view.base.tail_after && !view.base.second_full
+    charge_early = is_write && three_up && !view.base.tail_counted && !view.base.second_full
                 && (old_head_only || (old_none && (parked || eight || tail_long) && !view.hit));
     fence_close = is_fence && three_up && view.tail_fences_full;
+    open_counted = !eight && ((is_publish && !one) || (fence_close && view.base.tail_counted));
 
     result.is_fence = is_fence;
     result.join_head = !is_fence && one;
     result.join_second = (!is_fence && two) || charge_early;
-    result.join_after = into_after;
-    result.join_tail = is_write && three_up && !charge_early && !into_after;
+    result.join_counted = into_counted;
+    result.open_counted = open_counted;
+    result.join_tail = is_write && three_up && !charge_early && !into_counted;
     result.fence_tail = is_fence && three_up && !view.tail_fences_full;
     result.fence_close = fence_close;
     result.order_point = is_publish && !eight;
@@ -240,7 +257,7 @@ module woc_order
     result.second_publish = is_publish && two;
     result.hold = ((is_publish || fence_close) && eight) || (result.push_ring && !ring_room)
                 || (result.join_head && view.base.head_full) || (!is_fence && two && view.base.second_full)
-                || (into_after && view.base.after_full);
+                || (into_counted && view.base.tail_full);
 
     // slot and scheduler state
     result.slot = charge_early ? view.base.head_slot + 3'd1 : view.base.tail_slot;
@@ -248,7 +265,7 @@ module woc_order
       result.state = one ? ST_PUBOWN : ST_PUBWAIT;
     end else if (one) begin
       result.state = ST_READY;
-    end else if (two || charge_early || into_after) begin
+    end else if (two || charge_early || into_counted) begin
       result.state = view.hit ? ST_HOLDHEAD : ST_READY;
     end else begin
       result.state = view.hit ? ST_HOLDHEAD : ST_PARKED;
@@ -262,11 +279,8 @@ module woc_order
       result.after.tail_writes = '0;
       result.after.tail_fences = '0;
       result.after.tail_upper_fences = '0;
-      result.after.tail_after = attach;
-    end
-    if (attach) begin
-      result.after.after_valid = 1'b1;
-      result.after.after_slot = view.tail_slot_up;
+      result.after.tail_counted = open_counted;
+      result.after.tail_full = 1'b0;
     end
     if (result.join_tail) begin
       result.after.tail_writes = view.tail_writes_up;
@@ -296,8 +310,8 @@ module woc_order
     end
 
     // Record of the tail that a publish or a full fence count closes at position 2 or beyond.
-    // The epoch that go2 counts keeps a write count of zero.
-    result.record_writes = (is_publish && !into_after) ? view.tail_writes_up : view.base.tail_writes;
+    // A counted epoch keeps a write count of zero.
+    result.record_writes = (is_publish && !into_counted) ? view.tail_writes_up : view.base.tail_writes;
     result.record_fences = view.base.tail_fences;
     result.record_upper_fences = view.base.tail_upper_fences;
     result.record_publish = is_publish;
@@ -340,17 +354,33 @@ module woc_order
   upper_state_t upper_q [STREAMS];
   upper_state_t upper_next [STREAMS];
 
+  // Tail counter. Its slot is the tail's as the last clocked cycle began, so it stays on a tail
+  // closed in that cycle until the count moves to a closed counter in the next.
+  logic [WCOUNT_W-1:0] tail_count_q [STREAMS];
+  logic [WCOUNT_W-1:0] tail_count_next [STREAMS];
+  logic [2:0] tail_count_slot_q [STREAMS];
+  logic [STREAMS-1:0] tail_count_valid_q;
+  logic [STREAMS-1:0] tail_count_valid_next;
+
+  // closed counters, entry k at position k + 2
+  logic [WCOUNT_W-1:0] closed_count_q [STREAMS][CLOSED];
+  logic [WCOUNT_W-1:0] closed_count_next [STREAMS][CLOSED];
+  logic [CLOSED-1:0] closed_valid_q [STREAMS];
+  logic [CLOSED-1:0] closed_valid_next [STREAMS];
+
   // GO counters at GO_FULL or above in the cycle before, after that cycle's retirement
   logic go_head_full_q [STREAMS];
   logic go_second_full_q [STREAMS];
-  logic go_after_full_q [STREAMS];
+  logic go_tail_full_q [STREAMS];
 
   // GO counter increments of the last stamp, applied one cycle late
   logic pending_valid_q [2];
   logic [5:0] pending_stream_q [2];
   logic pending_head_q [2];
   logic pending_second_q [2];
-  logic pending_after_q [2];
+  logic pending_counted_q [2];
+  logic pending_new_tail_q;
+  logic [2:0] pending_new_slot_q;
 
   // retirement picked one cycle ahead, with the completion-queue entries it will push
   logic retire_valid_q;
@@ -387,20 +417,17 @@ module woc_order
 
   logic [8:2] retire_epochs;
   logic [2:0] retire_head_slot;
-  logic [2:0] retire_tail_slot;
   logic [FCOUNT_W-1:0] retire_head_fences;
   logic [FCOUNT_W-1:0] retire_head_upper_fences;
 
   always_comb begin
     retire_epochs = '0;
     retire_head_slot = '0;
-    retire_tail_slot = '0;
     retire_head_fences = '0;
     retire_head_upper_fences = '0;
     for (int s = 0; s < STREAMS; s++) begin
       retire_epochs = retire_epochs | (retire_select_q[s] ? stream_q[s].epochs : 7'd0);
       retire_head_slot = retire_head_slot | (retire_select_q[s] ? stream_q[s].head_slot : 3'd0);
-      retire_tail_slot = retire_tail_slot | (retire_select_q[s] ? stream_q[s].tail_slot : 3'd0);
       retire_head_fences = retire_head_fences | (retire_select_q[s] ? stream_q[s].head_fences : 8'd0);
       retire_head_upper_fences = retire_head_upper_fences | (retire_select_q[s] ? upper_q[s].head_fences : 8'd0);
     end
@@ -408,10 +435,12 @@ module woc_order
 
   // effective state: every stream after this cycle's retirement, before stamping
   stream_view_t view_eff [STREAMS];
-  logic [STREAMS-1:0] after_third;
-  logic [STREAMS-1:0] after_promote;
-  logic [STREAMS-1:0] after_reattach;
-  logic [STREAMS-1:0] tail_writes_full;
+  logic [STREAMS-1:0] tail_tracked;
+  logic [STREAMS-1:0] tail_moving;
+  logic [STREAMS-1:0] tail_count_third;
+  logic [STREAMS-1:0] new_tail_third;
+  logic [STREAMS-1:0] third_counted;
+  logic [STREAMS-1:0] closed_third_full;
   logic [STREAMS-1:0] activate_closes;
   logic [FCOUNT_W-1:0] head_fences_eff [STREAMS];
   logic [FCOUNT_W-1:0] head_upper_fences_eff [STREAMS];
@@ -424,13 +453,18 @@ module woc_order
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      // go2's epoch at position 2 becomes the second with this cycle's retirement
-      after_third[s] = stream_q[s].after_valid && (stream_q[s].after_slot == stream_q[s].head_slot + 3'd2);
-      after_promote[s] = retire_select_q[s] && after_third[s];
-      // A later publish keeps the old depth at 2 or more after the promotion. go2 then moves to the
-      // open tail at once and takes its parked writes, which this retirement's broadcast wakes.
-      after_reattach[s] = after_promote[s] && (stream_q[s].old_depth >= 3'd3);
-      tail_writes_full[s] = stream_q[s].tail_writes >= WCOUNT_W'(GO_FULL);
+      // The tail counter follows the tail, or holds a closed tail for one cycle. A tail that was
+      // counted from an uncounted one has no counter until its stream is next clocked, and counts
+      // only its pending increment until then.
+      tail_tracked[s] = tail_count_valid_q[s] && (tail_count_slot_q[s] == stream_q[s].tail_slot);
+      tail_moving[s] = tail_count_valid_q[s] && !tail_tracked[s];
+
+      // A counted epoch at position 2 becomes the second with this cycle's retirement. Only one
+      // counted tail closes a cycle, so a moving count is on the epoch just before the tail.
+      tail_count_third[s] = tail_count_valid_q[s] && stream_q[s].epochs[3] && (tail_tracked[s] ? !stream_q[s].epochs[4] : !stream_q[s].epochs[5]);
+      new_tail_third[s] = stream_q[s].tail_counted && !tail_tracked[s] && stream_q[s].epochs[3] && !stream_q[s].epochs[4];
+      third_counted[s] = closed_valid_q[s][0] || tail_count_third[s] || new_tail_third[s];
+      closed_third_full[s] = closed_count_q[s][0] >= WCOUNT_W'(GO_FULL);
       activate_closes[s] = stream_q[s].epochs[3] && !stream_q[s].epochs[4] && ((stream_q[s].tail_fences != '0) || (upper_q[s].tail_fences != '0));
       if (stream_q[s].epochs[4]) begin
         new_second_writes[s] = stream_q[s].next_writes;
@@ -449,12 +483,10 @@ module woc_order
       view_eff[s].tail_writes = stream_q[s].tail_writes;
       view_eff[s].tail_fences = stream_q[s].tail_fences;
       view_eff[s].tail_upper_fences = upper_q[s].tail_fences;
-      view_eff[s].after_valid = stream_q[s].after_valid;
-      view_eff[s].after_slot = stream_q[s].after_slot;
-      view_eff[s].tail_after = stream_q[s].after_valid && (stream_q[s].after_slot == stream_q[s].tail_slot);
+      view_eff[s].tail_counted = stream_q[s].tail_counted;
       view_eff[s].head_full = go_head_full_q[s];
       view_eff[s].second_full = go_second_full_q[s];
-      view_eff[s].after_full = go_after_full_q[s];
+      view_eff[s].tail_full = tail_tracked[s] && go_tail_full_q[s];
       head_fences_eff[s] = stream_q[s].head_fences;
       head_upper_fences_eff[s] = upper_q[s].head_fences;
       head_publish_eff[s] = stream_q[s].head_publish;
@@ -471,17 +503,7 @@ module woc_order
           view_eff[s].sig_old = '0;
         end
         view_eff[s].head_full = go_second_full_q[s];
-        view_eff[s].second_full = after_third[s] && go_after_full_q[s];
-        if (after_reattach[s]) begin
-          view_eff[s].after_slot = stream_q[s].tail_slot;
-          view_eff[s].tail_after = 1'b1;
-          view_eff[s].after_full = tail_writes_full[s];
-          view_eff[s].tail_writes = '0;
-        end else if (after_third[s]) begin
-          view_eff[s].after_valid = 1'b0;
-          view_eff[s].tail_after = 1'b0;
-          view_eff[s].after_full = 1'b0;
-        end
+        view_eff[s].second_full = closed_valid_q[s][0] ? closed_third_full[s] : (tail_count_third[s] && go_tail_full_q[s]);
         head_fences_eff[s] = stream_q[s].second_fences;
         head_upper_fences_eff[s] = upper_q[s].second_fences;
         head_publish_eff[s] = stream_q[s].second_publish;
@@ -503,6 +525,8 @@ module woc_order
           view_eff[s].tail_writes = '0;
           view_eff[s].tail_fences = '0;
           view_eff[s].tail_upper_fences = '0;
+          view_eff[s].tail_counted = 1'b0;
+          view_eff[s].tail_full = 1'b0;
         end
         // a parked tail with fences closes as it becomes the second
         if (activate_closes[s]) begin
@@ -526,6 +550,7 @@ module woc_order
   stream_view_t lane_final [2];
   logic same_stream;
   logic bank_clash;
+  logic counted_pair;
   logic [1:0] ring_room_one;
   logic [1:0] ring_room_two;
   logic ring_room_lane [2];
@@ -616,8 +641,13 @@ module woc_order
     // an entry.
     bank_clash = !lane_result[0].is_fence && !lane_result[1].is_fence
               && queue_entry_q[0].bank == queue_entry_q[1].bank;
+
+    // A publish behind lane 0's closing of a counted tail would close a second counted tail of
+    // the stream in the cycle. It waits a cycle instead, so at most one tail count moves to a
+    // closed counter a cycle.
+    counted_pair = same_stream && lane_result[0].open_counted && (queue_entry_q[1].kind == KIND_PUBLISH);
     stamp[0] = queue_valid_q[0] && !lane_result[0].hold;
-    stamp[1] = queue_valid_q[1] && stamp[0] && !lane_result[1].hold && !bank_clash;
+    stamp[1] = queue_valid_q[1] && stamp[0] && !lane_result[1].hold && !bank_clash && !counted_pair;
 
     // values written back to the lanes' streams
     lane_final[0] = stamp[0] ? lane_result[0].after : lane_read[0];
@@ -633,7 +663,8 @@ module woc_order
   // lane actions, qualified by the stamp
   logic lane_join_head [2];
   logic lane_join_second [2];
-  logic lane_join_after [2];
+  logic lane_join_counted [2];
+  logic lane_fence_close [2];
   logic lane_load_next [2];
   logic lane_push_ring [2];
   logic lane_head_fence [2];
@@ -647,7 +678,8 @@ module woc_order
     for (int i = 0; i < 2; i++) begin
       lane_join_head[i] = stamp[i] && lane_result[i].join_head;
       lane_join_second[i] = stamp[i] && lane_result[i].join_second;
-      lane_join_after[i] = stamp[i] && lane_result[i].join_after;
+      lane_join_counted[i] = stamp[i] && lane_result[i].join_counted;
+      lane_fence_close[i] = stamp[i] && lane_result[i].fence_close;
       lane_load_next[i] = stamp[i] && lane_result[i].load_next;
       lane_push_ring[i] = stamp[i] && lane_result[i].push_ring;
       lane_head_fence[i] = stamp[i] && lane_result[i].head_fence && !queue_entry_q[i].upper;
@@ -675,19 +707,23 @@ module woc_order
     end
   end
 
-  // pending GO counter increments
+  // Pending GO counter increments. A full fence count also marks its stream, with no increment,
+  // so that the closed tail's count moves in the next cycle with the group clock running.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (rst_q) begin
         pending_valid_q[i] <= 1'b0;
       end else begin
-        pending_valid_q[i] <= lane_join_head[i] || lane_join_second[i] || lane_join_after[i];
+        pending_valid_q[i] <= lane_join_head[i] || lane_join_second[i] || lane_join_counted[i] || lane_fence_close[i];
       end
       pending_stream_q[i] <= queue_entry_q[i].stream;
       pending_head_q[i] <= lane_result[i].join_head;
       pending_second_q[i] <= lane_result[i].join_second;
-      pending_after_q[i] <= lane_result[i].join_after;
+      pending_counted_q[i] <= lane_result[i].join_counted;
     end
+    // lane 1 joined the tail that lane 0 opened
+    pending_new_tail_q <= same_stream && lane_result[0].close;
+    pending_new_slot_q <= lane_result[1].slot;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -785,21 +821,32 @@ module woc_order
   logic [STREAMS-1:0] host_onehot [2];
   logic [STREAMS-1:0] at_head [2];
   logic [STREAMS-1:0] at_second [2];
-  logic [STREAMS-1:0] at_after [2];
+  logic [STREAMS-1:0] at_tail_count [2];
+  logic [STREAMS-1:0] at_new_tail [2];
+  logic [CLOSED-1:0] at_closed [2][STREAMS];
+  logic [2:0] host_head_slot [2];
+  logic [2:0] host_position [2];
+  logic [CLOSED-1:0] host_closed [2];
   logic [STREAMS-1:0] go_head_accept [2];
   logic [STREAMS-1:0] go_second_accept [2];
-  logic [STREAMS-1:0] go_after_accept [2];
+  logic [STREAMS-1:0] go_tail_accept [2];
+  logic [STREAMS-1:0] go_new_tail_accept [2];
+  logic [CLOSED-1:0] go_closed_accept [2][STREAMS];
+  logic [STREAMS-1:0] go_slot_accept [2];
   logic [STREAMS-1:0] grant_accept [2];
   logic [STREAMS-1:0] pending_onehot [2];
   logic [1:0] pending_head_count [STREAMS];
   logic [1:0] pending_second_count [STREAMS];
-  logic [1:0] pending_after_count [STREAMS];
+  logic [1:0] pending_tail_count [STREAMS];
+  logic [STREAMS-1:0] pending_new_tail;
   logic [STREAMS-1:0] head_nonzero;
   logic [STREAMS-1:0] head_two;
   logic [STREAMS-1:0] second_nonzero;
   logic [STREAMS-1:0] second_two;
-  logic [STREAMS-1:0] after_nonzero;
-  logic [STREAMS-1:0] after_two;
+  logic [STREAMS-1:0] tail_nonzero;
+  logic [STREAMS-1:0] tail_two;
+  logic [CLOSED-1:0] closed_nonzero [STREAMS];
+  logic [CLOSED-1:0] closed_two [STREAMS];
   logic go_ok [2];
   logic grant_ok [2];
 
@@ -815,23 +862,43 @@ module woc_order
       pending_onehot[i] = pending_valid_q[i] ? decode_stream(pending_stream_q[i]) : '0;
     end
 
+    // position of each GO's epoch in its stream, for the closed counters
+    for (int m = 0; m < 2; m++) begin
+      host_head_slot[m] = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        host_head_slot[m] = host_head_slot[m] | (host_onehot[m][s] ? stream_q[s].head_slot : 3'd0);
+      end
+      host_position[m] = host_epoch[m] - host_head_slot[m];
+      for (int k = 0; k < CLOSED; k++) begin
+        host_closed[m][k] = host_go[m] && (host_position[m] == 3'(k + 2));
+      end
+    end
+
     for (int s = 0; s < STREAMS; s++) begin
       pending_head_count[s] = {1'b0, pending_onehot[0][s] && pending_head_q[0]} + {1'b0, pending_onehot[1][s] && pending_head_q[1]};
       pending_second_count[s] = {1'b0, pending_onehot[0][s] && pending_second_q[0]} + {1'b0, pending_onehot[1][s] && pending_second_q[1]};
-      pending_after_count[s] = {1'b0, pending_onehot[0][s] && pending_after_q[0]} + {1'b0, pending_onehot[1][s] && pending_after_q[1]};
+      pending_tail_count[s] = {1'b0, pending_onehot[0][s] && pending_counted_q[0]}
+                            + {1'b0, pending_onehot[1][s] && pending_counted_q[1] && !pending_new_tail_q};
+      pending_new_tail[s] = pending_onehot[1][s] && pending_counted_q[1] && pending_new_tail_q;
 
       // counts checked include the increments still pending
       head_nonzero[s] = (stream_q[s].go_head != '0) || (pending_head_count[s] != 2'd0);
       head_two[s] = (stream_q[s].go_head > 10'd1) || ((stream_q[s].go_head == 10'd1) && (pending_head_count[s] != 2'd0)) || (pending_head_count[s] == 2'd2);
       second_nonzero[s] = (stream_q[s].go_second != '0) || (pending_second_count[s] != 2'd0);
       second_two[s] = (stream_q[s].go_second > 10'd1) || ((stream_q[s].go_second == 10'd1) && (pending_second_count[s] != 2'd0)) || (pending_second_count[s] == 2'd2);
-      after_nonzero[s] = (stream_q[s].go_after != '0) || (pending_after_count[s] != 2'd0);
-      after_two[s] = (stream_q[s].go_after > 10'd1) || ((stream_q[s].go_after == 10'd1) && (pending_after_count[s] != 2'd0)) || (pending_after_count[s] == 2'd2);
+      tail_nonzero[s] = (tail_count_q[s] != '0) || (pending_tail_count[s] != 2'd0);
+      tail_two[s] = (tail_count_q[s] > 10'd1) || ((tail_count_q[s] == 10'd1) && (pending_tail_count[s] != 2'd0)) || (pending_tail_count[s] == 2'd2);
+      for (int k = 0; k < CLOSED; k++) begin
+        closed_nonzero[s][k] = closed_count_q[s][k] != '0;
+        closed_two[s][k] = closed_count_q[s][k][WCOUNT_W-1:1] != '0;
+      end
 
       for (int m = 0; m < 2; m++) begin
         at_head[m][s] = host_onehot[m][s] && (stream_q[s].head_slot == host_epoch[m]);
         at_second[m][s] = host_onehot[m][s] && (stream_q[s].head_slot == host_epoch_before[m]) && stream_q[s].epochs[2];
-        at_after[m][s] = host_onehot[m][s] && (stream_q[s].after_slot == host_epoch[m]) && stream_q[s].after_valid;
+        at_tail_count[m][s] = host_onehot[m][s] && tail_count_valid_q[s] && (tail_count_slot_q[s] == host_epoch[m]);
+        at_new_tail[m][s] = host_onehot[m][s] && pending_new_tail[s] && (pending_new_slot_q == host_epoch[m]);
+        at_closed[m][s] = host_onehot[m][s] ? (host_closed[m] & closed_valid_q[s]) : '0;
       end
 
       // host 1 is applied after host 0
@@ -839,14 +906,21 @@ module woc_order
       go_second_accept[0][s] = host_go[0] && at_second[0][s] && second_nonzero[s];
       go_head_accept[1][s] = host_go[1] && at_head[1][s] && (go_head_accept[0][s] ? head_two[s] : head_nonzero[s]);
       go_second_accept[1][s] = host_go[1] && at_second[1][s] && (go_second_accept[0][s] ? second_two[s] : second_nonzero[s]);
-      go_after_accept[0][s] = host_go[0] && at_after[0][s] && after_nonzero[s];
-      go_after_accept[1][s] = host_go[1] && at_after[1][s] && (go_after_accept[0][s] ? after_two[s] : after_nonzero[s]);
+      go_tail_accept[0][s] = host_go[0] && at_tail_count[0][s] && tail_nonzero[s];
+      go_tail_accept[1][s] = host_go[1] && at_tail_count[1][s] && (go_tail_accept[0][s] ? tail_two[s] : tail_nonzero[s]);
+      go_new_tail_accept[0][s] = host_go[0] && at_new_tail[0][s];
+      go_new_tail_accept[1][s] = host_go[1] && at_new_tail[1][s] && !go_new_tail_accept[0][s];
+      go_closed_accept[0][s] = at_closed[0][s] & closed_nonzero[s];
+      go_closed_accept[1][s] = at_closed[1][s] & ((go_closed_accept[0][s] & closed_two[s]) | (~go_closed_accept[0][s] & closed_nonzero[s]));
+      for (int m = 0; m < 2; m++) begin
+        go_slot_accept[m][s] = go_tail_accept[m][s] || go_new_tail_accept[m][s] || (go_closed_accept[m][s] != '0);
+      end
       grant_accept[0][s] = host_grant[0] && at_head[0][s] && stream_q[s].head_publish && !stream_q[s].head_granted;
       grant_accept[1][s] = host_grant[1] && at_head[1][s] && stream_q[s].head_publish && !stream_q[s].head_granted && !grant_accept[0][s];
     end
 
     for (int m = 0; m < 2; m++) begin
-      go_ok[m] = |(go_head_accept[m] | go_second_accept[m] | go_after_accept[m]);
+      go_ok[m] = |(go_head_accept[m] | go_second_accept[m] | go_slot_accept[m]);
       grant_ok[m] = |grant_accept[m];
     end
   end
@@ -1034,8 +1108,7 @@ module woc_order
     retire_stream_q <= encode_stream(retire_pick);
   end
 
-  // Retire broadcast. When go2 moves on to the open tail, the tail's slot goes out as the second
-  // slot, so its parked writes wake. The new second was go2's epoch and holds no parked writes.
+  // retire broadcast
   always_ff @(posedge clk) begin
     if (rst_q) begin
       retire_bcast.valid <= 1'b0;
@@ -1045,7 +1118,7 @@ module woc_order
     retire_bcast.stream <= retire_stream_q;
     retire_bcast.head_slot <= retire_head_slot + 3'd1;
     retire_bcast.second_valid <= retire_epochs[3];
-    retire_bcast.second_slot <= (after_reattach != '0) ? retire_tail_slot : retire_head_slot + 3'd2;
+    retire_bcast.second_slot <= retire_head_slot + 3'd2;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1191,16 +1264,26 @@ module woc_order
   stream_view_t lane_after [STREAMS];
   logic [1:0] go_head_dec [STREAMS];
   logic [1:0] go_second_dec [STREAMS];
-  logic [1:0] go_after_dec [STREAMS];
+  logic [1:0] go_tail_dec [STREAMS];
+  logic [1:0] go_closed_dec [STREAMS][CLOSED];
   logic [2:0] head_delta [STREAMS];
   logic [2:0] second_delta [STREAMS];
-  logic [2:0] after_delta [STREAMS];
+  logic [2:0] tail_delta [STREAMS];
   logic [WCOUNT_W-1:0] head_sum [STREAMS];
   logic [WCOUNT_W-1:0] second_sum [STREAMS];
-  logic [WCOUNT_W-1:0] after_sum [STREAMS];
+  logic [WCOUNT_W-1:0] tail_sum [STREAMS];
+  logic [WCOUNT_W-1:0] new_tail_sum [STREAMS];
+  logic [WCOUNT_W-1:0] closed_sum [STREAMS][CLOSED];
+  logic [CLOSED:0] move_here [STREAMS];
+  logic [CLOSED:0] closed_present [STREAMS];
+  logic [CLOSED-1:0] take_own [STREAMS];
+  logic [CLOSED-1:0] take_above [STREAMS];
+  logic [CLOSED-1:0] take_move [STREAMS];
   logic [STREAMS-1:0] head_sum_zero;
   logic [STREAMS-1:0] second_sum_zero;
-  logic [STREAMS-1:0] after_sum_zero;
+  logic [STREAMS-1:0] tail_sum_zero;
+  logic [STREAMS-1:0] closed_third_zero;
+  logic [STREAMS-1:0] third_sum_zero;
   logic [STREAMS-1:0] stream_stamped;
   logic [STREAMS-1:0] head_observed;
   logic [STREAMS-1:0] second_observed;
@@ -1225,37 +1308,75 @@ module woc_order
       stream_next[s].tail_writes = lane_after[s].tail_writes;
       stream_next[s].tail_fences = lane_after[s].tail_fences;
       upper_next[s].tail_fences = lane_after[s].tail_upper_fences;
-      stream_next[s].after_valid = lane_after[s].after_valid;
-      stream_next[s].after_slot = lane_after[s].after_slot;
+
+      stream_next[s].tail_counted = lane_after[s].tail_counted;
 
       // GO counters: pending increments and accepted GOs; a retirement moves the second down.
       // Long path: pending decode, delta and the 10-bit add (about 20 gate levels).
       go_head_dec[s] = {1'b0, go_head_accept[0][s]} + {1'b0, go_head_accept[1][s]};
       go_second_dec[s] = {1'b0, go_second_accept[0][s]} + {1'b0, go_second_accept[1][s]};
-      go_after_dec[s] = {1'b0, go_after_accept[0][s]} + {1'b0, go_after_accept[1][s]};
+      go_tail_dec[s] = {1'b0, go_tail_accept[0][s]} + {1'b0, go_tail_accept[1][s]};
       head_delta[s] = {1'b0, pending_head_count[s]} - {1'b0, go_head_dec[s]};
       second_delta[s] = {1'b0, pending_second_count[s]} - {1'b0, go_second_dec[s]};
-      after_delta[s] = {1'b0, pending_after_count[s]} - {1'b0, go_after_dec[s]};
+      tail_delta[s] = {1'b0, pending_tail_count[s]} - {1'b0, go_tail_dec[s]};
       head_sum[s] = stream_q[s].go_head + {{(WCOUNT_W - 3){head_delta[s][2]}}, head_delta[s]};
       second_sum[s] = stream_q[s].go_second + {{(WCOUNT_W - 3){second_delta[s][2]}}, second_delta[s]};
-      after_sum[s] = stream_q[s].go_after + {{(WCOUNT_W - 3){after_delta[s][2]}}, after_delta[s]};
+      tail_sum[s] = tail_count_q[s] + {{(WCOUNT_W - 3){tail_delta[s][2]}}, tail_delta[s]};
+      new_tail_sum[s] = WCOUNT_W'(pending_new_tail[s] && !go_new_tail_accept[0][s] && !go_new_tail_accept[1][s]);
+
+      // closed counters only fall
+      for (int k = 0; k < CLOSED; k++) begin
+        go_closed_dec[s][k] = {1'b0, go_closed_accept[0][s][k]} + {1'b0, go_closed_accept[1][s][k]};
+        closed_sum[s][k] = count_less(closed_count_q[s][k], go_closed_dec[s][k]);
+      end
+
+      // A tail closed in the last cycle moves to the closed counter of its position, or to the
+      // second when it retires into it. A retirement shifts every closed counter down one. The
+      // selects come from registers, so each bit is one AND-OR of three. A free counter keeps
+      // whatever it held.
+      for (int k = 0; k <= CLOSED; k++) begin
+        move_here[s][k] = (k < CLOSED) && tail_moving[s] && stream_q[s].epochs[(k < CLOSED) ? k + 4 : 2]
+                        && ((k == CLOSED - 1) || !stream_q[s].epochs[(k < CLOSED - 1) ? k + 5 : 2]);
+        closed_present[s][k] = (k < CLOSED) && (closed_valid_q[s][(k < CLOSED) ? k : 0] || move_here[s][k]);
+      end
+      for (int k = 0; k < CLOSED; k++) begin
+        take_move[s][k] = retire_select_q[s] ? move_here[s][k+1] : move_here[s][k];
+        take_own[s][k] = !retire_select_q[s] && !move_here[s][k];
+        take_above[s][k] = retire_select_q[s] && !move_here[s][k+1] && (k + 1 < CLOSED);
+        closed_valid_next[s][k] = retire_select_q[s] ? closed_present[s][k+1] : closed_present[s][k];
+        closed_count_next[s][k] = ({WCOUNT_W{take_own[s][k]}} & closed_sum[s][k])
+                                | ({WCOUNT_W{take_above[s][k]}} & closed_sum[s][(k + 1 < CLOSED) ? k + 1 : k])
+                                | ({WCOUNT_W{take_move[s][k]}} & tail_sum[s]);
+      end
+
+      // The tail counter restarts on the tail when it closed one or had none.
+      tail_count_next[s] = tail_tracked[s] ? tail_sum[s] : new_tail_sum[s];
+      tail_count_valid_next[s] = view_eff[s].tail_counted;
+
       // zero after the sum, found from the counter and the delta without waiting for the adder
       head_sum_zero[s] = ((stream_q[s].go_head == 10'd0) && (head_delta[s] == 3'd0)) || ((stream_q[s].go_head == 10'd1) && (head_delta[s] == 3'b111)) || ((stream_q[s].go_head == 10'd2) && (head_delta[s] == 3'b110));
       second_sum_zero[s] = ((stream_q[s].go_second == 10'd0) && (second_delta[s] == 3'd0)) || ((stream_q[s].go_second == 10'd1) && (second_delta[s] == 3'b111)) || ((stream_q[s].go_second == 10'd2) && (second_delta[s] == 3'b110));
-      after_sum_zero[s] = ((stream_q[s].go_after == 10'd0) && (after_delta[s] == 3'd0)) || ((stream_q[s].go_after == 10'd1) && (after_delta[s] == 3'b111)) || ((stream_q[s].go_after == 10'd2) && (after_delta[s] == 3'b110));
+      tail_sum_zero[s] = ((tail_count_q[s] == 10'd0) && (tail_delta[s] == 3'd0)) || ((tail_count_q[s] == 10'd1) && (tail_delta[s] == 3'b111)) || ((tail_count_q[s] == 10'd2) && (tail_delta[s] == 3'b110));
+      closed_third_zero[s] = (closed_count_q[s][0] == WCOUNT_W'(go_closed_dec[s][0]));
+      if (closed_valid_q[s][0]) begin
+        third_sum_zero[s] = closed_third_zero[s];
+      end else if (tail_count_third[s]) begin
+        third_sum_zero[s] = tail_sum_zero[s];
+      end else begin
+        third_sum_zero[s] = new_tail_sum[s] == '0;
+      end
       if (retire_select_q[s]) begin
         stream_next[s].go_head = second_sum[s];
       end else begin
         stream_next[s].go_head = head_sum[s];
       end
 
-      // The loads are one AND-OR level with selects from registers, so go2's sum passes the same
-      // depth as the second's own sum.
+      // one AND-OR level with selects from registers
       stream_next[s].go_second = ({WCOUNT_W{!retire_select_q[s]}} & second_sum[s])
-                               | ({WCOUNT_W{retire_select_q[s] && !after_third[s]}} & new_second_writes[s])
-                               | ({WCOUNT_W{after_promote[s]}} & after_sum[s]);
-      stream_next[s].go_after = ({WCOUNT_W{!after_promote[s]}} & after_sum[s])
-                              | ({WCOUNT_W{after_reattach[s]}} & stream_q[s].tail_writes);
+                               | ({WCOUNT_W{retire_select_q[s] && !third_counted[s]}} & new_second_writes[s])
+                               | ({WCOUNT_W{retire_select_q[s] && closed_valid_q[s][0]}} & closed_sum[s][0])
+                               | ({WCOUNT_W{retire_select_q[s] && tail_count_third[s]}} & tail_sum[s])
+                               | ({WCOUNT_W{retire_select_q[s] && new_tail_third[s]}} & new_tail_sum[s]);
 
       // Signatures are cleared once the writes they stand for are observed, in a cycle without
       // a stamp of the stream. That keeps the terms on the state before stamping and off the
@@ -1263,8 +1384,8 @@ module woc_order
       // are all in the second when the head is the only older epoch.
       stream_stamped[s] = (lane_target[0][s] && stamp[0]) || (lane_target[1][s] && stamp[1]);
       head_observed[s] = retire_select_q[s] ? second_sum_zero[s] : head_sum_zero[s];
-      if (after_promote[s]) begin
-        second_observed[s] = after_sum_zero[s];
+      if (retire_select_q[s] && third_counted[s]) begin
+        second_observed[s] = third_sum_zero[s];
       end else if (retire_select_q[s]) begin
         second_observed[s] = new_second_writes[s] == '0;
       end else begin
@@ -1361,37 +1482,62 @@ module woc_order
 
     assign stream_q[s] = state_q;
 
+    // tail and closed counters
+    logic [WCOUNT_W-1:0] tail_q;
+    logic [2:0] tail_slot_q;
+    logic tail_valid_q;
+    logic [WCOUNT_W-1:0] closed_q [CLOSED];
+    logic [CLOSED-1:0] closed_valid_bits_q;
+
+    always_ff @(posedge group_clk[s / GROUP_SIZE]) begin
+      if (rst_q) begin
+        tail_valid_q <= 1'b0;
+        closed_valid_bits_q <= '0;
+      end else begin
+        tail_valid_q <= tail_count_valid_next[s];
+        closed_valid_bits_q <= closed_valid_next[s];
+      end
+      tail_q <= tail_count_next[s];
+      tail_slot_q <= state_q.tail_slot;
+      for (int k = 0; k < CLOSED; k++) begin
+        closed_q[k] <= closed_count_next[s][k];
+      end
+    end
+
+    assign tail_count_q[s] = tail_q;
+    assign tail_count_slot_q[s] = tail_slot_q;
+    assign tail_count_valid_q[s] = tail_valid_q;
+    assign closed_count_q[s] = closed_q;
+    assign closed_valid_q[s] = closed_valid_bits_q;
+
     // Full flags, from registers only to keep the compare off the stamp path. They share the
     // group's gate. Its enable covers every cycle with a stamp or a pending increment of the
     // stream, so a flag goes stale only while its counter cannot rise, with at most four
-    // increments in flight, which is inside the margin of six.
+    // increments in flight, which is inside the margin of six. Closed counters need no flag,
+    // since they only fall, and the second's flag is formed from the one that moves into it.
     logic head_full_q;
     logic second_full_q;
-    logic after_full_q;
+    logic tail_full_q;
 
     always_ff @(posedge group_clk[s / GROUP_SIZE]) begin
       if (rst_q) begin
         head_full_q <= 1'b0;
         second_full_q <= 1'b0;
-        after_full_q <= 1'b0;
+        tail_full_q <= 1'b0;
       end else begin
         head_full_q <= (retire_select_q[s] ? state_q.go_second : state_q.go_head) >= WCOUNT_W'(GO_FULL);
         if (retire_select_q[s]) begin
-          second_full_q <= after_third[s] && (state_q.go_after >= WCOUNT_W'(GO_FULL));
+          second_full_q <= closed_valid_q[s][0] ? closed_third_full[s] : (tail_count_third[s] && (tail_q >= WCOUNT_W'(GO_FULL)));
         end else begin
           second_full_q <= state_q.go_second >= WCOUNT_W'(GO_FULL);
         end
-        if (after_reattach[s]) begin
-          after_full_q <= tail_writes_full[s];
-        end else begin
-          after_full_q <= !after_promote[s] && (state_q.go_after >= WCOUNT_W'(GO_FULL));
-        end
+        tail_full_q <= tail_tracked[s] && (tail_q >= WCOUNT_W'(GO_FULL));
       end
     end
 
     assign go_head_full_q[s] = head_full_q;
     assign go_second_full_q[s] = second_full_q;
-    assign go_after_full_q[s] = after_full_q;
+    assign go_tail_full_q[s] = tail_full_q;
 
     // Only trackers below 64 - STREAMS have an upper ID. The others get no registers for its
     // counts, because synthesis keeps constant registers.
@@ -1461,11 +1607,13 @@ module woc_order
     shadow_expect_q[1] <= shadow_expect_q[0];
   end
 
-  logic [2:0] after_position [STREAMS];
+  logic [2:0] tail_position [STREAMS];
+  logic [2:0] tail_count_position [STREAMS];
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      after_position[s] = stream_q[s].after_slot - stream_q[s].head_slot;
+      tail_position[s] = stream_q[s].tail_slot - stream_q[s].head_slot;
+      tail_count_position[s] = tail_count_slot_q[s] - stream_q[s].head_slot;
     end
   end
 
@@ -1484,8 +1632,6 @@ module woc_order
       assert (!(((pop_count == 2'd0) && merged_valid[QUEUE_DEPTH]) || ((pop_count != 2'd2) && merged_valid[QUEUE_DEPTH+1])))
         else $error("woc_order: arrival queue overflow");
       if (retire_valid_q) begin
-        assert ((after_reattach == '0) || (retire_epochs[4] && (after_reattach == retire_select_q)))
-          else $error("woc_order: go2 moved to a tail that is not parked");
         assert (retire_select_q == decode_stream(retire_stream_q))
           else $error("woc_order: retire select and stream disagree");
         assert (stream_q[retire_stream_q].epochs[2] && (stream_q[retire_stream_q].go_head == '0) && (pending_head_count[retire_stream_q] == 2'd0))
@@ -1504,29 +1650,43 @@ module woc_order
           else $error("woc_order: head GO counter wrapped");
         assert (({1'b0, stream_q[s].go_second} + {{(WCOUNT_W - 2){second_delta[s][2]}}, second_delta[s]}) <= 11'h3FF)
           else $error("woc_order: second GO counter wrapped");
-        assert (({1'b0, stream_q[s].go_after} + {{(WCOUNT_W - 2){after_delta[s][2]}}, after_delta[s]}) <= 11'h3FF)
-          else $error("woc_order: go2 counter wrapped");
-        assert (stream_q[s].after_valid || ((stream_q[s].go_after == '0) && (pending_after_count[s] == 2'd0)))
-          else $error("woc_order: go2 counts while free");
-        assert (!stream_q[s].after_valid || (stream_q[s].epochs[3] && (stream_q[s].after_slot != stream_q[s].head_slot)
-                                             && (stream_q[s].after_slot != stream_q[s].head_slot + 3'd1)))
-          else $error("woc_order: go2 on the head or second epoch");
-        // go2's epoch lies from position 2 to the tail. Below an old depth of 2 it is a tail that go2
-        // took with fence-closed epochs between it and the last publish.
-        assert (!stream_q[s].after_valid || stream_q[s].epochs[8] || (after_position[s] < depth_of(stream_q[s].epochs)))
-          else $error("woc_order: go2 beyond the tail");
-        assert (!stream_q[s].after_valid || (stream_q[s].old_depth[2:1] != 2'd0) || (after_position[s] > stream_q[s].old_depth))
-          else $error("woc_order: go2 held on the epoch after a publish at the head");
-        assert (!(stream_q[s].after_valid && stream_q[s].epochs[3] && (stream_q[s].after_slot == stream_q[s].tail_slot))
-                || (stream_q[s].tail_writes == '0))
-          else $error("woc_order: writes counted in go2's tail record");
+        assert (({1'b0, tail_count_q[s]} + {{(WCOUNT_W - 2){tail_delta[s][2]}}, tail_delta[s]}) <= 11'h3FF)
+          else $error("woc_order: tail GO counter wrapped");
+        assert (tail_count_valid_q[s] || (pending_tail_count[s] == 2'd0))
+          else $error("woc_order: increment to a tail GO counter that is free");
+        for (int k = 0; k < CLOSED; k++) begin
+          assert (!closed_valid_q[s][k] || (closed_count_q[s][k] >= WCOUNT_W'(go_closed_dec[s][k])))
+            else $error("woc_order: closed GO counter wrapped");
+          assert (!closed_valid_q[s][k] || (stream_q[s].tail_counted && (3'(k + 2) < tail_position[s])))
+            else $error("woc_order: closed GO counter at or beyond the tail");
+          assert (!(closed_valid_q[s][k] && move_here[s][k]))
+            else $error("woc_order: tail count moved onto a closed GO counter in use");
+        end
+        // The tail counter is on the counted tail, or on the tail closed in the last cycle and
+        // moving now. A tail counted from an uncounted one may have none until it is clocked.
+        assert (!tail_count_valid_q[s] || ((tail_count_position[s] >= 3'd2) && stream_q[s].tail_counted
+                                           && (tail_tracked[s] || group_enable[s / GROUP_SIZE])))
+          else $error("woc_order: tail GO counter off the counted tail");
+        assert (!tail_moving[s] || (tail_count_slot_q[s] + 3'd1 == stream_q[s].tail_slot))
+          else $error("woc_order: tail GO counter moving from other than the epoch before the tail");
+        assert (!stream_q[s].tail_counted || (tail_position[s] >= 3'd2))
+          else $error("woc_order: counted tail at the head or second");
+        assert (!pending_new_tail[s] || (stream_q[s].tail_counted && !tail_tracked[s] && (pending_new_slot_q == stream_q[s].tail_slot)))
+          else $error("woc_order: increment to a new tail that has a counter");
+        assert ((stream_q[s].old_depth[2:1] == 2'd0) || stream_q[s].tail_counted)
+          else $error("woc_order: uncounted tail at an old depth of 2 or more");
+        assert (!(stream_q[s].epochs[3] && stream_q[s].tail_counted) || (stream_q[s].tail_writes == '0))
+          else $error("woc_order: writes counted in a counted tail record");
+        assert (!(stream_q[s].next_valid && (closed_valid_q[s][0] || tail_count_third[s])) || (stream_q[s].next_writes == '0))
+          else $error("woc_order: writes counted in a counted next record");
         for (int m = 0; m < 2; m++) begin
-          if (go_head_accept[m][s] || go_second_accept[m][s] || go_after_accept[m][s]) begin
+          if (go_head_accept[m][s] || go_second_accept[m][s] || go_slot_accept[m][s]) begin
             assert ((host_epoch[m] == stream_q[s].head_slot)
                     || (stream_q[s].epochs[2] && (host_epoch[m] == stream_q[s].head_slot + 3'd1))
-                    || (stream_q[s].after_valid && (host_epoch[m] == stream_q[s].after_slot)))
+                    || (host_position[m] >= 3'd2))
               else $error("woc_order: GO accepted for an epoch without a counter");
-            assert ($onehot({go_head_accept[m][s], go_second_accept[m][s], go_after_accept[m][s]}))
+            assert ($onehot({go_head_accept[m][s], go_second_accept[m][s], go_tail_accept[m][s], go_new_tail_accept[m][s],
+                             go_closed_accept[m][s]}))
               else $error("woc_order: GO accepted by two counters");
           end
         end
