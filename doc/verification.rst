@@ -10,14 +10,20 @@ Testbench
 ---------
 
 The bench has twelve runs, together about 27 s of RTL simulation in sign-off's simulator, of which
-the go_limit run takes 16 s. Its scoreboard checks at the ports that nothing is lost or duplicated,
+the go_limit run takes 14 s. Its scoreboard checks at the ports that nothing is lost or duplicated,
 the publish and fence rules, same-sector order across publishes, credits, reset behaviour and the
 register file. The reference model in ``tb/woc_ref_model.sv`` holds the epoch rules, so a legal
 early departure is told from an illegal one. It numbers each stream's order groups by its publishes
 alone, so two writes to one sector with only fences between them may be observed in either order,
-whatever slots they carry. Besides the two active epochs it lets one more slot be at the link, the
-epoch that ``go2`` counts, which it recognizes as the one slot whose writes all follow a publish
-that has not left while every other slot holds only writes before that publish.
+whatever slots they carry. Release 1.9 counts every epoch at position 2 or more that a publish
+stamped at n of 2 to 7 opens, or that a fence at a full count opens when it closes a counted tail,
+in a GO counter of its own (specification, Epochs), so several such counted epochs can be at the
+link at once. Besides the two active epochs the model lets the counted epochs be there, and it
+recognizes them as the slots whose writes all follow a publish that the host has not observed
+while every other slot holds only writes up to that publish. A counted epoch that a fence at a
+full count opens can still be at position 2 after the publish has left, so the model keeps a
+publish in view until its GO. Up to release 1.8 the model allowed one such slot, the epoch that
+``go2`` counted, behind a publish that had not left.
 
 =================== =========================================================================
 Run                 What it drives
@@ -38,8 +44,10 @@ test=fences         more fences than the ring holds behind slow GO, a fence-heav
                     fences behind a 700-cycle GO beside every other tracker (at 70% and at
                     full rate), a publish and a fence behind a 700-cycle GO and grant, a
                     publish behind two fences and a 700-cycle GO against the same traffic
-                    without the fences, and two publishes behind one fence, where the second
-                    finds ``go2`` busy, against the same traffic without the fence
+                    without the fences, two publishes behind one fence with eight writes
+                    between them, and two publishes and a fence at a full count behind one
+                    fence and a 1,000-cycle GO, each against the same traffic without the
+                    fence
 test=limits         full banks, zero credits, publishes on same-parity streams every cycle,
                     ready toggling, a hot line, each bank filled half from each port, 300
                     fences in one parked tail below eight epochs and at eight, retirements
@@ -50,11 +58,12 @@ test=ahb            every register, write-one-to-clear, counters, bus wait state
                     counters and ``BAD_ATTR`` for requests waiting behind a held write
 test=window         a write stamped parked in the cycle its epoch is activated, at each offset,
                     and a publish with a write of its stream stamped around the retirement
-                    that frees ``go2``, on every tracker
+                    that makes a counted epoch the second, on every tracker
 test=random (x2)    random mixes of everything, seeds 1 and 2
 test=go_limit       five epochs filled past the GO counter's limit from both ports, then a
-                    fence and the GOs, a second epoch of 520 writes on every tracker, and on
-                    every tracker 128 writes parked behind a second epoch at the limit
+                    fence and the GOs, a counted tail behind two publishes filled past
+                    the limit of ``go2``, a second epoch of 520 writes on every tracker, and
+                    on every tracker 128 writes parked behind a second epoch at the limit
 =================== =========================================================================
 
 The latency run prints one line per bank, for example
@@ -224,55 +233,138 @@ writes into go2's epoch park when they are not hit (533 held cycles with the fen
 without, and P 96 cycles later), and a copy whose hit writes into go2's epoch are READY fails the
 check of writes to S and the reference model.
 
-The fifth slow phase sends two publishes behind one fence, so the second finds ``go2`` busy. Port
-0 sends, one request a cycle, eight relaxed writes of the stream to bucket 0, a fence, a publish
-P1 to a sector of bucket 1, eight writes to bucket 2 and a publish P2 to another sector S of
-bucket 1. P1 is stamped at n = 2 and gives ``go2`` to the next epoch, and P2 closes that epoch at
-n = 3 while ``go2`` still counts it, so the later writes park in the new tail. The later traffic,
-the host and the control (an idle cycle in place of the fence, so that P1 joins the head and P2
-gives ``go2`` to the tail at once) are those of the fourth phase, with a window of 1,200 cycles.
-The retirement that makes P1's epoch the head makes go2's epoch the second at an old depth of 2,
-so ``go2`` passes to the open tail and its parked writes wake (specification, Early charging).
-P1's ownership request leaves once its epoch is the head, so it marks that retirement at the
-ports. The phase fails when:
+The fifth slow phase sends two publishes behind one fence. Port 0 sends, one request a cycle,
+eight relaxed writes of the stream to bucket 0, a fence, a publish P1 to a sector of bucket 1,
+eight writes to bucket 2 and a publish P2 to another sector S of bucket 1. P1 is stamped at n = 2
+and its new tail is counted, so the eight writes leave at once. P2 joins that counted tail at
+n = 3, closes it and opens another counted tail, so the later writes are counted at once too
+(specification, Early charging). The later traffic, the host and the control (an idle cycle in
+place of the fence, so that P1 joins the head) are those of the fourth phase, with a window of
+1,200 cycles. P1's ownership request leaves once its epoch is the head. The phase fails when:
 
-* a later write of the stream outside buckets 0 to 2, accepted in the window, leaves more than
-  300 cycles after P1's ownership request or after its own acceptance, whichever is later, in
-  the fence run,
-* the fence run holds the ports in any cycle more than 300 cycles after P1's ownership request,
 * the control holds the ports for more than 10 cycles,
+* the fence run holds the ports for more than the control's held cycles plus the cycles by which
+  its P1 leaves later, counted up to 51,
+* its P1 leaves more than 51 cycles after the control's,
+* more later writes of the stream outside buckets 0 to 2, accepted in the window, wait over 300
+  cycles from acceptance to the link in the fence run than in the control, or the longest of
+  them waits more than 16 cycles longer than the control's longest,
 * a write to S leaves before P2's GO in either run.
 
-The woken writes number at most 64 in a bank, and a bank gets about one of the two picks a cycle
-in four cycles, so the last of them leaves some 256 cycles after the wake. A write that stays
-parked waits for the 700-cycle GOs of P1's epoch instead. The hit writes that stay in the banks
-(buckets 0 to 2, about 0.13 a cycle) add some 23 entries to a bank in the window, which leaves
-room, so the hold must end with the woken writes. Cycles count from the first directed request.
+The 51 cycles are those of the fourth phase's bound with one retirement (3) in place of two. The
+16 cycles allow four cycles for each message that one run can send in a different cycle from
+the other within the window (the ownership requests and writes of P1 and P2), because a busy
+bank gets about one pick in four cycles.
 
-============== ====== ====== ============== ============== =========== ===========
-RTL            seed   stream held cycles    last held      P1 request  writes over
-                             (control,      cycle, fence   (control,   300 cycles
-                             fence)                        fence)      (longest)
-============== ====== ====== ============== ============== =========== ===========
-1.8            0      7      0, 85          741            20, 819     0 (192)
-1.8            1      24     0, 115         754            19, 817     0 (212)
-1.8            2      24     0, 103         985            22, 731     0 (261)
-1.8            3      20     0, 82          799            20, 732     0 (247)
-1.8            4      35     0, 225         725            19, 758     0 (170)
-1.8 two-state  0      0      0, 163         729            20, 758     0 (214)
-no hand-over   0      7      0, 549         1,200          20, 728     354 (674)
-1.7            0      36     0, 0           none           22, 731     43 (715)
-============== ====== ====== ============== ============== =========== ===========
+Release 1.8 gave this phase's second tail no counter. Its writes parked until the retirement that
+made P1's epoch the head handed ``go2`` to them, and the phase then bounded their wait and the
+held cycles from P1's ownership request (300 cycles each). Under those checks release 1.8 passed
+seeds 0 to 4 in the four-state simulator, with 82 to 225 held cycles in the fence run, and a copy
+without the hand-over failed. Release 1.9 counts both tails and has no hand-over. Its later writes
+wait no longer than in the control, and the phase now compares them with the control from their
+acceptance, as the fourth phase does.
 
-The rows are from the four-state simulator, except the one from sign-off's two-state simulator,
-which draws stream 0 for seed 0. No hand-over is a copy of release 1.8 in which
-``go2`` never passes to the open tail, so the tail's writes stay parked until P1's epoch retires
-and the ports are held to the end of the window. Release 1.7 charges the later writes early to
-P1's epoch after its cap of 64, so only the writes parked up to the cap wait, and they leave
-when P1's epoch retires, in about cycle 1,425. The phase's own margins are small in seed 2, with
-a hold 254 cycles and a write 261 cycles after P1's request, against 300. The fence run holds the
-ports before the hand-over (82 to 225 cycles in seeds 0 to 4), which the phase allows, because
-the parked tail fills the banks while ``go2`` counts the epoch before it.
+============== ====== ====== ============ ============ ============ ============
+RTL            seed   stream held cycles  P1 leaves    writes over  longest wait
+                             (control,    (control,    300 cycles   (control,
+                             fence)       fence)       (control,    fence)
+                                                       fence)
+============== ====== ====== ============ ============ ============ ============
+1.8            0      0      0, 163       728, 877     0, 301       17, 741
+1.8            1      13     0, 82        732, 930     0, 319       19, 735
+1.8            2      39     0, 121       727, 894     0, 305       18, 742
+1.8            3      28     0, 55        730, 986     0, 352       22, 732
+1.8            4      29     0, 134       728, 922     0, 309       25, 738
+1.9            0      22     0, 0         737, 765     0, 0         21, 21
+1.9            1      32     0, 0         728, 767     0, 0         17, 17
+1.9            2      16     0, 0         728, 755     0, 0         24, 24
+1.9            3      35     0, 0         729, 757     0, 0         20, 20
+1.9            4      29     0, 0         728, 759     0, 0         25, 20
+============== ====== ====== ============ ============ ============ ============
+
+The rows are from sign-off's two-state simulator. Seed 0 is the bench's own run, and seeds 1 to 4
+are test=fences with ``+seed``. Release 1.8 fails every seed, on the writes'
+wait (301 to 352 of 583 to 647 later writes wait over 300 cycles), on P1's delay (149 to 256
+cycles against 51) and on the held cycles (55 to 163 against at most 51). Release 1.9 passes
+every seed. Its P1 leaves 27 to 39 cycles after the control's, which is the ownership round trip
+of the bound, and the fence changes no later write's wait by more than the control's own spread.
+
+Two more phases of the fences run follow the two cases in which release 1.8 still let one
+stream's fence hold the others. Stream a is drawn from IDs 0 to 39 and is the only stream on port
+0. Port 1 sends a relaxed write of one of the other 39 trackers in every cycle from cycle 0, to a
+random line and sector. After its directed requests port 0 offers a relaxed write of a in 70% of
+the cycles up to cycle 999, to random lines and sectors, and nothing after that. The GOs of a come
+1,000 cycles after each write leaves, the others 1 to 20 cycles after, grants 1 to 30 cycles after
+the ownership request and credits 1 to 6 cycles after their message, with the register values
+after reset. Each case runs for 4,000 cycles, first as a control with an idle cycle in place of
+the fence and then with it, from one saved state of the random sequence, and then drains.
+
+======================= ==========================================================================
+Case                    Directed requests of port 0 (cycles from the first request)
+======================= ==========================================================================
+two publishes behind    eight writes of a to bucket 0 (cycles 0 to 7), a fence (8), a publish P1
+one fence               (9) and a publish P2 (10), both to bucket 0
+fence at a full count   eight writes to bucket 0, a fence, P1 to bucket 0, and 256 fences of a in
+                        cycles 10 to 265
+======================= ==========================================================================
+
+In the first case P1 is stamped at n = 2 and opens a counted tail, and P2 joins it at n = 3 and
+opens another. In the second the first 255 fences join the counted tail after P1 and the 256th
+finds the count full, so it closes that tail and opens the next one, which is counted too. The
+later writes are the random writes of a outside bucket 0, and they must leave as in the control.
+The hit writes (bucket 0) wait in the banks until the last publish's GO in both runs, and that GO
+comes later with the fence by as many cycles as the publish leaves later. A case fails when:
+
+* the fence run holds the ports for more than the control's held cycles plus the cycles by which
+  its last publish leaves later, counted up to the bound below,
+* its last publish leaves later than the control's by more than 51 cycles (P1 in the second case)
+  or 88 cycles (P2 in the first),
+* more later writes wait over 300 cycles in the fence run than in the control, or the longest
+  waits more than 16 cycles (first case) or 8 cycles (second case) longer than the control's.
+
+The 51 cycles are those of the fifth phase. P2 follows P1's GO by the same steps in both runs,
+but its own grant can come up to 29 cycles later and its pick can wait 8 cycles longer, hence
+51 + 29 + 8 = 88. Before the random writes stop the runs differ only by the cycles of the
+publishes' ownership requests and writes, two messages for each publish, and each can cost a
+later write about four cycles in a busy bank. Cycles count from the first directed request.
+
+===================== ====== ====== ============ ============ ============ ============
+Case and RTL          seed   stream held cycles  last publish writes over  longest wait
+                                    (control,    leaves       300 cycles   (control,
+                                    fence)       (control,    (control,    fence)
+                                                 fence)       fence)
+===================== ====== ====== ============ ============ ============ ============
+two publishes, 1.8    0      14     0, 316       2,052, 2,482 0, 435       17, 1,032
+two publishes, 1.8    1      34     0, 388       2,066, 2,469 0, 414       21, 1,078
+two publishes, 1.8    2      38     0, 353       2,058, 2,482 0, 432       21, 1,032
+two publishes, 1.8    3      24     0, 410       2,053, 2,438 0, 401       23, 1,045
+two publishes, 1.8    4      30     0, 405       2,069, 2,402 0, 381       19, 1,024
+two publishes, 1.9    0      38     0, 0         2,055, 2,071 0, 0         24, 24
+two publishes, 1.9    1      21     0, 0         2,075, 2,090 0, 0         19, 19
+two publishes, 1.9    2      17     0, 0         2,070, 2,085 0, 0         19, 19
+two publishes, 1.9    3      9      0, 0         2,067, 2,081 0, 0         24, 24
+two publishes, 1.9    4      31     0, 0         2,083, 2,100 0, 0         23, 23
+full count, 1.8       0      11     0, 1,146     1,030, 1,066 0, 425       19, 2,036
+full count, 1.8       1      22     0, 1,219     1,030, 1,057 0, 379       21, 2,004
+full count, 1.8       2      17     0, 1,155     1,033, 1,056 0, 430       16, 1,967
+full count, 1.8       3      12     0, 1,122     1,026, 1,041 0, 428       22, 2,025
+full count, 1.8       4      24     0, 1,222     1,030, 1,040 0, 364       17, 1,966
+full count, 1.9       0      24     0, 0         1,029, 1,069 0, 0         19, 19
+full count, 1.9       1      8      0, 0         1,028, 1,057 0, 0         24, 24
+full count, 1.9       2      32     0, 0         1,027, 1,062 0, 0         21, 21
+full count, 1.9       3      16     0, 0         1,030, 1,061 0, 0         22, 22
+full count, 1.9       4      23     0, 0         1,029, 1,052 0, 0         19, 19
+===================== ====== ====== ============ ============ ============ ============
+
+The rows are from sign-off's two-state simulator, with 467 to 653 later writes in a run. Release
+1.8 fails both cases in every seed. With two publishes the later writes park behind P2 and fill
+the banks until the head retires, about 1,000 cycles in, and hands ``go2`` to them, so the ports
+are held for 316 to 410 cycles and P2 leaves 333 to 430 cycles after the control's. With the
+full count the later writes park until the tail after P1 becomes the second, which takes P1's
+1,000-cycle GO, so the ports are held for more than 1,100 cycles while P1 leaves only 10 to 36
+cycles later. Release 1.9 passes both cases in every seed, with no held cycle in either run and
+the same longest wait with and without the fence. Its last publish leaves 14 to 17 cycles later
+with two publishes and 23 to 40 cycles later with the full count (bounds 88 and 51).
 
 Three ordering phases follow the group buckets through cases that the clearing rules of the
 specification (Same-sector signatures) must get right. In each, a write to the sector of an
@@ -325,23 +417,23 @@ The RTL of release 1.5 fails these phases in the fences, limits and ahb runs. No
 stream is charged early, ready is low for 340 of the 600 cycles beside the 300 fences, and the
 counters and ``BAD_ATTR`` miss the requests in the joint queue while the hold lasts.
 
-The window run also stamps a publish P2 in the cycle of the retirement that frees ``go2``, on
-every tracker. The tracker sends a head write, a fence and a publish P1, so P1 is stamped at
-n = 2 and gives ``go2`` to the next epoch. The head write's GO is held, and P2 on port 0 and a
+The window run also stamps a publish P2 around the retirement that makes a counted epoch the
+second, on every tracker. The tracker sends a head write, a fence and a publish P1, so P1 is
+stamped at n = 2 and its new tail is counted. The head write's GO is held, and P2 on port 0 and a
 write W of the same tracker on port 1 are then accepted together, one cycle before the GO reaches
-the pins, in the same cycle and one cycle after. At offset 0 the two are stamped in the cycle of
-the retirement that makes go2's epoch the second at an old depth of 1, so ``go2`` is free for
-them (specification, Early charging). P2 is stamped at n = 2 and gives ``go2`` to its new tail, and
-W joins that tail as READY. W lies outside every bucket that the publishes set and in a bank of
-its own, and nothing else is in flight, so from offset 0 on it must leave 9 cycles after its
-acceptance (specification, Latency budget). At offset -1 P2 joins go2's epoch at n = 3 and W
-parks, and the retirement hands ``go2`` to the open tail and wakes W. W then waits for the GO's
-host register (1 cycle), the count at zero and the retire select (2), the broadcast register (1),
-the wake-up (1) and its path from pick to pins (5), so it must leave within 10 cycles of the GO.
-Both bounds are met exactly. The phase takes about 8,200 cycles. A copy of the RTL whose
-retirement leaves go2's full flag set on tracker 5 holds W for one cycle at offset 0 there, and
-it leaves after 10 cycles. A copy in which ``go2`` never passes to the open tail fails offset -1,
-and release 1.7 fails every offset.
+the pins, in the same cycle and one cycle after. From offset 0 on the two are stamped in the
+cycle of the retirement that makes the counted epoch the second or later, so P2 closes the second
+at n = 2. At offset -1 P2 joins the counted tail at n = 3 and closes it. Either way P2's new tail
+is counted and W joins it as READY. W lies outside every bucket that the publishes set and in a
+bank of its own, and nothing else is in flight, so at every offset it must leave 9 cycles after
+its acceptance (specification, Latency budget). The phase takes about 8,200 cycles.
+
+Under release 1.8 W parked at offset -1, because P2 had closed go2's epoch, and the retirement
+then handed ``go2`` to the open tail and woke W, so the phase allowed W 10 cycles from the GO
+there. Release 1.8 now fails offset -1 on every tracker, with W leaving 11 cycles after its
+acceptance. A copy of release 1.8 whose retirement left go2's full flag set on tracker 5 held W
+for one cycle at offset 0 there, and a copy in which ``go2`` never passed to the open tail failed
+offset -1.
 
 The workload run keeps every credit in the link for the first 48 cycles of its 500-cycle
 warm-up (``+prefill=N``), so the window starts with a standing backlog in the banks. From then on
@@ -376,9 +468,20 @@ odd second                      ``go1``   odd    ID 33, behind a head write and 
 GO at the limit                 ``go0``   even   IDs 5 and 45, 24 more writes, and eight GOs
                                                  returned one a cycle around the cycle in which
                                                  the counter reaches the threshold
+counted tail                    ``go2``   even   IDs 12 and 52, behind a head write, a fence and
+                                                 two publishes to the head write's bucket
 =============================== ========= ====== ================================================
 
-After the five phases every tracker (IDs 0 to 39) takes one head write, a fence, 520 writes and
+In the counted tail phase P1 is stamped at n = 2 and P2 at n = 3. P2 closes the counted tail
+after P1, whose count of one moves into a closed counter, and the writes join the next counted
+tail at position 3 and count in ``go2``, which holds a write that would join the tail while its
+flag is set (specification, GO counter limit). The writes are READY and leave at once, so the
+phase expects the same 1,022 writes at the link as the even phases and no hold before 1,018 of
+them wait for GO. On release 1.9 it sees exactly that. Release 1.8 parks these writes, because
+``go2`` still counts the epoch after P1, and the phase fails there when the parked writes fill the
+banks (ready falls with 454 writes of the epoch waiting and none sent).
+
+After the six phases every tracker (IDs 0 to 39) takes one head write, a fence, 520 writes and
 a second fence, with its GOs held, so its second epoch counts more than 512 writes. Two trackers
 fill at a time, one on each port. The head's GO is then returned ahead of any other, and the second
 epoch's GOs only once the first fence has completed, so the whole count moves from ``go1`` into
@@ -400,7 +503,10 @@ and the phase both check. Two trackers fill at a time, one on each port, while t
 gets its GOs back, and the phase takes about 28,000 cycles. It is the only route that we found to a
 tail record of 128 unobserved writes that becomes the second in a retirement where the group clear
 is otherwise due. A tail behind a fence at a full count also parks, but it holds that fence and
-closes as it becomes the second, so the stream keeps three epochs and the clear is not due. A copy
+closes as it becomes the second, so the stream keeps three epochs and the clear is not due. The
+stream sends no publish, and its tails are opened by fences at n = 1 and 2, so no tail is counted
+and release 1.9 stamps this phase exactly as release 1.8 did. Its stimulus and checks are
+unchanged. A copy
 of the RTL that reads a new second of 128 writes on tracker 7 as empty fails the phase on tracker
 7, in the reference model and in the phase's own check.
 
@@ -416,8 +522,11 @@ stop. The reference model also fails any run in which more than 1,023 writes of 
 the link waiting for GO, which is how a wrapped counter shows at the ports of a netlist.
 ``+go_writes=N`` changes the number of writes of a phase (1,040 unless given).
 
-On release 1.8 every run passes in both simulators, the sign-off command's coverage check lists no
-uncovered line or branch (100% of 1,269 lines and 412 branches, bars 90%), and the figures are 2.0
+On release 1.9 every run passes in sign-off's simulator (run so far only there), in about 27 s
+together, of which the fences run takes 5 s and go_limit 14 s. With the checks above, release 1.8
+fails the fences, window and go_limit runs and passes the other nine. Before those checks, on
+release 1.8 every run passed in both simulators, the sign-off command's coverage check listed no
+uncovered line or branch (100% of 1,269 lines and 412 branches, bars 90%), and the figures were 2.0
 sectors a cycle in and out, 9 cycles edge to edge and a bank spread of 0. On the RTL with the GO
 counter hold and the 4-bit backlog level coverage was 100% of 1,179 lines and 380 branches. On the
 RTL before those changes go_limit and link_stall fail, as described below.
@@ -434,8 +543,11 @@ GO counter limit
   hold the ordering engine's assertion stops the run at the 1,024th write of the first phase
   (``woc_order: head GO counter wrapped``). Writes of a parked tail at the limit (n of 3 or more,
   hit and not hit) and a write that would be charged early to a full ``go1`` are not driven by
-  any run yet, and the run drives no publish at the limit. No run brings ``go2`` to its limit
-  either, so the hold of a write into go2's epoch and the flag's move into ``go1`` are untested.
+  any run yet, and the run drives no publish at the limit. The counted tail phase brings ``go2``
+  to its limit on one tracker (12), from an even count. No run does it from an odd count, on
+  another tracker, or with a publish joining the full tail. No run fills a closed counter near
+  the limit, and the move of a full count into ``go1`` when a counted epoch becomes the second
+  is untested.
 
 Order groups and early charging
   The two early-charging phases of the fences run end before the stream's first GO, because a
@@ -447,26 +559,28 @@ Order groups and early charging
   is charged early when it should park, or parks when it should be charged early, shows there
   only if it fills a bank or the GO counter.
 
-  The phase with a publish behind two fences checks one stream and one shape, P at n = 3, with
-  ``go2`` free. Writes after a publish park when ``go2`` still counts an older epoch or a fence at
-  a full count has closed go2's epoch. The fifth slow phase drives the first case with writes that
-  are not hit, for one shape (P1 at n = 2, P2 at n = 3), and the ordering run's 128-write epochs
-  behind two publishes drive it with hit writes. No directed phase drives the second. The fourth
-  phase's limit of 400 cycles and the fifth phase's limits of 300 cycles rest on the bank's share
-  of the picks and are not bounds that the specification guarantees. Seed 2 comes within 39 cycles
-  of a limit of the fifth phase, and the fourth phase's check of the held cycles has no margin (see
-  above). The reference model recognizes go2's epoch only by its program order against a publish
-  that has not left, not by the n at which that publish was stamped, so a parked write that leaves
-  early behind a publish stamped at the head can pass it while no write of the second epoch is at
-  the link.
+  The phase with a publish behind two fences checks one stream and one shape, P at n = 3. The
+  fifth slow phase and the two phases after it drive the two cases in which release 1.8 parked
+  the writes after a publish (a second publish stamped into a counted tail, and a fence at a full
+  count closing one), each for one stream and one shape, and the ordering run's 128-write epochs
+  behind two publishes drive the first with hit writes. The fourth phase's limit of 400 cycles
+  rests on the bank's share of the picks and is not a bound that the specification guarantees,
+  and its check of the held cycles has no margin (see above). The margins of 8 and 16 cycles on
+  the longest wait in the later phases are estimates of the same kind. The reference model
+  recognizes counted epochs only by their program order against a publish that the host has not
+  observed, not by the n at which that publish was stamped, and it allows any number of them. A
+  parked write that leaves early behind a publish stamped at the head can therefore pass it. A
+  stream that closes two counted tails with full-count fences behind one publish keeps a counted
+  epoch at position 2 after that publish's GO, which the model would report as a third active
+  epoch. No run sends the 510 fences that this takes.
 
   A wrong zero test of a new second's count shows only when a record of that size is loaded from
   the tail while its writes are still the stream's order group. The go_limit run's last phase does
   that with 128 writes at an old depth of 0 on every tracker, and no phase aims at other counts.
 
-  The window run's check of a publish in the retirement that frees ``go2`` asks for the exact
-  latency of 9 cycles from offset 0 on, so any change of one cycle on W's path fails it, whatever
-  its cause.
+  The window run's check of a publish around the retirement that makes a counted epoch the
+  second asks for the exact latency of 9 cycles at every offset, so any change of one cycle on W's
+  path fails it, whatever its cause.
 
 Throughput figure
   The output rate is measured over 4,000 cycles after a 500-cycle warm-up whose first 48 cycles

@@ -346,7 +346,7 @@ module termite_woc_tb;
   initial begin
     model = new();
     tick = 0;
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     random_state = 64'h2545F4914F6CDD1D;
     reset_request = 0;
     reset_toggle = 0;
@@ -2777,9 +2777,9 @@ module termite_woc_tb;
   // figures of one run of two publishes behind a fence
   typedef struct {
     int held;
-    int held_late;
     longint last_held;
     longint own;
+    longint depart;
     int writes;
     int slow;
     longint longest;
@@ -2792,18 +2792,16 @@ module termite_woc_tb;
   // idle cycle in the control), P1, eight writes to bucket 2 and P2 from port 0, one a cycle, then
   // the later traffic drawn from traffic_state as in publish_fence_run.
   task automatic publish_pair_run(int stream, bit fence, logic [40:0] line[2], logic [1:0] sector[2],
-                                  longint unsigned traffic_state, int window, int depart_limit, int held_limit,
+                                  longint unsigned traffic_state, int window, int depart_limit,
                                   output publish_pair_t result);
     int unsigned first_publish;
     int unsigned second_publish;
     woc_request second_request;
     longint start;
     longint cycles = 19;
-    longint mark;
     longint second_go = -1;
-    bit held_at[longint];
 
-    result = '{held: 0, held_late: 0, last_held: -1, own: -1, writes: 0, slow: 0, longest: 0, same_sector: 0,
+    result = '{held: 0, last_held: -1, own: -1, depart: -1, writes: 0, slow: 0, longest: 0, same_sector: 0,
                same_sector_early: 0, first_slow: ""};
     mix_defaults();
     set_go_delay(1, 20);
@@ -2833,6 +2831,7 @@ module termite_woc_tb;
     end
     second_publish = push_directed(0, 0, 2'd1, stream, line[1], sector[1]);
     watch_own[int'(first_publish)] = -1;
+    watch_depart[first_publish] = -1;
 
     // later traffic, with a write to P2's sector every 300 requests
     random_state = traffic_state;
@@ -2856,7 +2855,6 @@ module termite_woc_tb;
       if ((gpu0_req_valid || gpu1_req_valid) && !ready_sample[0]) begin
         result.held++;
         result.last_held = tick - start;
-        held_at[tick] = 1;
       end
       if (second_request == null) begin
         foreach (watched[position]) if (watched[position].id == second_publish) second_request = watched[position];
@@ -2879,13 +2877,8 @@ module termite_woc_tb;
     grant_low = 2;
     grant_high = 2;
     if (watch_own[int'(first_publish)] >= 0) result.own = watch_own[int'(first_publish)] - start;
-    if (second_request == null || result.own < 0) return;
-
-    // P1's ownership request marks the cycle in which its epoch became the head
-    mark = result.own + start;
-    foreach (held_at[cycle]) begin
-      if (cycle > mark + held_limit) result.held_late++;
-    end
+    if (watch_depart[first_publish] >= 0) result.depart = watch_depart[first_publish] - start;
+    if (second_request == null) return;
 
     // later writes that no publish hits, and those to P2's sector
     foreach (watched[position]) begin
@@ -2899,7 +2892,7 @@ module termite_woc_tb;
       end
       if (bucket_of(request.line, request.sector) <= 2 || request.accept_cycle >= start + window) continue;
       result.writes++;
-      waited = (request.departed ? request.depart_cycle : tick) - ((request.accept_cycle > mark) ? request.accept_cycle : mark);
+      waited = (request.departed ? request.depart_cycle : tick) - request.accept_cycle;
       if (waited > result.longest) result.longest = waited;
       if (waited > depart_limit) begin
         result.slow++;
@@ -2911,12 +2904,11 @@ module termite_woc_tb;
   endtask
 
   // Two publishes behind a fence and a slow GO, against the same traffic without the fence. P1 is
-  // stamped at n = 2 and gives go2 to the next epoch, and P2 closes that epoch while go2 still
-  // counts it, so the later writes park. The retirement that makes P1's epoch the head makes go2's
-  // epoch the second at an old depth of 2, and go2 then takes the tail and wakes its writes. The
-  // fence may cost no more than that wait. The later writes outside buckets 0 to 2 must leave
-  // within depart_limit of P1's ownership request or of their acceptance, the ports must be free
-  // from held_limit after that request, and no write to P2's sector may pass P2.
+  // stamped at n = 2 and its new tail is counted, and P2 closes that tail at n = 3 and opens
+  // another counted tail, so the later writes are counted at once as in the control. The fence
+  // may cost only P1's later departure: the later writes outside buckets 0 to 2 must leave as in
+  // the control, the ports may be held for no more cycles than in the control plus that delay
+  // (at most extra_limit), and no write to P2's sector may pass P2.
   task automatic publish_pair_behind_fence(int window);
     int stream = random_range(0, STREAMS - 1);
     logic [40:0] line[2];
@@ -2924,47 +2916,222 @@ module termite_woc_tb;
     longint unsigned traffic_state;
     publish_pair_t control;
     publish_pair_t fenced;
-
-    // The tail's parked writes wake together, at most 64 in a bank, and a bank gets one of the
-    // two picks a cycle in about four cycles, so the last of them leaves some 256 cycles after
-    // the wake. A write that stays parked waits for the 700-cycle GOs of P1's epoch instead.
+    longint later;
     int depart_limit = 300;
 
-    // Every bank is rid of its woken writes within those 256 cycles. The hit writes that stay
-    // (buckets 0 to 2, about 0.13 a cycle) add some 23 entries a bank in the window, which leaves
-    // the banks room, so no hold is due later.
-    int held_limit = 300;
-
-    // In the control P1 joins the head and every later write that is not hit counts in go2.
+    // In the control P1 joins the head and every later write that is not hit is counted at once.
     int control_limit = 10;
+
+    // After the last head GO, the fence adds to P1's path in the control:
+    //   the head's retirement, registered one cycle after the count falls                 3
+    //   the retirement broadcast that turns PUBWAIT into PUBOWN                           2
+    //   the ownership request's pick and its path to the east pins                        6
+    //   the host's grant                                                                 30
+    //   the grant's host register ahead of the release                                    2
+    //   picks behind up to 8 entries in a busy bank                                       8
+    int extra_limit = 3 + 2 + 6 + 30 + 2 + 8;
+
+    // The runs differ in the window only by the cycles of the publishes' ownership requests and
+    // writes. When every bank is busy a bank gets a pick about every four cycles, so each of those
+    // four messages can delay a later write by about four cycles.
+    int wait_margin = 4 * 4;
 
     foreach (line[publish]) line[publish] = line_for_bank_bucket(bank_of_parity(1'b1), 1, sector[publish]);
     traffic_state = random_state;
-    publish_pair_run(stream, 0, line, sector, traffic_state, window, depart_limit, held_limit, control);
-    publish_pair_run(stream, 1, line, sector, traffic_state, window, depart_limit, held_limit, fenced);
+    publish_pair_run(stream, 0, line, sector, traffic_state, window, depart_limit, control);
+    publish_pair_run(stream, 1, line, sector, traffic_state, window, depart_limit, fenced);
+    later = fenced.depart - control.depart;
 
-    $display("INFO two publishes behind a fence: stream %0d, control held %0d of %0d cycles, P1 ownership request %0d, %0d later writes outside buckets 0 to 2 (longest %0d cycles); with the fence held %0d (last %0d, %0d later than %0d after P1's request), P1 ownership request %0d, %0d later writes outside buckets 0 to 2 (longest %0d cycles from the request or acceptance, %0d over %0d), %0d writes to P2's sector",
-             stream, control.held, window, control.own, control.writes, control.longest, fenced.held, fenced.last_held,
-             fenced.held_late, held_limit, fenced.own, fenced.writes, fenced.longest, fenced.slow, depart_limit, fenced.same_sector);
-    if (control.own < 0 || fenced.own < 0) begin
-      model.fail($sformatf("two publishes behind a fence: stream %0d's P1 asked for ownership in cycle %0d and %0d (control, fence), so the case cannot be judged",
-                           stream, control.own, fenced.own));
+    $display("INFO two publishes behind a fence: stream %0d, %0d later writes outside buckets 0 to 2; control held %0d of %0d cycles, %0d later writes waited over %0d cycles (longest %0d), P1 ownership request %0d, P1 left %0d; with the fence held %0d (last %0d), %0d waited over %0d (longest %0d), P1 ownership request %0d, P1 left %0d; %0d writes to P2's sector",
+             stream, fenced.writes, control.held, window, control.slow, depart_limit, control.longest, control.own, control.depart,
+             fenced.held, fenced.last_held, fenced.slow, depart_limit, fenced.longest, fenced.own, fenced.depart, fenced.same_sector);
+    if (control.depart < 0 || fenced.depart < 0) begin
+      model.fail($sformatf("two publishes behind a fence: stream %0d's P1 left in cycle %0d and %0d (control, fence), so the case cannot be judged",
+                           stream, control.depart, fenced.depart));
       return;
     end
     if (control.held > control_limit) begin
       model.fail($sformatf("two publishes behind a fence: the control held the ports for %0d cycles (limit %0d)", control.held, control_limit));
     end
-    if (fenced.held_late > 0) begin
-      model.fail($sformatf("two publishes behind a fence: ready low in %0d cycles more than %0d cycles after P1's ownership request in cycle %0d",
-                           fenced.held_late, held_limit, fenced.own));
+    if (fenced.held > control.held + ((later < 0) ? 0 : (later > extra_limit) ? extra_limit : later)) begin
+      model.fail($sformatf("two publishes behind a fence: ports held for %0d cycles with the fence and %0d without, more than the %0d cycles by which P1 left later (at most %0d)",
+                           fenced.held, control.held, later, extra_limit));
     end
-    if (fenced.slow > 0) begin
-      model.fail($sformatf("two publishes behind a fence: %0d of %0d later writes of stream %0d outside buckets 0 to 2 left more than %0d cycles after P1's ownership request or their acceptance (%s)",
-                           fenced.slow, fenced.writes, stream, depart_limit, fenced.first_slow));
+    if (later > extra_limit) begin
+      model.fail($sformatf("two publishes behind a fence: P1 left in cycle %0d with the fence and %0d without, %0d cycles later (limit %0d)",
+                           fenced.depart, control.depart, later, extra_limit));
+    end
+    if (fenced.slow > control.slow || fenced.longest > control.longest + wait_margin) begin
+      model.fail($sformatf("two publishes behind a fence: with the fence %0d of %0d later writes of stream %0d outside buckets 0 to 2 waited more than %0d cycles and the longest %0d, against %0d and %0d in the control (limit %0d) (%s)",
+                           fenced.slow, fenced.writes, stream, depart_limit, fenced.longest, control.slow, control.longest,
+                           control.longest + wait_margin, fenced.first_slow));
     end
     if (control.same_sector_early > 0 || fenced.same_sector_early > 0) begin
       model.fail($sformatf("two publishes behind a fence: %0d and %0d of %0d writes to P2's sector left before its GO (control, fence)",
                            control.same_sector_early, fenced.same_sector_early, fenced.same_sector));
+    end
+  endtask
+
+  // figures of one run of a fence ahead of one or two publishes
+  typedef struct {
+    int held;
+    longint publish_depart;
+    int writes;
+    int slow;
+    longint longest;
+    string first_slow;
+  } fence_case_t;
+
+  // One run of a stream behind a slow GO, with a fence in cycle 8 or an idle cycle in its place.
+  // Port 0 sends eight writes to bucket 0, the fence, P1 to bucket 0, and then either P2 to bucket
+  // 0 or 256 fences of the stream, and from the next cycle up to cycle 999 a write of the stream in
+  // about 70% of the cycles. Port 1 writes the other trackers in every cycle from cycle 0. The
+  // random traffic is drawn from traffic_state, so both runs offer the same requests.
+  task automatic fence_case_run(int stream, bit fence, bit full_count, logic [40:0] line[10], logic [1:0] sector[10],
+                                longint unsigned traffic_state, int window, int wait_limit, output fence_case_t result);
+    int unsigned last_publish;
+    int unsigned first_random;
+    int unsigned last_random;
+    int first_cycle = full_count ? 266 : 11;
+    int gap = 0;
+    longint start;
+
+    result = '{held: 0, publish_depart: -1, writes: 0, slow: 0, longest: 0, first_slow: ""};
+    mix_defaults();
+    set_go_delay(1, 20);
+    go_low[stream] = 1000;
+    go_high[stream] = 1000;
+    grant_low = 1;
+    grant_high = 30;
+    credit_low = 1;
+    credit_high = 6;
+    watched.delete();
+    watch_stream = stream;
+
+    // directed requests
+    for (int write = 0; write < 8; write++) void'(push_directed(0, 0, 2'd0, stream, line[write], sector[write]));
+    if (fence) void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    last_publish = push_directed(0, !fence, 2'd1, stream, line[8], sector[8]);
+    if (full_count) begin
+      for (int count = 0; count < 256; count++) void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    end else begin
+      last_publish = push_directed(0, 0, 2'd1, stream, line[9], sector[9]);
+    end
+    watch_depart[last_publish] = -1;
+
+    // random writes of the stream on port 0, every cycle of another tracker on port 1
+    random_state = traffic_state;
+    first_random = next_id;
+    for (int cycle = first_cycle; cycle < 1000; cycle++) begin
+      if (chance(70)) begin
+        void'(push_directed(0, gap, 2'd0, stream, random_line(), random32()));
+        gap = 0;
+      end else begin
+        gap++;
+      end
+    end
+    last_random = next_id - 1;
+    for (int cycle = 0; cycle < window; cycle++) begin
+      int other = random_range(0, STREAMS - 2);
+      void'(push_directed(1, 0, 2'd0, (other >= stream) ? other + 1 : other, random_line(), random32()));
+    end
+
+    start = tick;
+    for (int cycle = 0; cycle < window; cycle++) begin
+      @(bench_tick);
+      if ((gpu0_req_valid || gpu1_req_valid) && !ready_sample[0]) result.held++;
+    end
+    for (int port = 0; port < 2; port++) directed[port].delete();
+
+    set_go_delay(1, 20);
+    release_tracker_gos(stream);
+    drain(2000, $sformatf("%s%s", full_count ? "fence at a full count" : "two publishes behind one fence",
+                          fence ? "" : ", control"));
+    watch_stream = -1;
+    grant_low = 2;
+    grant_high = 2;
+    if (watch_depart[last_publish] >= 0) result.publish_depart = watch_depart[last_publish] - start;
+
+    // later writes, outside bucket 0
+    foreach (watched[position]) begin
+      woc_request request = watched[position];
+      longint waited;
+      if (request.id < first_random || request.id > last_random || bucket_of(request.line, request.sector) == 0) continue;
+      result.writes++;
+      waited = (request.departed ? request.depart_cycle : tick) - request.accept_cycle;
+      if (waited > result.longest) result.longest = waited;
+      if (waited > wait_limit) begin
+        result.slow++;
+        if (result.first_slow == "") result.first_slow = $sformatf("first id %0d, accepted in cycle %0d, waited %0d cycles", request.id,
+                                                                 request.accept_cycle - start, waited);
+      end
+    end
+  endtask
+
+  // A fence ahead of publishes of its stream, against the same traffic without the fence. In the
+  // first case two publishes follow the fence, so the second is stamped into the counted epoch
+  // after the first. In the second one publish follows, and then 256 fences of one ID, of which the
+  // last finds the count full and closes the counted tail. The stream's GOs come 1,000 cycles after
+  // each write leaves. The fence may cost only the later departure of the last publish, whose GO
+  // releases the hit writes: the later writes outside bucket 0 must leave as in the control, and
+  // the ports may be held for no more cycles than in the control plus that delay (at most
+  // extra_limit).
+  task automatic fence_ahead_of_publishes(bit full_count, int window);
+    string name = full_count ? "fence at a full count" : "two publishes behind one fence";
+    int stream = random_range(0, STREAMS - 1);
+    logic [40:0] line[10];
+    logic [1:0] sector[10];
+    longint unsigned traffic_state;
+    fence_case_t control;
+    fence_case_t fenced;
+    longint later;
+    int wait_margin;
+    int report_limit = 300;
+
+    // After the last head GO, the fence adds to P1's path in the control:
+    //   the head's retirement, registered one cycle after the count falls                 3
+    //   the retirement broadcast that turns PUBWAIT into PUBOWN                           2
+    //   the ownership request's pick and its path to the east pins                        6
+    //   the host's grant                                                                 30
+    //   the grant's host register ahead of the release                                    2
+    //   picks behind up to 8 entries in a busy bank                                       8
+    // P2 follows P1's GO by the same steps in both runs, but its own grant and pick can come
+    // up to 29 and 8 cycles later than in the control.
+    int extra_limit = full_count ? 3 + 2 + 6 + 30 + 2 + 8 : 3 + 2 + 6 + 30 + 2 + 8 + 29 + 8;
+
+    // Before the random writes stop, the runs differ only by the ownership requests and publish
+    // writes that one of them sends earlier. When every bank is busy a bank gets a pick about every
+    // four cycles, so each such message can delay a write by about four cycles.
+    wait_margin = 4 * 2 * (full_count ? 1 : 2);
+
+    for (int write = 0; write < 10; write++) begin
+      line[write] = line_for_bank_bucket(bank_of_parity(1'b0), 0, sector[write]);
+    end
+    traffic_state = random_state;
+    fence_case_run(stream, 0, full_count, line, sector, traffic_state, window, report_limit, control);
+    fence_case_run(stream, 1, full_count, line, sector, traffic_state, window, report_limit, fenced);
+    later = fenced.publish_depart - control.publish_depart;
+
+    $display("INFO %s: stream %0d, %0d later writes outside bucket 0; control held %0d of %0d cycles, %0d later writes waited over %0d cycles (longest %0d), last publish left in cycle %0d; with the fence held %0d, %0d waited over %0d (longest %0d), last publish left in cycle %0d",
+             name, stream, fenced.writes, control.held, window, control.slow, report_limit, control.longest, control.publish_depart,
+             fenced.held, fenced.slow, report_limit, fenced.longest, fenced.publish_depart);
+    if (control.publish_depart < 0 || fenced.publish_depart < 0) begin
+      model.fail($sformatf("%s: stream %0d's last publish left in cycle %0d and %0d (control, fence), so the case cannot be judged",
+                           name, stream, control.publish_depart, fenced.publish_depart));
+      return;
+    end
+    if (fenced.held > control.held + ((later < 0) ? 0 : (later > extra_limit) ? extra_limit : later)) begin
+      model.fail($sformatf("%s: ports held for %0d cycles with the fence and %0d without, more than the %0d cycles by which the last publish left later (at most %0d)",
+                           name, fenced.held, control.held, later, extra_limit));
+    end
+    if (later > extra_limit) begin
+      model.fail($sformatf("%s: the last publish left in cycle %0d with the fence and %0d without, %0d cycles later (limit %0d)",
+                           name, fenced.publish_depart, control.publish_depart, later, extra_limit));
+    end
+    if (fenced.slow > control.slow || fenced.longest > control.longest + wait_margin) begin
+      model.fail($sformatf("%s: with the fence %0d of %0d later writes of stream %0d waited more than %0d cycles and the longest %0d, against %0d and %0d in the control (limit %0d) (%s)",
+                           name, fenced.slow, fenced.writes, stream, report_limit, fenced.longest, control.slow, control.longest,
+                           control.longest + wait_margin, fenced.first_slow));
     end
   endtask
 
@@ -3021,6 +3188,8 @@ module termite_woc_tb;
     publish_behind_slow_go(2500);
     publish_behind_fences(6000);
     publish_pair_behind_fence(1200);
+    fence_ahead_of_publishes(0, 4000);
+    fence_ahead_of_publishes(1, 4000);
     audit_registers("fences");
   endtask
 
@@ -3943,14 +4112,12 @@ module termite_woc_tb;
     drain(2000, "GO in the stamping cycle");
   endtask
 
-  // P2 and a write W of one stream are accepted together around the retirement that makes go2's
-  // epoch the second at an old depth of 1. From offset 0 on they are stamped in that retirement's
-  // cycle or later, P2 at n = 2, so P2 gives the freed go2 to its new tail and W joins it as READY.
-  // Its bank and the link are otherwise idle, so W must leave 9 cycles after acceptance, as in the
-  // latency budget. At offset -1 P2 is stamped at n = 3 into go2's epoch and W parks until the
-  // retirement hands go2 to the tail. W then waits for the GO's host register (1 cycle), the
-  // count at zero and the retire select (2), the broadcast (1) and the wake-up (1), and for its
-  // path from pick to pins (5), so it must leave within 10 cycles of the head's GO.
+  // P2 and a write W of one stream are accepted together around the retirement that makes the
+  // counted epoch after P1 the second at an old depth of 1. From offset 0 on they are stamped in
+  // that retirement's cycle or later, so P2 closes the second at n = 2. At offset -1 P2 is stamped
+  // at n = 3 and joins the counted tail. Either way P2's new tail is counted and W joins it as
+  // READY. Its bank and the link are otherwise idle, so W must leave 9 cycles after acceptance at
+  // every offset, as in the latency budget.
   task automatic publish_in_promotion(int stream, int offset);
     int unsigned head;
     int unsigned write;
@@ -3996,13 +4163,9 @@ module termite_woc_tb;
     end
     wait_until_departed(write, 30, $sformatf("publish in a promotion, tracker %0d offset %0d", stream, offset));
     go_cycle = last_go_tick[tracker_of(stream)];
-    if (watch_depart[write] >= 0 && watch_accept[write] >= go_cycle && watch_depart[write] - watch_accept[write] != 9) begin
-      model.fail($sformatf("publish in a promotion, tracker %0d: a write accepted with P2 in cycle %0d, at or after the head's GO, left %0d cycles later instead of 9",
-                           stream, watch_accept[write], watch_depart[write] - watch_accept[write]));
-    end
-    if (watch_depart[write] > go_cycle + 10 && watch_accept[write] < go_cycle) begin
-      model.fail($sformatf("publish in a promotion, tracker %0d: a write accepted with P2 in cycle %0d, before the head's GO in cycle %0d, left in cycle %0d",
-                           stream, watch_accept[write], go_cycle, watch_depart[write]));
+    if (watch_depart[write] >= 0 && watch_depart[write] - watch_accept[write] != 9) begin
+      model.fail($sformatf("publish in a promotion, tracker %0d offset %0d: a write accepted with P2 in cycle %0d, head GO in cycle %0d, left %0d cycles later instead of 9",
+                           stream, offset, watch_accept[write], go_cycle, watch_depart[write] - watch_accept[write]));
     end
     go_hold[stream] = 0;
     release_tracker_gos(stream);
@@ -4110,15 +4273,19 @@ module termite_woc_tb;
 
   // One epoch of a tracker takes writes from both ports in every cycle while its GOs are held. With
   // second set, a write held for GO and a fence keep the head active, so the writes count in the
-  // second epoch's counter. With go_at_limit, a few GOs of the epoch come back around the cycle in
-  // which the counter reaches the threshold, and the stopping count is only bounded.
+  // second epoch's counter. With counted set as well, two publishes to the head write's bucket
+  // follow the fence, so the writes join the counted tail at position 3 and count in go2. With
+  // go_at_limit, a few GOs of the epoch come back around the cycle in which the counter reaches
+  // the threshold, and the stopping count is only bounded.
   task automatic go_limit_phase(string name, int first_stream, int second_stream, bit odd, bit second,
-                                bit go_at_limit, int writes);
+                                bit go_at_limit, int writes, bit counted = 0);
     int tracker = tracker_of(first_stream);
     int pairs = (writes - int'(odd)) / 2;
     int total = int'(odd) + 2 * pairs;
     int expected = odd ? GO_HOLD_COUNT + 5 : GO_HOLD_COUNT + 4;
     int head_bucket = -1;
+    int setup_requests = second ? 2 + 2 * int'(counted) : 0;
+    int setup_writes = second ? 1 + 2 * int'(counted) : 0;
     int unsigned epoch_ids[$];
     int held = 0;
     int released = 0;
@@ -4151,6 +4318,12 @@ module termite_woc_tb;
       head_bucket = bucket_of(line, sector);
       void'(push_directed(0, 0, 2'd0, first_stream, line, sector));
       void'(push_directed(0, 0, 2'd2, first_stream, '0, 2'd0));
+      if (counted) begin
+        for (int publish = 0; publish < 2; publish++) begin
+          line = line_for_bank_bucket(bank_of_parity(^4'(head_bucket)), head_bucket, sector);
+          void'(push_directed(0, 0, 2'd1, first_stream, line, sector));
+        end
+      end
       while (directed[0].size() > 0 || source_present[0]) @(bench_tick);
       wait_cycles(16);
     end
@@ -4218,10 +4391,10 @@ module termite_woc_tb;
     go_hold[first_stream] = 0;
     go_hold[second_stream] = 0;
     drain(8 * total, $sformatf("go limit %s", name));
-    if (accepted_total - accepted_phase != total + (second ? 3 : 1) || departed_total - departed_phase != total + int'(second)) begin
+    if (accepted_total - accepted_phase != total + 1 + setup_requests || departed_total - departed_phase != total + setup_writes) begin
       model.fail($sformatf("go limit %s: %0d requests accepted and %0d writes sent, expected %0d and %0d", name,
-                           accepted_total - accepted_phase, departed_total - departed_phase, total + (second ? 3 : 1),
-                           total + int'(second)));
+                           accepted_total - accepted_phase, departed_total - departed_phase, total + 1 + setup_requests,
+                           total + setup_writes));
     end
     if (fence_done_tick[second_stream] < 0) begin
       model.fail($sformatf("go limit %s: the fence never completed", name));
@@ -4424,6 +4597,7 @@ module termite_woc_tb;
     go_limit_phase("even second, IDs 17 and 57", 17, 57, 0, 1, 0, writes);
     go_limit_phase("odd second", 33, 33, 1, 1, 0, writes);
     go_limit_phase("GO at the limit, IDs 5 and 45", 5, 45, 0, 0, 1, writes + 24);
+    go_limit_phase("counted tail behind two publishes, IDs 12 and 52", 12, 52, 0, 1, 0, writes, 1);
     second_count_every_tracker();
     full_second_every_tracker();
     audit_registers("go limit");

@@ -118,7 +118,7 @@ package woc_ref_pkg;
     woc_request open_writes[$];
     woc_request open_fences[$];
     woc_request waiting_publishes[$];
-    woc_request unsent_publishes[$];
+    woc_request open_publishes[$];
     longint last_publish_index;
     longint publishes;
 
@@ -248,45 +248,42 @@ package woc_ref_pkg;
         request.previous_publish_index = state.last_publish_index;
         state.last_publish_index = request.index;
         state.waiting_publishes.push_back(request);
-        state.unsent_publishes.push_back(request);
+        state.open_publishes.push_back(request);
         state.publishes++;
       end
       return request;
     endfunction
 
-    // The epoch right after a publish that was stamped behind an older epoch counts its writes in
-    // a third GO counter while it is parked, so they may leave before the publish. Such an epoch
-    // shows at the link as the one slot whose writes all follow a publish that has not left yet,
-    // while every other slot at the link holds only writes before that publish. Returns the slot,
-    // or -1.
-    function int slot_beyond_publish(woc_stream_state state);
-      foreach (state.unsent_publishes[position]) begin
-        longint index = state.unsent_publishes[position].index;
-        int beyond = -1;
+    // Every epoch that a publish stamped behind an older epoch opens, and every epoch that a fence
+    // at a full count opens behind such an epoch, counts its writes in a GO counter of its own
+    // while it is parked, so they may leave before the publish. At the link such epochs show as slots whose
+    // writes all follow a publish that the host has not observed, while every other slot holds
+    // only writes up to that publish. A counted epoch opened by a full count can still be at
+    // position 2 after the publish has left. Returns those slots as a mask, or 0.
+    function bit [SLOT_COUNT-1:0] slots_beyond_publish(woc_stream_state state);
+      foreach (state.open_publishes[position]) begin
+        longint index = state.open_publishes[position].index;
+        bit [SLOT_COUNT-1:0] beyond = '0;
         bit split = 1;
         for (int slot = 0; slot < SLOT_COUNT; slot++) begin
           if (state.slot_live[slot] == 0) continue;
-          if (state.slot_min_index[slot] > index) begin
-            if (beyond >= 0) split = 0;
-            beyond = slot;
-          end else if (state.slot_max_index[slot] > index) begin
-            split = 0;
-          end
+          if (state.slot_min_index[slot] > index) beyond[slot] = 1'b1;
+          else if (state.slot_max_index[slot] > index) split = 0;
         end
-        if (split && beyond >= 0) return beyond;
+        if (split && beyond != '0) return beyond;
       end
-      return -1;
+      return '0;
     endfunction
 
-    // At most two epochs of a stream are active, with consecutive slots, and one more may be at
-    // the link behind a publish that has not left.
+    // At most two epochs of a stream are active, with consecutive slots, and counted epochs behind
+    // a publish that the host has not observed may be at the link besides them.
     function void check_active_slots(int tracker, string where);
       woc_stream_state state = streams[tracker];
-      int beyond = slot_beyond_publish(state);
+      bit [SLOT_COUNT-1:0] beyond = slots_beyond_publish(state);
       int first = -1;
       int second = -1;
       for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-        if (state.slot_live[slot] > 0 && slot != beyond) begin
+        if (state.slot_live[slot] > 0 && !beyond[slot]) begin
           if (first < 0) first = slot;
           else if (second < 0) second = slot;
           else begin
@@ -354,14 +351,6 @@ package woc_ref_pkg;
         fail($sformatf("%s: tracker %0d has %0d writes of slot %0d at the link waiting for GO, more than its GO counter holds",
                        where, request.tracker, state.slot_live[slot], slot));
       end
-      if (request.kind == REQUEST_PUBLISH) begin
-        foreach (state.unsent_publishes[position]) begin
-          if (state.unsent_publishes[position] == request) begin
-            state.unsent_publishes.delete(position);
-            break;
-          end
-        end
-      end
       check_active_slots(request.tracker, where);
 
       if (request.kind == REQUEST_PUBLISH) begin
@@ -375,7 +364,7 @@ package woc_ref_pkg;
 
     function void check_publish(woc_request publish, string where);
       woc_stream_state state = streams[publish.tracker];
-      int beyond = slot_beyond_publish(state);
+      bit [SLOT_COUNT-1:0] beyond = slots_beyond_publish(state);
       if (state.oldest_open_write() < publish.index) begin
         woc_request oldest = state.open_writes[0];
         fail($sformatf("%s: publish left before the host observed %s", where, oldest.describe()));
@@ -408,7 +397,7 @@ package woc_ref_pkg;
           fail($sformatf("%s: publish left while another write of its epoch was not yet observed", where));
         end else if (state.slot_min_index[slot] < publish.index) begin
           fail($sformatf("%s: publish left while an older epoch (slot %0d) still had writes not observed", where, slot));
-        end else if (slot != (publish.slot + 1) % SLOT_COUNT && slot != beyond) begin
+        end else if (slot != (publish.slot + 1) % SLOT_COUNT && !beyond[slot]) begin
           fail($sformatf("%s: publish left from slot %0d while writes of slot %0d are at the link", where,
                          publish.slot, slot));
         end
@@ -416,15 +405,16 @@ package woc_ref_pkg;
     endfunction
 
     // While a publish's epoch is known to be the head, only it and the next epoch may be at the link,
-    // besides an epoch behind a younger publish that has not left, and after the publish left
-    // nothing more of its epoch may follow.
+    // besides counted epochs behind an unobserved publish, and after the publish left nothing more
+    // of its epoch may follow.
     function void check_known_head(woc_stream_state state, woc_request request, string where);
       int head = state.known_head;
+      bit [SLOT_COUNT-1:0] beyond = slots_beyond_publish(state);
       if (request.slot == head && state.head_publish.departed) begin
         fail($sformatf("%s is in the epoch of %s, which already left in cycle %0d", where,
                        state.head_publish.describe(), state.head_publish.depart_cycle));
       end else if (request.slot != head && request.slot != (head + 1) % SLOT_COUNT &&
-                   request.slot != slot_beyond_publish(state)) begin
+                   !beyond[request.slot]) begin
         fail($sformatf("%s: slot %0d is not active while %s holds the head in slot %0d", where, request.slot,
                        state.head_publish.describe(), head));
       end
@@ -456,7 +446,7 @@ package woc_ref_pkg;
       int slot = int'(tag[2:0]);
       woc_stream_state state = streams[stream];
       woc_request publish;
-      int beyond = slot_beyond_publish(state);
+      bit [SLOT_COUNT-1:0] beyond = slots_beyond_publish(state);
       string where = $sformatf("channel %0d ownership request tag {%0d,%0d} line 0x%011h", channel, stream, slot, line);
 
       own_requests++;
@@ -479,7 +469,7 @@ package woc_ref_pkg;
                        state.open_writes[0].describe()));
       end
       for (int other = 0; other < SLOT_COUNT; other++) begin
-        if (state.slot_live[other] > 0 && other != slot && other != (slot + 1) % SLOT_COUNT && other != beyond) begin
+        if (state.slot_live[other] > 0 && other != slot && other != (slot + 1) % SLOT_COUNT && !beyond[other]) begin
           fail($sformatf("%s: its epoch is not the head, writes of slot %0d are still at the link", where, other));
         end
       end
@@ -502,6 +492,12 @@ package woc_ref_pkg;
       if (state.head_publish == request) begin
         state.known_head = -1;
         state.head_publish = null;
+      end
+      foreach (state.open_publishes[position]) begin
+        if (state.open_publishes[position] == request) begin
+          state.open_publishes.delete(position);
+          break;
+        end
       end
       if (sector_writes.exists(key)) begin
         woc_request same_sector[$] = sector_writes[key];
