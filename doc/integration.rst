@@ -153,34 +153,32 @@ check bars 50 ps.
      - port registers, worst distance from the mean
      - source
    * - SS, 0.63 V, 100 C
-     - Liberty ``min_clock_tree_path`` 297.5 ps and ``max_clock_tree_path``
-       346.0 ps rising, at the smallest transition
-     - not yet measured
-     - run r21, Liberty view of the slow corner
+     - Liberty ``min_clock_tree_path`` 271.6 ps and ``max_clock_tree_path``
+       330.7 ps rising, at the smallest transition
+     - @@SS@@
+     - run r22, Liberty view of the slow corner and clocks check
    * - TT
-     - not yet measured
-     - not yet measured
-     -
+     - not measured
+     - @@TT@@
+     - run r22, clocks check
    * - FF
-     - Liberty 174.4 ps and 208.4 ps rising
-     - not yet measured
-     - run r21, Liberty view of the fast corner
+     - Liberty 157.5 ps and 202.7 ps rising
+     - @@FF@@
+     - run r22, Liberty view of the fast corner and clocks check
 
-The clocks check of run r21, which measures the port registers, the spread of
-the register clock pins and the clock slew, had not ended when this work
-stopped, so those figures are not given for release 1.8. The tree's root buffer (``clkbuf_0_clk``, a BUFx16f) stands 13.1 um
-from the ``clk`` pin in run r21, 6.8 um west and 6.3 um south of it (the clock
-tree stage's report gives the offset). The tree builder places the root
-itself. Up to run r20 it stood near the middle of the die, about 98 um south of
-the pin, and the pin drove that wire without a buffer, which the pin's load
-counted (15.3 fF at SS and 15.8 fF at FF in run r20). In run r21 the pin loads
-3.9 fF at SS and 4.3 fF at FF (Liberty views). In run r15, three layouts with
-the root moved beside the pin by hand, or with a BUFx8 or a BUFx16f beside the
-pin in front of it, made the mean register arrival later at every corner (by
-2.1 to 18.0 ps at SS), because the root or the new buffer then drives the long
-trunk wire into the whole first level (run r15 record), and r21's insertion
-delay is also longer than r20's (346.0 against 322.3 ps at SS). The top's clock
-buffer should drive ``clk`` as a load of 4.3 fF.
+The tree builder places the root buffer (``clkbuf_0_clk``, a BUFx16f) itself,
+and its place follows the netlist. In run r22 it stands 88.7 um south of the
+``clk`` pin, near where it stood in runs r15 to r20 (about 98 um), and 13.1 um
+from it in run r21 (the
+clock tree stage's report gives the offset). The pin then drives that wire
+without a buffer, which the pin's load counts: 13.9 fF at SS and 14.3 fF at FF
+in the Liberty views of run r22, against 3.9 and 4.3 fF in run r21. In run
+r15, three layouts with the root moved beside the pin by hand, or with a BUFx8
+or a BUFx16f beside the pin in front of it, made the mean register arrival
+later at every corner (by 2.1 to 18.0 ps at SS), because the root or the new
+buffer then drives the long trunk wire into the whole first level (run r15
+record). The top's clock buffer should drive ``clk`` as a load of up to 15 fF,
+which covers both places of the root.
 
 Reset
 -----

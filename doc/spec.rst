@@ -128,7 +128,7 @@ The ordering engine keeps this state for each tracker:
        go2's slot and valid bit
    * - closed counters
      - ``gc2`` to ``gc6``, for positions 2 to 6, 10 bits each, with a valid
-       bit each
+       bit each, and a bit that marks the tail as counted
    * - head record
      - fence count, has publish, granted, released
    * - second record
@@ -1399,12 +1399,14 @@ bits, fence counts or records), which changes the state table above and with it
 the stamping rules or the ring's traffic.
 
 Release 1.9 gives every tracker five closed counters beside ``go2``, each with a
-valid bit, so each tracker holds 55 more bits and the 40 trackers 2,200 more
-flops. Release 1.8 had grown the block from 124,713 to 130,359 synthesized
+valid bit, and a counted bit for the tail, so each tracker holds 56 more bits
+and the 40 trackers 2,240 more flops (2,244 more registers at unit synthesis). Release 1.8 had grown the block from 124,713 to 130,359 synthesized
 cells (run r21). A first RTL with a counter, counted bit and full flag for each
 of the eight slots took the ordering engine from 43,993 to 72,242 cells at unit
 synthesis, which would have put the block over the bar of 150,000 cells, so
-the counts of closed epochs are kept by position and only fall. Unit synthesis of one logic in two spellings differed by about 1,300
+the counts of closed epochs are kept by position and only fall. The ordering
+engine then takes 58,179 cells at unit synthesis, and the block 142,787
+synthesized cells (run r22). Unit synthesis of one logic in two spellings differed by about 1,300
 cells, so the engine's figure is known to about that much.
 
 Floorplan

@@ -381,8 +381,9 @@ its window.
   16 head writes take every bucket and a publish at n = 2 closes the second epoch, which leaves
   the old depth at 2, so all 128 writes are hit. The case runs twice. Behind one publish the 128
   writes are counted in ``go2``, and ``go1`` takes that count when the head retires. Behind a
-  second publish, which closes go2's epoch, they park in the tail (only hit writes park past 64),
-  and ``go2`` takes the tail's count when the head retires. Once the publishes' epochs have
+  second publish, which closes the first counted tail, they are counted in ``go2`` for the
+  counted tail that the second publish opens, and that count reaches ``go1`` when the tail
+  becomes the second. Once the publishes' epochs have
   retired, a publish closes the head and the probe follows.
 * A write behind two publishes on every tracker at once, with every parked flag set. The write
   joins the epoch after the second publish, is counted in ``go2`` and must leave with that
@@ -428,12 +429,8 @@ is counted and W joins it as READY. W lies outside every bucket that the publish
 bank of its own, and nothing else is in flight, so at every offset it must leave 9 cycles after
 its acceptance (specification, Latency budget). The phase takes about 8,200 cycles.
 
-Under release 1.8 W parked at offset -1, because P2 had closed go2's epoch, and the retirement
-then handed ``go2`` to the open tail and woke W, so the phase allowed W 10 cycles from the GO
-there. Release 1.8 now fails offset -1 on every tracker, with W leaving 11 cycles after its
-acceptance. A copy of release 1.8 whose retirement left go2's full flag set on tracker 5 held W
-for one cycle at offset 0 there, and a copy in which ``go2`` never passed to the open tail failed
-offset -1.
+Release 1.8, in which W parked at offset -1, fails that offset on every tracker, with W leaving
+11 cycles after its acceptance.
 
 The workload run keeps every credit in the link for the first 48 cycles of its 500-cycle
 warm-up (``+prefill=N``), so the window starts with a standing backlog in the banks. From then on
@@ -809,39 +806,35 @@ Mutants
   overtake the first. The group clear case of the ordering run drives exactly that on every
   tracker, and the command credits test=ordering with it.
 
-  On the RTL of release 1.8, in which ``go2`` passes to the open tail when its epoch becomes the
-  second, the draw catches 26 of 30 general mutants (87%, bar 85%) and 19 of 20 control mutants
-  (95%, bar 70%). The command set aside 11 draws by its rule and redrew them. Survivors 4, 22, 23
-  and control 104 are of the kinds traced above. Three mutants are new to this draw:
+  On the RTL of release 1.9 (run r22) the draw catches 26 of 30 general mutants (87%, bar 85%)
+  and 17 of 20 control mutants (85%, bar 70%). The command set aside 11 draws by its rule and
+  redrew them. The survivors:
 
   ====== ======= ============================================== ==============================
-  Number Draw    Change                                         Verdict
+  Number Draw    Change                                         Reading
   ====== ======= ============================================== ==============================
-  19     general tracker 34's ``tail_writes_full`` stuck at 0   survives; the flag compares a
-                                                                tail count with 1,018, and a
-                                                                parked tail holds at most 512
-                                                                writes
-  24     general a new second of exactly 128 writes taken as    caught by test=go_limit, 128
-                 having none (bit 7 inverted in                 writes behind a second epoch
-                 ``new_second_writes == 0``), on tracker 32     at the limit
-  100    control tracker 5's ``go2`` full flag left set by the  caught by test=window, a
-                 retirement that frees ``go2`` (a constant      publish in the retirement that
-                 inverted in ``else if (after_third[s])`` of    frees ``go2``
-                 the effective view)
+  4      general bank 1's metadata read gate enable stuck at 1  costs power only
+  23     general a constant bit of the ingress's next free      of the kind traced above
+                 entry inverted
+  24     general bank 4's waiting count bit 6 stuck at 0 in     reached only with all 64
+                 the parked-flag compare                        entries of a bank waiting
+  25     general the zero test of ``go2`` with no change in the reached when a counted tail
+                 cycle inverted                                 becomes the second; no run
+                                                                checks the group clear there
+  93     control a GO for a tail that lane 1 joined in the      reached only by a GO in the
+                 cycle its tail was opened, on host 1, taken    cycle after its write's stamp
+                 when host 0 took one too
+  103    control the zero test of ``go2`` at a count of 2       as 25
+                 taken as true whatever the change
+  107    control the ingress's next free entry reloaded from    of the kind traced above
+                 a release while it holds a valid entry
   ====== ======= ============================================== ==============================
 
-  The command names mutant 24 by bit 77 of the flattened ``new_second_writes``, which counts the
-  trackers from 39 down, so the fault sits in tracker 32. It clears the group signature in the
-  retirement that makes a tail of 128 parked writes the second while the new head counts none.
-  A tail behind a fence at a full count does not reach it, because that tail closes as it becomes
-  the second and the stream keeps three epochs. The go_limit phase parks the tail behind a second
-  epoch at the limit instead, and its probe leaves before the GO of the write whose sector it
-  shares, which the reference model and the phase both report. Mutant 100 sets go2's full flag in
-  the effective view only in the cycle of a retirement that frees ``go2`` without a hand-over. A
-  publish stamped in that cycle still gives ``go2`` to its new tail, but a write of the same
-  stream on lane 1 in that cycle is held for a cycle, so at offset 0 the window phase sees it leave
-  10 cycles after its acceptance instead of 9. No other request reads the flag in that cycle.
-  We read mutant 19 as unreachable from the ports.
+  Survivors 25 and 103 make the group signature clear too early in the retirement that makes a
+  counted tail the second, so a later write to the sector of one of its unobserved writes,
+  behind the next publish, could leave before that write's GO. The bench has no phase that holds
+  such a write's GO across that retirement and then sends the later write, so they are listed as
+  a weakness of the bench.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,
