@@ -155,16 +155,18 @@ check bars 50 ps.
    * - SS, 0.63 V, 100 C
      - Liberty ``min_clock_tree_path`` 271.6 ps and ``max_clock_tree_path``
        330.7 ps rising, at the smallest transition
-     - @@SS@@
-     - run r22, Liberty view of the slow corner and clocks check
+     - not measured by the clocks check, which did not end. 10.5 ps in the
+       clock tree stage's report, before routing
+     - run r22, Liberty view of the slow corner and the clock tree stage's report
    * - TT
      - not measured
-     - @@TT@@
-     - run r22, clocks check
+     - not measured
+     -
    * - FF
      - Liberty 157.5 ps and 202.7 ps rising
-     - @@FF@@
-     - run r22, Liberty view of the fast corner and clocks check
+     - not measured by the clocks check. 14.5 ps in the clock tree stage's
+       report, before routing
+     - run r22, Liberty view of the fast corner and the clock tree stage's report
 
 The tree builder places the root buffer (``clkbuf_0_clk``, a BUFx16f) itself,
 and its place follows the netlist. In run r22 it stands 88.7 um south of the
@@ -265,22 +267,22 @@ the figures that rest on them are estimates.
      - value
      - source
    * - static IR drop, worst rail
-     - 1.14% (7.95 mV) on ``VDD``, 0.69% (4.84 mV) on ``VSS``
-     - run r20, ir check
+     - 1.13% (7.89 mV) on ``VDD``, 0.69% (4.86 mV) on ``VSS``
+     - run r22, ir check
    * - power of the sustained workload at 1.0 GHz (two sectors a cycle in and
        out)
-     - 128.0 mW at TT, of which the macros take 77.6 mW
-     - run r21, power check on ``test=workload``
+     - 130.6 mW at TT, of which the macros take 77.7 mW
+     - run r22, power check on ``test=workload``
 
 The sign-off command's power figure counts each macro twice: its typical
-Liberty view on the workload's activity (24.6 mW for the 18 macros in run r21,
+Liberty view on the workload's activity (24.7 mW for the 18 macros in run r22,
 with their clocks gated) and, on top of that, the full-activity power of the
 table above (53.0 mW in all), which the specification's limits give the command
 for the IR-drop estimate and which it adds to each instance whether its clock
-runs or not. The 77.6 mW of macro power is the sum of the two, so the power and
+runs or not. The 77.7 mW of macro power is the sum of the two, so the power and
 IR-drop figures are upper estimates. Without the added table the workload draws
-75.0 mW, of which the macros take 24.6 mW and the standard cells 50.4 mW (run
-r21, the power check's figures). Releases 1.2 and 1.3 drew 182.7
+77.6 mW, of which the macros take 24.7 mW and the standard cells 52.9 mW (run
+r22, the power check's figures). Releases 1.2 and 1.3 drew 182.7
 and 129.4 mW by the same count.
 
 Four instances at full rate draw four times the workload figure.
