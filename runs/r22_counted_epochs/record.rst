@@ -188,7 +188,12 @@ mutants; the survivors are traced in ``doc/verification.rst``. The workload drew
 of which the macros take 77.7 mW and the standard cells 52.9 mW (clock 12.1, sequential 23.1,
 combinational 17.7 mW), against 127.99 mW in r21, so the power goal of 128.2 mW is missed and
 listed in ``signoff/pending``. The closed counters sit behind the clock gates of their groups of
-eight trackers, which the workload keeps open.
+eight trackers, which the workload keeps open. A trial layout of the same RTL in which the closed
+counters load only while one holds a count or one is loaded (synthesis then gave them 280 clock
+gates of their own, 143,277 cells, flow setup +7.1 ps and hold +8.7 ps after the ECO round) drew
+129.63 mW in the power check: sequential power fell by 1.9 mW, combinational power rose by 0.8
+mW and clock power by 0.2 mW. That is still over the goal, so the trial was not merged and had
+no other check.
 
 The landing test's early run on the placed DEF of the same netlist ran the three SDC audits in
 210 s and passed them (sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3 items). On the
