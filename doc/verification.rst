@@ -57,8 +57,10 @@ test=reset          reset in mid-traffic, at the minimum length, repeated, with 
 test=ahb            every register, write-one-to-clear, counters, bus wait states, error bits,
                     counters and ``BAD_ATTR`` for requests waiting behind a held write
 test=window         a write stamped parked in the cycle its epoch is activated, at each offset,
-                    and a publish with a write of its stream stamped around the retirement
-                    that makes a counted epoch the second, on every tracker
+                    a publish with a write of its stream stamped around the retirement
+                    that makes a counted epoch the second, group buckets across that
+                    retirement, and two GOs for the first write of a counted tail, on every
+                    tracker
 test=random (x2)    random mixes of everything, seeds 1 and 2
 test=go_limit       five epochs filled past the GO counter's limit from both ports, then a
                     fence and the GOs, a counted tail behind two publishes filled past
@@ -431,6 +433,38 @@ its acceptance (specification, Latency budget). The phase takes about 8,200 cycl
 
 Release 1.8, in which W parked at offset -1, fails that offset on every tracker, with W leaving
 11 cycles after its acceptance.
+
+Three more window cases follow the retirement that makes a counted tail the second. In each, a
+tracker sends a head write, a fence and a publish P1, so P1 is stamped at n = 2 and its new tail
+is counted. The GOs of the writes behind P1 are held, and after the head's retirement a publish P2
+to a fresh bucket and a probe write to the sector of one of them follow. The probe must not leave
+within 60 to 80 cycles, and the reference model checks that it leaves after that write's GO
+(interface, Where requests meet).
+
+* On every tracker at once, P1 is followed by writes A and B to two fresh buckets, so the counted
+  tail holds two writes and its count does not change in the cycle of the retirement. The probe
+  goes to A's sector.
+* On every tracker in turn, P1 is followed by one write A, accepted from eight cycles before the
+  head's GO reaches the pins to eight cycles after it, a different offset on each tracker. On
+  some offsets A's increment of the counted tail is still pending in the cycle of the retirement,
+  while the counter itself still reads zero.
+* On every tracker in turn, a head write and a fence put n at 2, and then a publish on port 0 and
+  a write W of the same tracker on port 1 are accepted together, in different banks. Both are
+  stamped in one cycle, so W is the first write of the counted tail that the publish opens. Both
+  hosts then carry a GO with W's tag, in the cycle of W's stamping at the pins (as in the stamping
+  case above) or one or two cycles later. With one count left, host0's GO must count for W and
+  host1's must be dropped with ``BAD_GO``, and a fence behind W must complete. ``STATUS`` is read
+  after each tracker, and the run's closing audit compares ``GO_COUNT``.
+
+Three copies of the RTL with one fault each were run through the window run in the simulator.
+A copy whose zero test of the counted tail's count after the retirement takes a count of two as
+zero fails the first case on every tracker that it reaches before the error limit, in the
+reference model's same-sector check. A copy that takes a count of zero with a pending increment as
+zero fails the second case at offset -1 on trackers 7 and 24, in both the reference model and the
+probe check. A copy that accepts host1's GO for the new counted tail beside host0's fails the third
+case at offset 0 on every tracker that it reaches, with ``STATUS`` reading 0 instead of
+``BAD_GO``. The present RTL passes all three. Together they add about 9,900 cycles to the window
+run, which now takes about 22,200 cycles.
 
 The workload run keeps every credit in the link for the first 48 cycles of its 500-cycle
 warm-up (``+prefill=N``), so the window starts with a standing backlog in the banks. From then on

@@ -4184,6 +4184,210 @@ module termite_woc_tb;
     end
   endtask
 
+  // a line whose sector falls in a bucket not yet taken, which it then takes
+  function automatic logic [40:0] line_in_new_bucket(inout logic [15:0] taken, output logic [1:0] sector);
+    logic [40:0] line;
+    do begin
+      line = random_line();
+      sector = random32();
+    end while (taken[bucket_of(line, sector)]);
+    taken[bucket_of(line, sector)] = 1'b1;
+    return line;
+  endfunction
+
+  // A head write and a fence put n at 2, so a publish P1 opens a counted tail, which takes writes
+  // A and B to fresh buckets. Their GOs are held, so when the head's GO comes back the retirement
+  // makes that tail the second with a count of two and no change in that cycle. A publish P2 then
+  // closes it, and a write to A's sector behind P2 must wait for A's GO. Every tracker runs at once.
+  task automatic counted_second_every_tracker();
+    int unsigned head[STREAMS];
+    int unsigned first[STREAMS];
+    int unsigned second[STREAMS];
+    int unsigned probe[STREAMS];
+    logic [40:0] line[STREAMS];
+    logic [1:0] sector[STREAMS];
+    logic [15:0] taken[STREAMS];
+    mix_defaults();
+    set_go_delay(2, 6);
+    grant_low = 2;
+    grant_high = 6;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int port = stream % 2;
+      logic [40:0] other_line;
+      logic [1:0] other_sector;
+      logic [15:0] used;
+
+      // The bucket set goes through a scalar, because sign-off's simulator copied an array element
+      // passed as inout from a stale temporary and the bucket search never ended.
+      used = '0;
+      go_hold[stream] = 1;
+      other_line = line_in_new_bucket(used, other_sector);
+      head[stream] = push_directed(port, 0, 2'd0, stream, other_line, other_sector);
+      void'(push_directed(port, 0, 2'd2, stream, '0, 2'd0));
+      other_line = line_in_new_bucket(used, other_sector);
+      void'(push_directed(port, 0, 2'd1, stream, other_line, other_sector));
+      line[stream] = line_in_new_bucket(used, sector[stream]);
+      first[stream] = push_directed(port, 0, 2'd0, stream, line[stream], sector[stream]);
+      other_line = line_in_new_bucket(used, other_sector);
+      second[stream] = push_directed(port, 0, 2'd0, stream, other_line, other_sector);
+      taken[stream] = used;
+      watch_depart[head[stream]] = -1;
+      watch_depart[first[stream]] = -1;
+      watch_depart[second[stream]] = -1;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_departed(head[stream], 200, "counted tail made the second");
+      wait_until_departed(first[stream], 200, "counted tail made the second");
+      wait_until_departed(second[stream], 200, "counted tail made the second");
+    end
+
+    // The heads retire one stream a cycle, so P2 waits until every one has.
+    for (int stream = 0; stream < STREAMS; stream++) release_go(head[stream]);
+    wait_cycles(80);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [40:0] publish_line;
+      logic [1:0] publish_sector;
+      logic [15:0] used;
+      used = taken[stream];
+      publish_line = line_in_new_bucket(used, publish_sector);
+      void'(push_directed(stream % 2, 0, 2'd1, stream, publish_line, publish_sector));
+      probe[stream] = push_directed(stream % 2, 0, 2'd0, stream, line[stream], sector[stream]);
+      watch_depart[probe[stream]] = -1;
+    end
+    wait_cycles(80);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (watch_depart[probe[stream]] >= 0) begin
+        model.fail($sformatf("tracker %0d: a write behind P2 left in cycle %0d before the GO of a write to its sector in the counted second",
+                             stream, watch_depart[probe[stream]]));
+      end
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      go_hold[stream] = 0;
+      release_tracker_gos(stream);
+    end
+    drain(2000, "counted tail made the second");
+  endtask
+
+  // As above with one write A behind P1, accepted from eight cycles before the head's GO to eight
+  // after it, so that on some offset its increment of the counted tail is still pending in the
+  // cycle of the retirement that makes the tail the second.
+  task automatic counted_second_pending_write(int stream, int offset);
+    int unsigned head;
+    int unsigned write;
+    int unsigned probe;
+    logic [15:0] taken;
+    logic [40:0] other_line;
+    logic [1:0] other_sector;
+    logic [40:0] line;
+    logic [1:0] sector;
+    taken = '0;
+    go_hold[stream] = 1;
+    other_line = line_in_new_bucket(taken, other_sector);
+    head = push_directed(0, 0, 2'd0, stream, other_line, other_sector);
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    other_line = line_in_new_bucket(taken, other_sector);
+    void'(push_directed(0, 0, 2'd1, stream, other_line, other_sector));
+    line = line_in_new_bucket(taken, sector);
+    watch_depart[head] = -1;
+    wait_until_departed(head, 40, "write pending as the counted tail becomes the second");
+    wait_cycles(4);
+
+    for (int step = -8; step <= 8; step++) begin
+      if (step == 0) release_go(head);
+      if (step == offset) begin
+        write = push_directed(0, 0, 2'd0, stream, line, sector);
+        watch_depart[write] = -1;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    other_line = line_in_new_bucket(taken, other_sector);
+    void'(push_directed(0, 0, 2'd1, stream, other_line, other_sector));
+    probe = push_directed(0, 0, 2'd0, stream, line, sector);
+    watch_depart[probe] = -1;
+    wait_cycles(60);
+    if (watch_depart[probe] >= 0) begin
+      model.fail($sformatf("tracker %0d offset %0d: a write behind P2 left in cycle %0d before the GO of a write to its sector in the counted second",
+                           stream, offset, watch_depart[probe]));
+    end
+    go_hold[stream] = 0;
+    release_tracker_gos(stream);
+  endtask
+
+  task automatic counted_second_pending_every_tracker();
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 2;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      counted_second_pending_write(stream, stream % 17 - 8);
+      drain(300, "write pending as the counted tail becomes the second");
+    end
+  endtask
+
+  // A publish at n = 2 on port 0 and a write W of its stream on port 1 are stamped together, so W
+  // is the first write of the counted tail that the publish opens. Both hosts carry a GO with W's
+  // tag, from the cycle of W's stamping at the pins to two cycles later. With one count left
+  // host0's GO counts for W and host1's is dropped with BAD_GO. A fence behind W must complete.
+  task automatic new_tail_double_go(int stream, int offset);
+    int unsigned head;
+    int unsigned write;
+    logic [2:0] slot;
+    host_item item;
+    logic [15:0] taken;
+    logic [40:0] head_line;
+    logic [1:0] head_sector;
+    logic [40:0] publish_line;
+    logic [1:0] publish_sector;
+    logic [40:0] write_line;
+    logic [1:0] write_sector;
+    taken = '0;
+    head_line = line_in_new_bucket(taken, head_sector);
+    publish_line = line_in_new_bucket(taken, publish_sector);
+    do begin
+      write_line = random_line();
+      write_sector = random32();
+    end while (taken[bucket_of(write_line, write_sector)] || bank_of(write_line, write_sector) == bank_of(publish_line, publish_sector));
+
+    go_hold[stream] = 1;
+    head = push_directed(0, 0, 2'd0, stream, head_line, head_sector);
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    watch_depart[head] = -1;
+    wait_until_departed(head, 40, "two GOs for the first write of a counted tail");
+    wait_cycles(4);
+    slot = 3'(model.by_id[head].slot + 2);
+
+    void'(push_directed(0, 0, 2'd1, stream, publish_line, publish_sector));
+    write = push_directed(1, 0, 2'd0, stream, write_line, write_sector);
+    watch_accept[write] = -1;
+    watch_depart[write] = -1;
+    while (watch_accept[write] < 0) wait_cycles(1);
+    wait_cycles(2 + offset);
+    host_pair.push_back({1'b0, 6'(stream), slot, 1'b0, 6'(stream), slot});
+    expected_status |= STATUS_BAD_GO;
+    void'(push_directed(0, 0, 2'd2, stream, '0, 2'd0));
+    wait_until_departed(write, 40, "two GOs for the first write of a counted tail");
+    item = take_host_item(write, 0);
+    if (item != null) model.observe(item.request);
+    wait_cycles(4);
+    expect_register(REG_STATUS, {28'd0, STATUS_BAD_GO}, $sformatf("two GOs for the first write of a counted tail, tracker %0d offset %0d",
+                                                                  stream, offset));
+    ahb_write(REG_STATUS, 32'h0000_0001);
+    go_hold[stream] = 0;
+    release_tracker_gos(stream);
+  endtask
+
+  task automatic new_tail_double_go_every_tracker();
+    mix_defaults();
+    set_go_delay(2, 2);
+    grant_low = 2;
+    grant_high = 2;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      new_tail_double_go(stream, stream % 3);
+      drain(300, "two GOs for the first write of a counted tail");
+    end
+  endtask
+
   task automatic run_window();
     int stream = 0;
     mix_defaults();
@@ -4253,6 +4457,9 @@ module termite_woc_tb;
     end
     publish_in_promotion_every_tracker();
     stamp_cycle_go();
+    counted_second_every_tracker();
+    counted_second_pending_every_tracker();
+    new_tail_double_go_every_tracker();
     audit_registers("window");
   endtask
 
