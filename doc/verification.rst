@@ -841,8 +841,9 @@ Mutants
   tracker, and the command credits test=ordering with it.
 
   On the RTL of release 1.9 (run r22) the draw catches 26 of 30 general mutants (87%, bar 85%)
-  and 17 of 20 control mutants (85%, bar 70%). The command set aside 11 draws by its rule and
-  redrew them. The survivors:
+  and 18 of 20 control mutants (90%, bar 70%) with the window cases of commit 2592c54, and 17 of
+  20 control mutants before them. The command set aside 11 draws by its rule and redrew them.
+  The survivors of the first run, with 103 now caught:
 
   ====== ======= ============================================== ==============================
   Number Draw    Change                                         Reading
@@ -852,23 +853,27 @@ Mutants
                  entry inverted
   24     general bank 4's waiting count bit 6 stuck at 0 in     reached only with all 64
                  the parked-flag compare                        entries of a bank waiting
-  25     general the zero test of ``go2`` with no change in the reached when a counted tail
-                 cycle inverted                                 becomes the second; no run
-                                                                checks the group clear there
-  93     control a GO for a tail that lane 1 joined in the      reached only by a GO in the
-                 cycle its tail was opened, on host 1, taken    cycle after its write's stamp
-                 when host 0 took one too
-  103    control the zero test of ``go2`` at a count of 2       as 25
-                 taken as true whatever the change
+  25     general the zero test of ``go2`` with no change in the fails the window case with an
+                 cycle inverted                                 increment pending at the
+                                                                retirement on a copy of the RTL
+                                                                in our simulator, survives in
+                                                                the command's
+  93     control a GO for a tail that lane 1 joined in the      fails the window case of two
+                 cycle its tail was opened, on host 1, taken    GOs on a copy of the RTL in our
+                 when host 0 took one too                       simulator, survives in the
+                                                                command's
+  103    control the zero test of ``go2`` at a count of 2       caught by the window case with
+                 taken as true whatever the change              two held writes
   107    control the ingress's next free entry reloaded from    of the kind traced above
                  a release while it holds a valid entry
   ====== ======= ============================================== ==============================
 
   Survivors 25 and 103 make the group signature clear too early in the retirement that makes a
   counted tail the second, so a later write to the sector of one of its unobserved writes,
-  behind the next publish, could leave before that write's GO. The bench has no phase that holds
-  such a write's GO across that retirement and then sends the later write, so they are listed as
-  a weakness of the bench.
+  behind the next publish, could leave before that write's GO. The copies on which the window
+  cases were tried changed every tracker, while the command's draw changes one bit, and the two
+  simulators draw different random traffic, which is our reading of why 25 and 93 survive in the
+  command's simulator. They stay listed as weaknesses of the bench.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,

@@ -183,7 +183,7 @@ A run of size, placement, bench, power and goals then gave::
             power_mw=130.61
 
 Static IR drop is 1.13% (7.89 mV) on ``VDD`` and 0.69% (4.86 mV) on ``VSS``. Coverage is 100% of
-lines and branches. The mutant draw caught 26 of 30 general mutants and 17 of 20 control
+lines and branches. The first mutant draw caught 26 of 30 general mutants and 17 of 20 control
 mutants; the survivors are traced in ``doc/verification.rst``. The workload drew 130.61 mW at TT,
 of which the macros take 77.7 mW and the standard cells 52.9 mW (clock 12.1, sequential 23.1,
 combinational 17.7 mW), against 127.99 mW in r21, so the power goal of 128.2 mW is missed and
@@ -203,6 +203,21 @@ After the timing sessions, the audits had timed 453 ports of the func mode and 4
 mode in 111 minutes, in the first of two passes over the 1,403 ports (about four a minute), so
 a run would take some eleven hours. The port registers, skew, clock slew and the three audits
 have no figure for this run.
+
+The first mutant draw left general survivors 4, 23, 24 and 25 and control survivors 93, 103 and
+107. The window run then got three cases for 25, 93 and 103 (commit 2592c54), and the function
+checks ran again on the same layout::
+
+    signoff run signoff/termite_woc.toml --only bench,coverage,gatesim,mutants -j 6 --out .../func2
+
+    PASS  bench        15 of 15 items passed, 1239 s
+    PASS  coverage     3 of 3 items passed, 1239 s
+    PASS  gatesim      24 of 24 items passed, 1760 s
+    PASS  mutants      2 of 2 items passed, 2319 s
+            note: survivor 4, 23, 24, 25 (all); survivor 93, 107 (control)
+
+So 103 is caught, and the draw stands at 26 of 30 general and 18 of 20 control mutants. 25 and 93
+fail the new cases on copies of the RTL in our simulator but survive in the command's.
 
 Our own checks on the final netlist passed: scan flush of the 16 chains (27,309 flops, chains of
 1,706 and 1,707), no unknown control output after reset in the RTL and the synthesized netlist,
