@@ -444,17 +444,19 @@ within 60 to 80 cycles, and the reference model checks that it leaves after that
 * On every tracker at once, P1 is followed by writes A and B to two fresh buckets, so the counted
   tail holds two writes and its count does not change in the cycle of the retirement. The probe
   goes to A's sector.
-* On every tracker in turn, P1 is followed by one write A, accepted from eight cycles before the
-  head's GO reaches the pins to eight cycles after it, a different offset on each tracker. On
-  some offsets A's increment of the counted tail is still pending in the cycle of the retirement,
-  while the counter itself still reads zero.
+* On every tracker in turn, P1 is followed by one write A, accepted from two cycles before the
+  head's GO reaches the pins to the cycle of the GO, and once more at an offset of its own between
+  eight cycles before and eight after. At offset -1 A's increment of the counted tail is still
+  pending in the cycle of the retirement, while the counter itself still reads zero. Only that
+  offset reaches the case, so every tracker runs it, with one cycle of margin on either side.
 * On every tracker in turn, a head write and a fence put n at 2, and then a publish on port 0 and
   a write W of the same tracker on port 1 are accepted together, in different banks. Both are
   stamped in one cycle, so W is the first write of the counted tail that the publish opens. Both
   hosts then carry a GO with W's tag, in the cycle of W's stamping at the pins (as in the stamping
-  case above) or one or two cycles later. With one count left, host0's GO must count for W and
-  host1's must be dropped with ``BAD_GO``, and a fence behind W must complete. ``STATUS`` is read
-  after each tracker, and the run's closing audit compares ``GO_COUNT``.
+  case above) or one or two cycles later, each of the three on every tracker. Only the first of
+  them meets the new tail before its counter holds W. With one count left, host0's GO must count
+  for W and host1's must be dropped with ``BAD_GO``, and a fence behind W must complete. ``STATUS``
+  is read after each pair, and the run's closing audit compares ``GO_COUNT``.
 
 Three copies of the RTL with one fault each were run through the window run in the simulator.
 A copy whose zero test of the counted tail's count after the retirement takes a count of two as
@@ -463,8 +465,18 @@ reference model's same-sector check. A copy that takes a count of zero with a pe
 zero fails the second case at offset -1 on trackers 7 and 24, in both the reference model and the
 probe check. A copy that accepts host1's GO for the new counted tail beside host0's fails the third
 case at offset 0 on every tracker that it reaches, with ``STATUS`` reading 0 instead of
-``BAD_GO``. The present RTL passes all three. Together they add about 9,900 cycles to the window
-run, which now takes about 22,200 cycles.
+``BAD_GO``. The present RTL passes all three.
+
+Those copies changed every tracker, while the sign-off command's mutant draw changes one bit. Its
+zero test mutant (25) inverts the test on tracker 37 alone, and its GO mutant (93) takes host1's
+GO beside host0's on tracker 25 alone (bit 65 of the flattened accept array, where host 0 holds
+bits 40 to 79). With one offset for each tracker, neither tracker ran the offset that reaches its
+case, which is why both survived the command's draw. Every tracker now runs the offsets around
+the one that matters. In the command's simulator a copy of the RTL with only tracker 37 changed
+fails at offset -1 of the second case, and a copy with only tracker 25 changed fails at offset 0
+of the third case, with ``STATUS`` reading 0 and ``GO_COUNT`` one too high. The command's own
+mutant netlist fails the same way with mutant 25 or 93 selected. The three cases add about 34,700
+cycles to the window run, which now takes about 47,000 cycles.
 
 The workload run keeps every credit in the link for the first 48 cycles of its 500-cycle
 warm-up (``+prefill=N``), so the window starts with a standing backlog in the banks. From then on

@@ -4314,14 +4314,22 @@ module termite_woc_tb;
     release_tracker_gos(stream);
   endtask
 
+  // A's increment is pending in the retirement cycle at one offset only (-1), so every tracker
+  // runs it with a cycle of margin on either side, plus one offset of its own from the whole range.
   task automatic counted_second_pending_every_tracker();
     mix_defaults();
     set_go_delay(2, 2);
     grant_low = 2;
     grant_high = 2;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      counted_second_pending_write(stream, stream % 17 - 8);
-      drain(300, "write pending as the counted tail becomes the second");
+      for (int offset = -2; offset <= 0; offset++) begin
+        counted_second_pending_write(stream, offset);
+        drain(300, "write pending as the counted tail becomes the second");
+      end
+      if (stream % 17 - 8 < -2 || stream % 17 - 8 > 0) begin
+        counted_second_pending_write(stream, stream % 17 - 8);
+        drain(300, "write pending as the counted tail becomes the second");
+      end
     end
   endtask
 
@@ -4377,14 +4385,19 @@ module termite_woc_tb;
     release_tracker_gos(stream);
   endtask
 
+  // Only one offset puts the pair on the new tail's own path, before the tail counter holds W, so
+  // every tracker runs every offset. An earlier pair would name an epoch that does not exist yet,
+  // and both GOs would be dropped.
   task automatic new_tail_double_go_every_tracker();
     mix_defaults();
     set_go_delay(2, 2);
     grant_low = 2;
     grant_high = 2;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      new_tail_double_go(stream, stream % 3);
-      drain(300, "two GOs for the first write of a counted tail");
+      for (int offset = 0; offset <= 2; offset++) begin
+        new_tail_double_go(stream, offset);
+        drain(300, "two GOs for the first write of a counted tail");
+      end
     end
   endtask
 
