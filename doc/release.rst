@@ -2,8 +2,8 @@
 Termite-WOC release 1.9
 =======================
 
-Release 1.9 is commit f130e11, with the RTL and layout scripts of commit 8649a5e and the testbench
-of commit 2592c54, and the commits after it change documents only. Its layout is run r22 (``runs/r22_counted_epochs``). The
+Release 1.9 is the commit that adds this note, with the RTL and layout scripts of commit 8649a5e and the testbench
+of commit 561f609, and the commits after it change documents only. Its layout is run r22 (``runs/r22_counted_epochs``). The
 checks of the sign-off command ran on it in runs with ``--only``, each in a folder of its own:
 the SDC audits with the clock check, the layout and timing checks, DRC, and the function checks
 with power and the goals. The command ends a run with ``--only`` with SIGNOFF PARTIAL, or with
@@ -50,7 +50,7 @@ Hold WNS at SS / TT / FF              +20.5 / +10.5 / +3.8   +22.6 / +16.5 / +8.
 Port registers from the mean, worst   not measured           not measured
 Static IR drop, VDD / VSS             1.09% / 0.64%          1.13% / 0.69%
 Liberty arcs over 2 ps                0 of 24                0 of 24
-Mutants, general / control            26 of 30 / 19 of 20    26 of 30 / 18 of 20
+Mutants, general / control            26 of 30 / 19 of 20    27 of 30 / 19 of 20
 Held cycles of 4,000, two publishes   316 to 410             0
 behind a fence and a 1,000-cycle GO   (control 0)            (control 0)
 Held cycles of 4,000, a publish and   1,122 to 1,222         0
@@ -65,7 +65,7 @@ Closed
 * Function: bench (twelve runs, 15 of 15 items, with seven phases behind a slow GO, four of them
   against the same traffic without fences), coverage (100% of lines and branches), gate-level runs on both netlists
   (24 of 24), equivalence of the RTL with the final netlist, structure, crossings and mutants
-  (26 of 30 general, 18 of 20 control, with the testbench of commit 2592c54).
+  (27 of 30 general, 19 of 20 control, with the testbench of commit 561f609).
 * Layout: size, placement, macros, grid, routing, DRC (139 of 693 windows), LVS, parasitics and
   corners.
 * Timing: slack in both modes at SS, TT and FF, and the electrical limits, with a buffer on
@@ -129,12 +129,9 @@ Power goal                       130.61 mW against 128.2 (127.99 in release 1.8)
                                  counters' 2,240 flops share the clock gates of their groups
                                  of eight trackers, which the workload keeps open although the
                                  counters never change there (``signoff/pending``).
-Mutant survivors                 4, 23, 24, 25 (general) and 93, 107 (control), traced in
-                                 ``doc/verification.rst``. The window cases added for 25, 93
-                                 and 103 catch 103 in the command's draw; 25 and 93 fail them
-                                 on copies of the RTL in our simulator but not in the
-                                 command's. 24 sits on a bank's waiting count of 64, which no
-                                 run reaches.
+Mutant survivors                 4, 23, 24 (general) and 107 (control), traced in
+                                 ``doc/verification.rst``. 24 sits on a bank's waiting count
+                                 of 64, which no run reaches.
 Equivalence on random cycles     87 of 85,999 compare points of the rtl check rest on 20,000
                                  random cycles; the check passes with that note.
 Reset input in the views         The slow Liberty model gives ``rst_n`` a setup arc written

@@ -852,10 +852,10 @@ Mutants
   overtake the first. The group clear case of the ordering run drives exactly that on every
   tracker, and the command credits test=ordering with it.
 
-  On the RTL of release 1.9 (run r22) the draw catches 26 of 30 general mutants (87%, bar 85%)
-  and 18 of 20 control mutants (90%, bar 70%) with the window cases of commit 2592c54, and 17 of
-  20 control mutants before them. The command set aside 11 draws by its rule and redrew them.
-  The survivors of the first run, with 103 now caught:
+  On the RTL of release 1.9 the draw catches 27 of 30 general mutants (90%, bar 85%) and 19 of
+  20 control mutants (95%, bar 70%) with the window cases of commit 561f609. Before those cases
+  it caught 26 of 30 and 17 of 20 (run r22). The command set aside 11 draws by its rule and
+  redrew them. The mutants of the first draw that survived it:
 
   ====== ======= ============================================== ==============================
   Number Draw    Change                                         Reading
@@ -865,27 +865,24 @@ Mutants
                  entry inverted
   24     general bank 4's waiting count bit 6 stuck at 0 in     reached only with all 64
                  the parked-flag compare                        entries of a bank waiting
-  25     general the zero test of ``go2`` with no change in the fails the window case with an
-                 cycle inverted                                 increment pending at the
-                                                                retirement on a copy of the RTL
-                                                                in our simulator, survives in
-                                                                the command's
-  93     control a GO for a tail that lane 1 joined in the      fails the window case of two
-                 cycle its tail was opened, on host 1, taken    GOs on a copy of the RTL in our
-                 when host 0 took one too                       simulator, survives in the
-                                                                command's
+  25     general the zero test of ``go2`` with no change in the caught by the window case with
+                 cycle inverted, on tracker 37                  an increment pending at the
+                                                                retirement, at offset -1
+  93     control a GO for a tail that lane 1 joined in the      caught by the window case of
+                 cycle its tail was opened, on host 1, taken    two GOs, at offset 0, through
+                 when host 0 took one too, on tracker 25        ``STATUS`` and ``GO_COUNT``
   103    control the zero test of ``go2`` at a count of 2       caught by the window case with
                  taken as true whatever the change              two held writes
   107    control the ingress's next free entry reloaded from    of the kind traced above
                  a release while it holds a valid entry
   ====== ======= ============================================== ==============================
 
-  Survivors 25 and 103 make the group signature clear too early in the retirement that makes a
+  Mutants 25 and 103 make the group signature clear too early in the retirement that makes a
   counted tail the second, so a later write to the sector of one of its unobserved writes,
-  behind the next publish, could leave before that write's GO. The copies on which the window
-  cases were tried changed every tracker, while the command's draw changes one bit, and the two
-  simulators draw different random traffic, which is our reading of why 25 and 93 survive in the
-  command's simulator. They stay listed as weaknesses of the bench.
+  behind the next publish, could leave before that write's GO. The command's draw changes one
+  tracker, and each window case first ran one offset a tracker, which missed the one cycle that
+  exposes 25 on tracker 37 and 93 on tracker 25. Every tracker now runs the offsets around it.
+  Survivors 4, 23, 24 and 107 remain, as read in the table.
 
 Models against the RTL
   The pipeline model checks the rule that a stream retires the cycle after a closing request,

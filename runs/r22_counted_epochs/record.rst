@@ -216,8 +216,18 @@ checks ran again on the same layout::
     PASS  mutants      2 of 2 items passed, 2319 s
             note: survivor 4, 23, 24, 25 (all); survivor 93, 107 (control)
 
-So 103 is caught, and the draw stands at 26 of 30 general and 18 of 20 control mutants. 25 and 93
-fail the new cases on copies of the RTL in our simulator but survive in the command's.
+So 103 is caught. 25 and 93 failed the new cases on copies of the RTL that changed every tracker,
+but the command's draw changes one tracker (37 and 25), and each case ran one offset a tracker,
+which missed the cycle that exposes them. With every tracker running the offsets around it
+(commit 561f609) the landing test's sign-off part gave::
+
+    PASS  bench        15 of 15 items passed, 523 s
+    PASS  coverage     3 of 3 items passed, 611 s
+    PASS  mutants      2 of 2 items passed, 1579 s
+            note: survivor 4, 23, 24 (all); survivor 107 (control)
+
+so the draw stands at 27 of 30 general (90%) and 19 of 20 control (95%) mutants. A gate-level run on both netlists of this run with that testbench gave ``PASS  gatesim  24 of 24
+items passed, 943 s``.
 
 Our own checks on the final netlist passed: scan flush of the 16 chains (27,309 flops, chains of
 1,706 and 1,707), no unknown control output after reset in the RTL and the synthesized netlist,
