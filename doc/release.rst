@@ -2,7 +2,7 @@
 Termite-WOC release 1.9
 =======================
 
-Release 1.9 is the commit that adds this note, with the RTL and layout scripts of commit 8649a5e and the testbench
+Release 1.9 is commit 1c5ca6c, with the RTL and layout scripts of commit 8649a5e and the testbench
 of commit 561f609, and the commits after it change documents only. Its layout is run r22 (``runs/r22_counted_epochs``). The
 checks of the sign-off command ran on it in runs with ``--only``, each in a folder of its own:
 the SDC audits with the clock check, the layout and timing checks, DRC, and the function checks
