@@ -30,6 +30,7 @@ r18   whole sign-off, cut    +10.9        0          -16.2      0          0    
 r19   whole sign-off, OPEN   +10.9        0          -16.2      0          0        64,705    r19_release_1_6
 r20   fence rule, parts      +26.1        0          -24.6      0          0        64,705    r20_fence_rule
 r21   third counter, parts   +21.6        0          -23.0      0          0        64,705    r21_third_counter
+r22   counted epochs, parts  +10.2        0          -26.0      0          0        64,705    r22_counted_epochs
 ===== ====================== ============ ========== ========== ========== ======== ========= ==============
 
 Area is the synthesized cell and macro area for r01 and the die area for the layouts. The r03
@@ -48,7 +49,8 @@ within the run (its record). r19 built the same layout again (its picture equals
 byte) and ended with its verdict on a faster machine. The r20 row is its layout's routing stage (the ECO stage then
 mends the hold misses), and its sign-off ran in parts with ``--only`` (its record). The r21 row is
 likewise its layout's routing stage, built from the clock tree stage after a first build of the
-same RTL (its record). The sign-off figures of each run are in its
+same RTL (its record). The r22 row is its layout's routing stage too (the ECO stage then leaves
++9.6 ps of hold), and its SDC audits with the clock check were stopped unfinished (its record). The sign-off figures of each run are in its
 record.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the
